@@ -1,0 +1,231 @@
+Macrame-LFNST plan
+==================
+
+Macrame-LFNST chooses the low-frequency non-separable transform (LFNST index 0,
+1 or 2) for every strip of a VVC intra sub-partition (ISP) coding unit, and
+returns the chosen strip's reconstruction coefficients and levels. It takes
+primary-transform coefficients on a 256-bit stream, searches both kernels of the
+mode's LFNST set on four identical search slices, and picks the horizontal or
+vertical split of each CU by total rate-distortion cost.
+
+The top level ``lfnst_top`` holds four copies of the hardened partition
+``lfnst_slice``, two 64x256 CU buffers and the decision log. It is built on
+ASAP7 at 891 MHz (``clk_core``), with a 400 MHz AHB-Lite port (``clk_fabric``)
+for the kernel matrices and status. The ports and registers are defined in the
+interface note; this plan gives the function, the micro-architecture, the
+clocking and the floorplan.
+
+Function
+--------
+
+This section is exact: the reference model (``model/lfnst_model.py``) follows
+it bit for bit, and so does the RTL.
+
+Strips and regions
+~~~~~~~~~~~~~~~~~~
+
+A strip has width ``w`` and height ``h`` from {1, 2, 4, 8, 16, 32} with area 16
+to 256. Coefficient ``c[r][q]`` (row ``r``, column ``q``) is a 16-bit signed
+value, sent at raster position ``r*w + q``.
+
+The low-frequency (LF) region and its vector ``x`` depend on ``m = min(w, h)``:
+
+- ``m >= 8``: ``L = 48``. Position ``j`` of ``x`` is the ``j``-th position
+  ``(r, q)`` of the top-left 8x8 in raster order, skipping those with
+  ``r >= 4`` and ``q >= 4``.
+- ``m == 4``: ``L = 16``. Position ``j`` is ``(j/4, j%4)``.
+- ``m < 4``: no LF region (``L = 0``). The strip takes index 0 without search.
+
+The mode sets the transpose: for ``mode > 34`` every LF position ``(r, q)`` is
+read as ``(q, r)``, so ``x[j] = c[q_j][r_j]``. Every position outside the LF
+region is in the high-frequency (HF) region.
+
+The number of secondary outputs is ``N = 8`` for 4x4 and 8x8 strips and
+``N = 16`` otherwise. VVC signals only the first eight secondary levels of
+these two shapes, so the search and the inverse use only outputs 0 to 7 there.
+
+Output ``i`` of a secondary transform sits at position ``(i/4, i%4)`` of the
+strip, or ``(i%4, i/4)`` when transposed.
+
+LFNST set by mode:
+
+==============  ====
+mode            set
+==============  ====
+0, 1            0
+2 to 12         1
+13 to 23        2
+24 to 44        3
+45 to 55        2
+56 to 66        1
+==============  ====
+
+Kernel memories
+~~~~~~~~~~~~~~~
+
+Kernel 1 of every set is in ``u_kern1`` and kernel 2 in ``u_kern2``. Each is
+256 words of 128 bits, sixteen signed 8-bit entries a word, entry ``e`` in bits
+``[8e+7:8e]``. For kernel ``K`` of set ``s``:
+
+- ``L = 48``: ``K[i][16t + e]`` is entry ``e`` of word ``48s + 3i + t``
+  (``i`` 0 to 15, ``t`` 0 to 2).
+- ``L = 16``: ``K[i][e]`` is entry ``e`` of word ``192 + 16s + i``.
+
+Quantizer and rate
+~~~~~~~~~~~~~~~~~~
+
+With ``per = qp / 6``, ``rem = qp % 6`` and the standard's scale pairs
+``Q = {26214, 23302, 20560, 18396, 16384, 14564}`` and
+``D = {40, 45, 51, 57, 64, 72}``:
+
+- ``quant(v)``: ``a = |v|``, ``b = 14 + per``,
+  ``m = min(32767, (a*Q[rem] + (85 << (b-8))) >> b)``, level ``-m`` for
+  negative ``v`` and ``m`` otherwise.
+- ``dequant(l)``: ``m = min(32767, ((((|l| * D[rem]) << per) + 32) >> 6))``,
+  negative for negative ``l``. The clip applies after the shift.
+- ``rate(l)``: 1 for ``l = 0``, else ``2*bitlen(|l|) + 1`` with ``bitlen`` the
+  position of the top set bit plus one (``bitlen(1) = 1``).
+- ``lambda``: ``max(1, (D[rem]^2 << (2*per)) >> 13)``, at most 663,552.
+- ``term(v) = (v - dequant(quant(v)))^2 + lambda * rate(quant(v))``.
+
+Costs are unsigned and 48 bits wide. No sum in this section can reach 2^40, so
+none wraps.
+
+Candidate costs
+~~~~~~~~~~~~~~~
+
+- ``cost0 = sum over j < L of term(x[j])``.
+- Forward output of kernel ``K``:
+  ``y[i] = clip16((sum over j < L of K[i][j]*x[j] + 64) >> 7)`` for ``i < N``,
+  with an arithmetic shift and ``clip16`` to -32768..32767.
+- ``Ex = sum of x[j]^2``, ``Ey = sum over i < N of y[i]^2``.
+- ``costK = sum over i < N of term(y[i]) + (L - N)*lambda + max(0, Ex - Ey)``.
+
+The middle term prices the LF positions that carry no secondary level as zero
+levels, so a candidate whose levels are all zero ties exactly with index 0
+whenever ``Ey <= Ex``.
+
+LFNST is allowed for a strip when ``L > 0`` and ``quant(c) = 0`` at every HF
+position. The search is:
+
+1. ``best = cost0``, ``index = 0``.
+2. If allowed and ``cost1 < best``: ``best = cost1``, ``index = 1``.
+3. If allowed and ``cost2 < best``: ``best = cost2``, ``index = 2``.
+
+Ties keep the lower index. The hardware aborts a candidate as soon as its
+running cost reaches ``best``. Every term is non-negative, so the result is
+exactly that of the full comparison above; aborts change only timing.
+
+Strip output
+~~~~~~~~~~~~
+
+- Index 0: ``recon[p] = dequant(quant(c[p]))`` and ``level[p] = quant(c[p])``
+  at every position ``p``.
+- Index 1 or 2, with winning kernel ``K`` and ``l[i] = quant(y[i])`` for
+  ``i < N``: ``z[j] = clip16((sum over i < N of K[i][j]*dequant(l[i]) + 64) >> 7)``
+  for ``j < L``. ``recon`` is ``z[j]`` at LF position ``j`` (transposed as for
+  ``x``) and 0 elsewhere. ``level`` is ``l[i]`` at output position ``i`` and 0
+  elsewhere.
+- ``hf = sum over HF positions of term(c[p])``.
+- ``strip_total = best + hf``.
+
+Split pick and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+A split's total is the sum of its strips' totals. When both splits of a CU are
+complete, the horizontal split is picked if its total is less than or equal to
+the vertical one, else the vertical. The picked split's levels go to ``rate_``
+and its record to the decision log, as laid out in the interface note.
+
+Micro-architecture
+------------------
+
+Slice
+~~~~~
+
+A slice serves one CU at a time per split context. Strips run one at a time on
+its column array, in arrival order. For each strip:
+
+1. Load. ``strip_loader`` captures the LF vector into the split's context
+   register set (with the transpose), and checks every HF coefficient for a
+   zero level over 16 lanes. ``quant_lanes`` costs ``cost0`` four coefficients
+   a cycle. ``Ex`` is summed at the same time.
+2. Kernel 1 and kernel 2. ``kernel_fetch`` reads one 16-entry word a cycle;
+   ``column_array`` multiplies it by the matching 16 coefficients; the
+   ``adder_tree`` sums them and accumulates the three chunks of one output.
+   ``cost_unit`` quantizes the output, forms its term and subtracts it from the
+   remaining budget ``best - 1 - running``; a negative budget aborts the
+   candidate. A 48-entry pass takes 48 cycles (16 outputs of 3 words); a
+   16-entry pass takes 16.
+3. Inverse. When kernel 2 reaches its last output without an abort, the inverse
+   of kernel 2 starts at once on speculation: ``dequant(l[i])`` is broadcast to
+   the columns and multiplied with row ``i`` into 48 accumulators. If kernel 2
+   loses, the accumulators are cleared and the inverse of kernel 1 follows (or
+   none for index 0).
+4. Output. ``output_stage`` requests the replay of the strip's slot from the
+   top, produces the recon beats and levels four coefficients a cycle through
+   ``quant_lanes``, adds the HF cost, and writes the levels into ``u_win_h`` or
+   ``u_win_v``.
+
+Column pipeline: kernel address, SRAM read, capture at the macro, operand
+register at the columns, multiply (2), tree (2), accumulate, round and clip,
+quantize (2), cost.
+
+``winner_store`` keeps one CU's levels per split, four 16-bit levels a word.
+A level write to a word that still holds an undrained level of the previous CU
+waits until the drain has read it.
+
+Top
+~~~
+
+``coef_ingress`` decodes the header, allocates a new CU to the lowest-numbered
+free slice, writes the beats into the CU buffer slot of that slice and split and
+cuts them through to the slice. A slice is free for a new CU when it has
+accepted both last strips of its previous CU. ``strip_feeder`` replays a slot on
+the slice's request. ``recon_egress`` and ``rate_egress`` interleave the four
+slices beat by beat. ``decision_ctrl`` picks the split, writes the decision log
+and tells the slice which split to drain. ``ahb_slave`` (fabric domain) and
+``core_regs`` (core domain) meet at ``cdc_handshake``.
+
+Rates and latency
+-----------------
+
+At 16 columns a large strip with no abort takes 48 + 48 + 48 = 144 column
+cycles. Four slices give 4000/144 = 27.78 strips per 1000 cycles
+(24.75 million strips a second at 891 MHz) in steady state.
+
+Latency counts from the cycle in which a strip's last beat is accepted on
+``coef_`` to the cycle in which its first beat is valid on ``recon_``, for a
+strip whose slice is idle. Worst case, where kernel 2 runs to its end and loses:
+
+=============================================  ======
+step                                           cycles
+=============================================  ======
+ingress, bus to the far slice, capture         5
+kernel 1 and kernel 2                          96
+decision drain                                 12
+inverse                                        48
+inverse drain, output beat                     8
+bus back, ``recon_`` arbitration               6
+total                                          175
+=============================================  ======
+
+The bound is 180 cycles. A strip that arrives while its slice runs another waits
+at most for that strip's column time, so the loaded bound is 180 + 144 = 324
+cycles.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ========  ==================  ===================
+clock      port        period    setup uncertainty   hold uncertainty
+=========  ==========  ========  ==================  ===================
+core       clk_core    1.122 ns  34 ps               8 ps
+fabric     clk_fabric  2.5 ns    75 ps               8 ps
+shift      both        10 ns     300 ps              8 ps
+=========  ==========  ========  ==================  ===================
+
+The two functional clocks are asynchronous. Each reset must be held low for at
+least 16 cycles of the slower clock, 40 ns. That covers the two-stage
+synchronizers (three edges of the receiving clock) and one full return to idle
+of the four-phase handshake.
