@@ -1,0 +1,646 @@
+#!/usr/bin/env python3
+"""Writes the kernel image and every case set of the testbench into tests/cases/."""
+
+import argparse
+import os
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+import lfnst_model as lm  # noqa: E402
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# RANDOM NUMBERS
+
+class SplitMix64:
+    """Own generator, so the files do not depend on the Python version."""
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = seed & self.MASK
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & self.MASK
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & self.MASK
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & self.MASK
+        return z ^ (z >> 31)
+
+    def below(self, bound):
+        return (self.next() * bound) >> 64
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def choice(self, items):
+        return items[self.below(len(items))]
+
+    def uniform(self):
+        return (self.next() >> 11) * (1.0 / (1 << 53))
+
+    def gaussian(self):
+        # Irwin-Hall sum keeps to exact IEEE arithmetic, unlike log and cos.
+        return sum(self.uniform() for _ in range(12)) - 6.0
+
+    def sign(self):
+        return 1 if self.next() & 1 else -1
+
+    def shuffle(self, items):
+        for i in range(len(items) - 1, 0, -1):
+            j = self.below(i + 1)
+            items[i], items[j] = items[j], items[i]
+
+
+# KERNELS
+
+def orthonormal_rows(rng, count, length):
+    rows = []
+    while len(rows) < count:
+        vector = [rng.gaussian() for _ in range(length)]
+        for row in rows:
+            dot = sum(a * b for a, b in zip(vector, row))
+            vector = [a - dot * b for a, b in zip(vector, row)]
+        norm = sum(a * a for a in vector) ** 0.5
+        if norm < 1e-3:
+            continue
+        rows.append([a / norm for a in vector])
+    return rows
+
+
+def make_kernels(seed=0x4C464E5354):
+    rng = SplitMix64(seed)
+    matrices = {1: {}, 2: {}}
+    for kernel in (1, 2):
+        for set_index in range(4):
+            matrices[kernel][set_index] = {}
+            for length in (48, 16):
+                rows = orthonormal_rows(rng, 16, length)
+                matrices[kernel][set_index][length] = [
+                    [max(-128, min(127, round(127 * a))) for a in row] for row in rows]
+    return lm.pack_kernel_words(matrices)
+
+
+# STRIP BUILDERS
+
+def step(qp):
+    """Quantizer step in coefficient units."""
+    per, rem = divmod(qp, 6)
+    return lm.DEQUANT_SCALE[rem] * (1 << per) / 64.0
+
+
+def quiet_value(rng, qp, fraction):
+    """A value that quantizes to zero at this QP."""
+    limit = int(fraction * step(qp))
+    while True:
+        value = rng.between(-limit, limit)
+        if lm.quant(value, qp) == 0:
+            return value
+
+
+def place(width, height, mode, lf_vector, fill):
+    """Strip coefficients with the LF vector in place and `fill(position)` elsewhere."""
+    positions = lm.lf_positions(width, height, lm.is_transposed(mode))
+    coefficients = [fill(p) for p in range(width * height)]
+    for (r, q), value in zip(positions, lf_vector):
+        coefficients[r * width + q] = lm.clip16(value)
+    return coefficients
+
+
+def synthesize(matrix, weights):
+    """x = K^T v / 128 as floats."""
+    length = len(matrix[0])
+    return [sum(matrix[i][j] * weights[i] for i in range(len(weights))) / 128.0
+            for j in range(length)]
+
+
+def sparse_weights(rng, qp, count, low, high, outputs=16):
+    weights = [0.0] * 16
+    chosen = list(range(outputs))
+    rng.shuffle(chosen)
+    for i in chosen[:count]:
+        weights[i] = rng.sign() * (low + (high - low) * rng.uniform()) * step(qp)
+    return weights
+
+
+def kernel2_strip(rng, memory, width, height, mode, qp):
+    """A strip that runs both kernels to the end and picks kernel 2."""
+    length = lm.lf_length(width, height)
+    set_index = lm.lfnst_set(mode)
+    first = memory.matrix(1, set_index, length)
+    second = memory.matrix(2, set_index, length)
+    for _ in range(2000):
+        strong = sparse_weights(rng, qp, rng.between(3, 6), 2.0, 5.0)
+        weak = sparse_weights(rng, qp, rng.between(1, 3), 1.5, 3.5)
+        mixed = [a + b for a, b in zip(synthesize(second, strong), synthesize(first, weak))]
+        noise = 0.1 * step(qp)
+        vector = [round(v + noise * rng.gaussian()) for v in mixed]
+        coefficients = place(width, height, mode, vector,
+                             lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        if result.full_run and result.index == 2:
+            return strip
+    raise RuntimeError("no kernel 2 strip found for %dx%d mode %d qp %d" % (width, height, mode, qp))
+
+
+def span_strip(rng, memory, width, height, mode, qp, kernel, low=2.0, high=5.0):
+    """LF vector made from a few rows of one kernel, quiet HF."""
+    length = lm.lf_length(width, height)
+    outputs = lm.output_count(width, height)
+    matrix = memory.matrix(kernel, lm.lfnst_set(mode), length)
+    weights = sparse_weights(rng, qp, rng.between(1, 4), low, high, outputs)
+    noise = 0.1 * step(qp)
+    vector = [round(v + noise * rng.gaussian()) for v in synthesize(matrix, weights)]
+    return place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+
+
+def decaying_strip(rng, width, height, mode, qp, strength):
+    """Plain residual with energy falling off away from DC, HF usually active."""
+    coefficients = []
+    for r in range(height):
+        for q in range(width):
+            scale = strength * step(qp) / (1.0 + 0.7 * (r + q))
+            coefficients.append(lm.clip16(round(scale * rng.gaussian())))
+    return coefficients
+
+
+def quiet_strip(rng, width, height, qp):
+    return [quiet_value(rng, qp, 0.6) for _ in range(width * height)]
+
+
+def styled_strip(rng, memory, width, height, mode, qp, style):
+    length = lm.lf_length(width, height)
+    if style in ("kernel1", "kernel2") and length > 0:
+        coefficients = span_strip(rng, memory, width, height, mode, qp, int(style[-1]))
+    elif style == "quiet":
+        coefficients = quiet_strip(rng, width, height, qp)
+    else:
+        coefficients = decaying_strip(rng, width, height, mode, qp, rng.choice((0.5, 1.0, 2.0, 4.0)))
+    return lm.Strip(width, height, mode, qp, coefficients)
+
+
+# CU SHAPES AND SEND ORDERS
+
+CU_SHAPES = [(w, h) for w in (4, 8, 16, 32) for h in (4, 8, 16, 32) if (w, h) != (4, 4)]
+MODES_BY_SET = {
+    0: (0, 1),
+    1: tuple(range(2, 13)) + tuple(range(56, 67)),
+    2: tuple(range(13, 24)) + tuple(range(45, 56)),
+    3: tuple(range(24, 45)),
+}
+
+
+def isp_strips(width, height, split):
+    parts = 2 if (width, height) in ((4, 8), (8, 4)) else 4
+    if split == 0:
+        return [(width, height // parts)] * parts
+    return [(width // parts, height)] * parts
+
+
+class Cu:
+    def __init__(self, tag, width, height, mode, qp):
+        self.tag, self.width, self.height, self.mode, self.qp = tag, width, height, mode, qp
+        self.splits = {0: [], 1: []}
+        self.result = None
+
+    def shapes(self, split):
+        return isp_strips(self.width, self.height, split)
+
+    def fill(self, maker):
+        """maker(split, strip index, width, height) returns the strip."""
+        for split in (0, 1):
+            self.splits[split] = [maker(split, k, w, h) for k, (w, h) in enumerate(self.shapes(split))]
+        return self
+
+
+def sequential_order(cus):
+    order = []
+    for position, cu in enumerate(cus):
+        for split in (0, 1):
+            order += [(position, split, k) for k in range(len(cu.splits[split]))]
+    return order
+
+
+def grouped_order(cus, group=4):
+    """Strip k of the H split of every CU in a group, then strip k of the V split, and so on."""
+    order = []
+    for start in range(0, len(cus), group):
+        members = range(start, min(start + group, len(cus)))
+        depth = max(len(cus[p].splits[s]) for p in members for s in (0, 1))
+        for k in range(depth):
+            for split in (0, 1):
+                order += [(p, split, k) for p in members if k < len(cus[p].splits[split])]
+    return order
+
+
+def interleaved_order(rng, cus, limit=4):
+    order = []
+    waiting = list(range(len(cus)))
+    open_cus = []
+    sent = {}
+    while waiting or open_cus:
+        if waiting and (not open_cus or (len(open_cus) < limit and rng.below(3) == 0)):
+            position = waiting.pop(0)
+            open_cus.append(position)
+            sent[position] = [0, 0]
+        position = rng.choice(open_cus)
+        splits = [s for s in (0, 1) if sent[position][s] < len(cus[position].splits[s])]
+        split = rng.choice(splits)
+        order.append((position, split, sent[position][split]))
+        sent[position][split] += 1
+        if all(sent[position][s] == len(cus[position].splits[s]) for s in (0, 1)):
+            open_cus.remove(position)
+    return order
+
+
+# FILE WRITER
+
+SIZE_CODE = {size: code for code, size in enumerate(lm.SIZE_CODES)}
+
+
+def hex_word(value, bits):
+    return "%0*x" % (bits // 4, value)
+
+
+def beat_words(values):
+    words = []
+    for start in range(0, len(values), 16):
+        word = 0
+        for lane, value in enumerate(values[start:start + 16]):
+            word |= (value & 0xFFFF) << (16 * lane)
+        words.append(word)
+    return words
+
+
+def check_order(cus, order, limit=4):
+    open_cus = set()
+    remaining = {p: len(cu.splits[0]) + len(cu.splits[1]) for p, cu in enumerate(cus)}
+    expected = {(p, s): 0 for p in range(len(cus)) for s in (0, 1)}
+    for position, split, k in order:
+        if expected[(position, split)] != k:
+            raise ValueError("strips of a split out of order")
+        expected[(position, split)] += 1
+        open_cus.add(position)
+        if len(open_cus) > limit:
+            raise ValueError("more than %d CUs open" % limit)
+        remaining[position] -= 1
+        if remaining[position] == 0:
+            open_cus.remove(position)
+    if any(remaining.values()):
+        raise ValueError("strips missing from the send order")
+
+
+def write_set(directory, name, cus, order, memory):
+    check_order(cus, order)
+    tags = [cu.tag for cu in cus]
+    if len(set(tags)) != len(tags) or not all(0 <= t <= 255 for t in tags):
+        raise ValueError("CU tags must be distinct and 0 to 255")
+    for cu in cus:
+        cu.result = lm.run_cu(cu.splits, memory)
+        if max(cu.result.totals) >= 1 << 40:
+            raise ValueError("split total reaches 2^40")
+
+    strip_words, coef_beats, recon_beats = [], [], []
+    cu_order = []
+    for position, split, k in order:
+        cu = cus[position]
+        if position not in cu_order:
+            cu_order.append(position)
+        strip = cu.splits[split][k]
+        result = cu.result.strips[split][k]
+        coefs = beat_words(strip.coefficients)
+        first = len(coef_beats)
+        if first > 0xFFF:
+            raise ValueError("beat index does not fit the strip word")
+        word = cu.tag
+        word |= split << 8
+        word |= k << 9
+        word |= int(k == len(cu.splits[split]) - 1) << 11
+        word |= SIZE_CODE[strip.width] << 12
+        word |= SIZE_CODE[strip.height] << 15
+        word |= strip.mode << 18
+        word |= strip.qp << 25
+        word |= len(coefs) << 31
+        word |= first << 36
+        word |= result.index << 48
+        word |= int(result.full_run) << 50
+        strip_words.append(word)
+        coef_beats += coefs
+        recon_beats += beat_words(result.recon)
+
+    cu_words, rate_beats = [], []
+    for position in cu_order:
+        cu = cus[position]
+        area = cu.width * cu.height
+        beats = cu.result.rate
+        if len(beats) != lm.rate_beat_count(area) or len(rate_beats) > 0xFFF:
+            raise ValueError("rate beats do not fit the CU word")
+        word = cu.tag | (len(rate_beats) << 8) | (len(beats) << 20) | (cu.result.record << 28)
+        cu_words.append(word)
+        rate_beats += beats
+
+    counts = [len(strip_words), len(cu_words), len(coef_beats), len(rate_beats)]
+    files = {
+        "%s_strip.hex" % name: (strip_words, 64),
+        "%s_coef.hex" % name: (coef_beats, 256),
+        "%s_recon.hex" % name: (recon_beats, 256),
+        "%s_cu.hex" % name: (cu_words, 96),
+        "%s_rate.hex" % name: (rate_beats, 192),
+        "%s_count.hex" % name: (counts, 32),
+    }
+    for filename, (words, bits) in files.items():
+        write_words(os.path.join(directory, filename), words, bits)
+    return counts
+
+
+def write_words(path, words, bits):
+    with open(path, "w") as handle:
+        for word in words:
+            if word >> bits:
+                raise ValueError("%s: word wider than %d bits" % (path, bits))
+            handle.write(hex_word(word, bits) + "\n")
+
+
+# WORKLOAD SET
+
+TRANSPOSE_CHOICES = [(0, False), (1, False), (1, True), (2, False), (2, True), (3, False), (3, True)]
+
+
+def pick_mode(rng, set_index, transposed):
+    modes = [m for m in MODES_BY_SET[set_index] if lm.is_transposed(m) == transposed]
+    return rng.choice(modes)
+
+
+def workload_set(memory, count=32):
+    rng = SplitMix64(0x574F524B)
+    cus = []
+    for n in range(count):
+        set_index, transposed = TRANSPOSE_CHOICES[n % len(TRANSPOSE_CHOICES)]
+        mode = pick_mode(rng, set_index, transposed)
+        qp = rng.between(22, 37)
+        cu = Cu(n, 32, 32, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: kernel2_strip(rng, memory, w, h, cu.mode, cu.qp)))
+    return cus, grouped_order(cus)
+
+
+# SHAPES SET
+
+SHAPE_ROUNDS = [(22, 0), (27, 18), (32, 50), (37, 30), (42, 40), (17, 60)]
+STYLES = ("kernel1", "kernel2", "quiet", "decaying")
+
+
+def shapes_set(memory):
+    rng = SplitMix64(0x53484150)
+    cus = []
+    for qp, mode in SHAPE_ROUNDS:
+        for width, height in CU_SHAPES:
+            cu = Cu(len(cus), width, height, mode, qp)
+            cus.append(cu.fill(lambda split, k, w, h: styled_strip(
+                rng, memory, w, h, cu.mode, cu.qp, rng.choice(STYLES))))
+    return cus, sequential_order(cus)
+
+
+# MIXED SET
+
+def mixed_set(memory, count=40):
+    rng = SplitMix64(0x4D495845)
+    cus = []
+    for n in range(count):
+        width, height = rng.choice(CU_SHAPES)
+        qp = rng.between(0, 63) if rng.below(4) == 0 else rng.between(20, 45)
+        mode = rng.between(0, 66)
+        cu = Cu(100 + n, width, height, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: styled_strip(
+            rng, memory, w, h, cu.mode, cu.qp, rng.choice(STYLES))))
+    return cus, interleaved_order(rng, cus)
+
+
+# REVIEW SET
+
+def float_rows(matrix, count):
+    """Orthonormal float basis of the first `count` rows."""
+    basis = []
+    for row in matrix[:count]:
+        vector = [float(a) for a in row]
+        for other in basis:
+            dot = sum(a * b for a, b in zip(vector, other))
+            vector = [a - dot * b for a, b in zip(vector, other)]
+        norm = sum(a * a for a in vector) ** 0.5
+        basis.append([a / norm for a in vector])
+    return basis
+
+
+def null_space_strip(rng, memory, width, height, mode, qp):
+    """LF vector orthogonal to kernel 1, so only the dropped-energy term keeps index 1 out."""
+    length = lm.lf_length(width, height)
+    outputs = lm.output_count(width, height)
+    matrix = memory.matrix(1, lm.lfnst_set(mode), length)
+    basis = float_rows(matrix, outputs)
+    for _ in range(500):
+        vector = [rng.gaussian() * rng.choice((2.0, 4.0, 8.0)) * step(qp) for _ in range(length)]
+        for row in basis:
+            dot = sum(a * b for a, b in zip(vector, row))
+            vector = [a - dot * b for a, b in zip(vector, row)]
+        coefficients = place(width, height, mode, [round(v) for v in vector],
+                             lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        undropped = result.cost1 - max(0, result.lf_energy - result.output_energy[1])
+        if result.allowed and result.index != 1 and undropped < min(result.cost0, result.cost2):
+            return strip
+    raise RuntimeError("no null-space strip for %dx%d" % (width, height))
+
+
+def hf_split_cu(rng, memory, tag, width, height, mode, qp, heavy_split):
+    """The LF costs favour `heavy_split` but its HF content makes the other split win."""
+    for _ in range(500):
+        cu = Cu(tag, width, height, mode, qp)
+        cu.fill(lambda split, k, w, h: hf_strip(rng, w, h, mode, qp, split == heavy_split))
+        result = lm.run_cu(cu.splits, memory)
+        best = [sum(r.best for r in result.strips[s]) for s in (0, 1)]
+        if best[heavy_split] < best[1 - heavy_split] and result.split != heavy_split:
+            return cu
+    raise RuntimeError("no HF-heavy CU found")
+
+
+def hf_strip(rng, width, height, mode, qp, heavy):
+    length = lm.lf_length(width, height)
+    positions = set(lm.lf_positions(width, height, lm.is_transposed(mode)))
+    lf_scale = 1.0 if heavy else 1.6
+    hf_scale = 3.0 if heavy else 0.2
+    coefficients = []
+    for r in range(height):
+        for q in range(width):
+            scale = lf_scale if (r, q) in positions or length == 0 else hf_scale
+            coefficients.append(round(scale * step(qp) * rng.gaussian()))
+    return lm.Strip(width, height, mode, qp, coefficients)
+
+
+def tie_strip(rng, memory, width, height, mode, qp):
+    """Every candidate quantizes to all-zero LF levels, so all three costs are equal."""
+    for _ in range(500):
+        fraction = rng.choice((0.15, 0.25, 0.35))
+        coefficients = [quiet_value(rng, qp, fraction) for _ in range(width * height)]
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        if result.allowed and result.cost0 == result.cost1 == result.cost2:
+            return strip
+    raise RuntimeError("no tie strip for %dx%d" % (width, height))
+
+
+def short_kernel_strip(rng, memory, width, height, mode, qp):
+    """Kernel outputs 8 to 15 would carry levels, but 4x4 and 8x8 strips use outputs 0 to 7 only."""
+    length = lm.lf_length(width, height)
+    set_index = lm.lfnst_set(mode)
+    for attempt in range(2000):
+        kernel = 1 + attempt % 2
+        matrix = memory.matrix(kernel, set_index, length)
+        weights = sparse_weights(rng, qp, rng.between(2, 4), 2.0, 5.0, 8)
+        tail = sparse_weights(rng, qp, rng.between(1, 3), 1.0, 2.0, 16)
+        weights = [a + (b if i >= 8 else 0.0) for i, (a, b) in enumerate(zip(weights, tail))]
+        vector = [round(v) for v in synthesize(matrix, weights)]
+        coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        x = [strip.at(r, q) for r, q in lm.lf_positions(width, height, lm.is_transposed(mode))]
+        full = lm.forward(matrix, x, 16)
+        if result.index == kernel and any(lm.quant(y, qp) for y in full[8:]):
+            return strip
+    raise RuntimeError("no short-kernel strip for %dx%d" % (width, height))
+
+
+def extreme_strip(rng, width, height, mode, qp):
+    values = (-32768, 32767, -32768, 32767, 0, 1, -1)
+    return lm.Strip(width, height, mode, qp, [rng.choice(values) for _ in range(width * height)])
+
+
+def aligned_strip(rng, memory, width, height, mode, qp):
+    """LF vector along one column of a kernel, large enough to clip."""
+    length = lm.lf_length(width, height)
+    kernel = rng.between(1, 2)
+    matrix = memory.matrix(kernel, lm.lfnst_set(mode), length)
+    column = rng.below(length)
+    scale = rng.choice((1.0, 2.0, 4.0, 8.0))
+    vector = [round(scale * sum(matrix[i][column] * matrix[i][j] for i in range(16)) / 64.0)
+              for j in range(length)]
+    coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+    return lm.Strip(width, height, mode, qp, coefficients)
+
+
+def same_values_cu(rng, tag, width, height, mode, qp):
+    """Both splits carry the same values with every LF search off, so their totals tie."""
+    cu = Cu(tag, width, height, mode, qp)
+    cu.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, decaying_strip(rng, w, h, mode, qp, 3.0)))
+    for k, strip in enumerate(cu.splits[0]):
+        other = cu.splits[1][k]
+        other.coefficients = [strip.at(q, r) for r in range(other.height) for q in range(other.width)]
+    return cu
+
+
+def review_set(memory):
+    rng = SplitMix64(0x52455649)
+    cus = []
+
+    def add(width, height, mode, qp, maker):
+        cu = Cu(len(cus), width, height, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: maker(w, h, split, k)))
+        return cus[-1]
+
+    # NULL SPACE OF KERNEL 1
+    for width, height, mode, qp in ((32, 32, 20, 30), (32, 32, 50, 27), (8, 32, 5, 32),
+                                    (32, 8, 40, 35), (16, 4, 0, 28), (4, 16, 60, 33)):
+        add(width, height, mode, qp, lambda w, h, split, k: null_space_strip(rng, memory, w, h, mode, qp)
+            if lm.lf_length(w, h) and not (lm.lf_length(w, h) == 16 and lm.output_count(w, h) == 16)
+            else styled_strip(rng, memory, w, h, mode, qp, "decaying"))
+
+    # HF-HEAVY SPLITS
+    for width, height, mode, qp, heavy in ((16, 16, 10, 30, 0), (16, 16, 45, 30, 1),
+                                           (32, 32, 28, 34, 0), (32, 32, 66, 26, 1),
+                                           (8, 16, 1, 32, 1)):
+        cus.append(hf_split_cu(rng, memory, len(cus), width, height, mode, qp, heavy))
+
+    # EXACT TIES
+    for width, height, mode, qp in ((32, 32, 15, 30), (8, 32, 40, 25), (16, 4, 60, 36),
+                                    (16, 16, 0, 32), (32, 8, 34, 28), (4, 8, 35, 30)):
+        add(width, height, mode, qp, lambda w, h, split, k: tie_strip(rng, memory, w, h, mode, qp)
+            if lm.lf_length(w, h) else lm.Strip(w, h, mode, qp, quiet_strip(rng, w, h, qp)))
+
+    # EIGHT OUTPUTS FOR 4X4 AND 8X8
+    for width, height, mode, qp in ((8, 32, 8, 30), (32, 8, 58, 28), (16, 4, 1, 32),
+                                    (4, 16, 38, 27), (8, 4, 22, 31), (4, 8, 47, 29)):
+        add(width, height, mode, qp, lambda w, h, split, k: short_kernel_strip(rng, memory, w, h, mode, qp)
+            if (w, h) in ((4, 4), (8, 8)) else styled_strip(rng, memory, w, h, mode, qp, "kernel1"))
+
+    # CLIP PATHS AND EDGE MODES
+    for width, height, mode, qp in ((8, 8, 0, 0), (16, 16, 1, 63), (32, 32, 34, 0), (16, 8, 35, 63),
+                                    (8, 16, 66, 62), (32, 32, 66, 63), (4, 32, 34, 0), (32, 4, 35, 1)):
+        add(width, height, mode, qp, lambda w, h, split, k: extreme_strip(rng, w, h, mode, qp)
+            if k % 2 == 0 or not lm.lf_length(w, h) else aligned_strip(rng, memory, w, h, mode, qp))
+
+    # SPLIT PICK
+    vertical = Cu(len(cus), 16, 16, 12, 30)
+    vertical.fill(lambda split, k, w, h: lm.Strip(w, h, 12, 30, decaying_strip(
+        rng, w, h, 12, 30, 4.0 if split == 0 else 1.0)))
+    cus.append(vertical)
+    cus.append(same_values_cu(rng, len(cus), 8, 8, 7, 30))
+    cus.append(same_values_cu(rng, len(cus), 16, 16, 40, 24))
+    return cus, sequential_order(cus)
+
+
+# MAIN
+
+SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set))
+
+
+def generate(directory):
+    memory = lm.KernelMemory(make_kernels())
+    write_words(os.path.join(directory, "kernels.hex"), memory.words, 128)
+    summary = {}
+    for name, builder in SETS:
+        cus, order = builder(memory)
+        summary[name] = write_set(directory, name, cus, order, memory)
+    return summary
+
+
+def compare(generated, committed):
+    names = sorted(set(os.listdir(generated)) | set(os.listdir(committed)))
+    differing = []
+    for name in names:
+        paths = [os.path.join(generated, name), os.path.join(committed, name)]
+        if not all(os.path.isfile(p) for p in paths):
+            differing.append(name)
+            continue
+        with open(paths[0], "rb") as first, open(paths[1], "rb") as second:
+            if first.read() != second.read():
+                differing.append(name)
+    return differing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="compare with the committed files")
+    parser.add_argument("--cases", default=CASE_DIR, help="case folder")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        os.makedirs(arguments.cases, exist_ok=True)
+        for name, counts in generate(arguments.cases).items():
+            print("%-9s strips %4d  CUs %3d  coef beats %4d  rate beats %4d" % ((name,) + tuple(counts)))
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        differing = compare(scratch, arguments.cases)
+    for name in differing:
+        print("differs: %s" % name)
+    if differing:
+        return 1
+    print("tests/cases matches the generator")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
