@@ -530,6 +530,26 @@ def aligned_strip(rng, memory, width, height, mode, qp):
     return lm.Strip(width, height, mode, qp, coefficients)
 
 
+def inverse_clip_strip(rng, memory, width, height, mode, qp):
+    """A winning kernel whose inverse overflows 16 bits at one LF position."""
+    length = lm.lf_length(width, height)
+    outputs = lm.output_count(width, height)
+    start = rng.below(length)
+    for kernel in (1, 2):
+        matrix = memory.matrix(kernel, lm.lfnst_set(mode), length)
+        for offset in range(length):
+            column = (start + offset) % length
+            shape = [sum(matrix[i][column] * matrix[i][j] for i in range(outputs)) for j in range(length)]
+            for peak in (34000, 38000, 42000):
+                vector = [round(peak * a / shape[column]) for a in shape]
+                coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+                strip = lm.Strip(width, height, mode, qp, coefficients)
+                result = lm.search_strip(strip, memory)
+                if result.index == kernel and "inverse_clip" in result.events:
+                    return strip
+    raise RuntimeError("no inverse clip for %dx%d mode %d qp %d" % (width, height, mode, qp))
+
+
 def same_values_cu(rng, tag, width, height, mode, qp):
     """Both splits carry the same values with every LF search off, so their totals tie."""
     cu = Cu(tag, width, height, mode, qp)
@@ -579,6 +599,9 @@ def review_set(memory):
                                     (8, 16, 66, 62), (32, 32, 66, 63), (4, 32, 34, 0), (32, 4, 35, 1)):
         add(width, height, mode, qp, lambda w, h, split, k: extreme_strip(rng, w, h, mode, qp)
             if k % 2 == 0 or not lm.lf_length(w, h) else aligned_strip(rng, memory, w, h, mode, qp))
+    for width, height, mode, qp in ((32, 32, 1, 63), (8, 32, 35, 63), (16, 4, 66, 63)):
+        add(width, height, mode, qp, lambda w, h, split, k: inverse_clip_strip(rng, memory, w, h, mode, qp)
+            if lm.lf_length(w, h) and k % 2 == 1 else extreme_strip(rng, w, h, mode, qp))
 
     # SPLIT PICK
     vertical = Cu(len(cus), 16, 16, 12, 30)
@@ -587,7 +610,35 @@ def review_set(memory):
     cus.append(vertical)
     cus.append(same_values_cu(rng, len(cus), 8, 8, 7, 30))
     cus.append(same_values_cu(rng, len(cus), 16, 16, 40, 24))
+
+    check_review(cus, memory)
     return cus, sequential_order(cus)
+
+
+def check_review(cus, memory):
+    """Fails when a review case no longer shows what it was built for."""
+    events, modes, qps, values = set(), set(), set(), set()
+    for cu in cus:
+        result = lm.run_cu(cu.splits, memory)
+        modes.add(cu.mode)
+        qps.add(cu.qp)
+        for split in (0, 1):
+            for strip, outcome in zip(cu.splits[split], result.strips[split]):
+                events |= outcome.events
+                values |= set(strip.coefficients) & {-32768, 32767}
+    missing = {"quant_clip", "dequant_clip", "forward_clip", "inverse_clip"} - events
+    missing |= {"mode %d" % m for m in (0, 1, 34, 35, 66) if m not in modes}
+    missing |= {"qp %d" % q for q in (0, 63) if q not in qps}
+    missing |= {"value %d" % v for v in (-32768, 32767) if v not in values}
+    if missing:
+        raise RuntimeError("review set misses: %s" % ", ".join(sorted(missing)))
+
+    vertical, horizontal_tie, transposed_tie = (lm.run_cu(cu.splits, memory) for cu in cus[-3:])
+    if vertical.split != 1:
+        raise RuntimeError("vertical split case picks horizontal")
+    for tie in (horizontal_tie, transposed_tie):
+        if tie.totals[0] != tie.totals[1] or tie.split != 0:
+            raise RuntimeError("split tie case is not a tie picked horizontal")
 
 
 # MAIN

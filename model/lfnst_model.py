@@ -225,6 +225,16 @@ def candidate_cost(outputs, qp, length, lf_energy):
     return cost, output_energy
 
 
+def choose_index(allowed, cost0, cost1, cost2):
+    """Best cost and LFNST index, ties to the lower index."""
+    best, index = cost0, 0
+    if allowed and cost1 < best:
+        best, index = cost1, 1
+    if allowed and cost2 < best:
+        best, index = cost2, 2
+    return best, index
+
+
 def search_strip(strip, memory):
     width, height, qp = strip.width, strip.height, strip.qp
     transposed = is_transposed(strip.mode)
@@ -260,11 +270,7 @@ def search_strip(strip, memory):
             else:
                 result.cost2 = cost
 
-    best, index = cost0, 0
-    if allowed and result.cost1 < best:
-        best, index = result.cost1, 1
-    if allowed and result.cost2 < best:
-        best, index = result.cost2, 2
+    best, index = choose_index(allowed, cost0, result.cost1, result.cost2)
     result.best, result.index = best, index
     result.full_run = allowed and result.cost1 < cost0 and result.cost2 < result.cost1
 
