@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the kernel image and every case set of the testbench into tests/cases/."""
 
 import argparse
+import math
 import os
 import sys
 import tempfile
@@ -43,7 +43,10 @@ class SplitMix64:
 
     def gaussian(self):
         # Irwin-Hall sum keeps to exact IEEE arithmetic, unlike log and cos.
-        return sum(self.uniform() for _ in range(12)) - 6.0
+        total = 0.0
+        for _ in range(12):
+            total += self.uniform()
+        return total - 6.0
 
     def sign(self):
         return 1 if self.next() & 1 else -1
@@ -54,16 +57,31 @@ class SplitMix64:
             items[i], items[j] = items[j], items[i]
 
 
+# FLOATING POINT
+
+# Plain left-to-right sums and math.sqrt are exact IEEE operations. The built-in
+# sum() of floats changed its algorithm in Python 3.12, so it is not used here.
+def float_dot(first, second):
+    total = 0.0
+    for a, b in zip(first, second):
+        total += a * b
+    return total
+
+
+def remove_projections(vector, basis):
+    for row in basis:
+        dot = float_dot(vector, row)
+        vector = [a - dot * b for a, b in zip(vector, row)]
+    return vector
+
+
 # KERNELS
 
 def orthonormal_rows(rng, count, length):
     rows = []
     while len(rows) < count:
-        vector = [rng.gaussian() for _ in range(length)]
-        for row in rows:
-            dot = sum(a * b for a, b in zip(vector, row))
-            vector = [a - dot * b for a, b in zip(vector, row)]
-        norm = sum(a * a for a in vector) ** 0.5
+        vector = remove_projections([rng.gaussian() for _ in range(length)], rows)
+        norm = math.sqrt(float_dot(vector, vector))
         if norm < 1e-3:
             continue
         rows.append([a / norm for a in vector])
@@ -111,9 +129,7 @@ def place(width, height, mode, lf_vector, fill):
 
 def synthesize(matrix, weights):
     """x = K^T v / 128 as floats."""
-    length = len(matrix[0])
-    return [sum(matrix[i][j] * weights[i] for i in range(len(weights))) / 128.0
-            for j in range(length)]
+    return [float_dot([row[j] for row in matrix], weights) / 128.0 for j in range(len(matrix[0]))]
 
 
 def sparse_weights(rng, qp, count, low, high, outputs=16):
@@ -424,11 +440,8 @@ def float_rows(matrix, count):
     """Orthonormal float basis of the first `count` rows."""
     basis = []
     for row in matrix[:count]:
-        vector = [float(a) for a in row]
-        for other in basis:
-            dot = sum(a * b for a, b in zip(vector, other))
-            vector = [a - dot * b for a, b in zip(vector, other)]
-        norm = sum(a * a for a in vector) ** 0.5
+        vector = remove_projections([float(a) for a in row], basis)
+        norm = math.sqrt(float_dot(vector, vector))
         basis.append([a / norm for a in vector])
     return basis
 
@@ -441,9 +454,7 @@ def null_space_strip(rng, memory, width, height, mode, qp):
     basis = float_rows(matrix, outputs)
     for _ in range(500):
         vector = [rng.gaussian() * rng.choice((2.0, 4.0, 8.0)) * step(qp) for _ in range(length)]
-        for row in basis:
-            dot = sum(a * b for a, b in zip(vector, row))
-            vector = [a - dot * b for a, b in zip(vector, row)]
+        vector = remove_projections(vector, basis)
         coefficients = place(width, height, mode, [round(v) for v in vector],
                              lambda p: quiet_value(rng, qp, 0.3))
         strip = lm.Strip(width, height, mode, qp, coefficients)

@@ -1,5 +1,3 @@
-"""Bit-exact reference of the LFNST search engine."""
-
 from dataclasses import dataclass, field
 
 QUANT_SCALE = (26214, 23302, 20560, 18396, 16384, 14564)

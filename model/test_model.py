@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Self-check of the reference model and the committed case files."""
 
 import os
 import shutil
@@ -20,7 +19,7 @@ def expect(name, actual, wanted):
     global checks
     checks += 1
     if actual != wanted:
-        failures.append("%s: got %r, expected %r" % (name, actual, wanted))
+        failures.append("%s: got %.80r, expected %.80r" % (name, actual, wanted))
 
 
 # HAND-WORKED QUANTIZER VALUES
