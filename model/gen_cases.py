@@ -359,6 +359,9 @@ def write_set(directory, name, cus, order, memory):
         rate_beats += beats
 
     counts = [len(strip_words), len(cu_words), len(coef_beats), len(rate_beats)]
+    outcomes = [r for cu in cus for s in (0, 1) for r in cu.result.strips[s]]
+    tally = [sum(1 for r in outcomes if r.index == i) for i in range(3)]
+    tally += [sum(1 for r in outcomes if not r.allowed), sum(1 for r in outcomes if r.full_run)]
     files = {
         "%s_strip.hex" % name: (strip_words, 64),
         "%s_coef.hex" % name: (coef_beats, 256),
@@ -369,7 +372,7 @@ def write_set(directory, name, cus, order, memory):
     }
     for filename, (words, bits) in files.items():
         write_words(os.path.join(directory, filename), words, bits)
-    return counts
+    return counts + tally
 
 
 def write_words(path, words, bits):
@@ -497,7 +500,13 @@ def tie_strip(rng, memory, width, height, mode, qp):
         coefficients = [quiet_value(rng, qp, fraction) for _ in range(width * height)]
         strip = lm.Strip(width, height, mode, qp, coefficients)
         result = lm.search_strip(strip, memory)
-        if result.allowed and result.cost0 == result.cost1 == result.cost2:
+        x = [strip.at(r, q) for r, q in lm.lf_positions(width, height, lm.is_transposed(mode))]
+        values = x + result.outputs[1] + result.outputs[2]
+        silent = not any(lm.quant(v, qp) for v in values)
+        covered = max(result.output_energy.values()) <= result.lf_energy
+        if result.allowed and silent and covered:
+            if not result.cost0 == result.cost1 == result.cost2 or result.index != 0:
+                raise RuntimeError("zero-level tie does not give equal costs")
             return strip
     raise RuntimeError("no tie strip for %dx%d" % (width, height))
 
@@ -690,7 +699,8 @@ def main():
     if not arguments.check:
         os.makedirs(arguments.cases, exist_ok=True)
         for name, counts in generate(arguments.cases).items():
-            print("%-9s strips %4d  CUs %3d  coef beats %4d  rate beats %4d" % ((name,) + tuple(counts)))
+            print("%-9s strips %4d  CUs %3d  coef beats %4d  rate beats %4d  "
+                  "index 0/1/2 %d/%d/%d  not allowed %d  full runs %d" % ((name,) + tuple(counts)))
         return 0
 
     with tempfile.TemporaryDirectory() as scratch:

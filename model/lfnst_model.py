@@ -209,6 +209,7 @@ class StripResult:
     total: int = 0
     lf_energy: int = 0
     output_energy: dict = field(default_factory=dict)
+    outputs: dict = field(default_factory=dict)     # kernel -> forward outputs
     recon: list = field(default_factory=list)
     levels: list = field(default_factory=list)
     events: set = field(default_factory=set)
@@ -262,6 +263,7 @@ def search_strip(strip, memory):
             y = forward(matrix, x, count, events)
             cost, energy = candidate_cost(y, qp, length, lf_energy)
             outputs[kernel] = (matrix, y)
+            result.outputs[kernel] = y
             result.output_energy[kernel] = energy
             if kernel == 1:
                 result.cost1 = cost
