@@ -1,0 +1,229 @@
+// Coefficient ingress: header check, CU allocation, slot claim and cut-through of the beats.
+module coef_ingress
+  import lfnst_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // COEF PORT
+  input  logic                coef_valid,
+  output logic                coef_ready,
+  input  logic [255:0]        coef_data,
+  input  logic                coef_last,
+  input  logic [7:0]          coef_cu,
+  input  logic                coef_split,
+  input  logic [1:0]          coef_strip,
+  input  logic                coef_last_strip,
+  input  logic [2:0]          coef_width,
+  input  logic [2:0]          coef_height,
+  input  logic [6:0]          coef_mode,
+  input  logic [5:0]          coef_qp,
+
+  // CONTROL
+  input  logic                enable,
+  input  logic [SLICES*2-1:0] slot_busy,        // index 2*slice + split
+  output logic [SLICES-1:0]   streaming,        // slice bus held for load beats
+  output logic [SLICES-1:0]   cu_allocated,     // new CU taken by the slice (pulse)
+
+  // SLOT CLAIM
+  output logic                claim_valid,
+  output logic [1:0]          claim_slice,
+  output logic                claim_split,
+  output logic [29:0]         claim_header,
+
+  // LOAD BEATS
+  output logic                load_valid,
+  output logic [1:0]          load_slice,
+  output logic                load_split,
+  output logic [3:0]          load_beat,
+  output logic                load_last,
+  output logic [29:0]         load_header,
+  output logic [255:0]        load_data
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] ARM = 2'd1;
+  localparam logic [1:0] STREAM = 2'd2;
+
+  logic [1:0]   state;
+  logic         ready;
+  logic         accept;
+  logic         waiting;                         // a beat is held at the port with ready low
+  logic [29:0]  header;
+  logic         split;
+  logic         last;
+  logic [1:0]   target;
+  logic [3:0]   beat_count;
+  logic [3:0]   beat_index;
+  logic         beat_valid;
+  logic         beat_clk;
+
+  logic [SLICES-1:0] cu_open;
+  logic [7:0]        cu_tag [SLICES];
+  logic [1:0]        last_seen [SLICES];
+
+  logic [SLICES-1:0] match;
+  logic              hit;
+  logic [1:0]        hit_slice;
+  logic              free_found;
+  logic [1:0]        free_slice;
+  logic [1:0]        pick_slice;
+  logic              slot_free;
+  logic              grant;
+
+  assign coef_ready = ready;
+  assign accept = coef_valid & ready;
+
+  // PORT REGISTERS
+  // The header is sampled every cycle. While ready is low the sender holds
+  // its beat, so the sampled header is that of the waiting beat.
+  always_ff @(posedge clk) begin
+    header <= {coef_qp, coef_mode, coef_height, coef_width, coef_last_strip, coef_strip, coef_cu};
+    split <= coef_split;
+    last <= coef_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      waiting <= coef_valid & ~ready;
+      beat_valid <= accept;
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    load_data <= coef_data;
+  end
+
+  // SLICE LOOKUP
+  always_comb begin
+    for (int s = 0; s < SLICES; s++)
+      match[s] = cu_open[s] & (cu_tag[s] == header[7:0]);
+  end
+
+  always_comb begin
+    hit = 1'b0;
+    hit_slice = 2'd0;
+    free_found = 1'b0;
+    free_slice = 2'd0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (match[s]) begin
+        hit = 1'b1;
+        hit_slice = 2'(s);
+      end
+      if (!cu_open[s]) begin
+        free_found = 1'b1;
+        free_slice = 2'(s);
+      end
+    end
+  end
+
+  assign pick_slice = hit ? hit_slice : free_slice;
+  assign slot_free = ~slot_busy[{pick_slice, split}];
+  assign grant = (state == IDLE) & waiting & enable & (hit | free_found) & slot_free;
+
+  // STRIP SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ready <= 1'b0;
+      target <= 2'd0;
+      beat_count <= 4'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (grant) begin
+            state <= ARM;
+            target <= pick_slice;
+          end
+        end
+        ARM: begin
+          state <= STREAM;
+          ready <= 1'b1;
+          beat_count <= 4'd0;
+        end
+        default: begin
+          if (accept) begin
+            beat_count <= beat_count + 4'd1;
+          end
+          if (accept & coef_last) begin
+            state <= IDLE;
+            ready <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      beat_index <= beat_count;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++)
+      streaming[s] = (state != IDLE) & (target == 2'(s));
+  end
+
+  // CU STATE
+  // A slice stays open for its CU until both last strips are granted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cu_open <= '0;
+      for (int s = 0; s < SLICES; s++)
+        last_seen[s] <= 2'b00;
+    end else if (grant) begin
+      if (!hit) begin
+        cu_open[pick_slice] <= 1'b1;
+        last_seen[pick_slice] <= {split & header[10], ~split & header[10]};
+      end else begin
+        cu_open[pick_slice] <= ~(last_seen[pick_slice][~split] & header[10]);
+        last_seen[pick_slice][split] <= last_seen[pick_slice][split] | header[10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant & !hit)
+      cu_tag[pick_slice] <= header[7:0];
+  end
+
+  // CLAIM AND ALLOCATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+      cu_allocated <= '0;
+    end else begin
+      claim_valid <= grant;
+      for (int s = 0; s < SLICES; s++)
+        cu_allocated[s] <= grant & ~hit & (pick_slice == 2'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      claim_slice <= pick_slice;
+      claim_split <= split;
+      claim_header <= header;
+    end
+  end
+
+  // LOAD BEAT
+  assign load_valid = beat_valid;
+  assign load_slice = target;
+  assign load_split = split;
+  assign load_beat = beat_index;
+  assign load_last = last;
+  assign load_header = header;
+
+endmodule

@@ -1,0 +1,273 @@
+// Strip feeder: slot bookkeeping, replay of a slot on request, and the strip bus to each slice.
+module strip_feeder
+  import lfnst_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // SLOT CLAIM
+  input  logic                        claim_valid,
+  input  logic [1:0]                  claim_slice,
+  input  logic                        claim_split,
+  input  logic [29:0]                 claim_header,
+  output logic [SLICES*2-1:0]         slot_busy,
+
+  // LOAD BEATS
+  input  logic                        load_valid,
+  input  logic [1:0]                  load_slice,
+  input  logic                        load_split,
+  input  logic                        load_last,
+  input  logic [29:0]                 load_header,
+  input  logic [255:0]                load_data,
+  input  logic [SLICES-1:0]           streaming,
+
+  // CU BUFFER READ
+  output logic [1:0]                  read_valid,
+  output logic [1:0][5:0]             read_addr,
+  input  logic [1:0][255:0]           read_data,
+
+  // SLICE PORTS
+  input  logic [SLICES-1:0]           fetch_valid,
+  input  logic [SLICES-1:0]           fetch_split,
+  output logic [SLICES-1:0]           strip_valid,
+  output logic [SLICES-1:0]           strip_replay,
+  output logic [SLICES-1:0][255:0]    strip_data,
+  output logic [SLICES-1:0]           strip_last,
+  output logic [SLICES-1:0]           strip_split,
+  output logic [SLICES-1:0][29:0]     strip_header
+);
+
+  localparam int BUS = 288;
+
+  // SLOTS
+  logic [SLICES*2-1:0] busy;
+  logic [29:0]         slot_header [SLICES*2];
+  logic [3:0]          slot_last_beat [SLICES*2];
+  logic [3:0]          claim_size;
+  logic [3:0]          claim_last_beat;
+
+  // REPLAY ENGINES
+  logic [SLICES-1:0]      fetch_seen;
+  logic [SLICES-1:0]      fetch_seen_split;
+  logic [1:0]             pending [SLICES];
+  logic [SLICES-1:0]      active;
+  logic [SLICES-1:0]      active_split;
+  logic [3:0]             count [SLICES];
+
+  // READ ISSUE
+  logic [SLICES-1:0]      candidate [2];
+  logic [1:0][1:0]        pointer;
+  logic [1:0][1:0]        issue_slice;
+  logic [1:0]             issue_last;
+  logic [1:0]             first_valid;
+  logic [1:0][1:0]        first_slice;
+  logic [1:0]             first_last;
+  logic [1:0]             second_valid;
+  logic [1:0][1:0]        second_slice;
+  logic [1:0]             second_last;
+
+  // SLICE BUS
+  logic [SLICES-1:0]          load_here;
+  logic [SLICES-1:0]          horizontal_here;
+  logic [SLICES-1:0]          vertical_here;
+  logic [SLICES-1:0][1:0]     bus_flags;
+  logic [SLICES-1:0][BUS-1:0] bus_data;
+  logic [SLICES-1:0][1:0]     port_flags;
+  logic [SLICES-1:0][BUS-1:0] port_data;
+
+  assign slot_busy = busy;
+
+  // SLOT CLAIM AND RELEASE
+  assign claim_size = {1'b0, claim_header[13:11]} + {1'b0, claim_header[16:14]};
+
+  always_comb begin
+    case (claim_size)
+      4'd5: claim_last_beat = 4'd1;
+      4'd6: claim_last_beat = 4'd3;
+      4'd7: claim_last_beat = 4'd7;
+      4'd8: claim_last_beat = 4'd15;
+      default: claim_last_beat = 4'd0;
+    endcase
+  end
+
+  // A slot is released when its last replay beat reaches the bus mux, so the
+  // slot header stays valid for every replay beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (second_valid[x] & second_last[x])
+          busy[{second_slice[x], x[0]}] <= 1'b0;
+      end
+      if (claim_valid)
+        busy[{claim_slice, claim_split}] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_valid) begin
+      slot_header[{claim_slice, claim_split}] <= claim_header;
+      slot_last_beat[{claim_slice, claim_split}] <= claim_last_beat;
+    end
+  end
+
+  // FETCH REQUESTS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_seen <= '0;
+    else
+      fetch_seen <= fetch_valid;
+    fetch_seen_split <= fetch_split;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++)
+        pending[s] <= 2'b00;
+      active <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (!active[s] & (pending[s] != 2'b00)) begin
+          active[s] <= 1'b1;
+          active_split[s] <= ~pending[s][0];
+          pending[s][~pending[s][0]] <= 1'b0;
+        end
+        if (fetch_seen[s])
+          pending[s][fetch_seen_split[s]] <= 1'b1;
+        for (int x = 0; x < 2; x++) begin
+          if (read_valid[x] & (issue_slice[x] == 2'(s)) & issue_last[x])
+            active[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!active[s])
+        count[s] <= 4'd0;
+      for (int x = 0; x < 2; x++) begin
+        if (read_valid[x] & (issue_slice[x] == 2'(s)))
+          count[s] <= count[s] + 4'd1;
+      end
+    end
+  end
+
+  // READ ISSUE
+  // A read waits while the ingress writes the same memory or holds the
+  // slice's bus, so a replay beat never meets a load beat at the bus mux.
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int s = 0; s < SLICES; s++)
+        candidate[x][s] = active[s] & (active_split[s] == x[0]) & ~streaming[s] & ~(load_valid & (load_split == x[0]));
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      read_valid[x] = 1'b0;
+      issue_slice[x] = 2'd0;
+      for (int i = SLICES; i >= 1; i--) begin
+        if (candidate[x][2'(pointer[x] + 2'(i))]) begin
+          read_valid[x] = 1'b1;
+          issue_slice[x] = 2'(pointer[x] + 2'(i));
+        end
+      end
+      read_addr[x] = {issue_slice[x], count[issue_slice[x]]};
+      issue_last[x] = count[issue_slice[x]] == slot_last_beat[{issue_slice[x], x[0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (read_valid[x])
+          pointer[x] <= issue_slice[x];
+      end
+    end
+  end
+
+  // READ TRACKING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 2'b00;
+      second_valid <= 2'b00;
+    end else begin
+      first_valid <= read_valid;
+      second_valid <= first_valid;
+    end
+    first_slice <= issue_slice;
+    first_last <= issue_last;
+    second_slice <= first_slice;
+    second_last <= first_last;
+  end
+
+  // BUS MUX
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      load_here[s] = load_valid & (load_slice == 2'(s));
+      horizontal_here[s] = second_valid[0] & (second_slice[0] == 2'(s));
+      vertical_here[s] = second_valid[1] & (second_slice[1] == 2'(s));
+      bus_flags[s] = {horizontal_here[s] | vertical_here[s], load_here[s]};
+      if (load_here[s])
+        bus_data[s] = {load_header, load_split, load_last, load_data};
+      else if (vertical_here[s])
+        bus_data[s] = {slot_header[2*s+1], 1'b1, second_last[1], read_data[1]};
+      else
+        bus_data[s] = {slot_header[2*s], 1'b0, second_last[0], read_data[0]};
+    end
+  end
+
+  // BUS STAGES
+  // Slices 1 and 3 sit beyond slices 0 and 2, so their bus takes one more
+  // register stage in the band.
+  for (genvar s = 0; s < SLICES; s++) begin : g_bus
+    logic [1:0]     stage_flags;
+    logic [BUS-1:0] stage_data;
+
+    if (s % 2 == 1) begin : g_far
+      pipeline_stage #(.FLAGS(2), .WIDTH(BUS)) u_band (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .in_flags  (bus_flags[s]),
+        .in_data   (bus_data[s]),
+        .out_flags (stage_flags),
+        .out_data  (stage_data)
+      );
+    end else begin : g_near
+      assign stage_flags = bus_flags[s];
+      assign stage_data = bus_data[s];
+    end
+
+    pipeline_stage #(.FLAGS(2), .WIDTH(BUS)) u_port (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_flags  (stage_flags),
+      .in_data   (stage_data),
+      .out_flags (port_flags[s]),
+      .out_data  (port_data[s])
+    );
+
+    assign strip_valid[s] = port_flags[s][0];
+    assign strip_replay[s] = port_flags[s][1];
+    assign strip_data[s] = port_data[s][255:0];
+    assign strip_last[s] = port_data[s][256];
+    assign strip_split[s] = port_data[s][257];
+    assign strip_header[s] = port_data[s][287:258];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < SLICES; s++)
+        assert (bus_flags[s] != 2'b11);
+    end
+  end
+
+endmodule
