@@ -147,9 +147,15 @@ def test_rate_beats():
 
 # CASE FILES
 
+WORD_BITS = {"kernels": 128, "strip": 64, "coef": 256, "recon": 256, "cu": 96, "rate": 192, "count": 32}
+
+
 def read_words(directory, name):
+    digits = WORD_BITS[name[:-4].split("_")[-1]] // 4
     with open(os.path.join(directory, name)) as handle:
-        return [int(line, 16) for line in handle]
+        lines = handle.read().splitlines()
+    expect(name + " line widths", sorted({len(line) for line in lines}), [digits])
+    return [int(line, 16) for line in lines]
 
 
 def test_case_files(directory):
