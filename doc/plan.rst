@@ -34,7 +34,8 @@ The low-frequency (LF) region and its vector ``x`` depend on ``m = min(w, h)``:
   ``(r, q)`` of the top-left 8x8 in raster order, skipping those with
   ``r >= 4`` and ``q >= 4``.
 - ``m == 4``: ``L = 16``. Position ``j`` is ``(j/4, j%4)``.
-- ``m < 4``: no LF region (``L = 0``). The strip takes index 0 without search.
+- ``m < 4``: no LF region (``L = 0``). The strip takes index 0 without search,
+  ``cost0`` is 0 and every position is in the HF region.
 
 The mode sets the transpose: for ``mode > 34`` every LF position ``(r, q)`` is
 read as ``(q, r)``, so ``x[j] = c[q_j][r_j]``. Every position outside the LF
@@ -85,7 +86,7 @@ With ``per = qp / 6``, ``rem = qp % 6`` and the standard's scale pairs
   negative for negative ``l``. The clip applies after the shift.
 - ``rate(l)``: 1 for ``l = 0``, else ``2*bitlen(|l|) + 1`` with ``bitlen`` the
   position of the top set bit plus one (``bitlen(1) = 1``).
-- ``lambda``: ``max(1, (D[rem]^2 << (2*per)) >> 13)``, at most 663,552.
+- ``lambda``: ``max(1, (D[rem]^2 << (2*per)) >> 13)``, at most 415,872 (QP 63).
 - ``term(v) = (v - dequant(quant(v)))^2 + lambda * rate(quant(v))``.
 
 Costs are unsigned and 48 bits wide. No sum in this section can reach 2^40, so
@@ -112,7 +113,9 @@ position. The search is:
 2. If allowed and ``cost1 < best``: ``best = cost1``, ``index = 1``.
 3. If allowed and ``cost2 < best``: ``best = cost2``, ``index = 2``.
 
-Ties keep the lower index. The hardware aborts a candidate as soon as its
+Ties keep the lower index. The (L - N) and dropped-energy terms are part of
+the final cost, so a kernel can run every output and still lose. The
+testbench's no-abort strips are those with ``cost2 < cost1 < cost0``. The hardware aborts a candidate as soon as its
 running cost reaches ``best``. Every term is non-negative, so the result is
 exactly that of the full comparison above; aborts change only timing.
 
@@ -131,6 +134,11 @@ Strip output
 
 Split pick and records
 ~~~~~~~~~~~~~~~~~~~~~~
+
+An ISP CU of ``W x H`` is split into ``n`` strips, with ``n = 2`` for 4x8 and
+8x4 CUs and ``n = 4`` otherwise. Horizontal strips are ``W x H/n`` and vertical
+strips ``W/n x H``. Mode and QP are the same for every strip of a CU. Levels are
+16-bit two's complement wherever they are carried.
 
 A split's total is the sum of its strips' totals. When both splits of a CU are
 complete, the horizontal split is picked if its total is less than or equal to
