@@ -50,6 +50,7 @@ module coef_ingress
   logic         ready;
   logic         accept;
   logic         waiting;                         // a beat is held at the port with ready low
+  logic         first_open;                      // beat register holds a first beat taken with the door open
   logic [29:0]  header;
   logic         split;
   logic         last;
@@ -58,6 +59,7 @@ module coef_ingress
   logic [3:0]   beat_index;
   logic         beat_valid;
   logic         beat_clk;
+  logic         door;
 
   logic [SLICES-1:0] cu_open;
   logic [7:0]        cu_tag [SLICES];
@@ -70,6 +72,7 @@ module coef_ingress
   logic [1:0]        free_slice;
   logic [1:0]        pick_slice;
   logic              slot_free;
+  logic              grant_waiting;
   logic              grant;
 
   assign coef_ready = ready;
@@ -88,9 +91,11 @@ module coef_ingress
     if (!rst_n) begin
       waiting <= 1'b0;
       beat_valid <= 1'b0;
+      first_open <= 1'b0;
     end else begin
       waiting <= coef_valid & ~ready;
       beat_valid <= accept;
+      first_open <= accept & (state == IDLE);
     end
   end
 
@@ -130,7 +135,17 @@ module coef_ingress
 
   assign pick_slice = hit ? hit_slice : free_slice;
   assign slot_free = ~slot_busy[{pick_slice, split}];
-  assign grant = (state == IDLE) & waiting & enable & (hit | free_found) & slot_free;
+
+  // GRANT
+  // A strip is granted in one of two ways. With every slot free the door is
+  // open: ready is high before any header is seen, because any legal strip
+  // can be taken, and the first beat is routed from its own header. Otherwise
+  // ready stays low until the waiting beat's header has been checked, and
+  // rises one cycle after the grant so that replay reads already issued to
+  // that slice clear the bus mux first.
+  assign grant_waiting = (state == IDLE) & ~first_open & waiting & enable & (hit | free_found) & slot_free;
+  assign grant = grant_waiting | first_open;
+  assign door = enable & (slot_busy == '0) & ~claim_valid & ~grant;
 
   // STRIP SEQUENCE
   always_ff @(posedge clk) begin
@@ -140,22 +155,27 @@ module coef_ingress
       target <= 2'd0;
       beat_count <= 4'd0;
     end else begin
+      if (grant)
+        target <= pick_slice;
+      if (accept)
+        beat_count <= coef_last ? 4'd0 : beat_count + 4'd1;
       case (state)
         IDLE: begin
-          if (grant) begin
+          if (accept & !coef_last) begin
+            state <= STREAM;
+            ready <= 1'b1;
+          end else if (grant_waiting) begin
             state <= ARM;
-            target <= pick_slice;
+            ready <= 1'b0;
+          end else begin
+            ready <= door & ~accept;
           end
         end
         ARM: begin
           state <= STREAM;
           ready <= 1'b1;
-          beat_count <= 4'd0;
         end
         default: begin
-          if (accept) begin
-            beat_count <= beat_count + 4'd1;
-          end
           if (accept & coef_last) begin
             state <= IDLE;
             ready <= 1'b0;
@@ -220,10 +240,16 @@ module coef_ingress
 
   // LOAD BEAT
   assign load_valid = beat_valid;
-  assign load_slice = target;
+  assign load_slice = first_open ? pick_slice : target;
   assign load_split = split;
   assign load_beat = beat_index;
   assign load_last = last;
   assign load_header = header;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!first_open || ((hit | free_found) & slot_free));
+  end
 
 endmodule

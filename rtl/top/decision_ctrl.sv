@@ -141,6 +141,16 @@ module decision_ctrl
       horizontal_wins[s] <= report[s][0][55:8] <= report[s][1][55:8];
   end
 
+  // CHECKS
+  // A slice reports a split of its next CU only after the pick of the
+  // previous one, because its winner store holds one CU a split.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < SLICES; s++)
+        assert (!arrive_valid[s] || !report_valid[s][arrive_data[s][ARRIVAL-1]]);
+    end
+  end
+
   // PICK
   // One pick a cycle, lowest slice first. A pick waits while the slice's
   // previous header is still queued or while the log write is held by a read.
