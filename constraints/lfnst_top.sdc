@@ -1,0 +1,140 @@
+# MODE
+# SDC_MODE selects func (scan_en low) or shift (scan_en high, both clocks at 100 MHz).
+set sdc_mode func
+if {[info exists ::env(SDC_MODE)]} {
+  set sdc_mode $::env(SDC_MODE)
+}
+if {$sdc_mode ni {func shift}} {
+  error "SDC_MODE must be func or shift, not $sdc_mode"
+}
+
+# CLOCKS
+if {$sdc_mode eq "func"} {
+  set core_period 1122
+  set core_setup_margin 34
+  set fabric_period 2500
+  set fabric_setup_margin 75
+} else {
+  set core_period 10000
+  set core_setup_margin 300
+  set fabric_period 10000
+  set fabric_setup_margin 300
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup $fabric_setup_margin [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# CASE ANALYSIS
+if {$sdc_mode eq "func"} {
+  # Functional mode: the scan muxes and the clock-gate test enables are held off.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift mode: every scan flop takes its scan input and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS, LOADS AND DERATES
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set fabric_edge [at_mean_arrival clk_fabric]
+
+# coef_ (west)
+set coef_inputs [get_ports coef_* -filter "direction == input"]
+set_input_delay {*}$core_edge -max 505 $coef_inputs
+set_input_delay {*}$core_edge -min 0 $coef_inputs
+set_output_delay {*}$core_edge -max 450 [get_ports coef_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports coef_ready]
+
+# recon_ (west)
+set recon_outputs [get_ports recon_* -filter "direction == output"]
+set_output_delay {*}$core_edge -max 450 $recon_outputs
+set_output_delay {*}$core_edge -min 0 $recon_outputs
+set_input_delay {*}$core_edge -max 505 [get_ports recon_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports recon_ready]
+
+# rate_ (east)
+set rate_outputs [get_ports rate_* -filter "direction == output"]
+set_output_delay {*}$core_edge -max 560 $rate_outputs
+set_output_delay {*}$core_edge -min 0 $rate_outputs
+set_input_delay {*}$core_edge -max 560 [get_ports rate_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports rate_ready]
+
+# ahb_ (south, clk_fabric)
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$fabric_edge -max 1250 $ahb_inputs
+set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
+set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
+set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
+
+# HRESETn (south, clk_fabric)
+# It comes straight from the bus's reset register, so it is given a fifth of
+# the fabric period outside. That leaves its branch into the core's
+# synchronizer within the crossing bound below.
+set_input_delay {*}$fabric_edge -max 500 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_edge -min 0 [get_ports rst_fabric_n]
+
+# scan_ (south)
+# Chains 0 to 45 shift on clk_core and chain 46 on clk_fabric. The tester
+# budget is a fifth of the shift period. In functional mode the pins are not
+# sampled and keep only the cycle.
+if {$sdc_mode eq "func"} {
+  set scan_budget 0
+} else {
+  set scan_budget 2000
+}
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 46} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_in [get_ports {scan_in[46]}]
+set fabric_scan_out [get_ports {scan_out[46]}]
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$fabric_edge -max $scan_budget $fabric_scan_in
+set_input_delay {*}$fabric_edge -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_edge -max $scan_budget $fabric_scan_out
+set_output_delay {*}$fabric_edge -min 0 $fabric_scan_out
+
+# CLOCK CROSSINGS
+# Every path from clk_core to clk_fabric ends in a two-stage synchronizer or in
+# a handshake payload register that is loaded only after its request has been
+# synchronized, so only the wire and logic delay is bounded, to one core period.
+set_max_delay 1122 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# The fabric side samples those paths at an unknown phase, so hold has no meaning there.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# Every path from clk_fabric to clk_core, HRESETn included, ends in a two-stage
+# synchronizer or in a payload register that is loaded after its synchronized
+# request, so only the wire and logic delay is bounded, to one core period.
+set_max_delay 1122 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# The core side samples those paths at an unknown phase, so hold has no meaning there.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# ASYNCHRONOUS RESET
+# rst_core_n is asserted at any time and reaches only the two stages of the
+# core reset synchronizer, so its wire is bounded to one core period.
+set_max_delay 1122 -ignore_clock_latency -from [get_ports rst_core_n]
+# The synchronizer samples rst_core_n at an unknown phase, so hold has no meaning there.
+set_false_path -hold -from [get_ports rst_core_n]

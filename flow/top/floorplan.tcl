@@ -1,0 +1,194 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set slice_views $::env(SLICE_VIEWS)
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $slice_views/lfnst_slice.lef
+read_verilog $::env(NETLIST)
+link_design lfnst_top
+
+set block [ord::get_db_block]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# The one hard macro whose instance name matches the pattern.
+proc macro_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# OUTLINE
+# The die is two slices and a channel wide plus the east strip, and two slices
+# high plus the band. The shorter side then grows to 1.2:1, the extra width
+# going to the east strip and the extra height to the band.
+set site_width 0.054
+set row_height 0.27
+set channel 10.0
+set band_min 50.0
+set east_min 25.0
+set keepout_size 25.0
+lassign [master_size lfnst_slice] slice_width slice_height
+lassign [master_size fakeram7_64x256] cubuf_width cubuf_height
+lassign [master_size fakeram_256x64] declog_width declog_height
+
+set slice_pitch [snap_up [expr {$slice_width + $channel}] $site_width]
+set width [expr {$slice_pitch + $slice_width + $east_min}]
+set height [expr {2 * $slice_height + $band_min}]
+if {$width < 1.2 * $height} {
+  set width [expr {1.2 * $height}]
+} else {
+  set height [expr {$width / 1.2}]
+}
+set width [snap_up $width $site_width]
+set height [snap_up $height $row_height]
+
+set upper_y [snap_down [expr {$height - $slice_height}] $row_height]
+set band_bottom $slice_height
+set band_top $upper_y
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set east_left [expr {$slice_pitch + $slice_width}]
+
+puts [format "slice %.3f x %.3f um, channel %.3f um" $slice_width $slice_height [expr {$slice_pitch - $slice_width}]]
+puts [format "die %.3f x %.3f um, aspect %.3f, area %.0f um2" $width $height [expr {$width / $height}] [expr {$width * $height}]]
+puts [format "band %.3f to %.3f um (%.3f um), east strip %.3f um" $band_bottom $band_top [expr {$band_top - $band_bottom}] [expr {$width - $east_left}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# SLICES
+# Every slice faces the band: S0 and S1 above it with pins south, S2 and S3
+# below it mirrored so that their pins face north.
+place_macro -macro_name [[macro_named u_slice0] getName] -location [list 0 $upper_y] -orientation R0
+place_macro -macro_name [[macro_named u_slice1] getName] -location [list $slice_pitch $upper_y] -orientation R0
+place_macro -macro_name [[macro_named u_slice2] getName] -location [list 0 0] -orientation MX
+place_macro -macro_name [[macro_named u_slice3] getName] -location [list $slice_pitch 0] -orientation MX
+
+# CU BUFFERS
+# Near the west end of the band, pins facing each other across the ingress
+# logic: u_cubuf_h mirrored with pins east, u_cubuf_v upright with pins west.
+set west_margin 5.0
+set ingress_width 20.0
+set cubuf_y [snap_down [expr {$band_middle - $cubuf_height / 2}] $row_height]
+set cubuf_h_x [snap_up $west_margin $site_width]
+set cubuf_v_x [snap_up [expr {$cubuf_h_x + $cubuf_width + $ingress_width}] $site_width]
+place_macro -macro_name [[macro_named *cubuf_h*] getName] -location [list $cubuf_h_x $cubuf_y] -orientation MY
+place_macro -macro_name [[macro_named *cubuf_v*] getName] -location [list $cubuf_v_x $cubuf_y] -orientation R0
+
+# DECISION LOG
+# Against the east edge at the height of the band, pins west toward decision_ctrl.
+set declog_x [snap_down [expr {$width - $declog_width - 1.0}] $site_width]
+set declog_y [snap_down [expr {$band_middle - $declog_height / 2}] $row_height]
+place_macro -macro_name [[macro_named *declog*] getName] -location [list $declog_x $declog_y] -orientation R0
+
+# KEEP-OUT
+# The die's process monitor sits in the northeast corner: nothing is placed
+# there and no layer is routed.
+set keepout [list [expr {$width - $keepout_size}] [expr {$height - $keepout_size}] $width $height]
+create_blockage -region $keepout
+lassign [lmap value $keepout {ord::microns_to_dbu $value}] x1 y1 x2 y2
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  }
+}
+
+# ROWS AND TAPS
+# Rows are cut here, 2 um clear of every macro and clear of the keep-out.
+# tapcell's own cut leaves rows under a slice where its halo overlaps a
+# memory's halo, as it does across the narrow gaps of the band. The rows on
+# the south and north edges go too, so that the outer rails and their vias
+# stay inside the die.
+set halo [ord::microns_to_dbu 2.0]
+set obstacles [list [list $x1 $y1 $x2 $y2]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach obstacle $obstacles {
+    lassign $obstacle left bottom right top
+    if {$top <= [$box yMin] || $bottom >= [$box yMax]} {
+      continue
+    }
+    set remaining {}
+    foreach span $spans {
+      lassign $span start end
+      if {$right <= $start || $left >= $end} {
+        lappend remaining $span
+        continue
+      }
+      if {$left > $start} {
+        lappend remaining [list $start $left]
+      }
+      if {$right < $end} {
+        lappend remaining [list $right $end]
+      }
+    }
+    set spans $remaining
+  }
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $spans {
+    lassign $span start end
+    set start [expr {$origin_x + int(ceil(double($start - $origin_x) / $step)) * $step}]
+    set sites [expr {($end - $start) / $step}]
+    if {$sites >= 20} {
+      odb::dbRow_create $block ${name}_$part $site $start $origin_y $orient HORIZONTAL $sites $step
+      incr part
+    }
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# PINS
+# coef_, recon_ and the core clock and reset enter the band from the west,
+# rate_ leaves from the east strip below the keep-out, and the AHB port, the
+# fabric clock and reset and the scan pins sit on the south edge of the east strip.
+set west_pins [get_ports {coef_* recon_* clk_core rst_core_n}]
+set east_pins [get_ports rate_*]
+set south_pins [get_ports {ahb_* clk_fabric rst_fabric_n scan_*}]
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" 0 [expr {$height - $keepout_size}]]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $east_left $width]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+write_db $::env(OUT)

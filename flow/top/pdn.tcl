@@ -1,0 +1,41 @@
+read_db $::env(IN)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails in the band and the east strip, M7 straps over the whole die, then the
+# M8 and M9 mesh that the bumps feed. Each VDD strap has its VSS strap half a
+# pitch away.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Default M8 to M9 arrays break the stream's via rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# The slice's supply pins are its M6 straps. pdngen's default V6 arrays put
+# cuts closer than the deck's V6 spacing, so the cut pitch is set.
+define_pdn_grid -name slice -macro -cells lfnst_slice -voltage_domains CORE
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# MEMORIES
+# The fakeram supply pins are M4 bars across the macro, reached from the M7
+# straps above it.
+define_pdn_grid -name memory -macro -cells {fakeram7_64x256 fakeram_256x64} -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_connect -grid memory -layers {M4 M7}
+
+pdngen
+
+write_db $::env(OUT)

@@ -1,0 +1,197 @@
+import sys
+
+import odb
+
+ASPECT = 1.2
+ASPECT_TOLERANCE = 0.01
+CHANNEL_MAX = 12.0
+KEEPOUT = 25.0
+TOP_SIGNAL_LAYER = 7      # M7
+TOP_SUPPLY_LAYER = 9      # M9
+
+PIN_EDGES = (
+    ("coef_", "west"), ("recon_", "west"), ("clk_core", "west"), ("rst_core_n", "west"),
+    ("rate_", "east"),
+    ("ahb_", "south"), ("clk_fabric", "south"), ("rst_fabric_n", "south"), ("scan_", "south"),
+)
+
+SLICES = (("u_slice0", "R0", "above"), ("u_slice1", "R0", "above"),
+          ("u_slice2", "MX", "below"), ("u_slice3", "MX", "below"))
+MEMORIES = (("cubuf_h", "fakeram7_64x256", "MY"), ("cubuf_v", "fakeram7_64x256", "R0"),
+            ("declog", "fakeram_256x64", "R0"))
+
+failures = []
+
+
+def um(value):
+    return value / 1000.0
+
+
+def report(ok, text):
+    print("%s %s" % ("ok  " if ok else "FAIL", text))
+    if not ok:
+        failures.append(text)
+
+
+def layer_number(layer):
+    name = layer.getName()
+    return int(name[1:]) if name[:1] == "M" and name[1:].isdigit() else 0
+
+
+def overlaps(box, left, bottom, right, top):
+    return box.xMax() > left and box.xMin() < right and box.yMax() > bottom and box.yMin() < top
+
+
+def main(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    die = block.getDieArea()
+    width, height = um(die.dx()), um(die.dy())
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+    # OUTLINE
+    aspect = width / height
+    report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           "die %.3f x %.3f um, aspect %.3f (target %.1f)" % (width, height, aspect, ASPECT))
+
+    # UTILIZATION
+    row_area = sum(um(row.getBBox().dx()) * um(row.getBBox().dy()) for row in block.getRows())
+    cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                    for inst in block.getInsts() if not inst.getMaster().isBlock())
+    macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
+    report(row_area > 0, "rows %.0f um2, standard cells %.0f um2 (%.1f%% of rows), macros %.0f um2, "
+           "die utilization %.1f%%" % (row_area, cell_area, 100 * cell_area / max(row_area, 1),
+                                        macro_area, 100 * (cell_area + macro_area) / (width * height)))
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    report(not unplaced, "%d unplaced instances %s" % (len(unplaced), " ".join(unplaced[:5])))
+
+    # SLICES
+    # S0 and S1 sit above the band with pins south, S2 and S3 below it mirrored
+    # with pins north, side by side with channels of at most CHANNEL_MAX.
+    found = {}
+    for name, orient, side in SLICES:
+        insts = [inst for inst in macros if inst.getName() == name]
+        report(len(insts) == 1 and insts[0].getMaster().getName() == "lfnst_slice",
+               "%s is one lfnst_slice" % name)
+        if len(insts) != 1:
+            continue
+        found[name] = insts[0]
+        report(insts[0].getOrient() == orient,
+               "%s orientation %s (expected %s)" % (name, insts[0].getOrient(), orient))
+    if len(found) == 4:
+        boxes = {name: inst.getBBox() for name, inst in found.items()}
+        band_bottom = max(boxes["u_slice2"].yMax(), boxes["u_slice3"].yMax())
+        band_top = min(boxes["u_slice0"].yMin(), boxes["u_slice1"].yMin())
+        report(band_top > band_bottom, "band %.3f to %.3f um between the slice rows"
+               % (um(band_bottom), um(band_top)))
+        for left, right in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
+            gap = um(boxes[right].xMin() - boxes[left].xMax())
+            report(0 <= gap <= CHANNEL_MAX, "channel %s to %s %.3f um (at most %.0f)"
+                   % (left, right, gap, CHANNEL_MAX))
+            report(boxes[left].yMin() == boxes[right].yMin(), "%s and %s on one row" % (left, right))
+
+    # MEMORIES
+    for pattern, master, orient in MEMORIES:
+        insts = [inst for inst in macros if pattern in inst.getName()]
+        report(len(insts) == 1 and insts[0].getMaster().getName() == master,
+               "one %s matching %s" % (master, pattern))
+        if len(insts) == 1:
+            report(insts[0].getOrient() == orient, "%s orientation %s (expected %s)"
+                   % (insts[0].getName(), insts[0].getOrient(), orient))
+    cubufs = [inst for inst in macros if "cubuf" in inst.getName()]
+    if len(found) == 4 and len(cubufs) == 2:
+        inside = all(box.yMin() >= band_bottom and box.yMax() <= band_top
+                     for box in (inst.getBBox() for inst in cubufs))
+        report(inside, "CU buffers inside the band")
+
+    # KEEP-OUT
+    left, bottom = die.xMax() - int(KEEPOUT * 1000), die.yMax() - int(KEEPOUT * 1000)
+    right, top = die.xMax(), die.yMax()
+    intruders = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), left, bottom, right, top)]
+    report(not intruders, "%d instances in the keep-out %s" % (len(intruders), " ".join(intruders[:5])))
+    hard = [blockage for blockage in block.getBlockages()
+            if not blockage.isSoft() and blockage.getBBox().xMin() <= left and blockage.getBBox().yMin() <= bottom
+            and blockage.getBBox().xMax() >= right and blockage.getBBox().yMax() >= top]
+    report(bool(hard), "hard placement blockage over the keep-out")
+    covered = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.xMin() <= left and box.yMin() <= bottom and box.xMax() >= right and box.yMax() >= top:
+            covered.add(box.getTechLayer().getName())
+    routing = [layer.getName() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"]
+    missing = [name for name in routing if name not in covered]
+    report(not missing, "routing blockage over the keep-out on every layer%s"
+           % ("" if not missing else ", missing " + " ".join(missing)))
+    wires_in = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            wires_in += sum(1 for box in swire.getWires() if overlaps(box, left, bottom, right, top))
+        wire = net.getWire()
+        if wire is not None:
+            bbox = wire.getBBox()
+            if bbox is not None and overlaps(bbox, left, bottom, right, top):
+                wires_in += 1
+    report(wires_in == 0, "%d wires in the keep-out" % wires_in)
+
+    # PINS
+    wrong_edge, wrong_layer, unassigned = [], [], []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        net = bterm.getNet()
+        if net is not None and net.getSigType() in ("POWER", "GROUND"):
+            continue
+        edge = next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if edge is None or not boxes:
+            unassigned.append(name)
+            continue
+        for box in boxes:
+            on_edge = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                       "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+            if not on_edge[edge]:
+                wrong_edge.append(name)
+            if not 1 <= layer_number(box.getTechLayer()) <= TOP_SIGNAL_LAYER:
+                wrong_layer.append(name)
+            if edge == "east" and um(box.yMax()) > height - KEEPOUT:
+                wrong_edge.append(name)
+    report(not unassigned, "%d pins without a placed shape or a known edge %s"
+           % (len(unassigned), " ".join(unassigned[:5])))
+    report(not wrong_edge, "%d pins off their edge %s" % (len(wrong_edge), " ".join(wrong_edge[:5])))
+    report(not wrong_layer, "%d pins above M%d %s" % (len(wrong_layer), TOP_SIGNAL_LAYER, " ".join(wrong_layer[:5])))
+
+    # LAYERS
+    high_signal = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            kind = decoder.next()
+            if kind == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer_number(layer) > TOP_SIGNAL_LAYER:
+                high_signal.append(net.getName())
+                break
+    report(not high_signal, "%d signal nets routed above M%d %s"
+           % (len(high_signal), TOP_SIGNAL_LAYER, " ".join(high_signal[:5])))
+    high_supply = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and layer_number(box.getTechLayer()) > TOP_SUPPLY_LAYER:
+                    high_supply.append(net.getName())
+    report(not high_supply, "%d supply nets above M%d %s"
+           % (len(set(high_supply)), TOP_SUPPLY_LAYER, " ".join(sorted(set(high_supply)))))
+
+    print("FLOORPLAN %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1]))
