@@ -65,4 +65,361 @@ module lfnst_slice
   output logic [127:0]             kw_rdata
 );
 
+  import lfnst_slice_pkg::*;
+
+  assign scan_out = '0;
+
+  // PORT REGISTERS
+  logic         beat_load;
+  logic         beat_replay;
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic         beat_split;
+  logic [7:0]   beat_cu;
+  logic [1:0]   beat_strip;
+  logic         beat_last_strip;
+  logic [2:0]   beat_width;
+  logic [2:0]   beat_height;
+  logic [6:0]   beat_mode;
+  logic [5:0]   beat_qp;
+  logic         access_valid;
+  logic         access_write;
+  logic         access_kernel;
+  logic [7:0]   access_address;
+  logic         pick_valid;
+  logic         pick_split;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      beat_load <= 1'b0;
+      beat_replay <= 1'b0;
+      access_valid <= 1'b0;
+      pick_valid <= 1'b0;
+    end else begin
+      beat_load <= strip_valid && !strip_replay;
+      beat_replay <= strip_replay;
+      access_valid <= kw_valid;
+      pick_valid <= dec_pick_valid;
+    end
+  end
+
+  // Kernel words share the beat register, since the top only accesses the
+  // kernel memories while no strip is in the slice.
+  always_ff @(posedge clk_core) begin
+    if (strip_valid || strip_replay)
+      beat_data <= strip_data;
+    else if (kw_valid)
+      beat_data <= {128'd0, kw_data};
+    beat_last <= strip_last;
+    beat_split <= strip_split;
+    beat_cu <= strip_cu;
+    beat_strip <= strip_index;
+    beat_last_strip <= strip_last_strip;
+    beat_width <= strip_width;
+    beat_height <= strip_height;
+    beat_mode <= strip_mode;
+    beat_qp <= strip_qp;
+    access_write <= kw_write;
+    access_kernel <= kw_kernel;
+    access_address <= kw_addr;
+    pick_split <= dec_pick_split;
+  end
+
+  strip_info_t beat_info;
+
+  assign beat_info = decode_header(beat_cu, beat_strip, beat_last_strip, beat_width, beat_height,
+                                   beat_mode, beat_qp);
+
+  // SHARED QUANTIZER LANES
+  // The loader's cost0 job has priority; the output stage waits for a free cycle.
+  logic [3:0][15:0] output_value;
+  logic [5:0]       output_qp;
+  logic             output_lanes;
+  logic [3:0][15:0] lanes_level;
+  logic [3:0][15:0] lanes_recon;
+  logic [3:0][39:0] lanes_term;
+  logic [3:0][30:0] lanes_square;
+
+  // LOAD
+  logic [1:0][47:0][15:0] context_x;
+  strip_info_t [1:0]      context_info;
+  logic [1:0]             context_allowed;
+  logic [1:0]             context_cost_done;
+  logic [1:0][47:0]       context_best;
+  logic [1:0][35:0]       context_energy;
+  logic                   ready_valid;
+  logic                   ready_split;
+  logic                   ready_pop;
+  logic                   loader_lanes;
+  logic [5:0]             loader_qp;
+  logic [3:0][15:0]       loader_value;
+
+  strip_loader u_loader (
+    .clk               (clk_core),
+    .rst_n             (rst_core_n),
+    .beat_valid        (beat_load),
+    .beat_data         (beat_data),
+    .beat_last         (beat_last),
+    .beat_split        (beat_split),
+    .beat_info         (beat_info),
+    .context_x         (context_x),
+    .context_info      (context_info),
+    .context_allowed   (context_allowed),
+    .context_cost_done (context_cost_done),
+    .context_best      (context_best),
+    .context_energy    (context_energy),
+    .ready_valid       (ready_valid),
+    .ready_split       (ready_split),
+    .ready_pop         (ready_pop),
+    .lanes_request     (loader_lanes),
+    .lanes_qp          (loader_qp),
+    .lanes_value       (loader_value),
+    .lanes_term        (lanes_term),
+    .lanes_square      (lanes_square)
+  );
+
+  quant_lanes #(
+    .LANES (4)
+  ) u_lanes (
+    .clk             (clk_core),
+    .qp              (loader_lanes ? loader_qp : output_qp),
+    .value           (loader_lanes ? loader_value : output_value),
+    .term_extra      (40'd0),
+    .level_magnitude (),
+    .level_negative  (),
+    .level           (lanes_level),
+    .recon           (lanes_recon),
+    .term            (lanes_term),
+    .square          (lanes_square)
+  );
+
+  // COLUMN SEQUENCER
+  column_tag_t      issue_tag;
+  logic [1:0]       issue_set;
+  logic             strip_start;
+  logic             active_split;
+  logic             active_parity;
+  logic [1:0]       pass_abort;
+  logic [1:0]       pass_final;
+  logic [1:0]       pass_win;
+  logic [47:0]      best;
+  logic [1:0][15:0] level_valid;
+  logic [1:0][15:0][15:0] levels;
+  logic             inverse_done;
+  logic             inverse_done_kernel;
+  logic             z_complete;
+  logic             z_kernel;
+  logic             z_owner;
+  logic             z_release;
+  logic             record_ready;
+  logic             record_valid;
+  logic             record_split;
+  logic [1:0]       record_index;
+  logic [47:0]      record_best;
+  logic             record_sequence;
+  strip_info_t      record_info;
+  logic [1:0]       level_lock;
+
+  column_seq u_seq (
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .ready_valid         (ready_valid),
+    .ready_split         (ready_split),
+    .ready_pop           (ready_pop),
+    .context_info        (context_info),
+    .context_allowed     (context_allowed),
+    .context_cost_done   (context_cost_done),
+    .issue_tag           (issue_tag),
+    .issue_set           (issue_set),
+    .strip_start         (strip_start),
+    .active_split        (active_split),
+    .active_parity       (active_parity),
+    .pass_abort          (pass_abort),
+    .pass_final          (pass_final),
+    .pass_win            (pass_win),
+    .best                (best),
+    .level_valid         (level_valid),
+    .inverse_done        (inverse_done),
+    .inverse_done_kernel (inverse_done_kernel),
+    .z_complete          (z_complete),
+    .z_kernel            (z_kernel),
+    .z_owner             (z_owner),
+    .z_release           (z_release),
+    .record_ready        (record_ready),
+    .record_valid        (record_valid),
+    .record_split        (record_split),
+    .record_index        (record_index),
+    .record_best         (record_best),
+    .record_sequence     (record_sequence),
+    .record_info         (record_info),
+    .level_lock          (level_lock)
+  );
+
+  // COLUMN PIPELINE
+  logic [127:0]      word;
+  column_tag_t       word_tag;
+  logic [15:0][23:0] product;
+  column_tag_t       product_tag;
+  logic signed [15:0] output_y;
+  column_tag_t       output_tag;
+  logic [47:0][15:0] z;
+
+  kernel_fetch u_fetch (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .issue_tag      (issue_tag),
+    .issue_set      (issue_set),
+    .word           (word),
+    .word_tag       (word_tag),
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_kernel  (access_kernel),
+    .access_address (access_address),
+    .access_data    (beat_data[127:0]),
+    .read_valid     (kw_rvalid),
+    .read_data      (kw_rdata)
+  );
+
+  column_array u_columns (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .word        (word),
+    .word_tag    (word_tag),
+    .context_x   (context_x),
+    .levels      (levels),
+    .product     (product),
+    .product_tag (product_tag)
+  );
+
+  adder_tree u_tree (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .product      (product),
+    .product_tag  (product_tag),
+    .output_value (output_y),
+    .output_tag   (output_tag)
+  );
+
+  inverse_acc u_inverse (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .product     (product),
+    .product_tag (product_tag),
+    .z           (z),
+    .done        (inverse_done),
+    .done_kernel (inverse_done_kernel)
+  );
+
+  cost_unit u_cost (
+    .clk               (clk_core),
+    .rst_n             (rst_core_n),
+    .output_value      (output_y),
+    .output_tag        (output_tag),
+    .strip_start       (strip_start),
+    .active_split      (active_split),
+    .active_parity     (active_parity),
+    .context_cost_done (context_cost_done),
+    .context_best      (context_best),
+    .context_energy    (context_energy),
+    .levels            (levels),
+    .level_valid       (level_valid),
+    .pass_abort        (pass_abort),
+    .pass_final        (pass_final),
+    .pass_win          (pass_win),
+    .best              (best)
+  );
+
+  // OUTPUT
+  logic        write_valid;
+  logic        write_split;
+  logic [7:0]  write_address;
+  logic [63:0] write_data;
+  logic        check_split;
+  logic [7:0]  check_address;
+  logic        check_free;
+  logic        complete_valid;
+  logic [7:0]  complete_cu;
+  logic [8:0]  complete_words;
+  logic [1:0]  held_free;
+
+  output_stage u_output (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .record_valid    (record_valid),
+    .record_ready    (record_ready),
+    .record_split    (record_split),
+    .record_index    (record_index),
+    .record_best     (record_best),
+    .record_sequence (record_sequence),
+    .record_info     (record_info),
+    .level_lock      (level_lock),
+    .levels          (levels),
+    .z               (z),
+    .z_complete      (z_complete),
+    .z_kernel        (z_kernel),
+    .z_owner         (z_owner),
+    .z_release       (z_release),
+    .lanes_busy      (loader_lanes),
+    .lanes_request   (output_lanes),
+    .lanes_qp        (output_qp),
+    .lanes_value     (output_value),
+    .lanes_level     (lanes_level),
+    .lanes_recon     (lanes_recon),
+    .lanes_term      (lanes_term),
+    .replay_valid    (beat_replay),
+    .replay_data     (beat_data),
+    .fetch_valid     (fetch_valid),
+    .fetch_split     (fetch_split),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_data        (rec_data),
+    .rec_cu          (rec_cu),
+    .rec_split       (rec_split),
+    .rec_strip       (rec_strip),
+    .rec_beat        (rec_beat),
+    .rec_last        (rec_last),
+    .write_valid     (write_valid),
+    .write_split     (write_split),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .check_split     (check_split),
+    .check_address   (check_address),
+    .check_free      (check_free),
+    .complete_valid  (complete_valid),
+    .complete_cu     (complete_cu),
+    .complete_words  (complete_words),
+    .held_free       (held_free),
+    .dec_valid       (dec_valid),
+    .dec_split       (dec_split),
+    .dec_cu          (dec_cu),
+    .dec_total       (dec_total),
+    .dec_strips      (dec_strips),
+    .dec_index       (dec_index)
+  );
+
+  winner_store u_winners (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .write_valid    (write_valid),
+    .write_split    (write_split),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .check_split    (check_split),
+    .check_address  (check_address),
+    .check_free     (check_free),
+    .complete_valid (complete_valid),
+    .complete_split (check_split),
+    .complete_cu    (complete_cu),
+    .complete_words (complete_words),
+    .held_free      (held_free),
+    .pick_valid     (pick_valid),
+    .pick_split     (pick_split),
+    .lvl_valid      (lvl_valid),
+    .lvl_ready      (lvl_ready),
+    .lvl_data       (lvl_data),
+    .lvl_cu         (lvl_cu),
+    .lvl_last       (lvl_last)
+  );
+
 endmodule

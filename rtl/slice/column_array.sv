@@ -1,0 +1,67 @@
+// Multiplier columns: kernel entry times LF coefficient, or times the broadcast level.
+module column_array
+  import lfnst_slice_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // KERNEL WORD
+  input  logic [127:0]               word,
+  input  column_tag_t                word_tag,
+
+  // OPERANDS
+  input  logic [1:0][47:0][15:0]     context_x,
+  input  logic [1:0][15:0][15:0]     levels,        // sign and magnitude, per kernel
+
+  // PRODUCTS
+  output logic [15:0][23:0]          product,
+  output column_tag_t                product_tag
+);
+
+  // OPERAND REGISTER
+  logic [127:0]       word_operand;
+  logic signed [15:0] broadcast;
+  column_tag_t        operand_tag;
+  logic [15:0]        level;
+  logic [14:0]        magnitude;
+
+  assign level = levels[word_tag.kernel][word_tag.row];
+  assign magnitude = dequant_magnitude(level[14:0], word_tag.qp);
+
+  always_ff @(posedge clk) begin
+    word_operand <= word;
+    broadcast <= level[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      operand_tag <= '0;
+    else
+      operand_tag <= word_tag;
+  end
+
+  // MULTIPLY
+  logic [15:0][15:0] coefficient;
+
+  for (genvar column = 0; column < 16; column++) begin : g_column
+    logic signed [7:0]  entry;
+    logic signed [15:0] operand;
+
+    assign coefficient[column] = operand_tag.lf48 ?
+                                 context_x[operand_tag.split][16 * operand_tag.chunk + column] :
+                                 context_x[operand_tag.split][column];
+    assign entry = word_operand[8 * column +: 8];
+    assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
+
+    always_ff @(posedge clk)
+      product[column] <= 24'(entry * operand);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      product_tag <= '0;
+    else
+      product_tag <= operand_tag;
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// Output quantizer, level store, running budget and abort of the forward passes.
+module cost_unit
+  import lfnst_slice_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // FORWARD OUTPUTS
+  input  logic signed [15:0]         output_value,
+  input  column_tag_t                output_tag,
+
+  // STRIP
+  input  logic                       strip_start,
+  input  logic                       active_split,
+  input  logic                       active_parity,
+  input  logic [1:0]                 context_cost_done,
+  input  logic [1:0][47:0]           context_best,
+  input  logic [1:0][35:0]           context_energy,
+
+  // LEVELS
+  output logic [1:0][15:0][15:0]     levels,         // sign and magnitude, per kernel
+  output logic [1:0][15:0]           level_valid,
+
+  // OUTCOME
+  output logic [1:0]                 pass_abort,
+  output logic [1:0]                 pass_final,
+  output logic [1:0]                 pass_win,
+  output logic [47:0]                best            // best - 1 - (L - N) * lambda
+);
+
+  // SQUARE AND QUANTIZER
+  column_tag_t tag_a;
+  column_tag_t tag_b;
+  column_tag_t tag_c;
+  logic [30:0] output_square;
+  logic [39:0] energy_extra;
+
+  logic [0:0][14:0] lane_magnitude;
+  logic [0:0]       lane_negative;
+  logic [0:0][39:0] lane_term;
+
+  quant_lanes #(
+    .LANES (1)
+  ) u_lane (
+    .clk             (clk),
+    .qp              (output_tag.qp),
+    .value           (output_value),
+    .term_extra      (energy_extra),
+    .level_magnitude (lane_magnitude),
+    .level_negative  (lane_negative),
+    .level           (),
+    .recon           (),
+    .term            (lane_term),
+    .square          ()
+  );
+
+  always_ff @(posedge clk)
+    output_square <= 31'(output_value * output_value);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_a <= '0;
+      tag_b <= '0;
+      tag_c <= '0;
+    end else begin
+      tag_a <= output_tag;
+      tag_b <= tag_a;
+      tag_c <= tag_b;
+    end
+  end
+
+  // Outputs of an aborted pass may still arrive after the next strip has
+  // started, so only those of the current strip are used.
+  logic valid_a;
+  logic valid_b;
+  logic valid_c;
+
+  assign valid_a = tag_a.valid && tag_a.parity == active_parity;
+  assign valid_b = tag_b.valid && tag_b.parity == active_parity;
+  assign valid_c = tag_c.valid && tag_c.parity == active_parity;
+
+  // LEVEL STORE
+  for (genvar kernel = 0; kernel < 2; kernel++) begin : g_kernel
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      always_ff @(posedge clk)
+        if (valid_a && tag_a.kernel == kernel && tag_a.row == row)
+          levels[kernel][row] <= {lane_negative[0], lane_magnitude[0]};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || strip_start)
+          level_valid[kernel][row] <= 1'b0;
+        else if (valid_a && tag_a.kernel == kernel && tag_a.row == row)
+          level_valid[kernel][row] <= 1'b1;
+      end
+    end
+  end
+
+  // DROPPED ENERGY
+  // E = Ex - sum of y squared, so max(0, E) goes into the last output's term.
+  // Ex may still be on its way when kernel 1 starts; it is added once known.
+  logic signed [39:0] energy;
+  logic               energy_known;
+  logic               energy_ready;
+  logic signed [39:0] energy_base;
+  logic signed [39:0] energy_next;
+
+  assign energy_ready = context_cost_done[active_split];
+  assign energy_base = 40'(context_energy[active_split]);
+
+  always_comb begin
+    energy_next = energy;
+    if (valid_a && tag_a.row == 4'd0)
+      energy_next = (energy_ready ? energy_base : 40'sd0) - 40'(output_square);
+    else if (valid_a)
+      energy_next = energy - 40'(output_square) + ((!energy_known && energy_ready) ? energy_base : 40'sd0);
+    else if (!energy_known && energy_ready)
+      energy_next = energy + energy_base;
+  end
+
+  always_ff @(posedge clk)
+    energy <= energy_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      energy_known <= 1'b0;
+    else if (valid_a && tag_a.row == 4'd0)
+      energy_known <= energy_ready;
+    else if (energy_ready)
+      energy_known <= 1'b1;
+  end
+
+  assign energy_extra = (valid_b && tag_b.final_word && !energy[39]) ? 40'(energy) : 40'd0;
+
+  // BUDGET
+  // budget = best - 1 - (L - N) * lambda - running, a candidate aborts once it
+  // goes negative. The base for kernel 1 can come after its first terms and is
+  // then added in the cycle it shows up.
+  logic signed [47:0] budget;
+  logic signed [47:0] running;      // sum of terms - 1, the best if the candidate wins
+  logic signed [47:0] budget_next;
+  logic signed [47:0] running_next;
+  logic               resolved;
+  logic               resolved_next;
+  logic               dropping;
+  logic               term_valid;
+  logic               base_known;
+  logic signed [47:0] base;
+  logic [1:0][47:0]   pass_running;
+
+  assign term_valid = valid_c && !(dropping && tag_c.row != 4'd0);
+
+  always_comb begin
+    if (tag_c.kernel) begin
+      base_known = pass_final[0];
+      base = pass_win[0] ? $signed(pass_running[0]) : $signed(context_best[active_split]);
+    end else begin
+      base_known = context_cost_done[active_split];
+      base = $signed(context_best[active_split]);
+    end
+  end
+
+  always_comb begin
+    budget_next = budget;
+    running_next = running;
+    resolved_next = resolved;
+    if (term_valid && tag_c.row == 4'd0) begin
+      budget_next = (base_known ? base : 48'sd0) - 48'(lane_term[0]);
+      running_next = 48'(lane_term[0]) - 48'sd1;
+      resolved_next = base_known;
+    end else if (term_valid) begin
+      budget_next = budget - 48'(lane_term[0]) + ((!resolved && base_known) ? base : 48'sd0);
+      running_next = running + 48'(lane_term[0]);
+      resolved_next = resolved || base_known;
+    end else if (!resolved && base_known) begin
+      budget_next = budget + base;
+      resolved_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    budget <= budget_next;
+    running <= running_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolved <= 1'b0;
+      dropping <= 1'b0;
+      pass_abort <= 2'b00;
+      pass_final <= 2'b00;
+      pass_win <= 2'b00;
+    end else if (strip_start) begin
+      resolved <= 1'b0;
+      dropping <= 1'b0;
+      pass_abort <= 2'b00;
+      pass_final <= 2'b00;
+      pass_win <= 2'b00;
+    end else begin
+      resolved <= resolved_next;
+      if (term_valid && tag_c.row == 4'd0)
+        dropping <= 1'b0;
+      if (term_valid && !pass_final[tag_c.kernel]) begin
+        if (resolved_next && budget_next < 0) begin
+          pass_abort[tag_c.kernel] <= !tag_c.final_word;
+          pass_final[tag_c.kernel] <= 1'b1;
+          dropping <= 1'b1;
+        end else if (tag_c.final_word) begin
+          pass_final[tag_c.kernel] <= 1'b1;
+          pass_win[tag_c.kernel] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar kernel = 0; kernel < 2; kernel++) begin : g_outcome
+    always_ff @(posedge clk)
+      if (term_valid && tag_c.final_word && tag_c.kernel == kernel)
+        pass_running[kernel] <= running_next;
+  end
+
+  assign best = pass_win[1] ? pass_running[1] : (pass_win[0] ? pass_running[0] : context_best[active_split]);
+
+endmodule

@@ -1,0 +1,52 @@
+// Forty-eight inverse accumulators, one clock gate for each chunk group of sixteen.
+module inverse_acc
+  import lfnst_slice_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic [15:0][23:0]     product,
+  input  column_tag_t           product_tag,
+
+  // RESULTS
+  output logic [47:0][15:0]     z,
+  output logic                  done,            // last row accumulated
+  output logic                  done_kernel
+);
+
+  logic [2:0][15:0][26:0] accumulator;
+
+  for (genvar group = 0; group < 3; group++) begin : g_group
+    logic enable;
+    logic group_clk;
+
+    assign enable = product_tag.valid && product_tag.inverse && product_tag.chunk == group;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    for (genvar column = 0; column < 16; column++) begin : g_column
+      always_ff @(posedge group_clk)
+        accumulator[group][column] <= (product_tag.first ? 27'sd64 : $signed(accumulator[group][column])) +
+                                      27'($signed(product[column]));
+
+      assign z[16 * group + column] = clip16(32'($signed(accumulator[group][column]) >>> 7));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      done_kernel <= 1'b0;
+    end else begin
+      done <= product_tag.valid && product_tag.inverse && product_tag.final_word;
+      done_kernel <= product_tag.kernel;
+    end
+  end
+
+endmodule

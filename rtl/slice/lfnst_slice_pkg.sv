@@ -1,0 +1,292 @@
+// Shared encodings and arithmetic of the search slice.
+package lfnst_slice_pkg;
+
+  // STRIP DESCRIPTION
+  typedef struct packed {
+    logic [7:0] cu;
+    logic [1:0] strip;
+    logic       last_strip;
+    logic [2:0] width;          // size code, side 1 << code
+    logic [2:0] height;
+    logic       transposed;
+    logic [1:0] set;
+    logic [5:0] qp;
+    logic       lf48;           // LF length 48
+    logic       lf16;           // LF length 16
+    logic       out16;          // 16 secondary outputs, else 8
+    logic [4:0] beats;
+  } strip_info_t;
+
+  // COLUMN PIPELINE TAG
+  typedef struct packed {
+    logic       valid;
+    logic       parity;         // toggles from strip to strip
+    logic       inverse;
+    logic       kernel;         // 0 kernel 1, 1 kernel 2
+    logic       split;          // context, one per split
+    logic [3:0] row;
+    logic [1:0] chunk;
+    logic       first;
+    logic       last;
+    logic       final_word;
+    logic       lf48;
+    logic [5:0] qp;
+  } column_tag_t;
+
+  // HEADER DECODE
+  function automatic logic [1:0] lfnst_set(input logic [6:0] mode);
+    if (mode <= 7'd1)
+      return 2'd0;
+    if (mode <= 7'd12)
+      return 2'd1;
+    if (mode <= 7'd23)
+      return 2'd2;
+    if (mode <= 7'd44)
+      return 2'd3;
+    if (mode <= 7'd55)
+      return 2'd2;
+    return 2'd1;
+  endfunction
+
+  function automatic strip_info_t decode_header(
+    input logic [7:0] cu,
+    input logic [1:0] strip,
+    input logic       last_strip,
+    input logic [2:0] width,
+    input logic [2:0] height,
+    input logic [6:0] mode,
+    input logic [5:0] qp
+  );
+    strip_info_t info;
+    logic [2:0] side;
+    side = (width < height) ? width : height;
+    info.cu = cu;
+    info.strip = strip;
+    info.last_strip = last_strip;
+    info.width = width;
+    info.height = height;
+    info.transposed = (mode > 7'd34);
+    info.set = lfnst_set(mode);
+    info.qp = qp;
+    info.lf48 = (side >= 3'd3);
+    info.lf16 = (side == 3'd2);
+    info.out16 = !((width == 3'd2 && height == 3'd2) || (width == 3'd3 && height == 3'd3));
+    info.beats = 5'(9'd1 << (width + height - 3'd4));
+    return info;
+  endfunction
+
+  // LF VECTOR POSITION OF A RASTER POSITION
+  // Returns {in_region, index}: whether raster position `position` of the strip is
+  // in the LF region, and which entry of x it is.
+  function automatic logic [6:0] lf_slot(
+    input logic [2:0] width,
+    input logic [2:0] height,
+    input logic       transposed,
+    input logic [7:0] position
+  );
+    logic [7:0] row;
+    logic [7:0] column;
+    logic [7:0] r;
+    logic [7:0] q;
+    logic [2:0] side;
+    logic       in_region;
+    logic [5:0] index;
+    row = position >> width;
+    column = position & ((8'd1 << width) - 8'd1);
+    r = transposed ? column : row;
+    q = transposed ? row : column;
+    side = (width < height) ? width : height;
+    in_region = 1'b0;
+    index = 6'd0;
+    if (side >= 3'd3) begin
+      in_region = (r < 8'd8) && (q < 8'd8) && !(r >= 8'd4 && q >= 8'd4);
+      index = (r < 8'd4) ? 6'(8 * r + q) : 6'(32 + 4 * (r - 8'd4) + q);
+    end else if (side == 3'd2) begin
+      in_region = (r < 8'd4) && (q < 8'd4);
+      index = 6'(4 * r + q);
+    end
+    return {in_region, index};
+  endfunction
+
+  // Lane k of any beat of any strip can only reach a few LF entries. The table
+  // lets the capture and readout muxes drop every other input.
+  function automatic logic [15:0][47:0] lf_reach();
+    logic [15:0][47:0] reach;
+    logic [6:0] slot;
+    reach = '0;
+    for (int width = 0; width < 6; width++)
+      for (int height = 0; height < 6; height++)
+        if (width + height >= 4 && width + height <= 8)
+          for (int transposed = 0; transposed < 2; transposed++)
+            for (int beat = 0; beat < (1 << (width + height - 4)); beat++)
+              for (int lane = 0; lane < 16; lane++) begin
+                slot = lf_slot(3'(width), 3'(height), 1'(transposed), 8'(16 * beat + lane));
+                if (slot[6])
+                  reach[lane][slot[5:0]] = 1'b1;
+              end
+    return reach;
+  endfunction
+
+  // SECONDARY OUTPUT AT A RASTER POSITION
+  // Returns {in_region, output}: output i sits at (i/4, i%4), or (i%4, i/4) when
+  // transposed, and only outputs below 8 exist for 4x4 and 8x8 strips.
+  function automatic logic [4:0] output_slot(
+    input logic [2:0] width,
+    input logic       transposed,
+    input logic       out16,
+    input logic [7:0] position
+  );
+    logic [7:0] row;
+    logic [7:0] column;
+    logic [4:0] index;
+    logic       in_region;
+    row = position >> width;
+    column = position & ((8'd1 << width) - 8'd1);
+    index = transposed ? 5'(4 * column + row) : 5'(4 * row + column);
+    in_region = (row < 8'd4) && (column < 8'd4) && (out16 || index < 5'd8);
+    return {in_region, index[3:0]};
+  endfunction
+
+  // QUANTIZER CONSTANTS
+  function automatic logic [3:0] qp_per(input logic [5:0] qp);
+    return 4'((12'(qp) * 12'd43) >> 8);
+  endfunction
+
+  function automatic logic [2:0] qp_rem(input logic [5:0] qp);
+    return 3'(qp - 6'(6 * qp_per(qp)));
+  endfunction
+
+  function automatic logic [14:0] quant_scale(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 15'd26214;
+      3'd1: return 15'd23302;
+      3'd2: return 15'd20560;
+      3'd3: return 15'd18396;
+      3'd4: return 15'd16384;
+      default: return 15'd14564;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] dequant_scale(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 7'd40;
+      3'd1: return 7'd45;
+      3'd2: return 7'd51;
+      3'd3: return 7'd57;
+      3'd4: return 7'd64;
+      default: return 7'd72;
+    endcase
+  endfunction
+
+  // Largest magnitude that quantizes to level 0: a*Q < 171 << (6 + per).
+  function automatic logic [9:0] zero_limit(input logic [5:0] qp);
+    logic [9:0] limit;
+    limit = 10'd0;
+    case (qp)
+      6'd8: limit = 10'd1;
+      6'd9: limit = 10'd1;
+      6'd10: limit = 10'd1;
+      6'd11: limit = 10'd1;
+      6'd12: limit = 10'd1;
+      6'd13: limit = 10'd1;
+      6'd14: limit = 10'd2;
+      6'd15: limit = 10'd2;
+      6'd16: limit = 10'd2;
+      6'd17: limit = 10'd3;
+      6'd18: limit = 10'd3;
+      6'd19: limit = 10'd3;
+      6'd20: limit = 10'd4;
+      6'd21: limit = 10'd4;
+      6'd22: limit = 10'd5;
+      6'd23: limit = 10'd6;
+      6'd24: limit = 10'd6;
+      6'd25: limit = 10'd7;
+      6'd26: limit = 10'd8;
+      6'd27: limit = 10'd9;
+      6'd28: limit = 10'd10;
+      6'd29: limit = 10'd12;
+      6'd30: limit = 10'd13;
+      6'd31: limit = 10'd15;
+      6'd32: limit = 10'd17;
+      6'd33: limit = 10'd19;
+      6'd34: limit = 10'd21;
+      6'd35: limit = 10'd24;
+      6'd36: limit = 10'd26;
+      6'd37: limit = 10'd30;
+      6'd38: limit = 10'd34;
+      6'd39: limit = 10'd38;
+      6'd40: limit = 10'd42;
+      6'd41: limit = 10'd48;
+      6'd42: limit = 10'd53;
+      6'd43: limit = 10'd60;
+      6'd44: limit = 10'd68;
+      6'd45: limit = 10'd76;
+      6'd46: limit = 10'd85;
+      6'd47: limit = 10'd96;
+      6'd48: limit = 10'd106;
+      6'd49: limit = 10'd120;
+      6'd50: limit = 10'd136;
+      6'd51: limit = 10'd152;
+      6'd52: limit = 10'd170;
+      6'd53: limit = 10'd192;
+      6'd54: limit = 10'd213;
+      6'd55: limit = 10'd240;
+      6'd56: limit = 10'd272;
+      6'd57: limit = 10'd304;
+      6'd58: limit = 10'd341;
+      6'd59: limit = 10'd384;
+      6'd60: limit = 10'd427;
+      6'd61: limit = 10'd480;
+      6'd62: limit = 10'd545;
+      6'd63: limit = 10'd609;
+      default: limit = 10'd0;
+    endcase
+    return limit;
+  endfunction
+
+  function automatic logic [19:0] lagrange(input logic [5:0] qp);
+    logic [3:0]  per;
+    logic [6:0]  scale;
+    logic [33:0] wide;
+    logic [20:0] value;
+    per = qp_per(qp);
+    scale = dequant_scale(qp_rem(qp));
+    wide = 34'(14'(scale) * 14'(scale)) << (2 * per);
+    value = 21'(wide >> 13);
+    return (value == 21'd0) ? 20'd1 : value[19:0];
+  endfunction
+
+  // Magnitude of dequant(level) for a level magnitude.
+  function automatic logic [14:0] dequant_magnitude(input logic [14:0] magnitude, input logic [5:0] qp);
+    logic [3:0]  per;
+    logic [21:0] product;
+    logic [25:0] scaled;
+    per = qp_per(qp);
+    // (m*D << per + 32) >> 6 is m*D << (per - 6) above per 5, and
+    // (m*D + (1 << (5 - per))) >> (6 - per) below it.
+    product = 22'(magnitude * dequant_scale(qp_rem(qp)));
+    if (per >= 4'd6)
+      scaled = 26'(product) << (per - 4'd6);
+    else
+      scaled = 26'((product + (22'd1 << (4'd5 - per))) >> (4'd6 - per));
+    return (scaled > 26'd32767) ? 15'd32767 : scaled[14:0];
+  endfunction
+
+  function automatic logic [4:0] level_rate(input logic [14:0] magnitude);
+    logic [4:0] length;
+    length = 5'd0;
+    for (int bit_index = 0; bit_index < 15; bit_index++)
+      if (magnitude[bit_index])
+        length = 5'(bit_index + 1);
+    return (length == 5'd0) ? 5'd1 : 5'(2 * length + 1);
+  endfunction
+
+  function automatic logic signed [15:0] clip16(input logic signed [31:0] value);
+    if (value > 32'sd32767)
+      return 16'sd32767;
+    if (value < -32'sd32768)
+      return -16'sd32768;
+    return value[15:0];
+  endfunction
+
+endpackage

@@ -1,0 +1,437 @@
+// Output of a decided strip: replay, recon beats, level words, HF cost and split totals.
+module output_stage
+  import lfnst_slice_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // DECIDED STRIP
+  input  logic                       record_valid,
+  output logic                       record_ready,
+  input  logic                       record_split,
+  input  logic [1:0]                 record_index,
+  input  logic [47:0]                record_best,
+  input  logic                       record_sequence,
+  input  strip_info_t                record_info,
+  output logic [1:0]                 level_lock,
+
+  // LEVELS AND INVERSE RESULTS
+  input  logic [1:0][15:0][15:0]     levels,
+  input  logic [47:0][15:0]          z,
+  input  logic                       z_complete,
+  input  logic                       z_kernel,
+  input  logic                       z_owner,
+  output logic                       z_release,
+
+  // SHARED QUANTIZER LANES
+  input  logic                       lanes_busy,
+  output logic                       lanes_request,
+  output logic [5:0]                 lanes_qp,
+  output logic [3:0][15:0]           lanes_value,
+  input  logic [3:0][15:0]           lanes_level,
+  input  logic [3:0][15:0]           lanes_recon,
+  input  logic [3:0][39:0]           lanes_term,
+
+  // REPLAY
+  input  logic                       replay_valid,
+  input  logic [255:0]               replay_data,
+  output logic                       fetch_valid,
+  output logic                       fetch_split,
+
+  // RECON BEATS
+  output logic                       rec_valid,
+  input  logic                       rec_ready,
+  output logic [255:0]               rec_data,
+  output logic [7:0]                 rec_cu,
+  output logic                       rec_split,
+  output logic [1:0]                 rec_strip,
+  output logic [3:0]                 rec_beat,
+  output logic                       rec_last,
+
+  // LEVEL WORDS
+  output logic                       write_valid,
+  output logic                       write_split,
+  output logic [7:0]                 write_address,
+  output logic [63:0]                write_data,
+  output logic                       check_split,
+  output logic [7:0]                 check_address,
+  input  logic                       check_free,
+  output logic                       complete_valid,
+  output logic [7:0]                 complete_cu,
+  output logic [8:0]                 complete_words,
+  input  logic [1:0]                 held_free,
+
+  // SPLIT TOTALS
+  output logic                       dec_valid,
+  output logic                       dec_split,
+  output logic [7:0]                 dec_cu,
+  output logic [47:0]                dec_total,
+  output logic [1:0]                 dec_strips,
+  output logic [7:0]                 dec_index
+);
+
+  localparam logic [15:0][47:0] REACH = lf_reach();
+
+  localparam logic [1:0] HOLD_EMPTY = 2'd0;
+  localparam logic [1:0] HOLD_FULL = 2'd1;
+  localparam logic [1:0] HOLD_WAIT = 2'd2;
+  localparam logic [1:0] HOLD_DONE = 2'd3;
+
+  // SLOT
+  logic        slot_valid;
+  logic        slot_split;
+  logic [1:0]  slot_index;
+  logic        slot_sequence;
+  strip_info_t slot_info;
+  logic        slot_kernel;
+  logic        strip_end;
+
+  assign record_ready = !slot_valid;
+  assign slot_kernel = (slot_index == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_valid <= 1'b0;
+    else if (record_valid)
+      slot_valid <= 1'b1;
+    else if (strip_end)
+      slot_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      slot_split <= record_split;
+      slot_index <= record_index;
+      slot_sequence <= record_sequence;
+      slot_info <= record_info;
+    end
+  end
+
+  // STRIP COST START
+  // The HF sum starts at best + 1 + (L - N) * lambda, so it ends as the strip total.
+  logic [19:0] record_lambda;
+  logic [47:0] record_offset;
+
+  assign record_lambda = lagrange(record_info.qp);
+
+  always_comb begin
+    if (record_info.lf48 && record_info.out16)
+      record_offset = 48'd1 + (48'(record_lambda) << 5);
+    else if (record_info.lf48)
+      record_offset = 48'd1 + (48'(record_lambda) << 5) + (48'(record_lambda) << 3);
+    else if (record_info.lf16 && !record_info.out16)
+      record_offset = 48'd1 + (48'(record_lambda) << 3);
+    else
+      record_offset = 48'd1;
+  end
+
+  // REPLAY REQUESTS
+  // One pulse asks for one beat. At most two beats are held or on their way.
+  logic [1:0][255:0] hold;
+  logic [1:0][1:0]   hold_state;
+  logic              hold_write;
+  logic              hold_process;
+  logic              hold_out;
+  logic [4:0]        requested;
+  logic [4:0]        arrived;
+  logic [1:0]        occupied;
+  logic              request;
+
+  assign occupied = 2'(hold_state[0] != HOLD_EMPTY) + 2'(hold_state[1] != HOLD_EMPTY);
+  assign request = slot_valid && requested != slot_info.beats &&
+                   (3'(requested - arrived) + 3'(occupied)) < 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_split <= 1'b0;
+    end else begin
+      fetch_valid <= request;
+      fetch_split <= slot_split;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_valid) begin
+      requested <= 5'd0;
+      arrived <= 5'd0;
+    end else begin
+      if (request)
+        requested <= requested + 5'd1;
+      if (replay_valid)
+        arrived <= arrived + 5'd1;
+    end
+  end
+
+  // LANE LOOP
+  logic [4:0]  process_beat;
+  logic [1:0]  quarter;
+  logic        quarter_issue;
+  logic [7:0]  quarter_address;
+  logic [3:0]  quarter_hf;
+  logic [8:0]  split_offset_words;
+  logic [1:0][8:0] split_offset;
+
+  assign split_offset_words = split_offset[slot_split];
+  assign quarter_address = 8'(split_offset_words + {process_beat, quarter});
+  assign check_split = slot_split;
+  assign check_address = quarter_address;
+  assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free;
+  assign lanes_request = quarter_issue;
+  assign lanes_qp = slot_info.qp;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_quarter
+    logic [6:0] slot;
+    assign lanes_value[lane] = hold[hold_process][64 * quarter + 16 * lane +: 16];
+    assign slot = lf_slot(slot_info.width, slot_info.height, slot_info.transposed,
+                          {process_beat[3:0], quarter, 2'(lane)});
+    assign quarter_hf[lane] = !slot[6];
+  end
+
+  // Lane results come back one, two and three cycles after the issue.
+  logic        flight_valid_a;
+  logic        flight_valid_b;
+  logic        flight_valid_c;
+  logic [1:0]  flight_quarter_a;
+  logic [1:0]  flight_quarter_b;
+  logic        flight_hold_a;
+  logic        flight_hold_b;
+  logic [4:0]  flight_beat_a;
+  logic [7:0]  flight_address_a;
+  logic [3:0]  flight_hf_a;
+  logic [3:0]  flight_hf_b;
+  logic [3:0]  flight_hf_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid_a <= 1'b0;
+      flight_valid_b <= 1'b0;
+      flight_valid_c <= 1'b0;
+    end else begin
+      flight_valid_a <= quarter_issue;
+      flight_valid_b <= flight_valid_a;
+      flight_valid_c <= flight_valid_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_quarter_a <= quarter;
+    flight_quarter_b <= flight_quarter_a;
+    flight_hold_a <= hold_process;
+    flight_hold_b <= flight_hold_a;
+    flight_beat_a <= process_beat;
+    flight_address_a <= quarter_address;
+    flight_hf_a <= quarter_hf;
+    flight_hf_b <= flight_hf_a;
+    flight_hf_c <= flight_hf_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_valid) begin
+      process_beat <= 5'd0;
+      quarter <= 2'd0;
+      hold_process <= 1'b0;
+    end else if (quarter_issue) begin
+      quarter <= quarter + 2'd1;
+      if (quarter == 2'd3) begin
+        process_beat <= process_beat + 5'd1;
+        hold_process <= !hold_process;
+      end
+    end
+  end
+
+  logic lane_done;
+
+  assign lane_done = slot_valid && process_beat == slot_info.beats && !flight_valid_a && !flight_valid_b &&
+                     !flight_valid_c;
+
+  // HOLDS
+  logic recon_landing;
+  logic out_take;
+
+  assign recon_landing = flight_valid_b && slot_index == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_valid) begin
+      hold_write <= 1'b0;
+      hold_out <= 1'b0;
+      hold_state <= {HOLD_EMPTY, HOLD_EMPTY};
+    end else begin
+      if (replay_valid) begin
+        hold_state[hold_write] <= HOLD_FULL;
+        hold_write <= !hold_write;
+      end
+      if (quarter_issue && quarter == 2'd3)
+        hold_state[hold_process] <= (slot_index == 2'd0) ? HOLD_WAIT : HOLD_EMPTY;
+      if (recon_landing && flight_quarter_b == 2'd3)
+        hold_state[flight_hold_b] <= HOLD_DONE;
+      if (out_take) begin
+        hold_state[hold_out] <= HOLD_EMPTY;
+        hold_out <= !hold_out;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_hold
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      always_ff @(posedge clk) begin
+        if (replay_valid && hold_write == index)
+          hold[index][64 * part +: 64] <= replay_data[64 * part +: 64];
+        else if (recon_landing && flight_hold_b == index && flight_quarter_b == part)
+          hold[index][64 * part +: 64] <= lanes_recon;
+      end
+    end
+  end
+
+  // LEVEL WORDS
+  logic [63:0] level_word;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_level
+    logic [4:0]  slot;
+    logic [15:0] stored;
+    assign slot = output_slot(slot_info.width, slot_info.transposed, slot_info.out16,
+                              {flight_beat_a[3:0], flight_quarter_a, 2'(lane)});
+    assign stored = levels[slot_kernel][slot[3:0]];
+    always_comb begin
+      if (slot_index == 2'd0)
+        level_word[16 * lane +: 16] = lanes_level[lane];
+      else if (slot[4])
+        level_word[16 * lane +: 16] = stored[15] ? -{1'b0, stored[14:0]} : {1'b0, stored[14:0]};
+      else
+        level_word[16 * lane +: 16] = 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= flight_valid_a;
+  end
+
+  always_ff @(posedge clk) begin
+    write_split <= slot_split;
+    write_address <= flight_address_a;
+    write_data <= level_word;
+  end
+
+  // HF COST
+  logic [47:0] strip_total;
+
+  always_ff @(posedge clk) begin
+    if (record_valid)
+      strip_total <= record_best + record_offset;
+    else if (flight_valid_c)
+      strip_total <= strip_total + (flight_hf_c[0] ? 48'(lanes_term[0]) : 48'd0) +
+                     (flight_hf_c[1] ? 48'(lanes_term[1]) : 48'd0) +
+                     (flight_hf_c[2] ? 48'(lanes_term[2]) : 48'd0) +
+                     (flight_hf_c[3] ? 48'(lanes_term[3]) : 48'd0);
+  end
+
+  // RECON BEATS
+  logic [4:0]   rec_count;
+  logic         rec_free;
+  logic         z_ready;
+  logic         z_take;
+  logic [255:0] z_beat;
+
+  assign rec_free = !rec_valid || rec_ready;
+  assign z_ready = z_complete && z_owner == slot_sequence && z_kernel == slot_kernel;
+  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && rec_count != slot_info.beats && rec_free;
+  assign out_take = slot_valid && slot_index == 2'd0 && hold_state[hold_out] == HOLD_DONE && rec_free;
+  assign z_release = z_take && rec_count == slot_info.beats - 5'd1;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_z_lane
+    logic [6:0] slot;
+    assign slot = lf_slot(slot_info.width, slot_info.height, slot_info.transposed,
+                          {rec_count[3:0], 4'(lane)});
+    always_comb begin
+      z_beat[16 * lane +: 16] = 16'd0;
+      for (int entry = 0; entry < 48; entry++)
+        if (REACH[lane][entry] && slot == {1'b1, 6'(entry)})
+          z_beat[16 * lane +: 16] = z[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rec_valid <= 1'b0;
+    else if (z_take || out_take)
+      rec_valid <= 1'b1;
+    else if (rec_ready)
+      rec_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (z_take || out_take) begin
+      rec_data <= z_take ? z_beat : hold[hold_out];
+      rec_cu <= slot_info.cu;
+      rec_split <= slot_split;
+      rec_strip <= slot_info.strip;
+      rec_beat <= rec_count[3:0];
+      rec_last <= (rec_count == slot_info.beats - 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_valid)
+      rec_count <= 5'd0;
+    else if (z_take || out_take)
+      rec_count <= rec_count + 5'd1;
+  end
+
+  // STRIP END AND SPLIT TOTALS
+  logic [1:0][47:0] split_total;
+  logic [1:0][7:0]  split_index;
+  logic [47:0]      total_next;
+  logic [7:0]       index_next;
+
+  assign strip_end = lane_done && rec_count == slot_info.beats && !write_valid &&
+                     (!slot_info.last_strip || held_free[slot_split]);
+  assign total_next = split_total[slot_split] + strip_total;
+  assign index_next = split_index[slot_split] | (8'(slot_index) << (2 * slot_info.strip));
+  assign complete_valid = strip_end && slot_info.last_strip;
+  assign complete_cu = slot_info.cu;
+  assign complete_words = split_offset_words + {2'b0, slot_info.beats, 2'b0};
+
+  assign level_lock[0] = slot_valid && slot_index == 2'd1 && !lane_done;
+  assign level_lock[1] = slot_valid && slot_index == 2'd2 && !lane_done;
+
+  for (genvar split = 0; split < 2; split++) begin : g_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        split_offset[split] <= 9'd0;
+        split_total[split] <= 48'd0;
+        split_index[split] <= 8'd0;
+      end else if (strip_end && slot_split == split) begin
+        if (slot_info.last_strip) begin
+          split_offset[split] <= 9'd0;
+          split_total[split] <= 48'd0;
+          split_index[split] <= 8'd0;
+        end else begin
+          split_offset[split] <= complete_words;
+          split_total[split] <= total_next;
+          split_index[split] <= index_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dec_valid <= 1'b0;
+    else
+      dec_valid <= complete_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_valid) begin
+      dec_split <= slot_split;
+      dec_cu <= slot_info.cu;
+      dec_total <= total_next;
+      dec_strips <= slot_info.strip;
+      dec_index <= index_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// Quantize, dequantize and rate-distortion term lanes, three stages deep.
+module quant_lanes
+  import lfnst_slice_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                           clk,
+
+  // REQUEST
+  input  logic [5:0]                     qp,
+  input  logic [LANES-1:0][15:0]         value,
+  input  logic [39:0]                    term_extra,    // added to lane 0 in stage C
+
+  // STAGE A: LEVEL
+  output logic [LANES-1:0][14:0]         level_magnitude,
+  output logic [LANES-1:0]               level_negative,
+  output logic [LANES-1:0][15:0]         level,
+
+  // STAGE B: RECONSTRUCTION
+  output logic [LANES-1:0][15:0]         recon,
+
+  // STAGE C: TERM AND SQUARE
+  output logic [LANES-1:0][39:0]         term,
+  output logic [LANES-1:0][30:0]         square
+);
+
+  // STAGE A
+  logic [5:0]              qp_a;
+  logic [LANES-1:0][14:0]  magnitude_a;
+  logic [LANES-1:0]        negative_a;
+  logic [LANES-1:0][15:0]  absolute_a;
+
+  logic [3:0]  per_in;
+  logic [14:0] scale_in;
+  logic [29:0] rounding_in;
+
+  assign per_in = qp_per(qp);
+  assign scale_in = quant_scale(qp_rem(qp));
+  assign rounding_in = 30'd85 << (6 + per_in);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage_a
+    logic        negative;
+    logic [15:0] ones;
+    logic [15:0] absolute;
+    logic [29:0] product;
+    logic [29:0] shifted;
+
+    assign negative = value[lane][15];
+    assign ones = value[lane] ^ {16{negative}};
+    assign absolute = ones + 16'(negative);
+
+    // |v|*Q as (~v)*Q + Q for negative v keeps the negation off the multiplier input.
+    assign product = 30'(ones) * 30'(scale_in) + (negative ? 30'(scale_in) : 30'd0) + rounding_in;
+    assign shifted = product >> (14 + per_in);
+
+    always_ff @(posedge clk) begin
+      magnitude_a[lane] <= (shifted > 30'd32767) ? 15'd32767 : shifted[14:0];
+      negative_a[lane] <= negative;
+      absolute_a[lane] <= absolute;
+    end
+
+    assign level_magnitude[lane] = magnitude_a[lane];
+    assign level_negative[lane] = negative_a[lane];
+    assign level[lane] = negative_a[lane] ? -{1'b0, magnitude_a[lane]} : {1'b0, magnitude_a[lane]};
+  end
+
+  always_ff @(posedge clk)
+    qp_a <= qp;
+
+  // STAGE B
+  logic [5:0]              qp_b;
+  logic [LANES-1:0][14:0]  dequant_b;
+  logic [LANES-1:0][4:0]   rate_b;
+  logic [LANES-1:0]        negative_b;
+  logic [LANES-1:0][15:0]  absolute_b;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage_b
+    always_ff @(posedge clk) begin
+      dequant_b[lane] <= dequant_magnitude(magnitude_a[lane], qp_a);
+      rate_b[lane] <= (magnitude_a[lane] == 15'd0) ? 5'd1 : level_rate(magnitude_a[lane]);
+      negative_b[lane] <= negative_a[lane];
+      absolute_b[lane] <= absolute_a[lane];
+    end
+
+    assign recon[lane] = negative_b[lane] ? -{1'b0, dequant_b[lane]} : {1'b0, dequant_b[lane]};
+  end
+
+  always_ff @(posedge clk)
+    qp_b <= qp_a;
+
+  // STAGE C
+  logic [19:0] lambda_b;
+
+  assign lambda_b = lagrange(qp_b);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage_c
+    logic signed [16:0] difference;
+    logic [39:0]        extra;
+
+    assign difference = $signed({1'b0, absolute_b[lane]}) - $signed({2'b0, dequant_b[lane]});
+    assign extra = (lane == 0) ? term_extra : 40'd0;
+
+    always_ff @(posedge clk) begin
+      term[lane] <= 40'(difference * difference) + 40'(lambda_b * rate_b[lane]) + extra;
+      square[lane] <= 31'(absolute_b[lane] * absolute_b[lane]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,287 @@
+// Load of a strip into its split's context: LF capture, HF zero check and cost0.
+module strip_loader
+  import lfnst_slice_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // LOAD BEATS (REGISTERED PORT)
+  input  logic                        beat_valid,
+  input  logic [255:0]                beat_data,
+  input  logic                        beat_last,
+  input  logic                        beat_split,
+  input  strip_info_t                 beat_info,
+
+  // CONTEXTS
+  output logic [1:0][47:0][15:0]      context_x,
+  output strip_info_t [1:0]           context_info,
+  output logic [1:0]                  context_allowed,
+  output logic [1:0]                  context_cost_done,
+  output logic [1:0][47:0]            context_best,    // cost0 - 1 - (L - N) * lambda
+  output logic [1:0][35:0]            context_energy,  // sum of x squared
+
+  // ARRIVAL ORDER
+  output logic                        ready_valid,
+  output logic                        ready_split,
+  input  logic                        ready_pop,
+
+  // SHARED QUANTIZER LANES
+  output logic                        lanes_request,
+  output logic [5:0]                  lanes_qp,
+  output logic [3:0][15:0]            lanes_value,
+  input  logic [3:0][39:0]            lanes_term,
+  input  logic [3:0][30:0]            lanes_square
+);
+
+  localparam logic [15:0][47:0] REACH = lf_reach();
+
+  // BEAT POSITION
+  logic [3:0] beat_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_count <= 4'd0;
+    else if (beat_valid)
+      beat_count <= beat_last ? 4'd0 : beat_count + 4'd1;
+  end
+
+  // LF CAPTURE
+  logic [15:0][6:0] lane_slot;
+  logic [47:0]      entry_write;
+  logic [47:0][15:0] entry_value;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane_slot
+    assign lane_slot[lane] = lf_slot(beat_info.width, beat_info.height, beat_info.transposed,
+                                     {beat_count, 4'(lane)});
+  end
+
+  always_comb begin
+    entry_write = '0;
+    entry_value = '0;
+    for (int entry = 0; entry < 48; entry++)
+      for (int lane = 0; lane < 16; lane++)
+        if (REACH[lane][entry] && lane_slot[lane] == {1'b1, 6'(entry)}) begin
+          entry_write[entry] = 1'b1;
+          entry_value[entry] = beat_data[16 * lane +: 16];
+        end
+  end
+
+  for (genvar split = 0; split < 2; split++) begin : g_context
+    for (genvar entry = 0; entry < 48; entry++) begin : g_entry
+      always_ff @(posedge clk)
+        if (beat_valid && beat_split == split && entry_write[entry])
+          context_x[split][entry] <= entry_value[entry];
+    end
+
+    always_ff @(posedge clk)
+      if (beat_valid && beat_split == split)
+        context_info[split] <= beat_info;
+  end
+
+  // HF ZERO CHECK
+  logic [9:0]  limit;
+  logic [15:0] lane_nonzero;
+  logic        beat_nonzero;
+  logic [1:0]  hf_nonzero;
+
+  assign limit = zero_limit(beat_info.qp);
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_hf
+    logic [15:0] coefficient;
+    logic [15:0] magnitude;
+    assign coefficient = beat_data[16 * lane +: 16];
+    assign magnitude = coefficient[15] ? -coefficient : coefficient;
+    assign lane_nonzero[lane] = !lane_slot[lane][6] && (magnitude > 16'(limit));
+  end
+
+  assign beat_nonzero = |lane_nonzero;
+
+  for (genvar split = 0; split < 2; split++) begin : g_allowed
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hf_nonzero[split] <= 1'b0;
+        context_allowed[split] <= 1'b0;
+      end else if (beat_valid && beat_split == split) begin
+        hf_nonzero[split] <= (beat_count == 4'd0) ? beat_nonzero : (hf_nonzero[split] | beat_nonzero);
+        if (beat_last)
+          context_allowed[split] <= (beat_info.lf48 || beat_info.lf16) && !beat_nonzero &&
+                                    !((beat_count != 4'd0) && hf_nonzero[split]);
+      end
+    end
+  end
+
+  // ARRIVAL ORDER
+  // Two entries are enough because a split's next strip is only sent after
+  // the replay of its previous one.
+  logic [1:0] order_split;
+  logic [1:0] order_count;
+
+  assign ready_valid = (order_count != 2'd0);
+  assign ready_split = order_split[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= 2'd0;
+      order_split <= 2'd0;
+    end else begin
+      case ({beat_valid && beat_last, ready_pop})
+        2'b10: begin
+          order_split[order_count[0]] <= beat_split;
+          order_count <= order_count + 2'd1;
+        end
+        2'b01: begin
+          order_split[0] <= order_split[1];
+          order_count <= order_count - 2'd1;
+        end
+        2'b11: begin
+          if (order_count == 2'd1)
+            order_split[0] <= beat_split;
+          else begin
+            order_split[0] <= order_split[1];
+            order_split[1] <= beat_split;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // COST0 JOBS
+  // A job runs the LF vector through the shared lanes four entries a cycle,
+  // with priority over the output stage. Jobs run in load order, and at most
+  // one waits, because a split's next strip follows its previous one's replay.
+  logic        job_active;
+  logic        job_split;
+  logic [3:0]  job_group;
+  logic [3:0]  job_groups;
+  logic        job_queued;
+  logic        job_queued_split;
+  logic [2:0]  flight_valid;
+  logic [2:0]  flight_last;
+  logic [2:0]  flight_split;
+  logic [47:0] cost_sum;
+  logic [35:0] energy_sum;
+
+  strip_info_t job_info;
+
+  assign job_info = context_info[job_split];
+  assign job_groups = job_info.lf48 ? 4'd11 : 4'd3;
+  assign lanes_request = job_active;
+  assign lanes_qp = job_info.qp;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
+    assign lanes_value[lane] = context_x[job_split][{job_group, 2'(lane)}];
+  end
+
+  logic load_end;
+  logic load_has_lf;
+  logic job_end;
+
+  assign load_end = beat_valid && beat_last;
+  assign load_has_lf = beat_info.lf48 || beat_info.lf16;
+  assign job_end = job_active && job_group == job_groups;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      job_split <= 1'b0;
+      job_group <= 4'd0;
+      job_queued <= 1'b0;
+      job_queued_split <= 1'b0;
+    end else begin
+      if (job_active)
+        job_group <= job_group + 4'd1;
+
+      if (load_end && load_has_lf && (!job_active || job_end) && !job_queued) begin
+        job_active <= 1'b1;
+        job_split <= beat_split;
+        job_group <= 4'd0;
+      end else if (job_end && job_queued) begin
+        job_split <= job_queued_split;
+        job_group <= 4'd0;
+        job_queued <= 1'b0;
+      end else if (job_end)
+        job_active <= 1'b0;
+
+      if (load_end && load_has_lf && ((job_active && !job_end) || job_queued)) begin
+        job_queued <= 1'b1;
+        job_queued_split <= beat_split;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= 3'b000;
+      flight_last <= 3'b000;
+      flight_split <= 3'b000;
+    end else begin
+      flight_valid <= {flight_valid[1:0], job_active};
+      flight_last <= {flight_last[1:0], job_active && job_group == job_groups};
+      flight_split <= {flight_split[1:0], job_split};
+    end
+  end
+
+  // COST0 AND ENERGY SUMS
+  logic [47:0] cost_start;
+  logic [19:0] job_lambda;
+  logic [47:0] cost_next;
+  logic [35:0] energy_next;
+  logic        result_first;
+
+  strip_info_t result_info;
+
+  assign result_info = context_info[flight_split[2]];
+  assign job_lambda = lagrange(result_info.qp);
+
+  // The sum starts at -(1 + (L - N) * lambda), so it ends as cost0 - 1 - (L - N) * lambda.
+  always_comb begin
+    case ({result_info.lf48, result_info.out16})
+      2'b11: cost_start = -(48'd1 + (48'(job_lambda) << 5));
+      2'b10: cost_start = -(48'd1 + (48'(job_lambda) << 5) + (48'(job_lambda) << 3));
+      2'b00: cost_start = -(48'd1 + (48'(job_lambda) << 3));
+      default: cost_start = -48'd1;
+    endcase
+  end
+
+  assign cost_next = (result_first ? cost_start : cost_sum) + 48'(lanes_term[0]) + 48'(lanes_term[1]) +
+                     48'(lanes_term[2]) + 48'(lanes_term[3]);
+  assign energy_next = (result_first ? 36'd0 : energy_sum) + 36'(lanes_square[0]) + 36'(lanes_square[1]) +
+                       36'(lanes_square[2]) + 36'(lanes_square[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_first <= 1'b1;
+    else if (flight_valid[2])
+      result_first <= flight_last[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_valid[2]) begin
+      cost_sum <= cost_next;
+      energy_sum <= energy_next;
+    end
+  end
+
+  for (genvar split = 0; split < 2; split++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        context_cost_done[split] <= 1'b0;
+      else if (load_end && beat_split == split)
+        context_cost_done[split] <= !load_has_lf;
+      else if (flight_valid[2] && flight_last[2] && flight_split[2] == split)
+        context_cost_done[split] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_end && beat_split == split && !load_has_lf) begin
+        context_best[split] <= -48'd1;
+        context_energy[split] <= 36'd0;
+      end else if (flight_valid[2] && flight_last[2] && flight_split[2] == split) begin
+        context_best[split] <= cost_next;
+        context_energy[split] <= energy_next;
+      end
+    end
+  end
+
+endmodule
