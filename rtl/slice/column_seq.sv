@@ -30,7 +30,7 @@ module column_seq
   // INVERSE ACCUMULATORS
   input  logic                     inverse_done,
   input  logic                     inverse_done_kernel,
-  output logic                     z_complete,
+  output logic                     z_complete,       // from the cycle the last row lands
   output logic                     z_kernel,
   output logic                     z_owner,
   input  logic                     z_release,
@@ -92,6 +92,8 @@ module column_seq
   logic accumulators_busy;
   logic accumulators_mine;
   logic z_running;
+  logic z_held;
+  logic z_landing;
 
   assign accumulators_mine = accumulators_busy && (z_owner == strip_parity);
 
@@ -130,23 +132,39 @@ module column_seq
 
   assign inverse_start = issue && issue_inverse && row == 4'd0 && chunk == 2'd0;
 
+  // A strip that starts on an idle column array issues its first word at once.
+  strip_info_t next_info;
+  logic        start_issue;
+
+  assign next_info = context_info[ready_split];
+
   always_comb begin
     issue_tag = '0;
-    issue_tag.valid = issue;
-    issue_tag.parity = strip_parity;
-    issue_tag.inverse = issue_inverse;
-    issue_tag.kernel = issue_kernel;
-    issue_tag.split = active_split;
-    issue_tag.row = row;
-    issue_tag.chunk = chunk;
-    issue_tag.first = issue_inverse ? (row == 4'd0) : (chunk == 2'd0);
-    issue_tag.last = word_last;
-    issue_tag.final_word = pass_last;
-    issue_tag.lf48 = lf48;
-    issue_tag.qp = qp;
+    if (start_issue) begin
+      issue_tag.valid = 1'b1;
+      issue_tag.parity = !strip_parity;
+      issue_tag.split = ready_split;
+      issue_tag.first = 1'b1;
+      issue_tag.last = !next_info.lf48;
+      issue_tag.lf48 = next_info.lf48;
+      issue_tag.qp = next_info.qp;
+    end else begin
+      issue_tag.valid = issue;
+      issue_tag.parity = strip_parity;
+      issue_tag.inverse = issue_inverse;
+      issue_tag.kernel = issue_kernel;
+      issue_tag.split = active_split;
+      issue_tag.row = row;
+      issue_tag.chunk = chunk;
+      issue_tag.first = issue_inverse ? (row == 4'd0) : (chunk == 2'd0);
+      issue_tag.last = word_last;
+      issue_tag.final_word = pass_last;
+      issue_tag.lf48 = lf48;
+      issue_tag.qp = qp;
+    end
   end
 
-  assign issue_set = set;
+  assign issue_set = start_issue ? next_info.set : set;
   assign active_parity = strip_parity;
 
   // RECORD
@@ -158,9 +176,31 @@ module column_seq
   assign record_sequence = strip_parity;
   assign record_info = context_info[active_split];
 
-  // NEXT STRIP
-  assign ready_pop = (phase == IDLE) && ready_valid;
-  assign strip_start = ready_pop;
+  // STRIP END
+  // The next strip starts in the cycle that the current one issues its last
+  // word, so the columns see no bubble between strips.
+  logic pushed_now;
+  logic finishing;
+  logic start;
+
+  assign pushed_now = pushed || record_valid;
+
+  always_comb begin
+    case (phase)
+      IDLE: finishing = 1'b1;
+      INVERSE_TWO: finishing = pushed_now && ((squash && !pass_win[0]) ||
+                                              (issue && pass_last && pass_final[1]));
+      WAIT_TWO: finishing = pushed_now && pass_final[1] && (pass_win[1] || !pass_win[0]);
+      INVERSE_ONE: finishing = pushed_now && issue && pass_last;
+      FINISH: finishing = pushed_now;
+      default: finishing = 1'b0;
+    endcase
+  end
+
+  assign start = finishing && ready_valid;
+  assign start_issue = start && !issue && context_allowed[ready_split] && !level_lock[0];
+  assign ready_pop = start;
+  assign strip_start = start;
 
   // PHASES
   logic [3:0] row_next;
@@ -182,27 +222,27 @@ module column_seq
       lf48 <= 1'b0;
       out16 <= 1'b0;
       qp <= 6'd0;
+    end else if (start) begin
+      active_split <= ready_split;
+      allowed <= context_allowed[ready_split];
+      set <= context_info[ready_split].set;
+      lf48 <= context_info[ready_split].lf48;
+      out16 <= context_info[ready_split].out16;
+      qp <= context_info[ready_split].qp;
+      strip_parity <= !strip_parity;
+      pushed <= 1'b0;
+      row <= (start_issue && !next_info.lf48) ? 4'd1 : 4'd0;
+      chunk <= (start_issue && next_info.lf48) ? 2'd1 : 2'd0;
+      phase <= context_allowed[ready_split] ? FORWARD_ONE : FINISH;
+    end else if (finishing) begin
+      phase <= IDLE;
+      if (record_valid)
+        pushed <= 1'b1;
     end else begin
       if (record_valid)
         pushed <= 1'b1;
 
       case (phase)
-        IDLE: begin
-          if (ready_valid) begin
-            active_split <= ready_split;
-            allowed <= context_allowed[ready_split];
-            set <= context_info[ready_split].set;
-            lf48 <= context_info[ready_split].lf48;
-            out16 <= context_info[ready_split].out16;
-            qp <= context_info[ready_split].qp;
-            strip_parity <= !strip_parity;
-            pushed <= 1'b0;
-            row <= 4'd0;
-            chunk <= 2'd0;
-            phase <= context_allowed[ready_split] ? FORWARD_ONE : FINISH;
-          end
-        end
-
         FORWARD_ONE: begin
           if (pass_abort[0]) begin
             row <= 4'd0;
@@ -238,7 +278,7 @@ module column_seq
             row <= pass_last ? 4'd0 : row_next;
             chunk <= chunk_next;
             if (pass_last)
-              phase <= WAIT_TWO;
+              phase <= pass_final[1] ? FINISH : WAIT_TWO;
           end
         end
 
@@ -246,10 +286,10 @@ module column_seq
           if (pass_final[1]) begin
             row <= 4'd0;
             chunk <= 2'd0;
-            if (pass_win[1])
+            if (pass_win[1] || !pass_win[0])
               phase <= FINISH;
             else
-              phase <= pass_win[0] ? INVERSE_ONE : FINISH;
+              phase <= INVERSE_ONE;
           end
         end
 
@@ -262,12 +302,7 @@ module column_seq
           end
         end
 
-        FINISH: begin
-          if (pushed || record_valid)
-            phase <= IDLE;
-        end
-
-        default: phase <= IDLE;
+        default: ;
       endcase
     end
   end
@@ -277,40 +312,37 @@ module column_seq
   // been built from them. A late completion of a squashed run is ignored.
   logic drop_accumulators;
 
-  assign drop_accumulators = accumulators_mine && decided && index == 2'd0 && (phase == FINISH);
+  assign drop_accumulators = accumulators_mine && decided && index == 2'd0;
+  assign z_landing = inverse_done && z_running && inverse_done_kernel == z_kernel;
+  assign z_complete = z_held || z_landing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accumulators_busy <= 1'b0;
       z_running <= 1'b0;
-      z_complete <= 1'b0;
+      z_held <= 1'b0;
       z_kernel <= 1'b0;
       z_owner <= 1'b0;
     end else begin
       if (inverse_start) begin
         accumulators_busy <= 1'b1;
         z_running <= 1'b1;
-        z_complete <= 1'b0;
+        z_held <= 1'b0;
         z_kernel <= issue_kernel;
         z_owner <= strip_parity;
-      end else if (inverse_done && z_running && inverse_done_kernel == z_kernel) begin
+      end else if (z_landing) begin
         z_running <= 1'b0;
-        z_complete <= 1'b1;
+        z_held <= 1'b1;
       end
 
-      if (phase == INVERSE_TWO && squash) begin
+      if (accumulators_mine && squash && (phase == INVERSE_TWO || phase == WAIT_TWO)) begin
         z_running <= 1'b0;
-        z_complete <= 1'b0;
-      end
-
-      if (phase == WAIT_TWO && pass_final[1] && !pass_win[1]) begin
-        z_running <= 1'b0;
-        z_complete <= 1'b0;
+        z_held <= 1'b0;
       end
 
       if (z_release || drop_accumulators) begin
         accumulators_busy <= 1'b0;
-        z_complete <= 1'b0;
+        z_held <= 1'b0;
       end
     end
   end

@@ -394,8 +394,15 @@ module output_stage
   assign complete_cu = slot_info.cu;
   assign complete_words = split_offset_words + {2'b0, slot_info.beats, 2'b0};
 
-  assign level_lock[0] = slot_valid && slot_index == 2'd1 && !lane_done;
-  assign level_lock[1] = slot_valid && slot_index == 2'd2 && !lane_done;
+  // The kernel's level store is needed until the last beat that holds a
+  // secondary output (row 3) has read it.
+  logic [4:0] level_beats;
+  logic       level_reading;
+
+  assign level_beats = 5'(((9'd3 << slot_info.width) >> 4) + 9'd1);
+  assign level_reading = slot_valid && (process_beat < level_beats || (flight_valid_a && flight_beat_a < level_beats));
+  assign level_lock[0] = level_reading && slot_index == 2'd1;
+  assign level_lock[1] = level_reading && slot_index == 2'd2;
 
   for (genvar split = 0; split < 2; split++) begin : g_split
     always_ff @(posedge clk) begin
