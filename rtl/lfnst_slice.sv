@@ -141,7 +141,7 @@ module lfnst_slice
   logic [3:0][30:0] lanes_square;
 
   // LOAD
-  logic [1:0][47:0][15:0] context_x;
+  logic [95:0][15:0]      context_x;
   strip_info_t [1:0]      context_info;
   logic [1:0]             context_allowed;
   logic [1:0]             context_cost_done;
@@ -204,7 +204,7 @@ module lfnst_slice
   logic [1:0]       pass_win;
   logic [47:0]      best;
   logic [1:0][15:0] level_valid;
-  logic [1:0][15:0][15:0] levels;
+  logic [31:0][15:0]      levels;
   logic             inverse_done;
   logic             inverse_done_kernel;
   logic             z_complete;

@@ -10,8 +10,8 @@ module column_array
   input  column_tag_t                word_tag,
 
   // OPERANDS
-  input  logic [1:0][47:0][15:0]     context_x,
-  input  logic [1:0][15:0][15:0]     levels,        // sign and magnitude, per kernel
+  input  logic [95:0][15:0]          context_x,
+  input  logic [31:0][15:0]          levels,        // sign and magnitude, kernel 2 from 16
 
   // PRODUCTS
   output logic [15:0][23:0]          product,
@@ -25,7 +25,7 @@ module column_array
   logic [15:0]        level;
   logic [14:0]        magnitude;
 
-  assign level = levels[word_tag.kernel][word_tag.row];
+  assign level = levels[{word_tag.kernel, word_tag.row}];
   assign magnitude = dequant_magnitude(level[14:0], word_tag.qp);
 
   always_ff @(posedge clk) begin
@@ -48,8 +48,8 @@ module column_array
     logic signed [15:0] operand;
 
     assign coefficient[column] = operand_tag.lf48 ?
-                                 context_x[operand_tag.split][16 * operand_tag.chunk + column] :
-                                 context_x[operand_tag.split][column];
+                                 context_x[48 * operand_tag.split + 16 * operand_tag.chunk + column] :
+                                 context_x[48 * operand_tag.split + column];
     assign entry = word_operand[8 * column +: 8];
     assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
 

@@ -233,7 +233,10 @@ module column_seq
       pushed <= 1'b0;
       row <= (start_issue && !next_info.lf48) ? 4'd1 : 4'd0;
       chunk <= (start_issue && next_info.lf48) ? 2'd1 : 2'd0;
-      phase <= context_allowed[ready_split] ? FORWARD_ONE : FINISH;
+      if (context_allowed[ready_split])
+        phase <= FORWARD_ONE;
+      else
+        phase <= FINISH;
     end else if (finishing) begin
       phase <= IDLE;
       if (record_valid)
@@ -273,12 +276,18 @@ module column_seq
           if (squash) begin
             row <= 4'd0;
             chunk <= 2'd0;
-            phase <= pass_win[0] ? INVERSE_ONE : FINISH;
+            if (pass_win[0])
+              phase <= INVERSE_ONE;
+            else
+              phase <= FINISH;
           end else if (issue) begin
             row <= pass_last ? 4'd0 : row_next;
             chunk <= chunk_next;
             if (pass_last)
-              phase <= pass_final[1] ? FINISH : WAIT_TWO;
+              if (pass_final[1])
+                phase <= FINISH;
+              else
+                phase <= WAIT_TWO;
           end
         end
 

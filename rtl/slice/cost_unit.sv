@@ -18,7 +18,7 @@ module cost_unit
   input  logic [1:0][35:0]           context_energy,
 
   // LEVELS
-  output logic [1:0][15:0][15:0]     levels,         // sign and magnitude, per kernel
+  output logic [31:0][15:0]          levels,         // sign and magnitude, kernel 2 from 16
   output logic [1:0][15:0]           level_valid,
 
   // OUTCOME
@@ -84,7 +84,7 @@ module cost_unit
     for (genvar row = 0; row < 16; row++) begin : g_row
       always_ff @(posedge clk)
         if (valid_a && tag_a.kernel == kernel && tag_a.row == row)
-          levels[kernel][row] <= {lane_negative[0], lane_magnitude[0]};
+          levels[16 * kernel + row] <= {lane_negative[0], lane_magnitude[0]};
 
       always_ff @(posedge clk) begin
         if (!rst_n || strip_start)
@@ -145,14 +145,14 @@ module cost_unit
   logic               term_valid;
   logic               base_known;
   logic signed [47:0] base;
-  logic [1:0][47:0]   pass_running;
+  logic [47:0]        winner_running;
 
   assign term_valid = valid_c && !(dropping && tag_c.row != 4'd0);
 
   always_comb begin
     if (tag_c.kernel) begin
       base_known = pass_final[0];
-      base = pass_win[0] ? $signed(pass_running[0]) : $signed(context_best[active_split]);
+      base = pass_win[0] ? $signed(winner_running) : $signed(context_best[active_split]);
     end else begin
       base_known = context_cost_done[active_split];
       base = $signed(context_best[active_split]);
@@ -212,12 +212,11 @@ module cost_unit
     end
   end
 
-  for (genvar kernel = 0; kernel < 2; kernel++) begin : g_outcome
-    always_ff @(posedge clk)
-      if (term_valid && tag_c.final_word && tag_c.kernel == kernel)
-        pass_running[kernel] <= running_next;
-  end
+  // Only the winner's sum is kept: kernel 2 replaces it only by winning.
+  always_ff @(posedge clk)
+    if (term_valid && tag_c.final_word && !(resolved_next && budget_next < 0))
+      winner_running <= running_next;
 
-  assign best = pass_win[1] ? pass_running[1] : (pass_win[0] ? pass_running[0] : context_best[active_split]);
+  assign best = (pass_win[1] || pass_win[0]) ? winner_running : context_best[active_split];
 
 endmodule

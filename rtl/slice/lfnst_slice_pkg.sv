@@ -108,10 +108,10 @@ package lfnst_slice_pkg;
     return {in_region, index};
   endfunction
 
-  // Lane k of any beat of any strip can only reach a few LF entries. The table
-  // lets the capture and readout muxes drop every other input.
-  function automatic logic [15:0][47:0] lf_reach();
-    logic [15:0][47:0] reach;
+  // Lane k of any beat of any strip can only reach a few LF entries, listed in
+  // bit 48k + j. The table lets the capture and readout muxes drop the rest.
+  function automatic logic [767:0] lf_reach();
+    logic [767:0] reach;
     logic [6:0] slot;
     reach = '0;
     for (int width = 0; width < 6; width++)
@@ -122,7 +122,7 @@ package lfnst_slice_pkg;
               for (int lane = 0; lane < 16; lane++) begin
                 slot = lf_slot(3'(width), 3'(height), 1'(transposed), 8'(16 * beat + lane));
                 if (slot[6])
-                  reach[lane][slot[5:0]] = 1'b1;
+                  reach[48 * lane + slot[5:0]] = 1'b1;
               end
     return reach;
   endfunction

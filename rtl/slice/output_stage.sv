@@ -16,7 +16,7 @@ module output_stage
   output logic [1:0]                 level_lock,
 
   // LEVELS AND INVERSE RESULTS
-  input  logic [1:0][15:0][15:0]     levels,
+  input  logic [31:0][15:0]          levels,
   input  logic [47:0][15:0]          z,
   input  logic                       z_complete,
   input  logic                       z_kernel,
@@ -70,7 +70,7 @@ module output_stage
   output logic [7:0]                 dec_index
 );
 
-  localparam logic [15:0][47:0] REACH = lf_reach();
+  localparam logic [767:0] REACH = lf_reach();
 
   localparam logic [1:0] HOLD_EMPTY = 2'd0;
   localparam logic [1:0] HOLD_FULL = 2'd1;
@@ -180,9 +180,13 @@ module output_stage
   assign lanes_request = quarter_issue;
   assign lanes_qp = slot_info.qp;
 
+  logic [255:0] process_data;
+
+  assign process_data = hold[hold_process];
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_quarter
     logic [6:0] slot;
-    assign lanes_value[lane] = hold[hold_process][64 * quarter + 16 * lane +: 16];
+    assign lanes_value[lane] = process_data[64 * quarter + 16 * lane +: 16];
     assign slot = lf_slot(slot_info.width, slot_info.height, slot_info.transposed,
                           {process_beat[3:0], quarter, 2'(lane)});
     assign quarter_hf[lane] = !slot[6];
@@ -291,7 +295,7 @@ module output_stage
     logic [15:0] stored;
     assign slot = output_slot(slot_info.width, slot_info.transposed, slot_info.out16,
                               {flight_beat_a[3:0], flight_quarter_a, 2'(lane)});
-    assign stored = levels[slot_kernel][slot[3:0]];
+    assign stored = levels[{slot_kernel, slot[3:0]}];
     always_comb begin
       if (slot_index == 2'd0)
         level_word[16 * lane +: 16] = lanes_level[lane];
@@ -348,7 +352,7 @@ module output_stage
     always_comb begin
       z_beat[16 * lane +: 16] = 16'd0;
       for (int entry = 0; entry < 48; entry++)
-        if (REACH[lane][entry] && slot == {1'b1, 6'(entry)})
+        if (REACH[48 * lane + entry] && slot == {1'b1, 6'(entry)})
           z_beat[16 * lane +: 16] = z[entry];
     end
   end

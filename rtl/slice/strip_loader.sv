@@ -13,7 +13,7 @@ module strip_loader
   input  strip_info_t                 beat_info,
 
   // CONTEXTS
-  output logic [1:0][47:0][15:0]      context_x,
+  output logic [95:0][15:0]           context_x,       // entry j of split s at 48s + j
   output strip_info_t [1:0]           context_info,
   output logic [1:0]                  context_allowed,
   output logic [1:0]                  context_cost_done,
@@ -33,7 +33,7 @@ module strip_loader
   input  logic [3:0][30:0]            lanes_square
 );
 
-  localparam logic [15:0][47:0] REACH = lf_reach();
+  localparam logic [767:0] REACH = lf_reach();
 
   // BEAT POSITION
   logic [3:0] beat_count;
@@ -60,7 +60,7 @@ module strip_loader
     entry_value = '0;
     for (int entry = 0; entry < 48; entry++)
       for (int lane = 0; lane < 16; lane++)
-        if (REACH[lane][entry] && lane_slot[lane] == {1'b1, 6'(entry)}) begin
+        if (REACH[48 * lane + entry] && lane_slot[lane] == {1'b1, 6'(entry)}) begin
           entry_write[entry] = 1'b1;
           entry_value[entry] = beat_data[16 * lane +: 16];
         end
@@ -70,7 +70,7 @@ module strip_loader
     for (genvar entry = 0; entry < 48; entry++) begin : g_entry
       always_ff @(posedge clk)
         if (beat_valid && beat_split == split && entry_write[entry])
-          context_x[split][entry] <= entry_value[entry];
+          context_x[48 * split + entry] <= entry_value[entry];
     end
 
     always_ff @(posedge clk)
@@ -159,8 +159,6 @@ module strip_loader
   logic [2:0]  flight_valid;
   logic [2:0]  flight_last;
   logic [2:0]  flight_split;
-  logic [47:0] cost_sum;
-  logic [35:0] energy_sum;
 
   strip_info_t job_info;
 
@@ -170,7 +168,7 @@ module strip_loader
   assign lanes_qp = job_info.qp;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
-    assign lanes_value[lane] = context_x[job_split][{job_group, 2'(lane)}];
+    assign lanes_value[lane] = context_x[48 * job_split + {job_group, 2'(lane)}];
   end
 
   logic load_end;
@@ -244,23 +242,18 @@ module strip_loader
     endcase
   end
 
-  assign cost_next = (result_first ? cost_start : cost_sum) + 48'(lanes_term[0]) + 48'(lanes_term[1]) +
-                     48'(lanes_term[2]) + 48'(lanes_term[3]);
-  assign energy_next = (result_first ? 36'd0 : energy_sum) + 36'(lanes_square[0]) + 36'(lanes_square[1]) +
-                       36'(lanes_square[2]) + 36'(lanes_square[3]);
+  // The sums build up in the split's own result registers, which nobody reads
+  // before the job is done.
+  assign cost_next = (result_first ? cost_start : context_best[flight_split[2]]) +
+                     48'(lanes_term[0]) + 48'(lanes_term[1]) + 48'(lanes_term[2]) + 48'(lanes_term[3]);
+  assign energy_next = (result_first ? 36'd0 : context_energy[flight_split[2]]) +
+                       36'(lanes_square[0]) + 36'(lanes_square[1]) + 36'(lanes_square[2]) + 36'(lanes_square[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_first <= 1'b1;
     else if (flight_valid[2])
       result_first <= flight_last[2];
-  end
-
-  always_ff @(posedge clk) begin
-    if (flight_valid[2]) begin
-      cost_sum <= cost_next;
-      energy_sum <= energy_next;
-    end
   end
 
   for (genvar split = 0; split < 2; split++) begin : g_result
@@ -277,7 +270,7 @@ module strip_loader
       if (load_end && beat_split == split && !load_has_lf) begin
         context_best[split] <= -48'd1;
         context_energy[split] <= 36'd0;
-      end else if (flight_valid[2] && flight_last[2] && flight_split[2] == split) begin
+      end else if (flight_valid[2] && flight_split[2] == split) begin
         context_best[split] <= cost_next;
         context_energy[split] <= energy_next;
       end
