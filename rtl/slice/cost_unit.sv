@@ -219,4 +219,13 @@ module cost_unit
 
   assign best = (pass_win[1] || pass_win[0]) ? winner_running : context_best[active_split];
 
+  // CHECKS
+  // The sequencer holds kernel 1's last output until cost0 and Ex are known.
+  always_ff @(posedge clk) begin
+    if (rst_n && term_valid && tag_c.final_word)
+      assert (resolved_next);
+    if (rst_n && valid_b && tag_b.final_word)
+      assert (energy_known);
+  end
+
 endmodule

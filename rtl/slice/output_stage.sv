@@ -445,4 +445,13 @@ module output_stage
     end
   end
 
+  // CHECKS
+  // Replay beats come only for pulses sent, and always find a free hold.
+  always_ff @(posedge clk) begin
+    if (rst_n && replay_valid) begin
+      assert (arrived != requested);
+      assert (hold_state[hold_write] == HOLD_EMPTY);
+    end
+  end
+
 endmodule

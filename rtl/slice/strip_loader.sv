@@ -277,4 +277,10 @@ module strip_loader
     end
   end
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && load_end && load_has_lf)
+      assert (!(job_queued && !job_end));
+  end
+
 endmodule

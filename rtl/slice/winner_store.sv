@@ -182,4 +182,12 @@ module winner_store (
       end
   end
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && pick_valid)
+      assert (held_valid == 2'b11 && !drain_active);
+    if (rst_n && complete_valid)
+      assert (!held_valid[complete_split]);
+  end
+
 endmodule
