@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Aggregates that each level adds to
+FLOW_TARGETS :=
+CHECK_TARGETS :=
+EARLY_TARGETS :=
+
+.PHONY: all ci clean FORCE
+all: ci
+
+# CONTENT STAMPS
+# Stages depend on the stamps of their inputs. A stamp is rewritten only when
+# the file's content changes, so a touched but unchanged file redoes nothing.
+stamps = $(addprefix $(BUILD)/stamps/,$(addsuffix .md5,$(1)))
+
+$(BUILD)/stamps/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+FORCE:
+
+# Runs an openroad stage: $(1) script, $(2) build folder, $(3) log name.
+define openroad_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "openroad $(1) > $(2)/logs/$(3).log"
+	@BUILD_DIR=$(2) $(OPENROAD) $(1) > $(2)/logs/$(3).log 2>&1 || \
+	  { tail -20 $(2)/logs/$(3).log; exit 1; }
+endef
+
+# ORFS synthesis into a work folder: $(1) work folder, $(2) Verilog files.
+ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(abspath $(1)) \
+  VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+  $(abspath $(1))/results/asap7/lfnst_slice/base/1_2_yosys.v
+
+# SLICE
+SLICE := $(BUILD)/flow-slice
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lfnst_slice.json"))["files"]))')
+SLICE_SETUP := flow/slice/settings.tcl flow/common/load.tcl
+SLICE_TIMING := flow/common/timing.tcl constraints/lfnst_slice.sdc
+SLICE_SYNTH_REPORT := $(SLICE)/orfs/reports/asap7/lfnst_slice/base/synth_stat.txt
+
+.PHONY: slice-synth slice-trial slice-floorplan slice-place check-floorplan slice-early slice-image clean-slice
+
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_5_gates.odb
+slice-place: $(SLICE)/3_3_place.odb
+
+$(SLICE)/1_synth.v: $(call stamps,$(SLICE_RTL) flow/slice/config.mk flow/common/synth_summary.py)
+	rm -rf $(SLICE)/orfs
+	$(call ORFS_SYNTH,$(SLICE)/orfs,$(SLICE_RTL)) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
+	cp $(SLICE)/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
+	python3 flow/common/synth_summary.py $(SLICE_SYNTH_REPORT) | tee $(SLICE)/synth_summary.txt
+
+# The trial at 12 columns reads a run-time copy of the package.
+$(SLICE)/c12/lfnst_pkg.sv: $(call stamps,rtl/lfnst_pkg.sv)
+	@mkdir -p $(@D)
+	sed 's/COLUMNS = 16;/COLUMNS = 12;/' rtl/lfnst_pkg.sv > $@
+	grep -q 'COLUMNS = 12;' $@
+
+$(SLICE)/c12/1_synth.v: $(call stamps,$(SLICE)/c12/lfnst_pkg.sv $(SLICE_RTL) flow/slice/config.mk)
+	rm -rf $(SLICE)/c12/orfs
+	$(call ORFS_SYNTH,$(SLICE)/c12/orfs,$(patsubst rtl/lfnst_pkg.sv,$(SLICE)/c12/lfnst_pkg.sv,$(SLICE_RTL))) \
+	  > $(SLICE)/c12/synth.log 2>&1 || { tail -20 $(SLICE)/c12/synth.log; exit 1; }
+	cp $(SLICE)/c12/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
+
+slice-trial: $(SLICE)/1_synth.v $(SLICE)/c12/1_synth.v
+	@echo "COLUMNS 16"; python3 flow/common/synth_summary.py $(SLICE_SYNTH_REPORT)
+	@echo "COLUMNS 12"; python3 flow/common/synth_summary.py $(SLICE)/c12/orfs/reports/asap7/lfnst_slice/base/synth_stat.txt
+
+$(SLICE)/2_1_floorplan.odb: $(call stamps,flow/slice/floorplan.tcl flow/common/read_lef.tcl $(SLICE_SETUP) $(SLICE)/1_synth.v)
+	$(call openroad_stage,flow/slice/floorplan.tcl,$(SLICE),2_1_floorplan)
+
+$(SLICE)/2_2_macros.odb: $(call stamps,flow/slice/macros.tcl flow/slice/pins.tcl flow/common/query.tcl $(SLICE_SETUP) $(SLICE)/2_1_floorplan.odb)
+	$(call openroad_stage,flow/slice/macros.tcl,$(SLICE),2_2_macros)
+
+$(SLICE)/2_3_pdn.odb: $(call stamps,flow/slice/pdn.tcl $(SLICE_SETUP) $(SLICE)/2_2_macros.odb)
+	$(call openroad_stage,flow/slice/pdn.tcl,$(SLICE),2_3_pdn)
+
+$(SLICE)/2_4_scan.odb: $(call stamps,flow/slice/scan.tcl $(SLICE_SETUP) $(SLICE)/2_3_pdn.odb)
+	$(call openroad_stage,flow/slice/scan.tcl,$(SLICE),2_4_scan)
+
+$(SLICE)/2_5_gates.odb: $(call stamps,flow/slice/gates.tcl $(SLICE_SETUP) $(SLICE)/2_4_scan.odb)
+	$(call openroad_stage,flow/slice/gates.tcl,$(SLICE),2_5_gates)
+
+$(SLICE)/3_1_gplace.odb: $(call stamps,flow/slice/global_place.tcl flow/slice/pins.tcl flow/common/query.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/2_5_gates.odb)
+	$(call openroad_stage,flow/slice/global_place.tcl,$(SLICE),3_1_gplace)
+
+$(SLICE)/3_2_stitch.odb: $(call stamps,flow/slice/stitch.tcl $(SLICE_SETUP) $(SLICE)/3_1_gplace.odb)
+	$(call openroad_stage,flow/slice/stitch.tcl,$(SLICE),3_2_stitch)
+
+$(SLICE)/3_3_place.odb: $(call stamps,flow/slice/place.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/3_2_stitch.odb)
+	$(call openroad_stage,flow/slice/place.tcl,$(SLICE),3_3_place)
+
+check-floorplan: $(SLICE)/3_3_place.odb
+	openroad -python -exit scripts/check_floorplan.py --settings flow/slice/settings.tcl \
+	  --start $(SLICE)/2_1_floorplan.odb --placed $(SLICE)/3_3_place.odb 2>&1 | tee $(SLICE)/reports/check_floorplan.txt
+	grep -q '^FLOORPLAN PASS' $(SLICE)/reports/check_floorplan.txt
+
+slice-early: $(SLICE)/3_3_place.odb
+	signoff run signoff/lfnst_slice.toml --early $(SLICE)/3_3_place.odb
+
+slice-image: $(SLICE)/3_3_place.odb
+	openroad -python -exit flow/common/layout_image.py $(SLICE)/3_3_place.odb $(SLICE)/reports/slice_placed.png
+
+clean-slice:
+	rm -rf $(SLICE)
+
+FLOW_TARGETS += slice-place
+CHECK_TARGETS += check-floorplan
+EARLY_TARGETS += slice-early
+
+# AGGREGATES
+ci: $(FLOW_TARGETS) $(CHECK_TARGETS) $(EARLY_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/stamps $(SLICE)

@@ -1,0 +1,57 @@
+{
+  "top": "lfnst_slice",
+  "files": [
+    "rtl/lfnst_pkg.sv",
+    "rtl/slice/lfnst_slice_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/slice/adder_tree.sv",
+    "rtl/slice/column_array.sv",
+    "rtl/slice/column_seq.sv",
+    "rtl/slice/cost_unit.sv",
+    "rtl/slice/inverse_acc.sv",
+    "rtl/slice/kernel_fetch.sv",
+    "rtl/slice/output_stage.sv",
+    "rtl/slice/quant_lanes.sv",
+    "rtl/slice/strip_loader.sv",
+    "rtl/slice/winner_store.sv",
+    "rtl/lfnst_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 1.122, "target_ns": 1.122}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lfnst_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/sram_64x256.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/cdc_handshake.sv",
+      "rtl/top/coef_ingress.sv",
+      "rtl/top/core_regs.sv",
+      "rtl/top/cu_buffer.sv",
+      "rtl/top/decision_ctrl.sv",
+      "rtl/top/pipeline_stage.sv",
+      "rtl/top/rate_egress.sv",
+      "rtl/top/recon_egress.sv",
+      "rtl/top/slice_return.sv",
+      "rtl/top/strip_feeder.sv",
+      "rtl/lfnst_top.sv",
+      "tb/lfnst_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload", "+test=latency", "+test=shapes", "+test=review", "+test=stalls",
+                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_both"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lfnst_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/lfnst_slice.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

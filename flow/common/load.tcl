@@ -1,0 +1,18 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+set_thread_count 4
+
+# TIMING LIBRARIES
+# Placement and its reports are timed at the slow corner only.
+source $platform/liberty_suppressions.tcl
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}

@@ -1,0 +1,30 @@
+# DESIGN
+set design lfnst_slice
+set macros {fakeram_256x128 fakeram_256x64}
+
+# FLOORPLAN
+set core_width 205.2
+set core_height 156.6
+set core_margin 2.16
+set target_utilization 53.0
+
+# MACROS
+set macro_orientation {*u_kern1* MY *u_kern2* R0 *u_win_h* MY *u_win_v* R0}
+set macro_halo 2.0
+set winner_gap 30.24
+
+# PINS
+set pin_layers {M5 M3}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# PLACEMENT
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SCAN
+set scan_chains 10
+set scan_chain_limit 700

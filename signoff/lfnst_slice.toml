@@ -1,0 +1,44 @@
+include = "signoff/lfnst_slice.limits.toml"
+design = "designs/lfnst_slice.json"
+
+[files]
+synth = "build/flow-slice/1_synth.v"
+odb = "build/flow-slice/final.odb"
+gds = "build/flow-slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfnst_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfnst_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Slice port budgets: 40% of the period outside the slice, registered on both sides.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.449]
+output_ns = [0.0, 0.449]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, on the RTL's tied scan ports"
