@@ -256,9 +256,9 @@ module lfnst_slice
   );
 
   // COLUMN PIPELINE
-  logic [127:0]      word;
-  column_tag_t       word_tag;
-  logic [15:0][23:0] product;
+  logic [COLUMNS-1:0][7:0]  entries;
+  column_tag_t              word_tag;
+  logic [COLUMNS-1:0][23:0] product;
   column_tag_t       product_tag;
   logic signed [15:0] output_y;
   column_tag_t       output_tag;
@@ -269,7 +269,7 @@ module lfnst_slice
     .rst_n          (rst_core_n),
     .issue_tag      (issue_tag),
     .issue_set      (issue_set),
-    .word           (word),
+    .entries        (entries),
     .word_tag       (word_tag),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -283,7 +283,7 @@ module lfnst_slice
   column_array u_columns (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
-    .word        (word),
+    .entries     (entries),
     .word_tag    (word_tag),
     .context_x   (context_x),
     .levels      (levels),

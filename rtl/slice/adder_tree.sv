@@ -1,11 +1,12 @@
 // Sum of the column products in two stages, then the chunk accumulate with round and clip.
 module adder_tree
+  import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [15:0][23:0]     product,
+  input  logic [COLUMNS-1:0][23:0] product,
   input  column_tag_t           product_tag,
 
   // FORWARD OUTPUT
@@ -13,11 +14,13 @@ module adder_tree
   output column_tag_t           output_tag      // valid only on the last chunk of an output
 );
 
-  // FOUR TO ONE
-  logic [3:0][25:0] quarter;
-  column_tag_t      quarter_tag;
+  localparam int GROUPS = COLUMNS / 4;
 
-  for (genvar group = 0; group < 4; group++) begin : g_quarter
+  // FOUR TO ONE
+  logic [GROUPS-1:0][25:0] quarter;
+  column_tag_t             quarter_tag;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_quarter
     always_ff @(posedge clk)
       quarter[group] <= 26'($signed(product[4 * group])) + 26'($signed(product[4 * group + 1])) +
                         26'($signed(product[4 * group + 2])) + 26'($signed(product[4 * group + 3]));
@@ -25,11 +28,17 @@ module adder_tree
 
   // ONE
   logic [27:0] total;
+  logic [27:0] total_next;
   column_tag_t total_tag;
 
+  always_comb begin
+    total_next = 28'd0;
+    for (int group = 0; group < GROUPS; group++)
+      total_next = total_next + 28'($signed(quarter[group]));
+  end
+
   always_ff @(posedge clk)
-    total <= 28'($signed(quarter[0])) + 28'($signed(quarter[1])) + 28'($signed(quarter[2])) +
-             28'($signed(quarter[3]));
+    total <= total_next;
 
   // ACCUMULATE, ROUND AND CLIP
   logic signed [29:0] accumulator;

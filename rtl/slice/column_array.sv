@@ -1,12 +1,13 @@
 // Multiplier columns: kernel entry times LF coefficient, or times the broadcast level.
 module column_array
+  import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
 
-  // KERNEL WORD
-  input  logic [127:0]               word,
+  // KERNEL ENTRIES
+  input  logic [COLUMNS-1:0][7:0]    entries,
   input  column_tag_t                word_tag,
 
   // OPERANDS
@@ -14,12 +15,12 @@ module column_array
   input  logic [31:0][15:0]          levels,        // sign and magnitude, kernel 2 from 16
 
   // PRODUCTS
-  output logic [15:0][23:0]          product,
+  output logic [COLUMNS-1:0][23:0]   product,
   output column_tag_t                product_tag
 );
 
   // OPERAND REGISTER
-  logic [127:0]       word_operand;
+  logic [COLUMNS-1:0][7:0] entry_operand;
   logic signed [15:0] broadcast;
   column_tag_t        operand_tag;
   logic [15:0]        level;
@@ -29,7 +30,7 @@ module column_array
   assign magnitude = dequant_magnitude(level[14:0], word_tag.qp);
 
   always_ff @(posedge clk) begin
-    word_operand <= word;
+    entry_operand <= entries;
     broadcast <= level[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   end
 
@@ -41,16 +42,18 @@ module column_array
   end
 
   // MULTIPLY
-  logic [15:0][15:0] coefficient;
+  logic [COLUMNS-1:0][15:0] coefficient;
 
-  for (genvar column = 0; column < 16; column++) begin : g_column
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     logic signed [7:0]  entry;
     logic signed [15:0] operand;
+    logic [5:0]         position;
 
-    assign coefficient[column] = operand_tag.lf48 ?
-                                 context_x[48 * operand_tag.split + 16 * operand_tag.chunk + column] :
-                                 context_x[48 * operand_tag.split + column];
-    assign entry = word_operand[8 * column +: 8];
+    // Past entry 15 of a 16-entry row the kernel entry is zero, so any
+    // coefficient will do.
+    assign position = 6'(COLUMNS * operand_tag.chunk + column);
+    assign coefficient[column] = context_x[48 * operand_tag.split + (position < 6'd48 ? position : 6'd0)];
+    assign entry = entry_operand[column];
     assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
 
     always_ff @(posedge clk)

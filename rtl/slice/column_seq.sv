@@ -1,5 +1,6 @@
 // Pass sequencer of the column array: kernel 1, kernel 2, speculative inverse and squash.
 module column_seq
+  import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
 (
   input  logic                     clk,
@@ -75,7 +76,9 @@ module column_seq
   logic       pass_last;
 
   assign last_row = out16 ? 4'd15 : 4'd7;
-  assign last_chunk = lf48 ? 2'd2 : 2'd0;
+  // A row of 48 entries takes 48 / COLUMNS chunks; a row of 16 takes one
+  // chunk at 16 columns and two at 12.
+  assign last_chunk = lf48 ? 2'(48 / COLUMNS - 1) : 2'((16 + COLUMNS - 1) / COLUMNS - 1);
   assign word_last = (chunk == last_chunk);
   assign pass_last = word_last && (row == last_row);
 
@@ -145,7 +148,7 @@ module column_seq
       issue_tag.parity = !strip_parity;
       issue_tag.split = ready_split;
       issue_tag.first = 1'b1;
-      issue_tag.last = !next_info.lf48;
+      issue_tag.last = !next_info.lf48 && COLUMNS == 16;
       issue_tag.lf48 = next_info.lf48;
       issue_tag.qp = next_info.qp;
     end else begin
@@ -231,8 +234,8 @@ module column_seq
       qp <= context_info[ready_split].qp;
       strip_parity <= !strip_parity;
       pushed <= 1'b0;
-      row <= (start_issue && !next_info.lf48) ? 4'd1 : 4'd0;
-      chunk <= (start_issue && next_info.lf48) ? 2'd1 : 2'd0;
+      row <= (start_issue && !next_info.lf48 && COLUMNS == 16) ? 4'd1 : 4'd0;
+      chunk <= (start_issue && (next_info.lf48 || COLUMNS != 16)) ? 2'd1 : 2'd0;
       if (context_allowed[ready_split])
         phase <= FORWARD_ONE;
       else

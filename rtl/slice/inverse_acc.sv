@@ -1,12 +1,13 @@
 // Forty-eight inverse accumulators, one clock gate for each chunk group of sixteen.
 module inverse_acc
+  import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic [15:0][23:0]     product,
+  input  logic [COLUMNS-1:0][23:0] product,
   input  column_tag_t           product_tag,
 
   // RESULTS
@@ -15,9 +16,11 @@ module inverse_acc
   output logic                  done_kernel
 );
 
-  logic [2:0][15:0][26:0] accumulator;
+  localparam int GROUPS = 48 / COLUMNS;
 
-  for (genvar group = 0; group < 3; group++) begin : g_group
+  logic [GROUPS-1:0][COLUMNS-1:0][26:0] accumulator;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic enable;
     logic group_clk;
 
@@ -30,12 +33,12 @@ module inverse_acc
       .gated_clk (group_clk)
     );
 
-    for (genvar column = 0; column < 16; column++) begin : g_column
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
       always_ff @(posedge group_clk)
         accumulator[group][column] <= (product_tag.first ? 27'sd64 : $signed(accumulator[group][column])) +
                                       27'($signed(product[column]));
 
-      assign z[16 * group + column] = clip16(32'($signed(accumulator[group][column]) >>> 7));
+      assign z[COLUMNS * group + column] = clip16(32'($signed(accumulator[group][column]) >>> 7));
     end
   end
 

@@ -1,5 +1,6 @@
 // Kernel word address, the two kernel memories and the capture register beside them.
 module kernel_fetch
+  import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
 (
   input  logic          clk,
@@ -9,8 +10,8 @@ module kernel_fetch
   input  column_tag_t   issue_tag,
   input  logic [1:0]    issue_set,
 
-  // KERNEL WORD TO THE COLUMNS
-  output logic [127:0]  word,
+  // KERNEL ENTRIES TO THE COLUMNS
+  output logic [COLUMNS-1:0][7:0] entries,
   output column_tag_t   word_tag,
 
   // KERNEL MEMORY ACCESS
@@ -29,9 +30,15 @@ module kernel_fetch
   column_tag_t tag_read;
   column_tag_t tag_capture;
 
+  // At 12 columns chunk c of a 48-entry row reads word min(c, 2); its fourth
+  // chunk lies in the word already read, which is simply read again.
+  logic [1:0] issue_word;
+
+  assign issue_word = (issue_tag.chunk == 2'd3) ? 2'd2 : issue_tag.chunk;
+
   always_comb begin
     if (issue_tag.lf48)
-      issue_address = 8'(48 * issue_set + 3 * issue_tag.row + issue_tag.chunk);
+      issue_address = 8'(48 * issue_set + 3 * issue_tag.row + issue_word);
     else
       issue_address = 8'(192 + 16 * issue_set + issue_tag.row);
   end
@@ -83,12 +90,42 @@ module kernel_fetch
   );
 
   // CAPTURE AT THE MACROS
-  logic select_two;
-  logic access_read;
+  logic         select_two;
+  logic         access_read;
+  logic [127:0] word;
 
   always_ff @(posedge clk) begin
     select_two <= access_valid ? access_kernel : tag_read.kernel;
     word <= select_two ? data_two : data_one;
+  end
+
+  // REALIGNMENT
+  if (COLUMNS == 16) begin : g_direct
+    assign entries = word;
+  end else begin : g_realign
+    // The word before keeps the entries that a chunk takes across a word edge.
+    logic [127:0] previous;
+    logic [255:0] pair;
+
+    always_ff @(posedge clk)
+      if (tag_capture.valid)
+        previous <= word;
+
+    assign pair = {word, previous};
+
+    always_comb begin
+      entries = '0;
+      if (!word_tag.lf48)
+        entries = (word_tag.chunk == 2'd0) ? word[95:0] : {64'd0, word[127:96]};
+      else begin
+        case (word_tag.chunk)
+          2'd0: entries = word[95:0];
+          2'd1: entries = pair[191:96];
+          2'd2: entries = pair[159:64];
+          default: entries = word[127:32];
+        endcase
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
