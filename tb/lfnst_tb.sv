@@ -349,7 +349,6 @@ module lfnst_tb;
   int            launch_slice [MAX_LAUNCHES];
   bit            launch_record_checked [MAX_LAUNCHES];
   int            launch_first_seq [MAX_LAUNCHES];
-  longint        launch_rate_first_cycle [MAX_LAUNCHES];
 
   int            sent_next_beat [MAX_LAUNCHES][8];
   longint        sent_accept_first [MAX_LAUNCHES][8];
@@ -414,7 +413,6 @@ module lfnst_tb;
     launch_slice[launch] = -1;
     launch_record_checked[launch] = 1'b0;
     launch_first_seq[launch] = -1;
-    launch_rate_first_cycle[launch] = -1;
     for (int k = 0; k < 8; k++) begin
       sent_next_beat[launch][k] = 0;
       sent_accept_first[launch][k] = -1;
@@ -458,12 +456,10 @@ module lfnst_tb;
 
   // CLOCK AND RESET EDGES
   longint        cycle = 0;                     // core cycles, counted at the falling edge
-  longint        fabric_cycle = 0;
   int            edges_low = 0;                 // core rising edges with rst_core_n low
   int            edges_high = 0;                // core rising edges since rst_core_n rose
   real           core_fall_ns = -1.0e9;
   real           core_rise_ns = 1.0e18;
-  real           fabric_fall_ns = -1.0e9;
   real           fabric_rise_ns = -1.0e9;
 
   always @(posedge clk_core) begin
@@ -476,9 +472,6 @@ module lfnst_tb;
       edges_high++;
     end
   end
-
-  always @(posedge clk_fabric)
-    fabric_cycle++;
 
   function automatic bit core_outputs_must_be_low();
     if (!rst_core_n)
@@ -694,8 +687,6 @@ module lfnst_tb;
       fail($sformatf("rate_ CU %0d beat %0d (%s CU %0d): data %h, expected %h", rate_cu, n, set_name, c, rate_data, expected));
     if (rate_first != (n == 0) || rate_last != (n == cu_rate_beats(c) - 1))
       fail($sformatf("rate_ CU %0d beat %0d of %0d: rate_first %b rate_last %b", rate_cu, n, cu_rate_beats(c), rate_first, rate_last));
-    if (n == 0)
-      launch_rate_first_cycle[launch] = cycle;
     launch_rate_next[launch]++;
     if (rate_log_total < MAX_LOG) begin
       rate_log_launch[rate_log_total] = launch;
@@ -709,7 +700,6 @@ module lfnst_tb;
   int            queue_strip [$];
   int            queue_launch [$];
   bit            driver_flush = 1'b0;
-  bit            driver_hold = 1'b0;
   int            coef_gap_percent = 0;
 
   always @(posedge clk_core) begin
@@ -732,7 +722,7 @@ module lfnst_tb;
         end
       end
       if (!coef_valid || coef_fire) begin
-        if (driver_strip < 0 && queue_strip.size() > 0 && rst_core_n && !driver_hold) begin
+        if (driver_strip < 0 && queue_strip.size() > 0 && rst_core_n) begin
           driver_strip = queue_strip.pop_front();
           driver_launch = queue_launch.pop_front();
           driver_beat = 0;
@@ -807,7 +797,6 @@ module lfnst_tb;
   logic          fabric_reset_sample = 1'b1;
   real           last_start_ns = 0.0;
   real           last_end_ns = 0.0;
-  int            last_waits = 0;
 
   always @(negedge clk_fabric) begin
     fabric_ready_sample = ahb_hready;
@@ -1010,7 +999,6 @@ module lfnst_tb;
     response = single_transfer.response;
     last_start_ns = single_transfer.start_ns;
     last_end_ns = single_transfer.end_ns;
-    last_waits = single_transfer.waits;
     single_busy = 1'b0;
   endtask
 
@@ -1579,7 +1567,6 @@ module lfnst_tb;
   // just after a rising edge; returns just after the releasing one.
   task automatic fabric_reset_now(input int cycles);
     rst_fabric_n = 1'b0;
-    fabric_fall_ns = $realtime;
     repeat (cycles) fabric_edge();
     rst_fabric_n = 1'b1;
     fabric_rise_ns = $realtime;
@@ -1629,7 +1616,6 @@ module lfnst_tb;
   // Both resets from time zero for exactly the minimum length, with the clocks running.
   task automatic power_on();
     core_fall_ns = 0.0;
-    fabric_fall_ns = 0.0;
     fork
       begin
         #(RESET_NS + 0.013);
