@@ -134,7 +134,6 @@ module lfnst_slice
   // The loader's cost0 job has priority; the output stage waits for a free cycle.
   logic [3:0][15:0] output_value;
   logic [5:0]       output_qp;
-  logic             output_lanes;
   logic [3:0][15:0] lanes_level;
   logic [3:0][15:0] lanes_recon;
   logic [3:0][39:0] lanes_term;
@@ -216,7 +215,7 @@ module lfnst_slice
   logic             record_split;
   logic [1:0]       record_index;
   logic [47:0]      record_best;
-  logic             record_sequence;
+  logic             record_parity;
   strip_info_t      record_info;
   logic [1:0]       level_lock;
 
@@ -250,7 +249,7 @@ module lfnst_slice
     .record_split        (record_split),
     .record_index        (record_index),
     .record_best         (record_best),
-    .record_sequence     (record_sequence),
+    .record_parity     (record_parity),
     .record_info         (record_info),
     .level_lock          (level_lock)
   );
@@ -351,7 +350,7 @@ module lfnst_slice
     .record_split    (record_split),
     .record_index    (record_index),
     .record_best     (record_best),
-    .record_sequence (record_sequence),
+    .record_parity (record_parity),
     .record_info     (record_info),
     .level_lock      (level_lock),
     .levels          (levels),
@@ -361,7 +360,6 @@ module lfnst_slice
     .z_owner         (z_owner),
     .z_release       (z_release),
     .lanes_busy      (loader_lanes),
-    .lanes_request   (output_lanes),
     .lanes_qp        (output_qp),
     .lanes_value     (output_value),
     .lanes_level     (lanes_level),

@@ -42,7 +42,7 @@ module column_seq
   output logic                     record_split,
   output logic [1:0]               record_index,
   output logic [47:0]              record_best,
-  output logic                     record_sequence,
+  output logic                     record_parity,
   output strip_info_t              record_info,
   input  logic [1:0]               level_lock
 );
@@ -151,8 +151,8 @@ module column_seq
       issue_tag.last = !next_info.lf48 && COLUMNS == 16;
       issue_tag.lf48 = next_info.lf48;
       issue_tag.qp = next_info.qp;
-    end else begin
-      issue_tag.valid = issue;
+    end else if (issue) begin
+      issue_tag.valid = 1'b1;
       issue_tag.parity = strip_parity;
       issue_tag.inverse = issue_inverse;
       issue_tag.kernel = issue_kernel;
@@ -176,7 +176,7 @@ module column_seq
   assign record_split = active_split;
   assign record_index = index;
   assign record_best = best;
-  assign record_sequence = strip_parity;
+  assign record_parity = strip_parity;
   assign record_info = context_info[active_split];
 
   // STRIP END
@@ -286,11 +286,10 @@ module column_seq
           end else if (issue) begin
             row <= pass_last ? 4'd0 : row_next;
             chunk <= chunk_next;
-            if (pass_last)
-              if (pass_final[1])
-                phase <= FINISH;
-              else
-                phase <= WAIT_TWO;
+            if (pass_last && pass_final[1])
+              phase <= FINISH;
+            else if (pass_last)
+              phase <= WAIT_TWO;
           end
         end
 

@@ -11,7 +11,7 @@ module output_stage
   input  logic                       record_split,
   input  logic [1:0]                 record_index,
   input  logic [47:0]                record_best,
-  input  logic                       record_sequence,
+  input  logic                       record_parity,
   input  strip_info_t                record_info,
   output logic [1:0]                 level_lock,
 
@@ -25,7 +25,6 @@ module output_stage
 
   // SHARED QUANTIZER LANES
   input  logic                       lanes_busy,
-  output logic                       lanes_request,
   output logic [5:0]                 lanes_qp,
   output logic [3:0][15:0]           lanes_value,
   input  logic [3:0][15:0]           lanes_level,
@@ -81,7 +80,7 @@ module output_stage
   logic        slot_valid;
   logic        slot_split;
   logic [1:0]  slot_index;
-  logic        slot_sequence;
+  logic        slot_parity;
   strip_info_t slot_info;
   logic        slot_kernel;
   logic        strip_end;
@@ -102,7 +101,7 @@ module output_stage
     if (record_valid) begin
       slot_split <= record_split;
       slot_index <= record_index;
-      slot_sequence <= record_sequence;
+      slot_parity <= record_parity;
       slot_info <= record_info;
     end
   end
@@ -177,7 +176,6 @@ module output_stage
   assign check_split = slot_split;
   assign check_address = quarter_address;
   assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free;
-  assign lanes_request = quarter_issue;
   assign lanes_qp = slot_info.qp;
 
   logic [255:0] process_data;
@@ -340,7 +338,7 @@ module output_stage
   logic [255:0] z_beat;
 
   assign rec_free = !rec_valid || rec_ready;
-  assign z_ready = z_complete && z_owner == slot_sequence && z_kernel == slot_kernel;
+  assign z_ready = z_complete && z_owner == slot_parity && z_kernel == slot_kernel;
   assign z_take = slot_valid && slot_index != 2'd0 && z_ready && rec_count != slot_info.beats && rec_free;
   assign out_take = slot_valid && slot_index == 2'd0 && hold_state[hold_out] == HOLD_DONE && rec_free;
   assign z_release = z_take && rec_count == slot_info.beats - 5'd1;
