@@ -1634,7 +1634,7 @@ module lfnst_tb;
   endtask
 
   // A core-domain access in the first fabric cycle after a reset, then the state that
-  // a core reset leaves. With at_edge the caller is in the time step of a rising edge.
+  // a core reset leaves. With at_edge the caller is just after a rising edge.
   task automatic first_accesses_after_reset(input string what, input bit at_edge);
     logic [31:0] data;
     int response;
@@ -1646,7 +1646,7 @@ module lfnst_tb;
     read_after_core_reset(ADDR_CTRL, 32'h0, {what, ": CTRL.enable after the core reset"});
   endtask
 
-  // Called in the time step of the fabric reset's releasing edge.
+  // Called just after the releasing edge of a fabric reset.
   task automatic first_accesses_after_fabric_reset(input string what, input logic [31:0] ctrl);
     logic [31:0] data;
     int response;
