@@ -286,7 +286,7 @@ strip_width                   in   3      header
 strip_height                  in   3      header
 strip_mode                    in   7      header
 strip_qp                      in   6      header
-fetch_valid                   out  1      request one replay of a slot (pulse)
+fetch_valid                   out  1      request the next replay beat (pulse)
 fetch_split                   out  1      the slot's split
 rec_valid                     out  1      recon beat valid
 rec_ready                     in   1      top can take the beat
@@ -320,8 +320,12 @@ kw_rdata                      out  128    read data
 
 A slice has one strip slot per split in the top's CU buffer. The top sends a
 strip's load beats only when the slot is free, so the slice never stalls
-``strip_valid``. Replay beats for a fetch come in beat order, in cycles without
-a load beat for that slice. ``dec_`` reports each split's total once its last
+``strip_valid``. Each ``fetch_valid`` pulse asks for one replay beat of the
+split's slot, and the slice keeps at most two beats requested and not yet
+taken. The top answers every pulse with exactly one beat, in beat order, in a
+cycle without a load beat for that slice, and frees the slot after the strip's
+last beat has been replayed. A slice can stall its output stage on
+``rec_ready`` and then simply stops asking. ``dec_`` reports each split's total once its last
 strip has been output; when both splits of a CU have reported, the top answers
 with ``dec_pick_valid``, and the slice then drains the picked split's levels on
 ``lvl_`` (the other split's levels are discarded). The top adds the header beat
