@@ -42,17 +42,23 @@ module column_array
   end
 
   // MULTIPLY
+  localparam int CHUNKS = 48 / COLUMNS;
+
   logic [COLUMNS-1:0][15:0] coefficient;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     logic signed [7:0]  entry;
     logic signed [15:0] operand;
-    logic [5:0]         position;
 
-    // Past entry 15 of a 16-entry row the kernel entry is zero, so any
-    // coefficient will do.
-    assign position = 6'(COLUMNS * operand_tag.chunk + column);
-    assign coefficient[column] = context_x[48 * operand_tag.split + (position < 6'd48 ? position : 6'd0)];
+    // Each column sees one coefficient per chunk and split. Past entry 15 of
+    // a 16-entry row the kernel entry is zero, so that chunk takes entry 0.
+    always_comb begin
+      coefficient[column] = context_x[48 * operand_tag.split + column];
+      for (int chunk = 1; chunk < CHUNKS; chunk++)
+        if (operand_tag.chunk == chunk)
+          coefficient[column] = context_x[48 * operand_tag.split + COLUMNS * chunk + column];
+    end
+
     assign entry = entry_operand[column];
     assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
 

@@ -244,16 +244,24 @@ package lfnst_slice_pkg;
     return limit;
   endfunction
 
+  // Squares of the dequantizer scales.
+  function automatic logic [12:0] dequant_square(input logic [2:0] rem);
+    case (rem)
+      3'd0: return 13'd1600;
+      3'd1: return 13'd2025;
+      3'd2: return 13'd2601;
+      3'd3: return 13'd3249;
+      3'd4: return 13'd4096;
+      default: return 13'd5184;
+    endcase
+  endfunction
+
   function automatic logic [19:0] lagrange(input logic [5:0] qp);
-    logic [3:0]  per;
-    logic [6:0]  scale;
-    logic [33:0] wide;
-    logic [20:0] value;
-    per = qp_per(qp);
-    scale = dequant_scale(qp_rem(qp));
-    wide = 34'(14'(scale) * 14'(scale)) << (2 * per);
-    value = 21'(wide >> 13);
-    return (value == 21'd0) ? 20'd1 : value[19:0];
+    logic [32:0] wide;
+    logic [19:0] value;
+    wide = 33'(dequant_square(qp_rem(qp))) << (2 * qp_per(qp));
+    value = 20'(wide >> 13);
+    return (value == 20'd0) ? 20'd1 : value;
   endfunction
 
   // Magnitude of dequant(level) for a level magnitude.

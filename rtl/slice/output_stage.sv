@@ -371,8 +371,14 @@ module output_stage
       rec_split <= slot_split;
       rec_strip <= slot_info.strip;
       rec_beat <= rec_count[3:0];
-      rec_last <= (rec_count == slot_info.beats - 5'd1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rec_last <= 1'b0;
+    else if (z_take || out_take)
+      rec_last <= (rec_count == slot_info.beats - 5'd1);
   end
 
   always_ff @(posedge clk) begin

@@ -168,7 +168,12 @@ module strip_loader
   assign lanes_qp = job_info.qp;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
-    assign lanes_value[lane] = context_x[48 * job_split + {job_group, 2'(lane)}];
+    always_comb begin
+      lanes_value[lane] = context_x[48 * job_split + lane];
+      for (int group = 1; group < 12; group++)
+        if (job_group == group)
+          lanes_value[lane] = context_x[48 * job_split + 4 * group + lane];
+    end
   end
 
   logic load_end;

@@ -46,7 +46,6 @@ module winner_store (
   logic        drain_split;
   logic [8:0]  drain_words;
   logic [6:0]  drain_beat;
-  logic [6:0]  drain_beats;
   logic [1:0]  drain_part;
   logic        drain_active;
   logic        drain_end;
@@ -58,7 +57,6 @@ module winner_store (
   logic        assembling;
 
   assign drain_words = held_words[drain_split];
-  assign drain_beats = 7'((drain_words + 9'd2) / 9'd3);
   assign part_word = 9'(3 * drain_beat + drain_part);
   assign part_exists = part_word < drain_words;
   assign assembling = drain_active && !lvl_valid && drain_part != 2'd3;
@@ -89,7 +87,7 @@ module winner_store (
         drain_part <= drain_part + 2'd1;
         if (read_issue)
           read_count <= read_count + 9'd1;
-      end else if (drain_active && drain_part == 2'd3 && !read_landing) begin
+      end else if (drain_active && drain_part == 2'd3) begin
         lvl_valid <= 1'b1;
         drain_part <= 2'd0;
       end
@@ -103,9 +101,14 @@ module winner_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     lvl_cu <= held_cu[drain_split];
-    lvl_last <= (drain_beat == drain_beats - 7'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lvl_last <= 1'b0;
+    else
+      lvl_last <= (9'(3 * drain_beat + 3) >= drain_words);
   end
 
   // MEMORIES
