@@ -142,8 +142,9 @@ module coef_ingress
   // can be taken, and the first beat is routed from its own header. Otherwise
   // ready stays low until the waiting beat's header has been checked, and
   // rises one cycle after the grant so that replay reads already issued to
-  // that slice clear the bus mux first.
-  assign grant_waiting = (state == IDLE) & ~first_open & waiting & enable & (hit | free_found) & slot_free;
+  // that slice clear the bus mux first. No grant is made while a claim is on
+  // its way to the slot flags, because those flags are one cycle late.
+  assign grant_waiting = (state == IDLE) & ~first_open & ~claim_valid & waiting & enable & (hit | free_found) & slot_free;
   assign grant = grant_waiting | first_open;
   assign door = enable & (slot_busy == '0) & ~claim_valid & ~grant;
 

@@ -47,13 +47,11 @@ module strip_feeder
   logic [3:0]          claim_size;
   logic [3:0]          claim_last_beat;
 
-  // REPLAY ENGINES
+  // REPLAY REQUESTS
   logic [SLICES-1:0]      fetch_seen;
   logic [SLICES-1:0]      fetch_seen_split;
-  logic [1:0]             pending [SLICES];
-  logic [SLICES-1:0]      active;
-  logic [SLICES-1:0]      active_split;
-  logic [3:0]             count [SLICES];
+  logic [2:0]             owed [SLICES][2];        // beats asked for and not yet read
+  logic [3:0]             next_beat [SLICES][2];
 
   // READ ISSUE
   logic [SLICES-1:0]      candidate [2];
@@ -114,6 +112,8 @@ module strip_feeder
   end
 
   // FETCH REQUESTS
+  // Each fetch pulse asks for the next beat of the slot. The slice keeps at
+  // most two beats asked for and not yet received.
   always_ff @(posedge clk) begin
     if (!rst_n)
       fetch_seen <= '0;
@@ -123,34 +123,16 @@ module strip_feeder
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SLICES; s++)
-        pending[s] <= 2'b00;
-      active <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (!active[s] & (pending[s] != 2'b00)) begin
-          active[s] <= 1'b1;
-          active_split[s] <= ~pending[s][0];
-          pending[s][~pending[s][0]] <= 1'b0;
-        end
-        if (fetch_seen[s])
-          pending[s][fetch_seen_split[s]] <= 1'b1;
-        for (int x = 0; x < 2; x++) begin
-          if (read_valid[x] & (issue_slice[x] == 2'(s)) & issue_last[x])
-            active[s] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!active[s])
-        count[s] <= 4'd0;
       for (int x = 0; x < 2; x++) begin
-        if (read_valid[x] & (issue_slice[x] == 2'(s)))
-          count[s] <= count[s] + 4'd1;
+        if (!rst_n) begin
+          owed[s][x] <= 3'd0;
+          next_beat[s][x] <= 4'd0;
+        end else begin
+          owed[s][x] <= owed[s][x] + 3'(fetch_seen[s] & (fetch_seen_split[s] == x[0])) - 3'(read_valid[x] & (issue_slice[x] == 2'(s)));
+          if (read_valid[x] & (issue_slice[x] == 2'(s)))
+            next_beat[s][x] <= issue_last[x] ? 4'd0 : next_beat[s][x] + 4'd1;
+        end
       end
     end
   end
@@ -158,10 +140,12 @@ module strip_feeder
   // READ ISSUE
   // A read waits while the ingress writes the same memory or holds the
   // slice's bus, so a replay beat never meets a load beat at the bus mux.
+  // The vertical memory serves a slice only when it owes no horizontal
+  // beat, so one slice never gets two replay beats in one cycle.
   always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      for (int s = 0; s < SLICES; s++)
-        candidate[x][s] = active[s] & (active_split[s] == x[0]) & ~streaming[s] & ~(load_valid & (load_split == x[0]));
+    for (int s = 0; s < SLICES; s++) begin
+      candidate[0][s] = (owed[s][0] != 3'd0) & ~streaming[s] & ~(load_valid & ~load_split);
+      candidate[1][s] = (owed[s][1] != 3'd0) & (owed[s][0] == 3'd0) & ~streaming[s] & ~(load_valid & load_split);
     end
   end
 
@@ -175,8 +159,8 @@ module strip_feeder
           issue_slice[x] = 2'(pointer[x] + 2'(i));
         end
       end
-      read_addr[x] = {issue_slice[x], count[issue_slice[x]]};
-      issue_last[x] = count[issue_slice[x]] == slot_last_beat[{issue_slice[x], x[0]}];
+      read_addr[x] = {issue_slice[x], next_beat[issue_slice[x]][x]};
+      issue_last[x] = next_beat[issue_slice[x]][x] == slot_last_beat[{issue_slice[x], x[0]}];
     end
   end
 
