@@ -1,17 +1,13 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set slice_views $::env(SLICE_VIEWS)
-
-# DESIGN
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+source flow/top/settings.tcl
+source flow/common/load.tcl
+source flow/common/read_lef.tcl
+source flow/common/query.tcl
 read_lef $slice_views/lfnst_slice.lef
-read_verilog $::env(NETLIST)
-link_design lfnst_top
+read_liberty $slice_views/lfnst_slice_slow.lib
 
+# NETLIST
+read_verilog $build/1_synth.v
+link_design $design
 set block [ord::get_db_block]
 
 proc snap_up {value step} {
@@ -22,49 +18,29 @@ proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
 
-# The one hard macro whose instance name matches the pattern.
-proc macro_named {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "expected one macro matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
-
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
-  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
 # OUTLINE
 # The die is two slices and a channel wide plus the east strip, and two slices
-# high plus the band. The shorter side then grows to 1.2:1, the extra width
-# going to the east strip and the extra height to the band.
+# high plus the band. The shorter side then grows to the aspect ratio, the
+# extra width going to the east strip and the extra height to the band.
 set site_width 0.054
 set row_height 0.27
-set channel 10.0
-set band_min 50.0
-set east_min 25.0
-set keepout_size 25.0
 lassign [master_size lfnst_slice] slice_width slice_height
 lassign [master_size fakeram7_64x256] cubuf_width cubuf_height
 lassign [master_size fakeram_256x64] declog_width declog_height
 
 set slice_pitch [snap_up [expr {$slice_width + $channel}] $site_width]
-set width [expr {$slice_pitch + $slice_width + $east_min}]
-set height [expr {2 * $slice_height + $band_min}]
-if {$width < 1.2 * $height} {
-  set width [expr {1.2 * $height}]
+set width [snap_up [expr {$slice_pitch + $slice_width + $east_min}] $site_width]
+set height [snap_up [expr {2 * $slice_height + $band_min}] $row_height]
+if {$width < $aspect * $height} {
+  set width [snap_up [expr {$aspect * $height}] $site_width]
 } else {
-  set height [expr {$width / 1.2}]
+  set height [snap_up [expr {$width / $aspect}] $row_height]
 }
-set width [snap_up $width $site_width]
-set height [snap_up $height $row_height]
 
 set upper_y [snap_down [expr {$height - $slice_height}] $row_height]
 set band_bottom $slice_height
@@ -82,27 +58,25 @@ source $platform/openRoad/make_tracks.tcl
 # SLICES
 # Every slice faces the band: S0 and S1 above it with pins south, S2 and S3
 # below it mirrored so that their pins face north.
-place_macro -macro_name [[macro_named u_slice0] getName] -location [list 0 $upper_y] -orientation R0
-place_macro -macro_name [[macro_named u_slice1] getName] -location [list $slice_pitch $upper_y] -orientation R0
-place_macro -macro_name [[macro_named u_slice2] getName] -location [list 0 0] -orientation MX
-place_macro -macro_name [[macro_named u_slice3] getName] -location [list $slice_pitch 0] -orientation MX
+place_macro -macro_name [[find_macro u_slice0] getName] -location [list 0 $upper_y] -orientation R0
+place_macro -macro_name [[find_macro u_slice1] getName] -location [list $slice_pitch $upper_y] -orientation R0
+place_macro -macro_name [[find_macro u_slice2] getName] -location [list 0 0] -orientation MX
+place_macro -macro_name [[find_macro u_slice3] getName] -location [list $slice_pitch 0] -orientation MX
 
 # CU BUFFERS
 # Near the west end of the band, pins facing each other across the ingress
 # logic: u_cubuf_h mirrored with pins east, u_cubuf_v upright with pins west.
-set west_margin 5.0
-set ingress_width 20.0
 set cubuf_y [snap_down [expr {$band_middle - $cubuf_height / 2}] $row_height]
 set cubuf_h_x [snap_up $west_margin $site_width]
 set cubuf_v_x [snap_up [expr {$cubuf_h_x + $cubuf_width + $ingress_width}] $site_width]
-place_macro -macro_name [[macro_named *cubuf_h*] getName] -location [list $cubuf_h_x $cubuf_y] -orientation MY
-place_macro -macro_name [[macro_named *cubuf_v*] getName] -location [list $cubuf_v_x $cubuf_y] -orientation R0
+place_macro -macro_name [[find_macro *u_cubuf_h*] getName] -location [list $cubuf_h_x $cubuf_y] -orientation MY
+place_macro -macro_name [[find_macro *u_cubuf_v*] getName] -location [list $cubuf_v_x $cubuf_y] -orientation R0
 
 # DECISION LOG
 # Against the east edge at the height of the band, pins west toward decision_ctrl.
 set declog_x [snap_down [expr {$width - $declog_width - 1.0}] $site_width]
 set declog_y [snap_down [expr {$band_middle - $declog_height / 2}] $row_height]
-place_macro -macro_name [[macro_named *declog*] getName] -location [list $declog_x $declog_y] -orientation R0
+place_macro -macro_name [[find_macro *u_declog*] getName] -location [list $declog_x $declog_y] -orientation R0
 
 # KEEP-OUT
 # The die's process monitor sits in the northeast corner: nothing is placed
@@ -117,12 +91,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # ROWS AND TAPS
-# Rows are cut here, 2 um clear of every macro and clear of the keep-out.
+# Rows are cut here, a halo clear of every macro and clear of the keep-out.
 # tapcell's own cut leaves rows under a slice where its halo overlaps a
 # memory's halo, as it does across the narrow gaps of the band. The rows on
 # the south and north edges go too, so that the outer rails and their vias
 # stay inside the die.
-set halo [ord::microns_to_dbu 2.0]
+set halo [ord::microns_to_dbu $macro_halo]
 set obstacles [list [list $x1 $y1 $x2 $y2]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -180,15 +154,30 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
-# coef_, recon_ and the core clock and reset enter the band from the west,
-# rate_ leaves from the east strip below the keep-out, and the AHB port, the
-# fabric clock and reset and the scan pins sit on the south edge of the east strip.
-set west_pins [get_ports {coef_* recon_* clk_core rst_core_n}]
-set east_pins [get_ports rate_*]
-set south_pins [get_ports {ahb_* clk_fabric rst_fabric_n scan_*}]
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" 0 [expr {$height - $keepout_size}]]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $east_left $width]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# coef_, recon_ and the core clock and reset enter the band from the west, and
+# rate_ leaves from the east strip below the keep-out. The AHB port, the fabric
+# clock and reset, scan_en and the top's own chains sit on the south edge of
+# the east strip. The slice chains use the south end of the channel between
+# S2 and S3, where rows run up to the band for their buffers.
+set slice_scan {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend slice_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set top_scan {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $slice_scan} {
+    lappend top_scan [get_full_name $port]
+  }
+}
+set_io_pin_constraint -pin_names [get_ports {coef_* recon_* clk_core rst_core_n}] \
+  -region [format "left:%.3f-%.3f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names [get_ports rate_*] \
+  -region [format "right:%.3f-%.3f" 0 [expr {$height - $keepout_size}]]
+set_io_pin_constraint -pin_names [concat [get_ports {ahb_* clk_fabric rst_fabric_n scan_en}] $top_scan] \
+  -region [format "bottom:%.3f-%.3f" $east_left $width]
+set_io_pin_constraint -pin_names $slice_scan \
+  -region [format "bottom:%.3f-%.3f" $slice_width $slice_pitch]
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers
 
-write_db $::env(OUT)
+report_design_area
+write_db $build/2_1_floorplan.odb

@@ -1,8 +1,10 @@
-read_db $::env(IN)
+source flow/top/settings.tcl
+source flow/common/load.tcl
+read_db $build/2_1_floorplan.odb
 
 # SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -20,22 +22,24 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# Default M8 to M9 arrays break the stream's via rules.
+# The default M8 to M9 arrays break the stream's via rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# The slice's supply pins are its M6 straps. pdngen's default V6 arrays put
-# cuts closer than the deck's V6 spacing, so the cut pitch is set.
-define_pdn_grid -name slice -macro -cells lfnst_slice -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+# The slice's supply pins are its M6 straps. The default V6 arrays put cuts
+# closer than the deck's V6 spacing, so the cut pitch is set.
+define_pdn_grid -name slices -macro -cells lfnst_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # MEMORIES
-# The fakeram supply pins are M4 bars across the macro, reached from the M7
-# straps above it.
-define_pdn_grid -name memory -macro -cells {fakeram7_64x256 fakeram_256x64} -voltage_domains CORE \
-  -halo {2 2 2 2}
-add_pdn_connect -grid memory -layers {M4 M7}
+# The memories bring VDD and VSS as M4 bars across their full width. The M7
+# straps above cross them and drop straight onto them, which leaves M5 and
+# M6 over the memories to the buses.
+define_pdn_grid -name memories -macro -cells $macros -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M7}
 
 pdngen
-
-write_db $::env(OUT)
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/2_2_pdn.odb

@@ -1,9 +1,13 @@
-read_db $::env(IN)
-source [file dirname [info script]]/views.tcl
-read_sdc $::env(SDC)
+source flow/top/settings.tcl
+source flow/common/load.tcl
+read_liberty $slice_views/lfnst_slice_slow.lib
+read_db $build/2_2_pdn.odb
+source flow/common/timing.tcl
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The platform gives M8 and M9 no resistance, which stops the power-grid
+# analysis (PSM-0021). Take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The flow leaves scan_en free so that the shift paths and the enable's own
 # tree are repaired too. Sign-off holds it in each mode.
@@ -17,27 +21,30 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 # GLOBAL PLACEMENT
 # A first pass without the pins places the logic, the pins are then assigned
 # within their edges, and the second pass places against them.
-global_placement -skip_io -density 0.55
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
-global_placement -timing_driven -routability_driven -density 0.55
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
-# DETAILED PLACEMENT
+# LEGALIZATION
+# Buffers that repair_design wants over a slice land in the nearest row, which
+# can leave a long wire between two of them. A second repair after
+# legalization buffers those wires again along rows that exist.
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# TIMING AT SS
-estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+# SUPPLY
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
-write_db $::env(OUT)
+report_timing_summary 3_1_place
+write_db $build/3_1_place.odb

@@ -1,0 +1,28 @@
+# DESIGN
+set design lfnst_top
+set macros {fakeram7_64x256 fakeram_256x64}
+set slice_views $::env(SLICE_VIEWS)
+
+# FLOORPLAN
+# Sizes in um. The die follows from the slice outline, see floorplan.tcl.
+set aspect 1.2
+set channel 10.0
+set band_min 50.0
+set east_min 25.0
+set keepout_size 25.0
+set macro_halo 2.0
+set west_margin 5.0
+set ingress_width 20.0
+
+# PINS
+set hor_pin_layers {M4 M6}
+set ver_pin_layers {M5 M7}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# PLACEMENT
+set place_density 0.55
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
