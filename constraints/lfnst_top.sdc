@@ -95,9 +95,9 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports rst_fabric_n]
 # scan_ (south)
 # Chains 0 to 45 shift on clk_core and chain 46 on clk_fabric. The tester
 # budget is a fifth of the shift period. In functional mode the pins are not
-# sampled and keep only the cycle.
+# sampled, so they get a nominal 100 ps.
 if {$sdc_mode eq "func"} {
-  set scan_budget 0
+  set scan_budget 100
 } else {
   set scan_budget 2000
 }

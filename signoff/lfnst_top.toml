@@ -1,5 +1,85 @@
-include = "signoff/lfnst_top.limits.toml"
+include = ["signoff/lfnst_top.limits.toml", "signoff/lfnst_top.bumps.toml"]
 design = "design.json"
+
+[vars]
+slice_views = "build/flow-slice/views"
+
+[files]
+synth = "build/flow-top/1_synth.v"
+odb = "build/flow-top/final.odb"
+gds = "build/flow-top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfnst_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfnst_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Reverse direction of each handshake, our own budgets beside the locked ones.
+[[timing.port]]
+name = "coef_ready"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+load_ff = 3.0
+
+[[timing.port]]
+name = "recon_ready"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rate_ready"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+
+# HRESETn comes from the bus's reset register, a fifth of the fabric period outside.
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan pins are not sampled in functional mode, so they get a nominal 100 ps there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Tester budget in shift mode, a fifth of the shift period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Every other port keeps its functional budget in shift mode, the tightest of
+# which is 450 ps.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
 
 [[macro]]
 name = "fakeram_256x128"
@@ -12,3 +92,60 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "lfnst_slice"
+lef = "$slice_views/lfnst_slice.lef"
+gds = "$slice_views/lfnst_slice.gds"
+lib = { slow = "$slice_views/lfnst_slice_slow.lib", typical = "$slice_views/lfnst_slice_typ.lib", fast = "$slice_views/lfnst_slice_fast.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, taken into the core through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "HRESETn of the fabric domain, taken into the core through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and the scan muxes bypass the synchronizers' functional inputs"
+
+# REGISTER HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.request"]
+reason = "four-phase request, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.ack"]
+reason = "four-phase acknowledge, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.sync_rst_n"]
+reason = "core reset state, read by the fabric side to answer ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.request_write", "u_handshake.request_addr", "u_handshake.request_wdata"]
+reason = "request payload, held stable from before the request rises until its acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.response_error", "u_handshake.response_rdata"]
+reason = "response payload, held stable by the core while the acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in and its chains stitched after synthesis, on the RTL's tied scan ports; the slice chains pass through"
