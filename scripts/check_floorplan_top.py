@@ -1,3 +1,4 @@
+import os
 import sys
 
 import odb
@@ -43,6 +44,10 @@ def overlaps(box, left, bottom, right, top):
 
 
 def main(path):
+    if not os.path.isfile(path):
+        print("FAIL no database at %s" % path)
+        print("FLOORPLAN FAIL")
+        return 1
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
