@@ -204,7 +204,6 @@ module lfnst_top
   cu_buffer u_cu_buffer (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
     .write_valid (load_valid),
     .write_split (load_split),
     .write_addr  ({load_slice, load_beat}),
@@ -346,26 +345,27 @@ module lfnst_top
 
   // CLOCK CROSSING
   cdc_handshake u_handshake (
-    .clk_fabric   (clk_fabric),
-    .rst_fabric_n (rst_fabric_n),
-    .fabric_start (fabric_start),
-    .fabric_write (fabric_write),
-    .fabric_addr  (fabric_addr),
-    .fabric_wdata (fabric_wdata),
-    .fabric_done  (fabric_done),
-    .fabric_error (fabric_error),
-    .fabric_rdata (fabric_rdata),
-    .core_up      (core_up),
-    .clk_core     (clk_core),
-    .core_rst_n   (core_rst_n),
-    .fabric_up    (fabric_up),
-    .core_valid   (access_valid),
-    .core_write   (access_write),
-    .core_addr    (access_addr),
-    .core_wdata   (access_wdata),
-    .core_done    (access_done),
-    .core_error   (access_error),
-    .core_rdata   (access_rdata)
+    .clk_fabric     (clk_fabric),
+    .rst_fabric_n   (rst_fabric_n),
+    .fabric_start   (fabric_start),
+    .fabric_write   (fabric_write),
+    .fabric_addr    (fabric_addr),
+    .fabric_wdata   (fabric_wdata),
+    .fabric_done    (fabric_done),
+    .fabric_error   (fabric_error),
+    .fabric_rdata   (fabric_rdata),
+    .core_up        (core_up),
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .core_rst_pin_n (rst_core_n),
+    .fabric_up      (fabric_up),
+    .core_valid     (access_valid),
+    .core_write     (access_write),
+    .core_addr      (access_addr),
+    .core_wdata     (access_wdata),
+    .core_done      (access_done),
+    .core_error     (access_error),
+    .core_rdata     (access_rdata)
   );
 
   // AHB-LITE SLAVE

@@ -68,8 +68,9 @@ module ahb_slave
         START: begin
           state <= WAIT;
         end
+        // A core reset seen as the response arrives turns it into an error.
         WAIT: begin
-          if (done & error) begin
+          if (done & (error | ~core_up)) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (done) begin

@@ -17,6 +17,7 @@ module cdc_handshake
   // CORE SIDE
   input  logic                  clk_core,
   input  logic                  core_rst_n,
+  input  logic                  core_rst_pin_n,     // rst_core_n at the pin
   input  logic                  fabric_up,          // fabric out of reset, seen in the core domain
   output logic                  core_valid,         // pulse, payload valid with it
   output logic                  core_write,
@@ -70,11 +71,14 @@ module cdc_handshake
     .sync_out (ack_seen)
   );
 
-  // Crossing: core reset state, core to fabric.
+  // Crossing: core reset state, pin to fabric. The pin is taken rather than
+  // the core's synchronized reset to see a reset one core cycle sooner. The
+  // core leaves reset two core edges after the pin rises, before this
+  // synchronizer can report it.
   sync_2ff u_core_up_sync (
     .clk      (clk_fabric),
     .rst_n    (1'b1),
-    .async_in (core_rst_n),
+    .async_in (core_rst_pin_n),
     .sync_out (core_up)
   );
 

@@ -42,11 +42,10 @@ module coef_ingress
   output logic [255:0]        load_data
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] ARM = 2'd1;
-  localparam logic [1:0] STREAM = 2'd2;
+  localparam logic IDLE = 1'b0;
+  localparam logic STREAM = 1'b1;
 
-  logic [1:0]   state;
+  logic         state;
   logic         ready;
   logic         accept;
   logic         waiting;                         // a beat is held at the port with ready low
@@ -139,12 +138,13 @@ module coef_ingress
   // GRANT
   // A strip is granted in one of two ways. With every slot free the door is
   // open: ready is high before any header is seen, because any legal strip
-  // can be taken, and the first beat is routed from its own header. Otherwise
-  // ready stays low until the waiting beat's header has been checked, and
-  // rises one cycle after the grant so that replay reads already issued to
-  // that slice clear the bus mux first. No grant is made while a claim is on
-  // its way to the slot flags, because those flags are one cycle late.
-  assign grant_waiting = (state == IDLE) & ~first_open & ~claim_valid & waiting & enable & (hit | free_found) & slot_free;
+  // can be taken, and the first beat is routed from its own header. A beat
+  // that waits when the door opens is taken through the door. Otherwise
+  // ready stays low until the waiting beat's header has been checked and
+  // rises with the grant. Replay reads already issued to that slice reach the
+  // bus mux before the first load beat does. No grant is made while a claim
+  // is on its way to the slot flags, because those flags are one cycle late.
+  assign grant_waiting = (state == IDLE) & ~ready & ~first_open & ~claim_valid & waiting & enable & (hit | free_found) & slot_free;
   assign grant = grant_waiting | first_open;
   assign door = enable & (slot_busy == '0) & ~claim_valid & ~grant;
 
@@ -162,19 +162,12 @@ module coef_ingress
         beat_count <= coef_last ? 4'd0 : beat_count + 4'd1;
       case (state)
         IDLE: begin
-          if (accept & !coef_last) begin
+          if ((accept & !coef_last) | grant_waiting) begin
             state <= STREAM;
             ready <= 1'b1;
-          end else if (grant_waiting) begin
-            state <= ARM;
-            ready <= 1'b0;
           end else begin
             ready <= door & ~accept;
           end
-        end
-        ARM: begin
-          state <= STREAM;
-          ready <= 1'b1;
         end
         default: begin
           if (accept & coef_last) begin

@@ -2,7 +2,6 @@
 module cu_buffer (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // LOAD WRITE
   input  logic              write_valid,
@@ -13,15 +12,12 @@ module cu_buffer (
   // REPLAY READ, INDEX 0 HORIZONTAL, 1 VERTICAL
   input  logic [1:0]        read_valid,
   input  logic [1:0][5:0]   read_addr,
-  output logic [1:0][255:0] read_data      // two cycles after read_valid
+  output logic [1:0][255:0] read_data      // the cycle after read_valid
 );
 
   logic [1:0]        write_here;
   logic [1:0]        enable;
   logic [1:0][5:0]   addr;
-  logic [1:0][255:0] macro_data;
-  logic [1:0]        read_done;
-  logic [1:0]        capture_clk;
 
   // PORT SELECT
   // The feeder never reads a memory in a cycle in which the ingress writes it.
@@ -40,7 +36,7 @@ module cu_buffer (
     .write      (write_here[0]),
     .addr       (addr[0]),
     .write_data (write_data),
-    .read_data  (macro_data[0])
+    .read_data  (read_data[0])
   );
 
   sram_64x256 u_cubuf_v (
@@ -49,33 +45,8 @@ module cu_buffer (
     .write      (write_here[1]),
     .addr       (addr[1]),
     .write_data (write_data),
-    .read_data  (macro_data[1])
+    .read_data  (read_data[1])
   );
-
-  // READ CAPTURE
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_done <= 2'b00;
-    else
-      read_done <= read_valid & ~write_here;
-  end
-
-  for (genvar x = 0; x < 2; x++) begin : g_capture
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (read_done[x]),
-      .scan_en   (scan_en),
-      .gated_clk (capture_clk[x])
-    );
-
-    logic [255:0] held;
-
-    always_ff @(posedge capture_clk[x]) begin
-      held <= macro_data[x];
-    end
-
-    assign read_data[x] = held;
-  end
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -52,18 +52,16 @@ module strip_feeder
   logic [SLICES-1:0]      fetch_seen_split;
   logic [2:0]             owed [SLICES][2];        // beats asked for and not yet read
   logic [3:0]             next_beat [SLICES][2];
+  logic [1:0]             asked [SLICES];          // owed beats or a request this cycle
 
   // READ ISSUE
   logic [SLICES-1:0]      candidate [2];
   logic [1:0][1:0]        pointer;
   logic [1:0][1:0]        issue_slice;
   logic [1:0]             issue_last;
-  logic [1:0]             first_valid;
-  logic [1:0][1:0]        first_slice;
-  logic [1:0]             first_last;
-  logic [1:0]             second_valid;
-  logic [1:0][1:0]        second_slice;
-  logic [1:0]             second_last;
+  logic [1:0]             read_done;             // memory output holds a replay beat
+  logic [1:0][1:0]        read_slice;
+  logic [1:0]             read_last;
 
   // SLICE BUS
   logic [SLICES-1:0]          load_here;
@@ -96,8 +94,8 @@ module strip_feeder
       busy <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
-        if (second_valid[x] & second_last[x])
-          busy[{second_slice[x], x[0]}] <= 1'b0;
+        if (read_done[x] & read_last[x])
+          busy[{read_slice[x], x[0]}] <= 1'b0;
       end
       if (claim_valid)
         busy[{claim_slice, claim_split}] <= 1'b1;
@@ -113,7 +111,8 @@ module strip_feeder
 
   // FETCH REQUESTS
   // Each fetch pulse asks for the next beat of the slot. The slice keeps at
-  // most two beats asked for and not yet received.
+  // most two beats asked for and not yet received, so the request is served
+  // in the cycle after its capture to keep that loop short.
   always_ff @(posedge clk) begin
     if (!rst_n)
       fetch_seen <= '0;
@@ -144,8 +143,10 @@ module strip_feeder
   // beat, so one slice never gets two replay beats in one cycle.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      candidate[0][s] = (owed[s][0] != 3'd0) & ~streaming[s] & ~(load_valid & ~load_split);
-      candidate[1][s] = (owed[s][1] != 3'd0) & (owed[s][0] == 3'd0) & ~streaming[s] & ~(load_valid & load_split);
+      for (int x = 0; x < 2; x++)
+        asked[s][x] = (owed[s][x] != 3'd0) | (fetch_seen[s] & (fetch_seen_split[s] == x[0]));
+      candidate[0][s] = asked[s][0] & ~streaming[s] & ~(load_valid & ~load_split);
+      candidate[1][s] = asked[s][1] & ~asked[s][0] & ~streaming[s] & ~(load_valid & load_split);
     end
   end
 
@@ -177,32 +178,27 @@ module strip_feeder
 
   // READ TRACKING
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid <= 2'b00;
-      second_valid <= 2'b00;
-    end else begin
-      first_valid <= read_valid;
-      second_valid <= first_valid;
-    end
-    first_slice <= issue_slice;
-    first_last <= issue_last;
-    second_slice <= first_slice;
-    second_last <= first_last;
+    if (!rst_n)
+      read_done <= 2'b00;
+    else
+      read_done <= read_valid;
+    read_slice <= issue_slice;
+    read_last <= issue_last;
   end
 
   // BUS MUX
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       load_here[s] = load_valid & (load_slice == 2'(s));
-      horizontal_here[s] = second_valid[0] & (second_slice[0] == 2'(s));
-      vertical_here[s] = second_valid[1] & (second_slice[1] == 2'(s));
+      horizontal_here[s] = read_done[0] & (read_slice[0] == 2'(s));
+      vertical_here[s] = read_done[1] & (read_slice[1] == 2'(s));
       bus_flags[s] = {horizontal_here[s] | vertical_here[s], load_here[s]};
       if (load_here[s])
         bus_data[s] = {load_header, load_split, load_last, load_data};
       else if (vertical_here[s])
-        bus_data[s] = {slot_header[2*s+1], 1'b1, second_last[1], read_data[1]};
+        bus_data[s] = {slot_header[2*s+1], 1'b1, read_last[1], read_data[1]};
       else
-        bus_data[s] = {slot_header[2*s], 1'b0, second_last[0], read_data[0]};
+        bus_data[s] = {slot_header[2*s], 1'b0, read_last[0], read_data[0]};
     end
   end
 
