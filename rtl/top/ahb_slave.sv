@@ -1,4 +1,4 @@
-// AHB-Lite slave in the fabric domain: decode, local ID register and core accesses through the handshake.
+// AHB-Lite slave of the fabric domain, answering ID itself and passing core registers to the handshake.
 module ahb_slave
   import lfnst_pkg::*;
 (

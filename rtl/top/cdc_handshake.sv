@@ -1,4 +1,4 @@
-// Four-phase request and acknowledge between the fabric and core clocks, with bundled payload.
+// Four-phase request and acknowledge with bundled payload between the fabric and core clocks.
 module cdc_handshake
   import lfnst_pkg::*;
 (

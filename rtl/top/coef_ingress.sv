@@ -1,4 +1,4 @@
-// Coefficient ingress: header check, CU allocation, slot claim and cut-through of the beats.
+// Coefficient ingress that allocates each CU to a slice, claims strip slots and cuts the beats through.
 module coef_ingress
   import lfnst_pkg::*;
 (
@@ -49,7 +49,7 @@ module coef_ingress
   logic         ready;
   logic         accept;
   logic         waiting;                         // a beat is held at the port with ready low
-  logic         first_open;                      // beat register holds a first beat taken with the door open
+  logic         first_unchecked;                 // beat register holds a first beat taken before its header was checked
   logic [29:0]  header;
   logic         split;
   logic         last;
@@ -58,7 +58,7 @@ module coef_ingress
   logic [3:0]   beat_index;
   logic         beat_valid;
   logic         beat_clk;
-  logic         door;
+  logic         accept_any;
 
   logic [SLICES-1:0] cu_open;
   logic [7:0]        cu_tag [SLICES];
@@ -90,11 +90,11 @@ module coef_ingress
     if (!rst_n) begin
       waiting <= 1'b0;
       beat_valid <= 1'b0;
-      first_open <= 1'b0;
+      first_unchecked <= 1'b0;
     end else begin
       waiting <= coef_valid & ~ready;
       beat_valid <= accept;
-      first_open <= accept & (state == IDLE);
+      first_unchecked <= accept & (state == IDLE);
     end
   end
 
@@ -136,17 +136,15 @@ module coef_ingress
   assign slot_free = ~slot_busy[{pick_slice, split}];
 
   // GRANT
-  // A strip is granted in one of two ways. With every slot free the door is
-  // open: ready is high before any header is seen, because any legal strip
-  // can be taken, and the first beat is routed from its own header. A beat
-  // that waits when the door opens is taken through the door. Otherwise
-  // ready stays low until the waiting beat's header has been checked and
-  // rises with the grant. Replay reads already issued to that slice reach the
-  // bus mux before the first load beat does. No grant is made while a claim
-  // is on its way to the slot flags, because those flags are one cycle late.
-  assign grant_waiting = (state == IDLE) & ~ready & ~first_open & ~claim_valid & waiting & enable & (hit | free_found) & slot_free;
-  assign grant = grant_waiting | first_open;
-  assign door = enable & (slot_busy == '0) & ~claim_valid & ~grant;
+  // While every slot is free any legal strip can be taken, so ready is held
+  // high before a header is seen and the first beat is routed from its own
+  // header. Otherwise ready stays low until the waiting beat's header has
+  // been checked, and rises with the grant. A waiting beat that meets ready
+  // high is taken without a second grant. No grant is made while a claim is
+  // on its way to the slot flags, because those flags are one cycle late.
+  assign grant_waiting = (state == IDLE) & ~ready & ~first_unchecked & ~claim_valid & waiting & enable & (hit | free_found) & slot_free;
+  assign grant = grant_waiting | first_unchecked;
+  assign accept_any = enable & (slot_busy == '0) & ~claim_valid & ~grant;
 
   // STRIP SEQUENCE
   always_ff @(posedge clk) begin
@@ -166,7 +164,7 @@ module coef_ingress
             state <= STREAM;
             ready <= 1'b1;
           end else begin
-            ready <= door & ~accept;
+            ready <= accept_any & ~accept;
           end
         end
         default: begin
@@ -234,7 +232,7 @@ module coef_ingress
 
   // LOAD BEAT
   assign load_valid = beat_valid;
-  assign load_slice = first_open ? pick_slice : target;
+  assign load_slice = first_unchecked ? pick_slice : target;
   assign load_split = split;
   assign load_beat = beat_index;
   assign load_last = last;
@@ -243,7 +241,7 @@ module coef_ingress
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n)
-      assert (!first_open || ((hit | free_found) & slot_free));
+      assert (!first_unchecked || ((hit | free_found) & slot_free));
   end
 
 endmodule

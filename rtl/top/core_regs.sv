@@ -1,4 +1,4 @@
-// Core-domain registers: control, status, strip count, kernel window and decision log reads.
+// Core-domain registers for control, status, strip count, kernel window and decision log reads.
 module core_regs
   import lfnst_pkg::*;
 (
@@ -168,8 +168,8 @@ module core_regs
     end
   end
 
-  // Status reads and the error flag are formed in the access cycle; the data
-  // of log and kernel reads is selected when it returns.
+  // Register reads and the error flag are formed in the access cycle. Log and
+  // kernel read data is selected when it returns.
   always_ff @(posedge clk) begin
     if (state == IDLE && access_valid) begin
       log_high <= access_addr[2];

@@ -1,4 +1,4 @@
-// CU buffer: one 64x256 memory a split, one 16-beat strip slot a slice.
+// CU buffer with one 64x256 memory a split and one 16-beat strip slot a slice.
 module cu_buffer (
   input  logic              clk,
   input  logic              rst_n,

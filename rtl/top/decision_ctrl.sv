@@ -1,4 +1,4 @@
-// Decision control: split totals from the slices, split pick, decision log and drain request.
+// Decision control that collects split totals, picks the split, logs the decision and starts the drain.
 module decision_ctrl
   import lfnst_pkg::*;
 (

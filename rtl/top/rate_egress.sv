@@ -1,4 +1,4 @@
-// Rate egress: header beat then level beats of each picked CU, round robin over the slices.
+// Rate egress that sends each picked CU as a header beat and its level beats, round robin over the slices.
 module rate_egress
   import lfnst_pkg::*;
 (

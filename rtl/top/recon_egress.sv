@@ -1,4 +1,4 @@
-// Reconstruction egress: beat-level round robin of the four slices onto recon_.
+// Reconstruction egress that interleaves the four slices onto recon_ beat by beat.
 module recon_egress
   import lfnst_pkg::*;
 (

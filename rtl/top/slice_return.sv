@@ -1,4 +1,4 @@
-// Return channel from one slice port: credit-limited ready, capture, band stage and a two-entry buffer.
+// Return channel from one slice port with credit-limited ready, capture, band stage and a two-entry buffer.
 module slice_return #(
   parameter int WIDTH = 1,
   parameter int BAND = 0                 // 1 adds a register stage for a far slice

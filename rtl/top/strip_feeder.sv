@@ -1,4 +1,4 @@
-// Strip feeder: slot bookkeeping, replay of a slot on request, and the strip bus to each slice.
+// Strip feeder that keeps the slot flags, replays slot beats on request and drives each slice's strip bus.
 module strip_feeder
   import lfnst_pkg::*;
 (
