@@ -107,7 +107,7 @@ check-floorplan: $(SLICE)/3_3_place.odb
 	grep -q '^FLOORPLAN PASS' $(SLICE)/reports/check_floorplan.txt
 
 slice-early: $(SLICE)/3_3_place.odb
-	signoff run signoff/lfnst_slice.toml --early $(SLICE)/3_3_place.odb
+	signoff run signoff/lfnst_slice.toml --early $(SLICE)/3_3_place.odb --out $(SLICE)/early
 
 slice-image: $(SLICE)/3_3_place.odb
 	openroad -python -exit flow/common/layout_image.py $(SLICE)/3_3_place.odb $(SLICE)/reports/slice_placed.png

@@ -19,14 +19,24 @@
     "rtl/lfnst_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 1.122, "target_ns": 1.122}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.122,
+      "target_ns": 1.122
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lfnst_tb",
     "files": [
       "rtl/common/reset_sync.sv",
-      "rtl/common/sync_2ff.sv",
       "rtl/common/sram_64x256.sv",
+      "rtl/common/sync_2ff.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/cdc_handshake.sv",
       "rtl/top/coef_ingress.sv",
@@ -39,19 +49,50 @@
       "rtl/top/slice_return.sv",
       "rtl/top/strip_feeder.sv",
       "rtl/lfnst_top.sv",
-      "tb/lfnst_tb.sv"
+      "tb/lfnst_tb.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=shapes", "+test=review", "+test=stalls",
-                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_both"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shapes",
+      "+test=review",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=ahb",
+      "+test=reset_core +seed=1",
+      "+test=reset_fabric +seed=2",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lfnst_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/lfnst_slice.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/lfnst_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

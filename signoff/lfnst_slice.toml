@@ -16,12 +16,12 @@ name = "shift"
 sdc = ["constraints/lfnst_slice.sdc"]
 vars = { SDC_MODE = "shift" }
 
-# Slice port budgets: 40% of the period outside the slice, registered on both sides.
+# Slice port budgets: 40% of the period is left outside the slice in
+# every mode, with both ends registered.
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.449]
-output_ns = [0.0, 0.449]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
