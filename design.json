@@ -90,7 +90,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "lfnst_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -2352,6 +2352,16 @@ module lfnst_tb;
       end
     join_none
 
+    // Checks inside the design judge state that is random until the first
+    // core edge has taken the synchronized reset, so they start after it.
+    $assertoff;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        $asserton;
+      end
+    join_none
+
     note($sformatf("run %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period_ns));
     case (test_name)
       "workload": start_run("workload", 1'b0);
