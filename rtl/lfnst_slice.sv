@@ -338,6 +338,7 @@ module lfnst_slice
   logic [7:0]  check_address;
   logic        check_free;
   logic        complete_valid;
+  logic        complete_split;
   logic [7:0]  complete_cu;
   logic [8:0]  complete_words;
   logic [1:0]  held_free;
@@ -385,6 +386,7 @@ module lfnst_slice
     .check_address   (check_address),
     .check_free      (check_free),
     .complete_valid  (complete_valid),
+    .complete_split  (complete_split),
     .complete_cu     (complete_cu),
     .complete_words  (complete_words),
     .held_free       (held_free),
@@ -407,7 +409,7 @@ module lfnst_slice
     .check_address  (check_address),
     .check_free     (check_free),
     .complete_valid (complete_valid),
-    .complete_split (check_split),
+    .complete_split (complete_split),
     .complete_cu    (complete_cu),
     .complete_words (complete_words),
     .held_free      (held_free),

@@ -56,6 +56,7 @@ module output_stage
   output logic [7:0]                 check_address,
   input  logic                       check_free,
   output logic                       complete_valid,
+  output logic                       complete_split,
   output logic [7:0]                 complete_cu,
   output logic [8:0]                 complete_words,
   input  logic [1:0]                 held_free,
@@ -84,6 +85,7 @@ module output_stage
   strip_info_t slot_info;
   logic        slot_kernel;
   logic        strip_end;
+  logic [1:0]  finish_valid;
 
   assign record_ready = !slot_valid;
   assign slot_kernel = (slot_index == 2'd2);
@@ -175,7 +177,8 @@ module output_stage
   assign quarter_address = 8'(split_offset_words + {process_beat, quarter});
   assign check_split = slot_split;
   assign check_address = quarter_address;
-  assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free;
+  assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free &&
+                         !finish_valid[slot_split];
   assign lanes_qp = slot_info.qp;
 
   logic [255:0] process_data;
@@ -393,14 +396,12 @@ module output_stage
   logic [1:0][7:0]  split_index;
   logic [47:0]      total_next;
   logic [7:0]       index_next;
+  logic [8:0]       words_next;
 
-  assign strip_end = lane_done && rec_count == slot_info.beats && !write_valid &&
-                     (!slot_info.last_strip || held_free[slot_split]);
+  assign strip_end = lane_done && rec_count == slot_info.beats && !write_valid;
   assign total_next = split_total[slot_split] + strip_total;
   assign index_next = split_index[slot_split] | (8'(slot_index) << (2 * slot_info.strip));
-  assign complete_valid = strip_end && slot_info.last_strip;
-  assign complete_cu = slot_info.cu;
-  assign complete_words = split_offset_words + {2'b0, slot_info.beats, 2'b0};
+  assign words_next = split_offset_words + {2'b0, slot_info.beats, 2'b0};
 
   // The kernel's level store is needed until the last beat that holds a
   // secondary output (row 3) has read it.
@@ -412,22 +413,46 @@ module output_stage
   assign level_lock[0] = level_reading && slot_index == 2'd1;
   assign level_lock[1] = level_reading && slot_index == 2'd2;
 
+  // FINISHED SPLITS
+  // A split whose last strip is out waits here until the winner store has
+  // released the previous CU of that split, so the slot is free for the next
+  // strip at once. Its totals stay in the split registers meanwhile, and the
+  // split's next CU writes no level before the report.
+  logic [1:0][7:0]  finish_cu;
+  logic [1:0][1:0]  finish_strips;
+  logic [1:0]       finish_ready;
+
+  assign finish_ready = finish_valid & held_free;
+  assign complete_valid = |finish_ready;
+  assign complete_split = !finish_ready[0];
+  assign complete_cu = finish_cu[complete_split];
+  assign complete_words = split_offset[complete_split];
+
   for (genvar split = 0; split < 2; split++) begin : g_split
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n)
+        finish_valid[split] <= 1'b0;
+      else if (strip_end && slot_split == split && slot_info.last_strip)
+        finish_valid[split] <= 1'b1;
+      else if (complete_valid && complete_split == split)
+        finish_valid[split] <= 1'b0;
+    end
+
+    always_ff @(posedge clk)
+      if (strip_end && slot_split == split && slot_info.last_strip) begin
+        finish_cu[split] <= slot_info.cu;
+        finish_strips[split] <= slot_info.strip;
+      end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || (complete_valid && complete_split == split)) begin
         split_offset[split] <= 9'd0;
         split_total[split] <= 48'd0;
         split_index[split] <= 8'd0;
       end else if (strip_end && slot_split == split) begin
-        if (slot_info.last_strip) begin
-          split_offset[split] <= 9'd0;
-          split_total[split] <= 48'd0;
-          split_index[split] <= 8'd0;
-        end else begin
-          split_offset[split] <= complete_words;
-          split_total[split] <= total_next;
-          split_index[split] <= index_next;
-        end
+        split_offset[split] <= words_next;
+        split_total[split] <= total_next;
+        split_index[split] <= index_next;
       end
     end
   end
@@ -441,11 +466,11 @@ module output_stage
 
   always_ff @(posedge clk) begin
     if (complete_valid) begin
-      dec_split <= slot_split;
-      dec_cu <= slot_info.cu;
-      dec_total <= total_next;
-      dec_strips <= slot_info.strip;
-      dec_index <= index_next;
+      dec_split <= complete_split;
+      dec_cu <= finish_cu[complete_split];
+      dec_total <= split_total[complete_split];
+      dec_strips <= finish_strips[complete_split];
+      dec_index <= split_index[complete_split];
     end
   end
 

@@ -36,86 +36,100 @@ module winner_store (
   logic [1:0]       held_draining;
   logic [1:0][7:0]  held_cu;
   logic [1:0][8:0]  held_words;
-  logic [8:0]       read_count;
+  logic [8:0]       beat_word;
 
   assign held_free = ~held_valid;
   assign check_free = !held_valid[check_split] || {1'b0, check_address} >= held_words[check_split] ||
-                      (held_draining[check_split] && {1'b0, check_address} < read_count);
+                      (held_draining[check_split] && {1'b0, check_address} < beat_word);
 
   // DRAIN
+  // A beat is three words, read one a cycle into the port register. A word
+  // that lands while the port still holds an untaken beat is dropped and read
+  // again, so the reads run ahead without waiting for lvl_ready.
+  logic        drain_active;
   logic        drain_split;
   logic [8:0]  drain_words;
-  logic [6:0]  drain_beat;
-  logic [1:0]  drain_part;
-  logic        drain_active;
-  logic        drain_end;
+  logic [2:0]  have;             // parts of the beat at beat_word already in lvl_data
+  logic        beat_final;
+  logic        landing;
+  logic [1:0]  landing_part;
+  logic        landing_zero;
+  logic        accept;
+  logic [2:0]  landed;
+  logic        complete;
+  logic [2:0]  missing;
+  logic        issue;
+  logic        issue_ahead;      // part 0 of the following beat
+  logic [1:0]  issue_part;
+  logic [8:0]  issue_word;
+  logic        issue_exists;
   logic        read_issue;
-  logic        read_landing;
-  logic [1:0]  read_part;
-  logic [8:0]  part_word;
-  logic        part_exists;
-  logic        assembling;
+  logic        drain_end;
 
   assign drain_words = held_words[drain_split];
-  assign part_word = 9'(3 * drain_beat + drain_part);
-  assign part_exists = part_word < drain_words;
-  assign assembling = drain_active && !lvl_valid && drain_part != 2'd3;
-  assign read_issue = assembling && part_exists && !(write_valid && write_split == drain_split);
+  assign beat_final = 10'(beat_word) + 10'd3 >= 10'(drain_words);
+
+  assign accept = landing && (!lvl_valid || lvl_ready);
+  assign landed = accept ? 3'(1 << landing_part) : 3'b000;
+  assign complete = (have | landed) == 3'b111;
+  assign missing = ~have & ~(landing ? 3'(1 << landing_part) : 3'b000);
+
+  always_comb begin
+    issue_part = 2'd0;
+    if (!missing[0])
+      issue_part = missing[1] ? 2'd1 : 2'd2;
+  end
+
+  assign issue_ahead = missing == 3'b000 && !lvl_valid && !beat_final;
+  assign issue = drain_active && !(lvl_valid && lvl_last) && (missing != 3'b000 || issue_ahead) &&
+                 !(write_valid && write_split == drain_split);
+  assign issue_word = issue_ahead ? beat_word + 9'd3 : beat_word + 9'(issue_part);
+  assign issue_exists = issue_word < drain_words;
+  assign read_issue = issue && issue_exists;
   assign drain_end = lvl_valid && lvl_ready && lvl_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_split <= 1'b0;
-      drain_beat <= 7'd0;
-      drain_part <= 2'd0;
-      read_count <= 9'd0;
-      read_landing <= 1'b0;
-      read_part <= 2'd0;
+      beat_word <= 9'd0;
+      have <= 3'b000;
+      landing <= 1'b0;
       lvl_valid <= 1'b0;
+      lvl_last <= 1'b0;
     end else begin
-      read_landing <= read_issue;
-      read_part <= drain_part;
+      landing <= issue;
 
       if (pick_valid) begin
         drain_active <= 1'b1;
         drain_split <= pick_split;
-        drain_beat <= 7'd0;
-        drain_part <= 2'd0;
-        read_count <= 9'd0;
-      end else if (assembling && (read_issue || !part_exists)) begin
-        drain_part <= drain_part + 2'd1;
-        if (read_issue)
-          read_count <= read_count + 9'd1;
-      end else if (drain_active && drain_part == 2'd3) begin
-        lvl_valid <= 1'b1;
-        drain_part <= 2'd0;
-      end
+        beat_word <= 9'd0;
+        have <= 3'b000;
+      end else if (complete) begin
+        beat_word <= beat_word + 9'd3;
+        have <= 3'b000;
+      end else
+        have <= have | landed;
 
-      if (lvl_valid && lvl_ready) begin
+      if (complete) begin
+        lvl_valid <= 1'b1;
+        lvl_last <= beat_final;
+      end else if (lvl_valid && lvl_ready)
         lvl_valid <= 1'b0;
-        drain_beat <= drain_beat + 7'd1;
-        if (lvl_last)
-          drain_active <= 1'b0;
-      end
+
+      if (drain_end)
+        drain_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk)
-    lvl_cu <= held_cu[drain_split];
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      lvl_last <= 1'b0;
-    else
-      lvl_last <= (9'(3 * drain_beat + 3) >= drain_words);
+    landing_part <= issue_ahead ? 2'd0 : issue_part;
+    landing_zero <= !issue_exists;
+    lvl_cu <= held_cu[drain_split];
   end
 
   // MEMORIES
   logic [1:0][63:0] read_data;
-  logic [7:0]       read_address;
-
-  assign read_address = part_word[7:0];
 
   for (genvar split = 0; split < 2; split++) begin : g_memory
     logic       enable;
@@ -124,7 +138,7 @@ module winner_store (
 
     assign write = write_valid && write_split == split;
     assign enable = write || (read_issue && drain_split == split);
-    assign address = write ? write_address : read_address;
+    assign address = write ? write_address : issue_word[7:0];
 
     if (split == 0) begin : g_h
       sram_256x64 u_win_h (
@@ -148,13 +162,11 @@ module winner_store (
   end
 
   // The drain register sits beside the two memories and captures their output.
+  // Parts past the CU's last word land as zeros.
   for (genvar part = 0; part < 3; part++) begin : g_part
-    always_ff @(posedge clk) begin
-      if (drain_active && !lvl_valid && drain_part == 2'd0 && !read_landing)
-        lvl_data[64 * part +: 64] <= 64'd0;
-      else if (read_landing && read_part == part)
-        lvl_data[64 * part +: 64] <= read_data[drain_split];
-    end
+    always_ff @(posedge clk)
+      if (landed[part])
+        lvl_data[64 * part +: 64] <= landing_zero ? 64'd0 : read_data[drain_split];
   end
 
   // HELD STATE
@@ -186,7 +198,11 @@ module winner_store (
   end
 
   // CHECKS
+  // A level write never lands on a held word that the drain has not yet taken.
   always_ff @(posedge clk) begin
+    if (rst_n && write_valid)
+      assert (!held_valid[write_split] || {1'b0, write_address} >= held_words[write_split] ||
+              (held_draining[write_split] && {1'b0, write_address} < beat_word));
     if (rst_n && pick_valid)
       assert (held_valid == 2'b11 && !drain_active);
     if (rst_n && complete_valid)
