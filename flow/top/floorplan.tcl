@@ -33,6 +33,9 @@ lassign [master_size lfnst_slice] slice_width slice_height
 lassign [master_size fakeram7_64x256] cubuf_width cubuf_height
 lassign [master_size fakeram_256x64] declog_width declog_height
 
+# The east strip is never narrower than the keep-out and a halo, so that the
+# keep-out stays clear of S1 when the height binds.
+set east_min [expr {max($east_min, $keepout_size + $macro_halo)}]
 set slice_pitch [snap_up [expr {$slice_width + $channel}] $site_width]
 set width [snap_up [expr {$slice_pitch + $slice_width + $east_min}] $site_width]
 set height [snap_up [expr {2 * $slice_height + $band_min}] $row_height]
