@@ -133,8 +133,9 @@ set_max_delay 1122 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # ASYNCHRONOUS RESET
-# rst_core_n is asserted at any time and reaches only the two stages of the
-# core reset synchronizer, so its wire is bounded to one core period.
+# rst_core_n is asserted at any time and reaches only the core reset
+# synchronizer and the first stage of the fabric side's copy of the core
+# reset state, so its wire is bounded to one core period.
 set_max_delay 1122 -ignore_clock_latency -from [get_ports rst_core_n]
-# The synchronizer samples rst_core_n at an unknown phase, so hold has no meaning there.
+# Both synchronizers sample rst_core_n at an unknown phase, so hold has no meaning there.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -104,7 +104,7 @@ lib = { slow = "$slice_views/lfnst_slice_slow.lib", typical = "$slice_views/lfns
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous core reset, taken into the core through reset_sync"
+reason = "asynchronous core reset, taken into the core through reset_sync and into the fabric domain through the handshake's core-up synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -128,11 +128,6 @@ reason = "four-phase request, fabric to core"
 scheme = "synchroniser"
 from = ["u_handshake.ack"]
 reason = "four-phase acknowledge, core to fabric"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.sync_rst_n"]
-reason = "core reset state, read by the fabric side to answer ERROR while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
