@@ -105,6 +105,14 @@ failed as it should::
     FAIL 1 instances in the keep-out input27
     FLOORPLAN FAIL
 
+A second copy with one signal net given an M8 wire into the keep-out
+(``make_bad_wire.py`` there, since nothing is routed yet) failed on both wire
+checks::
+
+    FAIL 1 signal nets routed into the keep-out _00100_
+    FAIL 1 signal nets routed above M7 _00100_
+    FLOORPLAN FAIL
+
 Early sign-off
 --------------
 

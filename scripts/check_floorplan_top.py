@@ -128,16 +128,11 @@ def main(path):
     missing = [name for name in routing if name not in covered]
     report(not missing, "routing blockage over the keep-out on every layer%s"
            % ("" if not missing else ", missing " + " ".join(missing)))
-    wires_in = 0
+    supply_in = 0
     for net in block.getNets():
         for swire in net.getSWires():
-            wires_in += sum(1 for box in swire.getWires() if overlaps(box, left, bottom, right, top))
-        wire = net.getWire()
-        if wire is not None:
-            bbox = wire.getBBox()
-            if bbox is not None and overlaps(bbox, left, bottom, right, top):
-                wires_in += 1
-    report(wires_in == 0, "%d wires in the keep-out" % wires_in)
+            supply_in += sum(1 for box in swire.getWires() if overlaps(box, left, bottom, right, top))
+    report(supply_in == 0, "%d supply shapes in the keep-out" % supply_in)
 
     # PINS
     wrong_edge, wrong_layer, unassigned = [], [], []
@@ -166,7 +161,9 @@ def main(path):
     report(not wrong_layer, "%d pins above M%d %s" % (len(wrong_layer), TOP_SIGNAL_LAYER, " ".join(wrong_layer[:5])))
 
     # LAYERS
-    high_signal = []
+    # Signal wires are walked point by point. The keep-out is a corner of the
+    # die, so a Manhattan segment can enter it only by ending inside it.
+    high_signal, signal_in = set(), set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -181,10 +178,15 @@ def main(path):
                 break
             layer = decoder.getLayer()
             if layer is not None and layer_number(layer) > TOP_SIGNAL_LAYER:
-                high_signal.append(net.getName())
-                break
+                high_signal.add(net.getName())
+            if kind == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()[:2]
+                if left < x < right and bottom < y < top:
+                    signal_in.add(net.getName())
+    report(not signal_in, "%d signal nets routed into the keep-out %s"
+           % (len(signal_in), " ".join(sorted(signal_in)[:5])))
     report(not high_signal, "%d signal nets routed above M%d %s"
-           % (len(high_signal), TOP_SIGNAL_LAYER, " ".join(high_signal[:5])))
+           % (len(high_signal), TOP_SIGNAL_LAYER, " ".join(sorted(high_signal)[:5])))
     high_supply = []
     for net in block.getNets():
         for swire in net.getSWires():
