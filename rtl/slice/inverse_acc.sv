@@ -1,4 +1,4 @@
-// Forty-eight inverse accumulators, one clock gate for each chunk group of sixteen.
+// Forty-eight inverse accumulators on one adder a column, with a clock gate for each chunk group.
 module inverse_acc
   import lfnst_pkg::*;
   import lfnst_slice_pkg::*;
@@ -19,7 +19,25 @@ module inverse_acc
   localparam int GROUPS = 48 / COLUMNS;
 
   logic [GROUPS-1:0][COLUMNS-1:0][26:0] accumulator;
+  logic [COLUMNS-1:0][26:0]             sum;
 
+  // SHARED ADDERS
+  // A row visits the groups one chunk a cycle, so each column needs only one
+  // adder, fed from the accumulator of the chunk in flight.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_adder
+    logic [26:0] previous;
+
+    always_comb begin
+      previous = accumulator[0][column];
+      for (int group = 1; group < GROUPS; group++)
+        if (product_tag.chunk == group)
+          previous = accumulator[group][column];
+    end
+
+    assign sum[column] = (product_tag.first ? 27'sd64 : $signed(previous)) + 27'($signed(product[column]));
+  end
+
+  // ACCUMULATORS
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic enable;
     logic group_clk;
@@ -35,8 +53,7 @@ module inverse_acc
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
       always_ff @(posedge group_clk)
-        accumulator[group][column] <= (product_tag.first ? 27'sd64 : $signed(accumulator[group][column])) +
-                                      27'($signed(product[column]));
+        accumulator[group][column] <= sum[column];
 
       assign z[COLUMNS * group + column] = clip16(32'($signed(accumulator[group][column]) >>> 7));
     end
