@@ -54,8 +54,14 @@ module cost_unit
     .square          ()
   );
 
+  logic [15:0] output_magnitude;
+  logic [31:0] output_product;
+
+  assign output_magnitude = output_value[15] ? 16'(-output_value) : output_value;
+  assign output_product = square16(output_magnitude);
+
   always_ff @(posedge clk)
-    output_square <= 31'(output_value * output_value);
+    output_square <= output_product[30:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

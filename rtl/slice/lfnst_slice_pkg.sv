@@ -289,6 +289,23 @@ package lfnst_slice_pkg;
     return (length == 5'd0) ? 5'd1 : 5'(2 * length + 1);
   endfunction
 
+  // Each cross product x[i]*x[j] is formed once and doubled, so a square has
+  // about half the partial products of a general multiply. Unused high input
+  // bits are tied to zero and drop out in synthesis.
+  function automatic logic [31:0] square16(input logic [15:0] value);
+    logic [31:0] total;
+    logic [31:0] row;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      row = '0;
+      row[2 * i] = value[i];
+      for (int j = i + 1; j < 16; j++)
+        row[i + j + 1] = value[i] & value[j];
+      total = total + row;
+    end
+    return total;
+  endfunction
+
   function automatic logic signed [15:0] clip16(input logic signed [31:0] value);
     if (value > 32'sd32767)
       return 16'sd32767;

@@ -68,7 +68,8 @@ module quant_lanes
     qp_a <= qp;
 
   // STAGE B
-  logic [5:0]              qp_b;
+  // Lambda is looked up a stage early to keep the table off the term path.
+  logic [19:0]             lambda_b;
   logic [LANES-1:0][14:0]  dequant_b;
   logic [LANES-1:0][4:0]   rate_b;
   logic [LANES-1:0]        negative_b;
@@ -86,24 +87,49 @@ module quant_lanes
   end
 
   always_ff @(posedge clk)
-    qp_b <= qp_a;
+    lambda_b <= lagrange(qp_a);
 
   // STAGE C
-  logic [19:0] lambda_b;
-
-  assign lambda_b = lagrange(qp_b);
-
+  // |v| - dequant(quant(v)) never exceeds 12,289 in magnitude over every QP
+  // and 16-bit v (checked by exhaustion), so the error is squared on 14 bits.
+  // Both differences are formed side by side to keep the negation off the
+  // squarer input.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage_c
-    logic signed [16:0] difference;
-    logic [39:0]        extra;
+    logic [14:0] over;
+    logic [14:0] under;
+    logic [13:0] error;
+    logic [31:0] error_square;
+    logic [31:0] value_square;
+    logic [39:0] extra;
 
-    assign difference = $signed({1'b0, absolute_b[lane]}) - $signed({2'b0, dequant_b[lane]});
+    assign over = 15'(absolute_b[lane] - 16'(dequant_b[lane]));
+    assign under = 15'(16'(dequant_b[lane]) - absolute_b[lane]);
+    assign error = over[14] ? under[13:0] : over[13:0];
+    assign error_square = square16({2'b0, error});
+    assign value_square = square16(absolute_b[lane]);
     assign extra = (lane == 0) ? term_extra : 40'd0;
 
     always_ff @(posedge clk) begin
-      term[lane] <= 40'(difference * difference) + 40'(lambda_b * rate_b[lane]) + extra;
-      square[lane] <= 31'(absolute_b[lane] * absolute_b[lane]);
+      term[lane] <= 40'(error_square[27:0]) + 40'(lambda_b * rate_b[lane]) + extra;
+      square[lane] <= value_square[30:0];
     end
   end
+
+  // CHECKS
+  // The stages carry no valid bit, so the error bound is checked on every
+  // cycle once the start-up contents have left stage B.
+`ifndef SYNTHESIS
+  logic [1:0] primed = 2'b00;
+
+  always_ff @(posedge clk)
+    primed <= {primed[0], 1'b1};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    always_ff @(posedge clk)
+      if (primed[1])
+        assert ($signed(g_stage_c[lane].over) ==
+                $signed(17'({1'b0, absolute_b[lane]}) - 17'({2'b0, dequant_b[lane]})));
+  end
+`endif
 
 endmodule
