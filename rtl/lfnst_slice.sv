@@ -136,7 +136,7 @@ module lfnst_slice
   logic [5:0]       output_qp;
   logic [3:0][15:0] lanes_level;
   logic [3:0][15:0] lanes_recon;
-  logic [3:0][39:0] lanes_term;
+  logic [3:0][TERM_BITS-1:0] lanes_term;
   logic [3:0][30:0] lanes_square;
 
   // LOAD
@@ -144,8 +144,8 @@ module lfnst_slice
   strip_info_t [1:0]      context_info;
   logic [1:0]             context_allowed;
   logic [1:0]             context_cost_done;
-  logic [1:0][47:0]       context_best;
-  logic [1:0][35:0]       context_energy;
+  logic [1:0][SUM_BITS-1:0]    context_best;
+  logic [1:0][ENERGY_BITS-1:0] context_energy;
   logic                   ready_valid;
   logic                   ready_split;
   logic                   ready_pop;
@@ -178,12 +178,13 @@ module lfnst_slice
   );
 
   quant_lanes #(
-    .LANES (4)
+    .LANES      (4),
+    .TERM_WIDTH (TERM_BITS)
   ) u_lanes (
     .clk             (clk_core),
     .qp              (loader_lanes ? loader_qp : output_qp),
     .value           (loader_lanes ? loader_value : output_value),
-    .term_extra      (40'd0),
+    .term_extra      ('0),
     .level_magnitude (),
     .level_negative  (),
     .level           (lanes_level),
@@ -201,7 +202,7 @@ module lfnst_slice
   logic [1:0]       pass_abort;
   logic [1:0]       pass_final;
   logic [1:0]       pass_win;
-  logic [47:0]      best;
+  logic [SUM_BITS-1:0] best;
   logic [1:0][15:0] level_valid;
   logic [31:0][15:0]      levels;
   logic             inverse_done;
@@ -214,7 +215,7 @@ module lfnst_slice
   logic             record_valid;
   logic             record_split;
   logic [1:0]       record_index;
-  logic [47:0]      record_best;
+  logic [SUM_BITS-1:0] record_best;
   logic             record_parity;
   strip_info_t      record_info;
   logic [1:0]       level_lock;

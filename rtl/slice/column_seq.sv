@@ -25,7 +25,7 @@ module column_seq
   input  logic [1:0]               pass_abort,
   input  logic [1:0]               pass_final,
   input  logic [1:0]               pass_win,
-  input  logic [47:0]              best,
+  input  logic [SUM_BITS-1:0]      best,
   input  logic [1:0][15:0]         level_valid,
 
   // INVERSE ACCUMULATORS
@@ -41,7 +41,7 @@ module column_seq
   output logic                     record_valid,
   output logic                     record_split,
   output logic [1:0]               record_index,
-  output logic [47:0]              record_best,
+  output logic [SUM_BITS-1:0]      record_best,
   output logic                     record_parity,
   output strip_info_t              record_info,
   input  logic [1:0]               level_lock

@@ -14,8 +14,8 @@ module cost_unit
   input  logic                       active_split,
   input  logic                       active_parity,
   input  logic [1:0]                 context_cost_done,
-  input  logic [1:0][47:0]           context_best,
-  input  logic [1:0][35:0]           context_energy,
+  input  logic [1:0][SUM_BITS-1:0]    context_best,
+  input  logic [1:0][ENERGY_BITS-1:0] context_energy,
 
   // LEVELS
   output logic [31:0][15:0]          levels,         // sign and magnitude, kernel 2 from 16
@@ -25,7 +25,7 @@ module cost_unit
   output logic [1:0]                 pass_abort,
   output logic [1:0]                 pass_final,
   output logic [1:0]                 pass_win,
-  output logic [47:0]                best            // best - 1 - (L - N) * lambda
+  output logic [SUM_BITS-1:0]        best            // best - 1 - (L - N) * lambda
 );
 
   // SQUARE AND QUANTIZER
@@ -33,14 +33,15 @@ module cost_unit
   column_tag_t tag_b;
   column_tag_t tag_c;
   logic [30:0] output_square;
-  logic [39:0] energy_extra;
+  logic [ENERGY_BITS-1:0] energy_extra;
 
   logic [0:0][14:0] lane_magnitude;
   logic [0:0]       lane_negative;
-  logic [0:0][39:0] lane_term;
+  logic [0:0][ENERGY_BITS-1:0] lane_term;
 
   quant_lanes #(
-    .LANES (1)
+    .LANES      (1),
+    .TERM_WIDTH (ENERGY_BITS)
   ) u_lane (
     .clk             (clk),
     .qp              (output_tag.qp),
@@ -104,21 +105,21 @@ module cost_unit
   // DROPPED ENERGY
   // E = Ex - sum of y squared, so max(0, E) goes into the last output's term.
   // Ex may still be on its way when kernel 1 starts; it is added once known.
-  logic signed [39:0] energy;
-  logic               energy_known;
-  logic               energy_ready;
-  logic signed [39:0] energy_base;
-  logic signed [39:0] energy_next;
+  logic signed [ENERGY_BITS:0] energy;
+  logic                        energy_known;
+  logic                        energy_ready;
+  logic signed [ENERGY_BITS:0] energy_base;
+  logic signed [ENERGY_BITS:0] energy_next;
 
   assign energy_ready = context_cost_done[active_split];
-  assign energy_base = 40'(context_energy[active_split]);
+  assign energy_base = (ENERGY_BITS + 1)'(context_energy[active_split]);
 
   always_comb begin
     energy_next = energy;
     if (valid_a && tag_a.row == 4'd0)
-      energy_next = (energy_ready ? energy_base : 40'sd0) - 40'(output_square);
+      energy_next = (energy_ready ? energy_base : '0) - (ENERGY_BITS + 1)'(output_square);
     else if (valid_a)
-      energy_next = energy - 40'(output_square) + ((!energy_known && energy_ready) ? energy_base : 40'sd0);
+      energy_next = energy - (ENERGY_BITS + 1)'(output_square) + ((!energy_known && energy_ready) ? energy_base : '0);
     else if (!energy_known && energy_ready)
       energy_next = energy + energy_base;
   end
@@ -135,23 +136,23 @@ module cost_unit
       energy_known <= 1'b1;
   end
 
-  assign energy_extra = (valid_b && tag_b.final_word && !energy[39]) ? 40'(energy) : 40'd0;
+  assign energy_extra = (valid_b && tag_b.final_word && !energy[ENERGY_BITS]) ? energy[ENERGY_BITS-1:0] : '0;
 
   // BUDGET
   // budget = best - 1 - (L - N) * lambda - running, a candidate aborts once it
   // goes negative. The base for kernel 1 can come after its first terms and is
   // then added in the cycle it shows up.
-  logic signed [47:0] budget;
-  logic signed [47:0] running;      // sum of terms - 1, the best if the candidate wins
-  logic signed [47:0] budget_next;
-  logic signed [47:0] running_next;
+  logic signed [SUM_BITS-1:0] budget;
+  logic signed [SUM_BITS-1:0] running;      // sum of terms - 1, the best if the candidate wins
+  logic signed [SUM_BITS-1:0] budget_next;
+  logic signed [SUM_BITS-1:0] running_next;
   logic               resolved;
   logic               resolved_next;
   logic               dropping;
   logic               term_valid;
   logic               base_known;
-  logic signed [47:0] base;
-  logic [47:0]        winner_running;
+  logic signed [SUM_BITS-1:0] base;
+  logic [SUM_BITS-1:0]        winner_running;
 
   assign term_valid = valid_c && !(dropping && tag_c.row != 4'd0);
 
@@ -170,12 +171,12 @@ module cost_unit
     running_next = running;
     resolved_next = resolved;
     if (term_valid && tag_c.row == 4'd0) begin
-      budget_next = (base_known ? base : 48'sd0) - 48'(lane_term[0]);
-      running_next = 48'(lane_term[0]) - 48'sd1;
+      budget_next = (base_known ? base : '0) - SUM_BITS'(lane_term[0]);
+      running_next = SUM_BITS'(lane_term[0]) - SUM_BITS'(1);
       resolved_next = base_known;
     end else if (term_valid) begin
-      budget_next = budget - 48'(lane_term[0]) + ((!resolved && base_known) ? base : 48'sd0);
-      running_next = running + 48'(lane_term[0]);
+      budget_next = budget - SUM_BITS'(lane_term[0]) + ((!resolved && base_known) ? base : '0);
+      running_next = running + SUM_BITS'(lane_term[0]);
       resolved_next = resolved || base_known;
     end else if (!resolved && base_known) begin
       budget_next = budget + base;

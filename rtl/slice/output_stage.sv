@@ -10,7 +10,7 @@ module output_stage
   output logic                       record_ready,
   input  logic                       record_split,
   input  logic [1:0]                 record_index,
-  input  logic [47:0]                record_best,
+  input  logic [SUM_BITS-1:0]        record_best,
   input  logic                       record_parity,
   input  strip_info_t                record_info,
   output logic [1:0]                 level_lock,
@@ -29,7 +29,7 @@ module output_stage
   output logic [3:0][15:0]           lanes_value,
   input  logic [3:0][15:0]           lanes_level,
   input  logic [3:0][15:0]           lanes_recon,
-  input  logic [3:0][39:0]           lanes_term,
+  input  logic [3:0][TERM_BITS-1:0]  lanes_term,
 
   // REPLAY
   input  logic                       replay_valid,
@@ -111,19 +111,19 @@ module output_stage
   // STRIP COST START
   // The HF sum starts at best + 1 + (L - N) * lambda, so it ends as the strip total.
   logic [19:0] record_lambda;
-  logic [47:0] record_offset;
+  logic [SUM_BITS-1:0] record_offset;
 
   assign record_lambda = lagrange(record_info.qp);
 
   always_comb begin
     if (record_info.lf48 && record_info.out16)
-      record_offset = 48'd1 + (48'(record_lambda) << 5);
+      record_offset = SUM_BITS'(1) + (SUM_BITS'(record_lambda) << 5);
     else if (record_info.lf48)
-      record_offset = 48'd1 + (48'(record_lambda) << 5) + (48'(record_lambda) << 3);
+      record_offset = SUM_BITS'(1) + (SUM_BITS'(record_lambda) << 5) + (SUM_BITS'(record_lambda) << 3);
     else if (record_info.lf16 && !record_info.out16)
-      record_offset = 48'd1 + (48'(record_lambda) << 3);
+      record_offset = SUM_BITS'(1) + (SUM_BITS'(record_lambda) << 3);
     else
-      record_offset = 48'd1;
+      record_offset = SUM_BITS'(1);
   end
 
   // REPLAY REQUESTS
@@ -321,16 +321,16 @@ module output_stage
   end
 
   // HF COST
-  logic [47:0] strip_total;
+  logic [SUM_BITS-1:0] strip_total;
 
   always_ff @(posedge clk) begin
     if (record_valid)
       strip_total <= record_best + record_offset;
     else if (flight_valid_c)
-      strip_total <= strip_total + (flight_hf_c[0] ? 48'(lanes_term[0]) : 48'd0) +
-                     (flight_hf_c[1] ? 48'(lanes_term[1]) : 48'd0) +
-                     (flight_hf_c[2] ? 48'(lanes_term[2]) : 48'd0) +
-                     (flight_hf_c[3] ? 48'(lanes_term[3]) : 48'd0);
+      strip_total <= strip_total + (flight_hf_c[0] ? SUM_BITS'(lanes_term[0]) : '0) +
+                     (flight_hf_c[1] ? SUM_BITS'(lanes_term[1]) : '0) +
+                     (flight_hf_c[2] ? SUM_BITS'(lanes_term[2]) : '0) +
+                     (flight_hf_c[3] ? SUM_BITS'(lanes_term[3]) : '0);
   end
 
   // RECON BEATS
@@ -392,9 +392,9 @@ module output_stage
   end
 
   // STRIP END AND SPLIT TOTALS
-  logic [1:0][47:0] split_total;
-  logic [1:0][7:0]  split_index;
-  logic [47:0]      total_next;
+  logic [1:0][SUM_BITS-1:0] split_total;
+  logic [1:0][7:0]          split_index;
+  logic [SUM_BITS-1:0]      total_next;
   logic [7:0]       index_next;
   logic [8:0]       words_next;
 
@@ -447,7 +447,7 @@ module output_stage
     always_ff @(posedge clk) begin
       if (!rst_n || (complete_valid && complete_split == split)) begin
         split_offset[split] <= 9'd0;
-        split_total[split] <= 48'd0;
+        split_total[split] <= '0;
         split_index[split] <= 8'd0;
       end else if (strip_end && slot_split == split) begin
         split_offset[split] <= words_next;
@@ -468,7 +468,7 @@ module output_stage
     if (complete_valid) begin
       dec_split <= complete_split;
       dec_cu <= finish_cu[complete_split];
-      dec_total <= split_total[complete_split];
+      dec_total <= 48'(split_total[complete_split]);
       dec_strips <= finish_strips[complete_split];
       dec_index <= split_index[complete_split];
     end

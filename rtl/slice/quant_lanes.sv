@@ -2,14 +2,15 @@
 module quant_lanes
   import lfnst_slice_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int TERM_WIDTH = TERM_BITS               // the term and the extra
 ) (
   input  logic                           clk,
 
   // REQUEST
   input  logic [5:0]                     qp,
   input  logic [LANES-1:0][15:0]         value,
-  input  logic [39:0]                    term_extra,    // added to lane 0 in stage C
+  input  logic [TERM_WIDTH-1:0]          term_extra,    // added to lane 0 in stage C
 
   // STAGE A: LEVEL
   output logic [LANES-1:0][14:0]         level_magnitude,
@@ -20,7 +21,7 @@ module quant_lanes
   output logic [LANES-1:0][15:0]         recon,
 
   // STAGE C: TERM AND SQUARE
-  output logic [LANES-1:0][39:0]         term,
+  output logic [LANES-1:0][TERM_WIDTH-1:0] term,
   output logic [LANES-1:0][30:0]         square
 );
 
@@ -100,17 +101,17 @@ module quant_lanes
     logic [13:0] error;
     logic [31:0] error_square;
     logic [31:0] value_square;
-    logic [39:0] extra;
+    logic [TERM_WIDTH-1:0] extra;
 
     assign over = 15'(absolute_b[lane] - 16'(dequant_b[lane]));
     assign under = 15'(16'(dequant_b[lane]) - absolute_b[lane]);
     assign error = over[14] ? under[13:0] : over[13:0];
     assign error_square = square16({2'b0, error});
     assign value_square = square16(absolute_b[lane]);
-    assign extra = (lane == 0) ? term_extra : 40'd0;
+    assign extra = (lane == 0) ? term_extra : '0;
 
     always_ff @(posedge clk) begin
-      term[lane] <= 40'(error_square[27:0]) + 40'(lambda_b * rate_b[lane]) + extra;
+      term[lane] <= TERM_WIDTH'(error_square[27:0]) + TERM_WIDTH'(lambda_b * rate_b[lane]) + extra;
       square[lane] <= value_square[30:0];
     end
   end

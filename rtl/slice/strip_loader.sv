@@ -17,8 +17,8 @@ module strip_loader
   output strip_info_t [1:0]           context_info,
   output logic [1:0]                  context_allowed,
   output logic [1:0]                  context_cost_done,
-  output logic [1:0][47:0]            context_best,    // cost0 - 1 - (L - N) * lambda
-  output logic [1:0][35:0]            context_energy,  // sum of x squared
+  output logic [1:0][SUM_BITS-1:0]    context_best,    // cost0 - 1 - (L - N) * lambda
+  output logic [1:0][ENERGY_BITS-1:0] context_energy,  // sum of x squared
 
   // ARRIVAL ORDER
   output logic                        ready_valid,
@@ -29,7 +29,7 @@ module strip_loader
   output logic                        lanes_request,
   output logic [5:0]                  lanes_qp,
   output logic [3:0][15:0]            lanes_value,
-  input  logic [3:0][39:0]            lanes_term,
+  input  logic [3:0][TERM_BITS-1:0]   lanes_term,
   input  logic [3:0][30:0]            lanes_square
 );
 
@@ -226,10 +226,10 @@ module strip_loader
   end
 
   // COST0 AND ENERGY SUMS
-  logic [47:0] cost_start;
-  logic [19:0] job_lambda;
-  logic [47:0] cost_next;
-  logic [35:0] energy_next;
+  logic [SUM_BITS-1:0]    cost_start;
+  logic [19:0]            job_lambda;
+  logic [SUM_BITS-1:0]    cost_next;
+  logic [ENERGY_BITS-1:0] energy_next;
   logic        result_first;
 
   strip_info_t result_info;
@@ -240,19 +240,21 @@ module strip_loader
   // The sum starts at -(1 + (L - N) * lambda), so it ends as cost0 - 1 - (L - N) * lambda.
   always_comb begin
     case ({result_info.lf48, result_info.out16})
-      2'b11: cost_start = -(48'd1 + (48'(job_lambda) << 5));
-      2'b10: cost_start = -(48'd1 + (48'(job_lambda) << 5) + (48'(job_lambda) << 3));
-      2'b00: cost_start = -(48'd1 + (48'(job_lambda) << 3));
-      default: cost_start = -48'd1;
+      2'b11: cost_start = -(SUM_BITS'(1) + (SUM_BITS'(job_lambda) << 5));
+      2'b10: cost_start = -(SUM_BITS'(1) + (SUM_BITS'(job_lambda) << 5) + (SUM_BITS'(job_lambda) << 3));
+      2'b00: cost_start = -(SUM_BITS'(1) + (SUM_BITS'(job_lambda) << 3));
+      default: cost_start = -SUM_BITS'(1);
     endcase
   end
 
   // The sums build up in the split's own result registers, which nobody reads
   // before the job is done.
   assign cost_next = (result_first ? cost_start : context_best[flight_split[2]]) +
-                     48'(lanes_term[0]) + 48'(lanes_term[1]) + 48'(lanes_term[2]) + 48'(lanes_term[3]);
-  assign energy_next = (result_first ? 36'd0 : context_energy[flight_split[2]]) +
-                       36'(lanes_square[0]) + 36'(lanes_square[1]) + 36'(lanes_square[2]) + 36'(lanes_square[3]);
+                     SUM_BITS'(lanes_term[0]) + SUM_BITS'(lanes_term[1]) + SUM_BITS'(lanes_term[2]) +
+                     SUM_BITS'(lanes_term[3]);
+  assign energy_next = (result_first ? '0 : context_energy[flight_split[2]]) +
+                       ENERGY_BITS'(lanes_square[0]) + ENERGY_BITS'(lanes_square[1]) +
+                       ENERGY_BITS'(lanes_square[2]) + ENERGY_BITS'(lanes_square[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -273,8 +275,8 @@ module strip_loader
 
     always_ff @(posedge clk) begin
       if (load_end && beat_split == split && !load_has_lf) begin
-        context_best[split] <= -48'd1;
-        context_energy[split] <= 36'd0;
+        context_best[split] <= -SUM_BITS'(1);
+        context_energy[split] <= '0;
       end else if (flight_valid[2] && flight_split[2] == split) begin
         context_best[split] <= cost_next;
         context_energy[split] <= energy_next;
