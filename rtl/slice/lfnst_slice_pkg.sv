@@ -110,12 +110,14 @@ package lfnst_slice_pkg;
     side = (width < height) ? width : height;
     in_region = 1'b0;
     index = 6'd0;
+    // Entries 0 to 31 are rows 0 to 3 at eight a row, entries 32 to 47 rows
+    // 4 to 7 at four a row, so the index is made of the low bits of r and q.
     if (side >= 3'd3) begin
-      in_region = (r < 8'd8) && (q < 8'd8) && !(r >= 8'd4 && q >= 8'd4);
-      index = (r < 8'd4) ? 6'(8 * r + q) : 6'(32 + 4 * (r - 8'd4) + q);
+      in_region = r[7:3] == 5'd0 && q[7:3] == 5'd0 && !(r[2] && q[2]);
+      index = r[2] ? {2'b10, r[1:0], q[1:0]} : {1'b0, r[1:0], q[2:0]};
     end else if (side == 3'd2) begin
-      in_region = (r < 8'd4) && (q < 8'd4);
-      index = 6'(4 * r + q);
+      in_region = r[7:2] == 6'd0 && q[7:2] == 6'd0;
+      index = {2'b00, r[1:0], q[1:0]};
     end
     return {in_region, index};
   endfunction
@@ -150,13 +152,13 @@ package lfnst_slice_pkg;
   );
     logic [7:0] row;
     logic [7:0] column;
-    logic [4:0] index;
+    logic [3:0] index;
     logic       in_region;
     row = position >> width;
     column = position & ((8'd1 << width) - 8'd1);
-    index = transposed ? 5'(4 * column + row) : 5'(4 * row + column);
-    in_region = (row < 8'd4) && (column < 8'd4) && (out16 || index < 5'd8);
-    return {in_region, index[3:0]};
+    index = transposed ? {column[1:0], row[1:0]} : {row[1:0], column[1:0]};
+    in_region = row[7:2] == 6'd0 && column[7:2] == 6'd0 && (out16 || !index[3]);
+    return {in_region, index};
   endfunction
 
   // QUANTIZER CONSTANTS
@@ -289,7 +291,7 @@ package lfnst_slice_pkg;
       scaled = 26'(product) << (per - 4'd6);
     else
       scaled = 26'((product + (22'd1 << (4'd5 - per))) >> (4'd6 - per));
-    return (scaled > 26'd32767) ? 15'd32767 : scaled[14:0];
+    return (scaled[25:15] != '0) ? 15'd32767 : scaled[14:0];
   endfunction
 
   function automatic logic [4:0] level_rate(input logic [14:0] magnitude);
@@ -318,12 +320,11 @@ package lfnst_slice_pkg;
     return total;
   endfunction
 
+  // A value fits when its bits 31 to 15 all match.
   function automatic logic signed [15:0] clip16(input logic signed [31:0] value);
-    if (value > 32'sd32767)
-      return 16'sd32767;
-    if (value < -32'sd32768)
-      return -16'sd32768;
-    return value[15:0];
+    if (value[31:15] == '0 || value[31:15] == '1)
+      return value[15:0];
+    return value[31] ? -16'sd32768 : 16'sd32767;
   endfunction
 
 endpackage

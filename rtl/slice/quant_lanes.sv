@@ -55,7 +55,7 @@ module quant_lanes
     assign shifted = product >> (14 + per_in);
 
     always_ff @(posedge clk) begin
-      magnitude_a[lane] <= (shifted > 30'd32767) ? 15'd32767 : shifted[14:0];
+      magnitude_a[lane] <= (shifted[29:15] != '0) ? 15'd32767 : shifted[14:0];
       negative_a[lane] <= negative;
       absolute_a[lane] <= absolute;
     end
