@@ -11,6 +11,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 FLOW_TARGETS :=
 CHECK_TARGETS :=
 EARLY_TARGETS :=
+CLEAN_TARGETS :=
 
 .PHONY: all ci clean FORCE
 all: ci
@@ -34,14 +35,6 @@ define openroad_stage
 	  { tail -20 $(2)/logs/$(3).log; exit 1; }
 endef
 
-# ORFS synthesis into a work folder: $(1) work folder, $(2) Verilog files.
-ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(abspath $(1)) \
-  VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
-  $(abspath $(1))/results/asap7/lfnst_slice/base/1_2_yosys.v
-
 # SLICE
 SLICE := $(BUILD)/flow-slice
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lfnst_slice.json"))["files"]))')
@@ -49,27 +42,38 @@ SLICE_SETUP := flow/slice/settings.tcl flow/common/load.tcl
 SLICE_TIMING := flow/common/timing.tcl constraints/lfnst_slice.sdc
 SLICE_SYNTH_REPORT := $(SLICE)/orfs/reports/asap7/lfnst_slice/base/synth_stat.txt
 
-.PHONY: slice-synth slice-trial slice-floorplan slice-place check-floorplan slice-early slice-image clean-slice
+# ORFS synthesis of the slice: $(1) work folder, $(2) Verilog files.
+SLICE_ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(abspath $(1)) \
+  VERILOG_FILES="$(abspath $(2))" NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+  $(abspath $(1))/results/asap7/lfnst_slice/base/1_2_yosys.v
+
+.PHONY: slice-synth slice-trial slice-floorplan slice-place slice-views check-floorplan slice-early slice-image clean-slice
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_5_gates.odb
 slice-place: $(SLICE)/3_3_place.odb
+slice-views: $(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib
 
 $(SLICE)/1_synth.v: $(call stamps,$(SLICE_RTL) flow/slice/config.mk flow/common/synth_summary.py)
 	rm -rf $(SLICE)/orfs
-	$(call ORFS_SYNTH,$(SLICE)/orfs,$(SLICE_RTL)) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
+	$(call SLICE_ORFS_SYNTH,$(SLICE)/orfs,$(SLICE_RTL)) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
 	cp $(SLICE)/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
 	python3 flow/common/synth_summary.py $(SLICE_SYNTH_REPORT) | tee $(SLICE)/synth_summary.txt
 
 # The trial at 12 columns reads a run-time copy of the package.
-$(SLICE)/c12/lfnst_pkg.sv: $(call stamps,rtl/lfnst_pkg.sv)
+SLICE_PACKAGE := $(filter %/lfnst_pkg.sv,$(SLICE_RTL))
+
+$(SLICE)/c12/lfnst_pkg.sv: $(call stamps,$(SLICE_PACKAGE))
 	@mkdir -p $(@D)
-	sed 's/COLUMNS = 16;/COLUMNS = 12;/' rtl/lfnst_pkg.sv > $@
+	sed 's/COLUMNS = 16;/COLUMNS = 12;/' $(SLICE_PACKAGE) > $@
 	grep -q 'COLUMNS = 12;' $@
 
 $(SLICE)/c12/1_synth.v: $(call stamps,$(SLICE)/c12/lfnst_pkg.sv $(SLICE_RTL) flow/slice/config.mk)
 	rm -rf $(SLICE)/c12/orfs
-	$(call ORFS_SYNTH,$(SLICE)/c12/orfs,$(patsubst rtl/lfnst_pkg.sv,$(SLICE)/c12/lfnst_pkg.sv,$(SLICE_RTL))) \
+	$(call SLICE_ORFS_SYNTH,$(SLICE)/c12/orfs,$(patsubst $(SLICE_PACKAGE),$(SLICE)/c12/lfnst_pkg.sv,$(SLICE_RTL))) \
 	  > $(SLICE)/c12/synth.log 2>&1 || { tail -20 $(SLICE)/c12/synth.log; exit 1; }
 	cp $(SLICE)/c12/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
 
@@ -101,6 +105,10 @@ $(SLICE)/3_2_stitch.odb: $(call stamps,flow/slice/stitch.tcl $(SLICE_SETUP) $(SL
 $(SLICE)/3_3_place.odb: $(call stamps,flow/slice/place.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/3_2_stitch.odb)
 	$(call openroad_stage,flow/slice/place.tcl,$(SLICE),3_3_place)
 
+# Abstract and slow-corner Liberty of the placed slice, for the top.
+$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/3_3_place.odb)
+	$(call openroad_stage,flow/slice/views.tcl,$(SLICE),4_views)
+
 check-floorplan: $(SLICE)/3_3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --settings flow/slice/settings.tcl \
 	  --start $(SLICE)/2_1_floorplan.odb --placed $(SLICE)/3_3_place.odb 2>&1 | tee $(SLICE)/reports/check_floorplan.txt
@@ -118,6 +126,7 @@ clean-slice:
 FLOW_TARGETS += slice-place
 CHECK_TARGETS += check-floorplan
 EARLY_TARGETS += slice-early
+CLEAN_TARGETS += clean-slice
 
 # TOP
 # The slice is a hard macro here, read through its abstract and Liberty view.
@@ -183,5 +192,5 @@ clean-top:
 # AGGREGATES
 ci: $(FLOW_TARGETS) $(CHECK_TARGETS) $(EARLY_TARGETS)
 
-clean:
-	rm -rf $(BUILD)/stamps $(SLICE)
+clean: $(CLEAN_TARGETS)
+	rm -rf $(BUILD)/stamps

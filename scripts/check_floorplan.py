@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="floorplan database with the synthesized netlist")
     parser.add_argument("--placed", required=True, help="placed and stitched database")
+    parser.add_argument("--package", default="rtl/lfnst_pkg.sv")
     args = parser.parse_args()
     settings = read_settings(args.settings)
 
@@ -203,10 +204,10 @@ def main():
     report(supply_pins == {settings["top_layer"]}, "supply pins on %s" % " ".join(sorted(supply_pins)))
 
     # SCAN CHAINS
-    chains = int(settings["scan_chains"])
+    chains = int(re.search(r"SLICE_CHAINS\s*=\s*(\d+)", open(args.package).read()).group(1))
     limit = int(settings["scan_chain_limit"])
     ports = sum(1 for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName()))
-    report(ports == chains, "%d scan_in ports (%d chains)" % (ports, chains))
+    report(ports == chains, "%d scan_in ports (SLICE_CHAINS %d)" % (ports, chains))
     stitched = set()
     for index in range(chains):
         flops, problem = trace_chain(block, index)

@@ -26,5 +26,4 @@ set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SCAN
-set scan_chains 10
 set scan_chain_limit 700

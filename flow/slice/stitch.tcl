@@ -69,9 +69,14 @@ foreach inst $flops {
 }
 
 # ORDER
-# The core is cut into vertical strips of equal flop count, one a chain.
+# There is one chain for each scan_in port of the RTL. The core is cut into
+# vertical strips of equal flop count, one a chain.
 # Each chain climbs the west half of its strip and comes back down the
 # east half, so both of its ends lie near the pins on the south edge.
+set scan_chains 0
+while {[$block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
+  incr scan_chains
+}
 set units [lsort -integer -index 0 $units]
 set count [llength $units]
 set per_chain [expr {($count + $scan_chains - 1) / $scan_chains}]
