@@ -63,7 +63,7 @@ module column_array
     assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
 
     always_ff @(posedge clk)
-      product[column] <= 24'(entry * operand);
+      product[column] <= kernel_product(entry, operand);
   end
 
   always_ff @(posedge clk) begin

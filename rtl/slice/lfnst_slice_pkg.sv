@@ -303,6 +303,30 @@ package lfnst_slice_pkg;
     return (length == 5'd0) ? 5'd1 : 5'(2 * length + 1);
   endfunction
 
+  // Kernel entry times coefficient by radix-4 Booth recoding of the entry:
+  // four rows of 0, 1 or 2 times the coefficient, each possibly negated,
+  // instead of eight rows of a plain signed multiply.
+  function automatic logic [23:0] kernel_product(input logic [7:0] entry, input logic [15:0] coefficient);
+    logic [8:0]  digits;
+    logic [2:0]  group;
+    logic [16:0] multiple;
+    logic        negate;
+    logic [23:0] total;
+    digits = {entry, 1'b0};
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      group = digits[2 * k +: 3];
+      case (group)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {coefficient[15], coefficient};
+        3'b011, 3'b100: multiple = {coefficient, 1'b0};
+        default: multiple = '0;
+      endcase
+      negate = group[2] && group != 3'b111;
+      total = total + (24'($signed(multiple ^ {17{negate}})) << (2 * k)) + (24'(negate) << (2 * k));
+    end
+    return total;
+  endfunction
+
   // Each cross product x[i]*x[j] is formed once and doubled, so a square has
   // about half the partial products of a general multiply. Unused high input
   // bits are tied to zero and drop out in synthesis.
