@@ -86,8 +86,11 @@ The global placer stopped short of its routability target in every run
 ("could not reach target"). The least RUDY congestion it saw fell from 1.41
 to 1.18 when the band grew from 50 to 70 um, so the band is close to full of
 horizontal wiring. A trial ``global_route`` on the first run took 28 minutes
-and stopped with GRT-0228 (an edge usage of 65535 at gcell 102, 288), so
-routability is not known yet.
+and stopped with GRT-0228 (an edge usage of 65535 at gcell 102, 288). A
+second trial on the final placement (M2 to M7, 0.25 adjustment) still had
+overflow after its first pass and was stopped by its 40-minute limit in
+extra iteration 30 of 50. Routability is therefore not shown, and the band's
+height is the first thing to revisit when routing starts.
 
 Floorplan check
 ---------------
