@@ -161,6 +161,26 @@ package lfnst_slice_pkg;
     return {in_region, index};
   endfunction
 
+  // Lane k of a quarter beat can only hold a few secondary outputs, listed in
+  // bit 16k + i, so the level readout muxes drop the rest.
+  function automatic logic [63:0] output_reach();
+    logic [63:0] reach;
+    logic [4:0]  slot;
+    logic        out16;
+    reach = '0;
+    for (int width = 0; width < 6; width++)
+      for (int height = 0; height < 6; height++)
+        if (width + height >= 4 && width + height <= 8)
+          for (int transposed = 0; transposed < 2; transposed++)
+            for (int position = 0; position < (1 << (width + height)); position++) begin
+              out16 = !((width == 2 && height == 2) || (width == 3 && height == 3));
+              slot = output_slot(3'(width), 1'(transposed), out16, 8'(position));
+              if (slot[4])
+                reach[16 * (position % 4) + slot[3:0]] = 1'b1;
+            end
+    return reach;
+  endfunction
+
   // QUANTIZER CONSTANTS
   function automatic logic [3:0] qp_per(input logic [5:0] qp);
     return 4'((12'(qp) * 12'd43) >> 8);

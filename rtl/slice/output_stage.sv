@@ -71,6 +71,7 @@ module output_stage
 );
 
   localparam logic [767:0] REACH = lf_reach();
+  localparam logic [63:0] OUTPUT_REACH = output_reach();
 
   localparam logic [1:0] HOLD_EMPTY = 2'd0;
   localparam logic [1:0] HOLD_FULL = 2'd1;
@@ -289,14 +290,24 @@ module output_stage
   end
 
   // LEVEL WORDS
-  logic [63:0] level_word;
+  logic [63:0]       level_word;
+  logic [15:0][15:0] kernel_levels;
+
+  for (genvar output_index = 0; output_index < 16; output_index++) begin : g_kernel_level
+    assign kernel_levels[output_index] = levels[{slot_kernel, 4'(output_index)}];
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_level
     logic [4:0]  slot;
     logic [15:0] stored;
     assign slot = output_slot(slot_info.width, slot_info.transposed, slot_info.out16,
                               {flight_beat_a[3:0], flight_quarter_a, 2'(lane)});
-    assign stored = levels[{slot_kernel, slot[3:0]}];
+    always_comb begin
+      stored = '0;
+      for (int output_index = 0; output_index < 16; output_index++)
+        if (OUTPUT_REACH[16 * lane + output_index] && slot[3:0] == 4'(output_index))
+          stored = kernel_levels[output_index];
+    end
     always_comb begin
       if (slot_index == 2'd0)
         level_word[16 * lane +: 16] = lanes_level[lane];

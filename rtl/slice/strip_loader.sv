@@ -167,13 +167,13 @@ module strip_loader
   assign lanes_request = job_active;
   assign lanes_qp = job_info.qp;
 
+  // The split is chosen first, on constant indices, then the group.
   for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
-    always_comb begin
-      lanes_value[lane] = context_x[48 * job_split + lane];
-      for (int group = 1; group < 12; group++)
-        if (job_group == group)
-          lanes_value[lane] = context_x[48 * job_split + 4 * group + lane];
+    logic [11:0][15:0] by_group;
+    for (genvar group = 0; group < 12; group++) begin : g_group
+      assign by_group[group] = job_split ? context_x[48 + 4 * group + lane] : context_x[4 * group + lane];
     end
+    assign lanes_value[lane] = by_group[job_group];
   end
 
   logic load_end;
