@@ -25,13 +25,18 @@ module inverse_acc
   // A row visits the groups one chunk a cycle, so each column needs only one
   // adder, fed from the accumulator of the chunk in flight.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_adder
-    logic [26:0] previous;
+    logic [GROUPS-1:0][26:0] held;
+    logic [26:0]             previous;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_held
+      assign held[group] = accumulator[group][column];
+    end
 
     always_comb begin
-      previous = accumulator[0][column];
+      previous = held[0];
       for (int group = 1; group < GROUPS; group++)
         if (product_tag.chunk == group)
-          previous = accumulator[group][column];
+          previous = held[group];
     end
 
     assign sum[column] = (product_tag.first ? 27'sd64 : $signed(previous)) + 27'($signed(product[column]));

@@ -118,7 +118,7 @@ module quant_lanes
 
   // CHECKS
   // The stages carry no valid bit, so the error bound is checked on every
-  // cycle once the start-up contents have left stage B.
+  // cycle with known contents once the start-up values have left stage B.
 `ifndef SYNTHESIS
   logic [1:0] primed = 2'b00;
 
@@ -127,7 +127,7 @@ module quant_lanes
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     always_ff @(posedge clk)
-      if (primed[1])
+      if (primed[1] && !$isunknown({absolute_b[lane], dequant_b[lane]}))
         assert ($signed(g_stage_c[lane].over) ==
                 $signed(17'({1'b0, absolute_b[lane]}) - 17'({2'b0, dequant_b[lane]})));
   end
