@@ -105,11 +105,19 @@ module lfnst_slice
 
   // Kernel words share the beat register, since the top only accesses the
   // kernel memories while no strip is in the slice.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk_core),
+    .enable    (strip_valid || strip_replay || kw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk)
+    beat_data <= (strip_valid || strip_replay) ? strip_data : {128'd0, kw_data};
+
   always_ff @(posedge clk_core) begin
-    if (strip_valid || strip_replay)
-      beat_data <= strip_data;
-    else if (kw_valid)
-      beat_data <= {128'd0, kw_data};
     beat_last <= strip_last;
     beat_split <= strip_split;
     beat_cu <= strip_cu;
@@ -156,6 +164,7 @@ module lfnst_slice
   strip_loader u_loader (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .beat_valid        (beat_load),
     .beat_data         (beat_data),
     .beat_last         (beat_last),
@@ -314,6 +323,7 @@ module lfnst_slice
   cost_unit u_cost (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .output_value      (output_y),
     .output_tag        (output_tag),
     .strip_start       (strip_start),
@@ -347,6 +357,7 @@ module lfnst_slice
   output_stage u_output (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record_ready    (record_ready),
     .record_split    (record_split),
@@ -402,6 +413,7 @@ module lfnst_slice
   winner_store u_winners (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_split    (write_split),
     .write_address  (write_address),

@@ -4,6 +4,7 @@ module output_stage
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // DECIDED STRIP
   input  logic                       record_valid,
@@ -280,12 +281,22 @@ module output_stage
 
   for (genvar index = 0; index < 2; index++) begin : g_hold
     for (genvar part = 0; part < 4; part++) begin : g_part
-      always_ff @(posedge clk) begin
-        if (replay_valid && hold_write == index)
-          hold[index][64 * part +: 64] <= replay_data[64 * part +: 64];
-        else if (recon_landing && flight_hold_b == index && flight_quarter_b == part)
-          hold[index][64 * part +: 64] <= lanes_recon;
-      end
+      logic replay_write;
+      logic recon_write;
+      logic part_clk;
+
+      assign replay_write = replay_valid && hold_write == index;
+      assign recon_write = recon_landing && flight_hold_b == index && flight_quarter_b == part;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (replay_write || recon_write),
+        .scan_en   (scan_en),
+        .gated_clk (part_clk)
+      );
+
+      always_ff @(posedge part_clk)
+        hold[index][64 * part +: 64] <= replay_write ? replay_data[64 * part +: 64] : lanes_recon;
     end
   end
 
@@ -378,14 +389,21 @@ module output_stage
       rec_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (z_take || out_take) begin
-      rec_data <= z_take ? z_beat : hold[hold_out];
-      rec_cu <= slot_info.cu;
-      rec_split <= slot_split;
-      rec_strip <= slot_info.strip;
-      rec_beat <= rec_count[3:0];
-    end
+  logic rec_clk;
+
+  clock_gate u_rec_gate (
+    .clk       (clk),
+    .enable    (z_take || out_take),
+    .scan_en   (scan_en),
+    .gated_clk (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
+    rec_data <= z_take ? z_beat : hold[hold_out];
+    rec_cu <= slot_info.cu;
+    rec_split <= slot_split;
+    rec_strip <= slot_info.strip;
+    rec_beat <= rec_count[3:0];
   end
 
   always_ff @(posedge clk) begin
