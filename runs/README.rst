@@ -44,3 +44,48 @@ placer's least RUDY congestion, since nothing is routed yet.
      - RUDY 1.22
      - not run
      - 6,424 um2 of cells in 29,356 um2 of rows
+   * - `trial-synthesis <trial-synthesis.rst>`_, 16 columns
+     - slice
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 10,938 um2 of cells, 92,252 cells
+   * - `trial-synthesis <trial-synthesis.rst>`_, 12 columns
+     - slice
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 10,424 um2 of cells, 87,610 cells
+   * - `slice_place <slice_place.rst>`_, run 1
+     - slice
+     - detailed placement
+     - -714.0
+     - -1,027,982
+     - +14.5
+     - RUDY 1.06
+     - not run
+     - 15,362 um2 of cells in a 32,134 um2 core
+   * - `slice_place <slice_place.rst>`_, run 2b (not timing-driven)
+     - slice
+     - detailed placement
+     - -1,895.9
+     - -3,375,461
+     - +14.3
+     - RUDY 1.10
+     - not run
+     - 13,623 um2 of cells in a 32,134 um2 core
+   * - `slice_place <slice_place.rst>`_, run 4
+     - slice
+     - detailed placement
+     - -567.1
+     - -471,475
+     - +14.2
+     - RUDY 1.10
+     - not run
+     - 12,633 um2 of cells in a 28,615 um2 core
