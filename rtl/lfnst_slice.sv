@@ -164,7 +164,6 @@ module lfnst_slice
   strip_loader u_loader (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
-    .scan_en           (scan_en),
     .beat_valid        (beat_load),
     .beat_data         (beat_data),
     .beat_last         (beat_last),
@@ -323,7 +322,6 @@ module lfnst_slice
   cost_unit u_cost (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
-    .scan_en           (scan_en),
     .output_value      (output_y),
     .output_tag        (output_tag),
     .strip_start       (strip_start),
@@ -413,7 +411,6 @@ module lfnst_slice
   winner_store u_winners (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
-    .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_split    (write_split),
     .write_address  (write_address),

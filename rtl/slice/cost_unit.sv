@@ -4,7 +4,6 @@ module cost_unit
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
 
   // FORWARD OUTPUTS
   input  logic signed [15:0]         output_value,
@@ -88,25 +87,12 @@ module cost_unit
   assign valid_c = tag_c.valid && tag_c.parity == active_parity;
 
   // LEVEL STORE
-  // Every level has its own clock gate, which replaces sixteen load muxes.
   for (genvar kernel = 0; kernel < 2; kernel++) begin : g_kernel
     for (genvar row = 0; row < 16; row++) begin : g_row
-      logic level_clk;
+      always_ff @(posedge clk)
+        if (valid_a && tag_a.kernel == kernel && tag_a.row == row)
+          levels[16 * kernel + row] <= {lane_negative[0], lane_magnitude[0]};
 
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (valid_a && tag_a.kernel == kernel && tag_a.row == row),
-        .scan_en   (scan_en),
-        .gated_clk (level_clk)
-      );
-
-      always_ff @(posedge level_clk)
-        levels[16 * kernel + row] <= {lane_negative[0], lane_magnitude[0]};
-    end
-  end
-
-  for (genvar kernel = 0; kernel < 2; kernel++) begin : g_kernel_valid
-    for (genvar row = 0; row < 16; row++) begin : g_row
       always_ff @(posedge clk) begin
         if (!rst_n || strip_start)
           level_valid[kernel][row] <= 1'b0;

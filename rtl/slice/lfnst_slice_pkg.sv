@@ -7,8 +7,8 @@ package lfnst_slice_pkg;
   // positions and none of its totals exceeds the sum of their terms, so the
   // totals stay below 2^38. Ex is at most 48 * 2^30, below 2^36, so a term
   // with the dropped energy added stays below 2^36, and a running candidate
-  // cost or budget (16 such terms at most, against a best below 2^33) fits
-  // 38 bits with its sign.
+  // cost or budget (16 terms and the dropped energy at most, against a best
+  // below 2^33) fits 38 bits with its sign.
   localparam int TERM_BITS = 28;
   localparam int ENERGY_BITS = 36;
   localparam int SUM_BITS = 38;

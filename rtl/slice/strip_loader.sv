@@ -4,7 +4,6 @@ module strip_loader
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        scan_en,
 
   // LOAD BEATS (REGISTERED PORT)
   input  logic                        beat_valid,
@@ -67,33 +66,16 @@ module strip_loader
         end
   end
 
-  // Each entry and each header has its own clock gate instead of load muxes.
   for (genvar split = 0; split < 2; split++) begin : g_context
-    logic info_clk;
-
     for (genvar entry = 0; entry < 48; entry++) begin : g_entry
-      logic entry_clk;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (beat_valid && beat_split == split && entry_write[entry]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk)
-        context_x[48 * split + entry] <= entry_value[entry];
+      always_ff @(posedge clk)
+        if (beat_valid && beat_split == split && entry_write[entry])
+          context_x[48 * split + entry] <= entry_value[entry];
     end
 
-    clock_gate u_info_gate (
-      .clk       (clk),
-      .enable    (beat_valid && beat_split == split),
-      .scan_en   (scan_en),
-      .gated_clk (info_clk)
-    );
-
-    always_ff @(posedge info_clk)
-      context_info[split] <= beat_info;
+    always_ff @(posedge clk)
+      if (beat_valid && beat_split == split)
+        context_info[split] <= beat_info;
   end
 
   // HF ZERO CHECK

@@ -2,7 +2,6 @@
 module winner_store (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   // LEVEL WORDS
   input  logic          write_valid,
@@ -165,17 +164,9 @@ module winner_store (
   // The drain register sits beside the two memories and captures their output.
   // Parts past the CU's last word land as zeros.
   for (genvar part = 0; part < 3; part++) begin : g_part
-    logic part_clk;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (landed[part]),
-      .scan_en   (scan_en),
-      .gated_clk (part_clk)
-    );
-
-    always_ff @(posedge part_clk)
-      lvl_data[64 * part +: 64] <= landing_zero ? 64'd0 : read_data[drain_split];
+    always_ff @(posedge clk)
+      if (landed[part])
+        lvl_data[64 * part +: 64] <= landing_zero ? 64'd0 : read_data[drain_split];
   end
 
   // HELD STATE
