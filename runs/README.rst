@@ -89,3 +89,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - RUDY 1.10
      - not run
      - 12,633 um2 of cells in a 28,615 um2 core
+   * - `slice_place <slice_place.rst>`_, run 5
+     - slice
+     - detailed placement
+     - -534.3
+     - -406,812
+     - +14.9
+     - RUDY 1.04
+     - not run
+     - 11,836 um2 of cells in a 26,385 um2 core

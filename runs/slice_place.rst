@@ -4,7 +4,8 @@ Slice placement at 891 MHz
 ``make slice-place`` takes the slice from the ORFS netlist through our own
 stages: floorplan, macros and pins, power grid with taps, scan flop swap,
 clock gate test enables, timing-driven global placement, scan stitching by
-location, electrical repair and detailed placement. Timing is read at SS
+location, electrical repair, a setup repair of the worst path and detailed
+placement. Timing is read at SS
 with 5% OCV on cells and nets, 10% on the memories, 34 ps of setup
 uncertainty and ideal clocks, in functional mode (``scan_en`` held at 0).
 
@@ -21,6 +22,8 @@ run  RTL                 outline (core, um)    WNS (ps)  TNS (ns)   failing    c
 2b   same netlist as 2   205.200 x 156.600     -1,895.9  -3,375.5   -          13,623 um2  10 x 736
 3    13a0d20 (export)    193.752 x 147.690     -659.3    -532.5     -          13,183 um2  11 x 659
 4    74c2dcf             193.752 x 147.690     -567.1    -471.5     2,515      12,633 um2  11 x 659
+4r   run 4, repaired     193.752 x 147.690     -484.5    -396.8     -          12,641 um2  11 x 659
+5    dcb27d9 (export)    186.138 x 141.750     -534.3    -406.8     1,576      11,836 um2  11 x 659
 ===  ==================  ====================  ========  =========  =========  ==========  ======
 
 Cell area is the placed standard-cell area with taps and buffers, memories
@@ -38,7 +41,7 @@ of 736 and ``check-floorplan`` failed every chain::
 
 The package moved to ``SLICE_CHAINS = 11`` (ede6aa5). The stitcher now takes
 its chain count from the RTL's ``scan_in`` ports and the check compares it
-with the package, so run 4 passes with eleven chains of at most 659.
+with the package, so runs 3 to 5 pass with eleven chains of at most 659.
 
 Run 2b repeated run 2 with ``global_placement`` not timing-driven. It took
 5.5 minutes against 24, and lost 1.1 ns of WNS, because the timing-driven
@@ -46,26 +49,41 @@ passes keep about 12% of resizing and buffering that ``repair_design`` alone
 does not add. We kept timing-driven placement.
 
 Run 3 took the outline down to 53% of the 13a0d20 netlist (see
-``trial-synthesis``). Run 4 placed the current RTL in that outline, at 51.3%
-starting utilization, inside the 51 to 55% that the check allows.
+``trial-synthesis``). Run 4 placed the next RTL in that outline at 51.3%.
 
-Run 4 in detail
+Run 4r tried ``repair_timing -setup`` on the run 4 database before
+legalization. Chasing the worst path only (``-repair_tns 0``) took 110 s,
+mostly threshold swaps (2,177 of 2,363 resized cells), and gained 83 ps of
+WNS and 75 ns of TNS. Repairing every endpoint (``-repair_tns 100``) took
+297 s and ended at -474.2 ps WNS but -428.9 ns TNS. The first went into
+``flow/slice/place.tcl``.
+
+Run 5 is the current flow on dcb27d9, whose 143 added clock gates cut the
+cell area to 9,770 um2. Run 4's outline would then have started at 48.9%,
+so the outline was derived again for 53%.
+
+Run 5 in detail
 ---------------
 
 From ``build/flow-slice/logs/3_3_place.log`` and the checks::
 
-    3_3_place: wns -567.1 ps
-    tns max -471474.9
-    worst slack min 14.2
-    Design area 16846 um2 59% utilization.
-    [INFO GPL-1005] Routability final weighted congestion: 1.0960
-    ok   starting utilization 51.3% (cells 10476 um2 + macros 4213 um2 over core 28615 um2; target 53 +- 2)
+    [INFO RSZ-0051] Resized 2751 instances: 202 up, 0 up match, 0 down, 2549 VT
+    3_3_place: wns -534.3 ps
+    tns max -406811.7
+    worst slack min 14.9
+    Design area 16049 um^2 61% utilization.
+    [INFO GPL-1005] Routability final weighted congestion: 1.0423
+    ok   starting utilization 53.0% (cells 9768 um2 + macros 4213 um2 over core 26385 um2; target 53 +- 2)
+    ok   11 scan_in ports (SLICE_CHAINS 11)
+    ok   7245 of 7245 scan flops on chains, 0 flops without scan
     FLOORPLAN PASS
 
+The clock gate stage found all 146 ICGs with SE on ``scan_en``. The flow
+took 22 minutes from floorplan to the check, after 4 minutes of synthesis.
 ``signoff run signoff/lfnst_slice.toml --early`` on this database gave
 SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc
-passing. Of the 109,544 placed cells, 67.8% are RVT, 24.2% LVT (the repair
-buffers) and 8.1% SLVT.
+passing. Of the 100,998 placed cells, 64.7% are RVT, 23.7% LVT (mostly the
+repair buffers) and 11.6% SLVT.
 
 ``slice_placed.png`` is this placement: memories in blue with their pin edge
 in orange, standard cells in grey, and the signal pins along the south edge.
@@ -73,47 +91,46 @@ The kernel memories face the column array from the north corners, and the
 winner memories face each other across the output stage on the south edge.
 
 Port paths meet their budgets: the worst, ``rec_ready`` into
-``u_output.rec_count``, has 42 ps at run 2. Every failing path is inside the
+``u_output.rec_count``, had 42 ps at run 2. Every failing path is inside the
 slice, register to register, and is too deep for the period. The worst
-endpoint group of each pair of registers, at run 4:
+endpoint of each pair of register groups, at run 5:
 
 ========  =========  =================================================================
 WNS (ps)  endpoints  startpoint -> endpoint registers
 ========  =========  =================================================================
--567.1    60         u_loader.job_split -> u_lanes.level_magnitude
--545.9    60         u_lanes.qp_a -> u_lanes.dequant_b
--520.1    24         u_seq.active_split -> u_cost.energy
--513.1    16         u_fetch.word_tag -> u_columns.broadcast
--495.4    24         u_seq.active_split -> u_output.strip_total
--493.5    24         u_cost.u_lane.dequant_b -> u_cost.u_lane.term
--483.5    564        u_columns.product_tag -> u_inverse.accumulator
--481.6    266        u_columns.operand_tag -> u_columns.product
--472.4    38         u_seq.active_split -> u_cost.winner_running
--465.5    45         u_loader.flight_split -> u_loader.context_best
--458.4    66         u_lanes.dequant_b -> u_lanes.term
--454.4    32         u_loader.flight_split -> u_loader.context_energy
--447.3    21         u_seq.active_split -> u_cost.budget
--419.3    56         u_lanes.absolute_b -> u_lanes.square
--418.2    15         u_tree.output_tag -> u_cost.u_lane.level_magnitude
--415.0    38         u_columns.product -> u_tree.quarter
--381.1    11         u_tree.quarter -> u_tree.total
--372.1    31         u_output.strip_total -> u_output.split_total
--368.3    16         u_tree.total -> u_tree.output_value
--350.8    14         u_tree.output_value -> u_cost.output_square
--310.8    14         u_cost.u_lane.term -> u_cost.running
--309.1    5          u_winners.drain_split -> u_win_h and u_win_v macro pins
+-534.3    26         u_cost.u_lane.absolute_b -> u_cost.u_lane.term
+-508.9    40         u_loader.job_group -> u_lanes.level_magnitude
+-501.0    256        u_columns.operand_tag -> u_columns.product
+-492.9    20         u_loader.job_split -> u_lanes.level_magnitude
+-490.9    15         u_lanes.dequant_b -> u_lanes.term
+-476.8    16         u_fetch.word_tag -> u_columns.broadcast
+-472.8    43         u_loader.flight_split -> u_loader.context_best
+-472.8    67         u_lanes.absolute_b -> u_lanes.term
+-469.4    2          u_seq.active_split -> u_cost.pass_abort
+-468.9    465        u_columns.product_tag -> u_inverse.accumulator
+-464.9    60         u_lanes.qp_a -> u_lanes.dequant_b
+-463.5    38         u_seq.active_split -> u_cost.winner_running
+-462.8    15         u_lanes.term -> u_output.strip_total
+-462.3    15         u_tree.output_tag -> u_cost.u_lane.level_magnitude
+-461.9    13         u_tree.quarter -> u_tree.total
+-460.8    20         u_seq.active_split -> u_cost.energy
+-450.9    20         u_seq.active_split -> u_cost.budget
+-449.2    34         u_loader.flight_split -> u_loader.context_energy
+-448.5    62         u_lanes.absolute_b -> u_lanes.square
+-432.9    7          u_seq.active_split -> u_output.strip_total
+-427.9    10         u_winners.drain_split -> u_win_h and u_win_v macro pins
 ========  =========  =================================================================
 
-By unit, the failing endpoints are 1,010 in ``u_loader``, 564 in
-``u_inverse``, 282 in ``u_columns``, 259 in ``u_lanes``, 173 in ``u_cost``,
-116 in ``u_output``, 73 in ``u_tree``, 17 in ``u_seq``, 11 in ``u_winners``
-and 10 in ``u_fetch``. The worst path, ``u_loader.job_split`` to
-``u_lanes.level_magnitude[24]``, arrives at 1,614 ps against 1,047 ps
-required. These need more pipeline stages in the RTL (the quantizer's
-multiply and shift, the split select ahead of the running-cost subtract, the
-multiply and the accumulate), since no placement or sizing recovers half a
-period. Each missing path is reported here for the RTL, which this flow does
-not change.
+By unit, the 1,576 failing endpoints are 465 in ``u_inverse``, 272 in
+``u_columns``, 264 in ``u_lanes``, 188 in ``u_cost``, 175 in ``u_output``, 81
+in ``u_tree``, 80 in ``u_loader``, 21 in ``u_seq``, 19 in ``u_fetch`` and 11
+in ``u_winners``. The worst path, ``u_cost.u_lane.absolute_b`` to
+``u_cost.u_lane.term[28]``, is the quantizer's term in one cycle. These need
+more pipeline stages in the RTL (the quantizer's multiply and shift and its
+square, the split select ahead of the running-cost subtract, the column
+multiply and the accumulate, the drain split select into the winner
+memories), since placement and sizing recover only tens of ps of the half
+period that is missing.
 
 Not done
 --------
@@ -121,5 +138,5 @@ Not done
 - The target of at most 56 ps negative slack at placement is missed by
   more than 500 ps.
 - No clock tree, routing or parasitic extraction. Hold is not meaningful yet.
-- Global placement takes about 24 minutes of the 35 that the flow takes from
-  synthesis to placement, which is more than CI's 20-minute aim.
+- Synthesis and the flow to placement take about 26 minutes together, more
+  than CI's 20-minute aim; timing-driven global placement is most of it.

@@ -65,35 +65,45 @@ measured on the floorplan database by ``scripts/check_floorplan.py``. We keep
 the plan's slice proportion of 147:112, so that the top's arrangement of four
 slices around the band holds.
 
+The outline was first set from the 13a0d20 trial (10,938 um2 of cells, a core
+of 193.752 x 147.690 um). Commit dcb27d9 replaced the load muxes of the wide
+registers by 143 clock gates and took the cell area to 9,770 um2, which put
+that core at 48.9%, outside the check. The outline in
+``flow/slice/settings.tcl`` is now derived from the 16-column synthesis of
+dcb27d9 (80,732 cells, 74,387 without buffers and ties, 7,245 flops, 146
+clock gates, 17.3% SLVT):
+
 =======================================  ==============================  ============
 figure                                   rule                            value
 =======================================  ==============================  ============
 macro area                               2 x 16.72 x 84 + 2 x 16.72 x 42  4,213.4 um2
-cells and macros                         10,938.3 + 4,213.4              15,151.7 um2
-core area for 53%                        15,151.7 / 0.53                 28,588 um2
-core width                               sqrt(28,588 x 147 / 112)        193.7 um
-core width on the 0.054 um site          3,588 sites                     193.752 um
-core height on the 0.27 um row           193.752 x 112 / 147, 547 rows   147.690 um
-core area                                                                28,615 um2
-starting utilization                     15,151.7 / 28,615               52.95%
-die with the 2.16 um margin                                              198.072 x 152.010 um
+cells and macros                         9,769.7 + 4,213.4               13,983.1 um2
+core area for 53%                        13,983.1 / 0.53                 26,383 um2
+core width                               sqrt(26,383 x 147 / 112)        186.1 um
+core width on the 0.054 um site          3,447 sites                     186.138 um
+core height on the 0.27 um row           186.138 x 112 / 147, 525 rows   141.750 um
+core area                                                                26,385 um2
+starting utilization                     13,983.1 / 26,385               53.0%
+die with the 2.16 um margin                                              190.458 x 146.070 um
 =======================================  ==============================  ============
 
-The floorplan stage reported 53.0% on this netlist (``IFP-0104``). The core is
-1.8 times the plan's first estimate of 16,000 um2. The check allows 51% to
-55%, so a cell area between 10,380 and 11,530 um2 keeps this outline.
+The core is 1.65 times the plan's first estimate of 16,000 um2. The check
+allows 51% to 55%, so a cell area between 9,243 and 10,298 um2 keeps this
+outline. The height of 141.75 um still holds a kernel memory (84 um) above a
+winner memory (42 um) at one edge, which we do not use.
 
 Against the plan
 ----------------
 
 - The plan's slice estimate is 29,000 cells and the locked ``cells`` is
   58,000. The size check allows 1.5 times that, 87,000 cells without buffers
-  and ties. The 16-column slice at 13a0d20 has 84,952, inside by 2.4%. Earlier
-  exports of the same day had 98,915 (a8a4dfb) and 93,233 (4d97859).
+  and ties. The 16-column slice has 84,952 at 13a0d20 and 74,387 at dcb27d9.
+  Earlier exports had 98,915 (a8a4dfb) and 93,233 (4d97859), over the bar.
 - 7,245 flops need 11 chains of at most 700. The package has
   ``SLICE_CHAINS = 11`` (7,700 flops at most). With 10 chains, as first
   planned, the flow stitched 736 flops a chain and the floorplan check failed.
-- SLVT is 15.7% of the cells before placement, inside the 35% limit.
+- SLVT is 15.7% (13a0d20) and 17.3% (dcb27d9) of the cells before
+  placement, inside the 35% limit.
 
 Not done
 --------

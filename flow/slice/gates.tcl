@@ -3,10 +3,9 @@ source flow/common/load.tcl
 read_db $build/2_4_scan.odb
 
 # CLOCK GATES
-# The RTL places every ICG through the clock_gate wrapper with SE on
-# scan_en. Synthesis may have tied an SE whose wrapper input it saw as
-# constant, so every test enable is put back on scan_en here, and the
-# registers behind each gate shift in scan mode.
+# The RTL places every ICG through clock_gate with SE on scan_en. Each test
+# enable is checked here and put back on scan_en where it is not, so that
+# every gated register shifts in scan mode.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gates 0

@@ -7,6 +7,11 @@ source flow/common/timing.tcl
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Only the worst path is chased before the tree. Repairing every failing
+# endpoint took three times as long here and left more total negative slack.
+repair_timing -setup -repair_tns 0 -max_utilization 75
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -3,10 +3,9 @@ source flow/common/load.tcl
 read_db $build/2_3_pdn.odb
 
 # SCAN FLOPS
-# Synthesis maps every register to DFFHQN, which has no scan twin in the
-# library view that scan_replace can use. Each one is rebuilt here as the
-# SDFH of the same drive and threshold, under the same name, so equivalence
-# and the netlist keep the register names. SI stays open until stitching.
+# scan_replace does not work on ASAP7, so each DFFHQN is rebuilt here as the
+# SDFH of the same drive and threshold, under the same name, so that
+# equivalence keeps the register names. SI stays open until stitching.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

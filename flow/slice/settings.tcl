@@ -3,8 +3,8 @@ set design lfnst_slice
 set macros {fakeram_256x128 fakeram_256x64}
 
 # FLOORPLAN
-set core_width 205.2
-set core_height 156.6
+set core_width 186.138
+set core_height 141.75
 set core_margin 2.16
 set target_utilization 53.0
 
