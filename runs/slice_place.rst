@@ -78,6 +78,13 @@ From ``build/flow-slice/logs/3_3_place.log`` and the checks::
     ok   7245 of 7245 scan flops on chains, 0 flops without scan
     FLOORPLAN PASS
 
+On a copy of this database with ``strip_valid`` moved to the north edge, and
+on one with ``u_kern1`` turned to R0, the check failed as it should (exit 1)::
+
+    FAIL 1132 signal pins, 1 off the south edge strip_valid
+    FAIL u_fetch.u_kern1.u_macro orientation R0 (designed MY)
+    FAIL u_fetch.u_kern1.u_macro pins face west, towards the core centre east
+
 The clock gate stage found all 146 ICGs with SE on ``scan_en``. The flow
 took 22 minutes from floorplan to the check, after 4 minutes of synthesis.
 ``signoff run signoff/lfnst_slice.toml --early`` on this database gave
