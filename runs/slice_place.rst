@@ -79,7 +79,8 @@ From ``build/flow-slice/logs/3_3_place.log`` and the checks::
     FLOORPLAN PASS
 
 On a copy of this database with ``strip_valid`` moved to the north edge, and
-on one with ``u_kern1`` turned to R0, the check failed as it should (exit 1)::
+on a copy of run 1 with ``u_kern1`` turned to R0, the check failed as it
+should (exit 1)::
 
     FAIL 1132 signal pins, 1 off the south edge strip_valid
     FAIL u_fetch.u_kern1.u_macro orientation R0 (designed MY)
