@@ -3,8 +3,9 @@ set design lfnst_slice
 set macros {fakeram_256x128 fakeram_256x64}
 
 # FLOORPLAN
-set core_width 186.138
-set core_height 141.75
+set aspect [expr {147.0 / 112.0}]
+set site_width 0.054
+set row_height 0.27
 set core_margin 2.16
 set target_utilization 53.0
 
