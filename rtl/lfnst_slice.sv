@@ -265,9 +265,11 @@ module lfnst_slice
 
   // COLUMN PIPELINE
   logic [COLUMNS-1:0][7:0]  entries;
+  column_tag_t              capture_tag;
   column_tag_t              word_tag;
   logic [COLUMNS-1:0][23:0] product;
   column_tag_t       product_tag;
+  logic [COLUMNS-1:0][2:0] product_route;
   logic signed [15:0] output_y;
   column_tag_t       output_tag;
   logic [47:0][15:0] z;
@@ -278,6 +280,7 @@ module lfnst_slice
     .issue_tag      (issue_tag),
     .issue_set      (issue_set),
     .entries        (entries),
+    .capture_tag    (capture_tag),
     .word_tag       (word_tag),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -289,14 +292,16 @@ module lfnst_slice
   );
 
   column_array u_columns (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .entries     (entries),
-    .word_tag    (word_tag),
-    .context_x   (context_x),
-    .levels      (levels),
-    .product     (product),
-    .product_tag (product_tag)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .entries       (entries),
+    .capture_tag   (capture_tag),
+    .word_tag      (word_tag),
+    .context_x     (context_x),
+    .levels        (levels),
+    .product       (product),
+    .product_tag   (product_tag),
+    .product_route (product_route)
   );
 
   adder_tree u_tree (
@@ -309,14 +314,15 @@ module lfnst_slice
   );
 
   inverse_acc u_inverse (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .scan_en     (scan_en),
-    .product     (product),
-    .product_tag (product_tag),
-    .z           (z),
-    .done        (inverse_done),
-    .done_kernel (inverse_done_kernel)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .product       (product),
+    .product_tag   (product_tag),
+    .product_route (product_route),
+    .z             (z),
+    .done          (inverse_done),
+    .done_kernel   (inverse_done_kernel)
   );
 
   cost_unit u_cost (

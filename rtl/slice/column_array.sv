@@ -8,6 +8,7 @@ module column_array
 
   // KERNEL ENTRIES
   input  logic [COLUMNS-1:0][7:0]    entries,
+  input  column_tag_t                capture_tag,   // word_tag one cycle ahead
   input  column_tag_t                word_tag,
 
   // OPERANDS
@@ -16,22 +17,53 @@ module column_array
 
   // PRODUCTS
   output logic [COLUMNS-1:0][23:0]   product,
-  output column_tag_t                product_tag
+  output column_tag_t                product_tag,
+  output logic [COLUMNS-1:0][2:0]    product_route  // {first, chunk} for each column's accumulator
 );
 
-  // OPERAND REGISTER
-  logic [COLUMNS-1:0][7:0] entry_operand;
+  // LEVEL SELECT
+  // The level and its QP decode are taken from the capture tag a cycle ahead
+  // of the word. An inverse row is only issued once its level is stored, so
+  // the early read sees the same level.
+  logic [15:0] level;
+  logic [3:0]  level_per;
+  logic [6:0]  level_scale;
+  logic [14:0] magnitude;
   logic signed [15:0] broadcast;
-  column_tag_t        operand_tag;
-  logic [15:0]        level;
-  logic [14:0]        magnitude;
-
-  assign level = levels[{word_tag.kernel, word_tag.row}];
-  assign magnitude = dequant_magnitude(level[14:0], word_tag.qp);
 
   always_ff @(posedge clk) begin
+    level <= levels[{capture_tag.kernel, capture_tag.row}];
+    level_per <= qp_per(capture_tag.qp);
+    level_scale <= dequant_scale(qp_rem(capture_tag.qp));
+  end
+
+  assign magnitude = dequant_scaled(level[14:0], level_per, level_scale);
+  assign broadcast = level[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+
+  // OPERAND REGISTER
+  localparam int CHUNKS = 48 / COLUMNS;
+
+  logic [COLUMNS-1:0][7:0]  entry_operand;
+  logic [COLUMNS-1:0][15:0] operand;
+  column_tag_t              operand_tag;
+
+  always_ff @(posedge clk)
     entry_operand <= entries;
-    broadcast <= level[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_operand
+    logic [15:0] coefficient;
+
+    // Each column sees one coefficient per chunk and split. Past entry 15 of
+    // a 16-entry row the kernel entry is zero, so that chunk takes entry 0.
+    always_comb begin
+      coefficient = context_x[48 * word_tag.split + column];
+      for (int chunk = 1; chunk < CHUNKS; chunk++)
+        if (word_tag.chunk == chunk)
+          coefficient = context_x[48 * word_tag.split + COLUMNS * chunk + column];
+    end
+
+    always_ff @(posedge clk)
+      operand[column] <= word_tag.inverse ? broadcast : coefficient;
   end
 
   always_ff @(posedge clk) begin
@@ -42,28 +74,14 @@ module column_array
   end
 
   // MULTIPLY
-  localparam int CHUNKS = 48 / COLUMNS;
-
-  logic [COLUMNS-1:0][15:0] coefficient;
-
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic signed [7:0]  entry;
-    logic signed [15:0] operand;
-
-    // Each column sees one coefficient per chunk and split. Past entry 15 of
-    // a 16-entry row the kernel entry is zero, so that chunk takes entry 0.
-    always_comb begin
-      coefficient[column] = context_x[48 * operand_tag.split + column];
-      for (int chunk = 1; chunk < CHUNKS; chunk++)
-        if (operand_tag.chunk == chunk)
-          coefficient[column] = context_x[48 * operand_tag.split + COLUMNS * chunk + column];
-    end
-
-    assign entry = entry_operand[column];
-    assign operand = operand_tag.inverse ? broadcast : $signed(coefficient[column]);
-
     always_ff @(posedge clk)
-      product[column] <= kernel_product(entry, operand);
+      product[column] <= kernel_product(entry_operand[column], operand[column]);
+
+    // One copy of the accumulator select for each column, kept apart in
+    // synthesis to split the fan-out into the inverse adders.
+    (* keep *) always_ff @(posedge clk)
+      product_route[column] <= {operand_tag.first, operand_tag.chunk};
   end
 
   always_ff @(posedge clk) begin

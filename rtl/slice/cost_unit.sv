@@ -55,11 +55,14 @@ module cost_unit
     .square          ()
   );
 
-  logic [15:0] output_magnitude;
+  // y^2 of a negative y is taken as (~y)^2 + 2(~y) + 1, so the negation
+  // adds into the square's rows instead of running ahead of them.
+  logic [15:0] output_ones;
   logic [31:0] output_product;
 
-  assign output_magnitude = output_value[15] ? 16'(-output_value) : output_value;
-  assign output_product = square16(output_magnitude);
+  assign output_ones = output_value ^ {16{output_value[15]}};
+  assign output_product = square16(output_ones) +
+                          (output_value[15] ? {15'd0, output_ones, 1'b1} : 32'd0);
 
   always_ff @(posedge clk)
     output_square <= output_product[30:0];
@@ -102,6 +105,21 @@ module cost_unit
     end
   end
 
+  // ACTIVE CONTEXT
+  // The active split's cost0, Ex and their done flag are copied a cycle late
+  // to keep the split select off the energy and budget sums. A stale copy
+  // lasts only the cycle after a strip start, and the first term of every
+  // pass overwrites whatever it left behind.
+  logic                   split_done;
+  logic [SUM_BITS-1:0]    split_best;
+  logic [ENERGY_BITS-1:0] split_energy;
+
+  always_ff @(posedge clk) begin
+    split_done <= context_cost_done[active_split];
+    split_best <= context_best[active_split];
+    split_energy <= context_energy[active_split];
+  end
+
   // DROPPED ENERGY
   // E = Ex - sum of y squared, so max(0, E) goes into the last output's term.
   // Ex may still be on its way when kernel 1 starts; it is added once known.
@@ -111,8 +129,8 @@ module cost_unit
   logic signed [ENERGY_BITS:0] energy_base;
   logic signed [ENERGY_BITS:0] energy_next;
 
-  assign energy_ready = context_cost_done[active_split];
-  assign energy_base = (ENERGY_BITS + 1)'(context_energy[active_split]);
+  assign energy_ready = split_done;
+  assign energy_base = (ENERGY_BITS + 1)'(split_energy);
 
   always_comb begin
     energy_next = energy;
@@ -159,10 +177,10 @@ module cost_unit
   always_comb begin
     if (tag_c.kernel) begin
       base_known = pass_final[0];
-      base = pass_win[0] ? $signed(winner_running) : $signed(context_best[active_split]);
+      base = pass_win[0] ? $signed(winner_running) : $signed(split_best);
     end else begin
-      base_known = context_cost_done[active_split];
-      base = $signed(context_best[active_split]);
+      base_known = split_done;
+      base = $signed(split_best);
     end
   end
 

@@ -9,6 +9,7 @@ module inverse_acc
 
   input  logic [COLUMNS-1:0][23:0] product,
   input  column_tag_t           product_tag,
+  input  logic [COLUMNS-1:0][2:0] product_route,  // {first, chunk} copied for each column
 
   // RESULTS
   output logic [47:0][15:0]     z,
@@ -35,11 +36,11 @@ module inverse_acc
     always_comb begin
       previous = held[0];
       for (int group = 1; group < GROUPS; group++)
-        if (product_tag.chunk == group)
+        if (product_route[column][1:0] == group)
           previous = held[group];
     end
 
-    assign sum[column] = (product_tag.first ? 27'sd64 : $signed(previous)) + 27'($signed(product[column]));
+    assign sum[column] = (product_route[column][2] ? 27'sd64 : $signed(previous)) + 27'($signed(product[column]));
   end
 
   // ACCUMULATORS

@@ -12,6 +12,7 @@ module kernel_fetch
 
   // KERNEL ENTRIES TO THE COLUMNS
   output logic [COLUMNS-1:0][7:0] entries,
+  output column_tag_t   capture_tag,
   output column_tag_t   word_tag,
 
   // KERNEL MEMORY ACCESS
@@ -57,6 +58,8 @@ module kernel_fetch
       word_tag <= tag_capture;
     end
   end
+
+  assign capture_tag = tag_capture;
 
   // MEMORIES
   // The top only accesses the memories while no strip is in the slice, so the

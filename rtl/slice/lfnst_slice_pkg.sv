@@ -300,13 +300,18 @@ package lfnst_slice_pkg;
 
   // Magnitude of dequant(level) for a level magnitude.
   function automatic logic [14:0] dequant_magnitude(input logic [14:0] magnitude, input logic [5:0] qp);
-    logic [3:0]  per;
+    return dequant_scaled(magnitude, qp_per(qp), dequant_scale(qp_rem(qp)));
+  endfunction
+
+  // The same with per and D[rem] decoded ahead, to keep the QP decode off a
+  // pipeline stage that already holds the multiply.
+  function automatic logic [14:0] dequant_scaled(input logic [14:0] magnitude, input logic [3:0] per,
+                                                 input logic [6:0] scale);
     logic [21:0] product;
     logic [25:0] scaled;
-    per = qp_per(qp);
     // (m*D << per + 32) >> 6 is m*D << (per - 6) above per 5, and
     // (m*D + (1 << (5 - per))) >> (6 - per) below it.
-    product = 22'(magnitude * dequant_scale(qp_rem(qp)));
+    product = 22'(magnitude * scale);
     if (per >= 4'd6)
       scaled = 26'(product) << (per - 4'd6);
     else

@@ -26,7 +26,9 @@ module quant_lanes
 );
 
   // STAGE A
-  logic [5:0]              qp_a;
+  logic [3:0]              per_a;
+  logic [6:0]              scale_a;
+  logic [19:0]             lambda_a;
   logic [LANES-1:0][14:0]  magnitude_a;
   logic [LANES-1:0]        negative_a;
   logic [LANES-1:0][15:0]  absolute_a;
@@ -65,30 +67,40 @@ module quant_lanes
     assign level[lane] = negative_a[lane] ? -{1'b0, magnitude_a[lane]} : {1'b0, magnitude_a[lane]};
   end
 
-  always_ff @(posedge clk)
-    qp_a <= qp;
+  // The QP is decoded beside the quantizer multiply, so stage B starts from
+  // per, D[rem] and lambda.
+  always_ff @(posedge clk) begin
+    per_a <= per_in;
+    scale_a <= dequant_scale(qp_rem(qp));
+    lambda_a <= lagrange(qp);
+  end
 
   // STAGE B
-  // Lambda is looked up a stage early to keep the table off the term path.
-  logic [19:0]             lambda_b;
+  // The rate price and the square of |v| are formed here, beside the
+  // dequantizer, to leave stage C only the error square and the sum.
   logic [LANES-1:0][14:0]  dequant_b;
-  logic [LANES-1:0][4:0]   rate_b;
+  logic [LANES-1:0][24:0]  rate_cost_b;
+  logic [LANES-1:0][30:0]  square_b;
   logic [LANES-1:0]        negative_b;
   logic [LANES-1:0][15:0]  absolute_b;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage_b
+    logic [4:0]  rate;
+    logic [31:0] value_square;
+
+    assign rate = (magnitude_a[lane] == 15'd0) ? 5'd1 : level_rate(magnitude_a[lane]);
+    assign value_square = square16(absolute_a[lane]);
+
     always_ff @(posedge clk) begin
-      dequant_b[lane] <= dequant_magnitude(magnitude_a[lane], qp_a);
-      rate_b[lane] <= (magnitude_a[lane] == 15'd0) ? 5'd1 : level_rate(magnitude_a[lane]);
+      dequant_b[lane] <= dequant_scaled(magnitude_a[lane], per_a, scale_a);
+      rate_cost_b[lane] <= lambda_a * rate;
+      square_b[lane] <= value_square[30:0];
       negative_b[lane] <= negative_a[lane];
       absolute_b[lane] <= absolute_a[lane];
     end
 
     assign recon[lane] = negative_b[lane] ? -{1'b0, dequant_b[lane]} : {1'b0, dequant_b[lane]};
   end
-
-  always_ff @(posedge clk)
-    lambda_b <= lagrange(qp_a);
 
   // STAGE C
   // |v| - dequant(quant(v)) never exceeds 12,289 in magnitude over every QP
@@ -100,19 +112,17 @@ module quant_lanes
     logic [14:0] under;
     logic [13:0] error;
     logic [31:0] error_square;
-    logic [31:0] value_square;
     logic [TERM_WIDTH-1:0] extra;
 
     assign over = 15'(absolute_b[lane] - 16'(dequant_b[lane]));
     assign under = 15'(16'(dequant_b[lane]) - absolute_b[lane]);
     assign error = over[14] ? under[13:0] : over[13:0];
     assign error_square = square16({2'b0, error});
-    assign value_square = square16(absolute_b[lane]);
     assign extra = (lane == 0) ? term_extra : '0;
 
     always_ff @(posedge clk) begin
-      term[lane] <= TERM_WIDTH'(error_square[27:0]) + TERM_WIDTH'(lambda_b * rate_b[lane]) + extra;
-      square[lane] <= value_square[30:0];
+      term[lane] <= TERM_WIDTH'(error_square[27:0]) + TERM_WIDTH'(rate_cost_b[lane]) + extra;
+      square[lane] <= square_b[lane];
     end
   end
 

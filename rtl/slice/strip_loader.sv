@@ -156,16 +156,26 @@ module strip_loader
   logic [3:0]  job_groups;
   logic        job_queued;
   logic        job_queued_split;
-  logic [2:0]  flight_valid;
-  logic [2:0]  flight_last;
-  logic [2:0]  flight_split;
+  logic [3:0]  flight_valid;
+  logic [3:0]  flight_last;
+  logic [3:0]  flight_split;
 
   strip_info_t job_info;
 
   assign job_info = context_info[job_split];
   assign job_groups = job_info.lf48 ? 4'd11 : 4'd3;
-  assign lanes_request = job_active;
-  assign lanes_qp = job_info.qp;
+
+  // The lane inputs are registered to keep the context select off the
+  // quantizer multiply, so the lanes see a job one cycle after its count.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lanes_request <= 1'b0;
+    else
+      lanes_request <= job_active;
+  end
+
+  always_ff @(posedge clk)
+    lanes_qp <= job_info.qp;
 
   // The split is chosen first, on constant indices, then the group.
   for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
@@ -173,7 +183,9 @@ module strip_loader
     for (genvar group = 0; group < 12; group++) begin : g_group
       assign by_group[group] = job_split ? context_x[48 + 4 * group + lane] : context_x[4 * group + lane];
     end
-    assign lanes_value[lane] = by_group[job_group];
+
+    always_ff @(posedge clk)
+      lanes_value[lane] <= by_group[job_group];
   end
 
   logic load_end;
@@ -215,18 +227,19 @@ module strip_loader
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_valid <= 3'b000;
-      flight_last <= 3'b000;
-      flight_split <= 3'b000;
+      flight_valid <= 4'b0000;
+      flight_last <= 4'b0000;
+      flight_split <= 4'b0000;
     end else begin
-      flight_valid <= {flight_valid[1:0], job_active};
-      flight_last <= {flight_last[1:0], job_active && job_group == job_groups};
-      flight_split <= {flight_split[1:0], job_split};
+      flight_valid <= {flight_valid[2:0], job_active};
+      flight_last <= {flight_last[2:0], job_active && job_group == job_groups};
+      flight_split <= {flight_split[2:0], job_split};
     end
   end
 
   // COST0 AND ENERGY SUMS
   logic [SUM_BITS-1:0]    cost_start;
+  logic [SUM_BITS-1:0]    cost_base;
   logic [19:0]            job_lambda;
   logic [SUM_BITS-1:0]    cost_next;
   logic [ENERGY_BITS-1:0] energy_next;
@@ -234,6 +247,7 @@ module strip_loader
 
   strip_info_t result_info;
 
+  // The start value is formed a cycle ahead of the sum that takes it.
   assign result_info = context_info[flight_split[2]];
   assign job_lambda = lagrange(result_info.qp);
 
@@ -247,21 +261,34 @@ module strip_loader
     endcase
   end
 
-  // The sums build up in the split's own result registers, which nobody reads
-  // before the job is done.
-  assign cost_next = (result_first ? cost_start : context_best[flight_split[2]]) +
+  always_ff @(posedge clk)
+    cost_base <= cost_start;
+
+  // The sums build up in one pair of running registers and are copied into
+  // the split's result registers, which nobody reads before the job is done.
+  // Jobs never overlap in flight, so the running pair needs no split select.
+  logic [SUM_BITS-1:0]    cost_running;
+  logic [ENERGY_BITS-1:0] energy_running;
+
+  assign cost_next = (result_first ? cost_base : cost_running) +
                      SUM_BITS'(lanes_term[0]) + SUM_BITS'(lanes_term[1]) + SUM_BITS'(lanes_term[2]) +
                      SUM_BITS'(lanes_term[3]);
-  assign energy_next = (result_first ? '0 : context_energy[flight_split[2]]) +
+  assign energy_next = (result_first ? '0 : energy_running) +
                        ENERGY_BITS'(lanes_square[0]) + ENERGY_BITS'(lanes_square[1]) +
                        ENERGY_BITS'(lanes_square[2]) + ENERGY_BITS'(lanes_square[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_first <= 1'b1;
-    else if (flight_valid[2])
-      result_first <= flight_last[2];
+    else if (flight_valid[3])
+      result_first <= flight_last[3];
   end
+
+  always_ff @(posedge clk)
+    if (flight_valid[3]) begin
+      cost_running <= cost_next;
+      energy_running <= energy_next;
+    end
 
   for (genvar split = 0; split < 2; split++) begin : g_result
     always_ff @(posedge clk) begin
@@ -269,7 +296,7 @@ module strip_loader
         context_cost_done[split] <= 1'b0;
       else if (load_end && beat_split == split)
         context_cost_done[split] <= !load_has_lf;
-      else if (flight_valid[2] && flight_last[2] && flight_split[2] == split)
+      else if (flight_valid[3] && flight_last[3] && flight_split[3] == split)
         context_cost_done[split] <= 1'b1;
     end
 
@@ -277,7 +304,7 @@ module strip_loader
       if (load_end && beat_split == split && !load_has_lf) begin
         context_best[split] <= -SUM_BITS'(1);
         context_energy[split] <= '0;
-      end else if (flight_valid[2] && flight_split[2] == split) begin
+      end else if (flight_valid[3] && flight_split[3] == split) begin
         context_best[split] <= cost_next;
         context_energy[split] <= energy_next;
       end
