@@ -237,3 +237,57 @@ The two functional clocks are asynchronous. Each reset must be held low for at
 least 16 cycles of the slower clock, 40 ns. That covers the two-stage
 synchronizers (three edges of the receiving clock) and one full return to idle
 of the four-phase handshake.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is sized by the floorplan stage from the synthesized
+netlist: the core holds the standard cells and the four memories at 53%
+starting utilization, in the plan's 147:112 proportion, on the 0.054 um site
+and 0.27 um row, with a 2.16 um margin. The trial synthesis record in runs/
+gives the figures of each netlist. The slice came out about 1.7 times the first
+estimate of 16,000 um2, because the 16-column slice holds about 85,000 cells
+against the 29,000 first planned (the trial synthesis record gives the split
+by unit).
+
+- ``u_kern1`` (MY) and ``u_kern2`` (R0) sit at the north corners with their
+  pins facing the column array between them.
+- ``u_win_h`` (MY) and ``u_win_v`` (R0) sit on the south edge facing each
+  other, with the ``lvl_`` pins between them.
+- Every signal pin is on the south edge on M3 and M5. Signals route on M2 to
+  M6.
+- The grid is M1 and M2 rails with M5 and M6 straps, M5 straps over each
+  memory, and the supply pins on the M6 straps.
+- Scan flops are swapped in after the grid and stitched by location after
+  global placement, into chains of at most 700 flops.
+
+Top
+~~~
+
+The die follows from the slice outline, so it is derived in the top's
+floorplan stage from the slice abstract that it reads:
+
+- width = slice pitch (slice + 10 um channel) + slice + east strip, where the
+  east strip is the 25 um keep-out plus the 2 um macro halo;
+- height = width / 1.2, so the band between the slice rows takes what is
+  left, never less than 50 um (the 64x256 memory is 46.8 um tall).
+
+S0 and S1 sit above the band in R0, S2 and S3 below it in MX, so every slice
+faces the band. ``u_cubuf_h`` (MY) and ``u_cubuf_v`` (R0) sit at the west end
+of the band with the ingress rows between their pin edges, and ``u_declog``
+sits against the east edge. The 25 x 25 um northeast corner is a placement
+blockage and a routing obstruction on M1 to M9. Pins: ``coef_``, ``recon_``,
+``clk_core`` and ``rst_core_n`` on the west edge, ``rate_`` on the east edge,
+``ahb_``, ``clk_fabric``, ``rst_fabric_n`` and the scan ports on the south
+edge. The top floorplan record in runs/ gives the derivation for the current
+slice outline.
+
+The top grid is M7 straps onto the slice M6 supply pins and the band's rails,
+with an M8 and M9 mesh. For the drop analysis the supplies are fed at bump
+sites on a 35 um array, VDD and VSS alternating, so each rail's bumps are
+50 um apart, each bump given as several points over its 16 um pad on the M9
+straps. The 2% drop per rail is shared as 0.4% in the slice and 1.6% at the
+top.
