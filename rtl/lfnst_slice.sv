@@ -265,7 +265,7 @@ module lfnst_slice
 
   // COLUMN PIPELINE
   logic [COLUMNS-1:0][7:0]  entries;
-  column_tag_t              capture_tag;
+  column_tag_t              read_tag;
   column_tag_t              word_tag;
   logic [COLUMNS-1:0][23:0] product;
   column_tag_t       product_tag;
@@ -280,7 +280,7 @@ module lfnst_slice
     .issue_tag      (issue_tag),
     .issue_set      (issue_set),
     .entries        (entries),
-    .capture_tag    (capture_tag),
+    .read_tag    (read_tag),
     .word_tag       (word_tag),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -295,7 +295,7 @@ module lfnst_slice
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .entries       (entries),
-    .capture_tag   (capture_tag),
+    .read_tag   (read_tag),
     .word_tag      (word_tag),
     .context_x     (context_x),
     .levels        (levels),

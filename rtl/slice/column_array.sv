@@ -8,7 +8,7 @@ module column_array
 
   // KERNEL ENTRIES
   input  logic [COLUMNS-1:0][7:0]    entries,
-  input  column_tag_t                capture_tag,   // word_tag one cycle ahead
+  input  column_tag_t                read_tag,      // word_tag two cycles ahead
   input  column_tag_t                word_tag,
 
   // OPERANDS
@@ -21,24 +21,30 @@ module column_array
   output logic [COLUMNS-1:0][2:0]    product_route  // {first, chunk} for each column's accumulator
 );
 
-  // LEVEL SELECT
-  // The level and its QP decode are taken from the capture tag a cycle ahead
-  // of the word. An inverse row is only issued once its level is stored, so
-  // the early read sees the same level.
+  // LEVEL SELECT AND DEQUANTIZE
+  // The level is read with the memory read, two cycles ahead of its word, and
+  // dequantized in the capture cycle. An inverse row is only issued once its
+  // level is stored, so the early read sees the same level.
   logic [15:0] level;
   logic [3:0]  level_per;
   logic [6:0]  level_scale;
-  logic [14:0] magnitude;
+  logic        broadcast_negative;
+  logic [14:0] broadcast_magnitude;
   logic signed [15:0] broadcast;
 
   always_ff @(posedge clk) begin
-    level <= levels[{capture_tag.kernel, capture_tag.row}];
-    level_per <= qp_per(capture_tag.qp);
-    level_scale <= dequant_scale(qp_rem(capture_tag.qp));
+    level <= levels[{read_tag.kernel, read_tag.row}];
+    level_per <= qp_per(read_tag.qp);
+    level_scale <= dequant_scale(qp_rem(read_tag.qp));
   end
 
-  assign magnitude = dequant_scaled(level[14:0], level_per, level_scale);
-  assign broadcast = level[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+  always_ff @(posedge clk) begin
+    broadcast_negative <= level[15];
+    broadcast_magnitude <= dequant_scaled(level[14:0], level_per, level_scale);
+  end
+
+  assign broadcast = broadcast_negative ? -$signed({1'b0, broadcast_magnitude}) :
+                                          $signed({1'b0, broadcast_magnitude});
 
   // OPERAND REGISTER
   localparam int CHUNKS = 48 / COLUMNS;

@@ -12,7 +12,7 @@ module kernel_fetch
 
   // KERNEL ENTRIES TO THE COLUMNS
   output logic [COLUMNS-1:0][7:0] entries,
-  output column_tag_t   capture_tag,
+  output column_tag_t   read_tag,
   output column_tag_t   word_tag,
 
   // KERNEL MEMORY ACCESS
@@ -59,7 +59,7 @@ module kernel_fetch
     end
   end
 
-  assign capture_tag = tag_capture;
+  assign read_tag = tag_read;
 
   // MEMORIES
   // The top only accesses the memories while no strip is in the slice, so the
