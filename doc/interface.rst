@@ -26,13 +26,13 @@ rst_core_n         in   1      core reset, active low, asynchronous assertion
 clk_fabric         in   1      AHB clock, 400 MHz (10 ns in shift mode)
 rst_fabric_n       in   1      HRESETn, active low, released on a clk_fabric edge
 scan_en            in   1      scan shift enable; 0 in functional mode
-scan_in            in   65     chain inputs (see below)
-scan_out           out  65     chain outputs
+scan_in            in   69     chain inputs (see below)
+scan_out           out  69     chain outputs
 =================  ===  =====  ================================================
 
-Chains 0 to 43 are the slice chains, eleven for each slice (slice ``s`` owns
-chains ``11*s`` to ``11*s+10``). Chains 44 to 63 are the top's ``clk_core``
-chains and chain 64 is the ``clk_fabric`` chain. Every chain holds at most 700
+Chains 0 to 47 are the slice chains, twelve for each slice (slice ``s`` owns
+chains ``12*s`` to ``12*s+11``). Chains 48 to 67 are the top's ``clk_core``
+chains and chain 68 is the ``clk_fabric`` chain. Every chain holds at most 700
 flops. No chain mixes the two clocks. In
 functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 
@@ -273,8 +273,8 @@ port                          dir  width  description
 clk_core                      in   1      core clock
 rst_core_n                    in   1      synchronized core reset
 scan_en                       in   1      scan shift enable
-scan_in                       in   11     chain inputs
-scan_out                      out  11     chain outputs
+scan_in                       in   12     chain inputs
+scan_out                      out  12     chain outputs
 strip_valid                   in   1      load beat (cut through from coef\_)
 strip_replay                  in   1      replay beat for the output stage
 strip_data                    in   256    beat data

@@ -60,15 +60,17 @@ if args.fault:
     rtl = copy
 
 # SOURCE LIST
-# The bench goes first so that its timescale covers the RTL files.
+# The top package goes first for the bench's port widths, then the bench, so
+# that its timescale covers the RTL files.
 with open("design.json") as handle:
     design = json.load(handle)
 
-sources = [BENCH]
+sources = []
 for name in design["files"]:
     if not name.startswith("rtl/"):
         fail("design file %s is outside rtl/" % name)
     sources.append(os.path.join(rtl, name[len("rtl/"):]))
+sources = sources[:1] + [BENCH] + sources[1:]
 sources += [name for name in design["bench"]["files"] if name.startswith(MODELS)]
 
 missing = [name for name in sources if not os.path.isfile(name)]

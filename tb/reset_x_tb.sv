@@ -29,8 +29,8 @@ module reset_x_tb;
   logic          clk_fabric = 1'b0;
   logic          rst_fabric_n = 1'b0;
   logic          scan_en = 1'b0;
-  logic [64:0]   scan_in = '0;
-  wire  [64:0]   scan_out;
+  logic [lfnst_pkg::TOP_CHAINS-1:0] scan_in = '0;
+  wire  [lfnst_pkg::TOP_CHAINS-1:0] scan_out;
 
   logic          coef_valid = 1'b0;
   wire           coef_ready;
