@@ -13,8 +13,8 @@ CHECK_TARGETS :=
 EARLY_TARGETS :=
 CLEAN_TARGETS :=
 
-.PHONY: all ci clean FORCE
-all: ci
+.PHONY: all clean FORCE
+all:
 
 # CONTENT STAMPS
 # Stages depend on the stamps of their inputs. A stamp is rewritten only when
@@ -189,8 +189,49 @@ top-image: $(TOP)/3_1_place.odb
 clean-top:
 	rm -rf $(TOP)/orfs $(TOP)/logs $(TOP)/reports $(TOP)/early $(TOP)/*.odb $(TOP)/1_synth.v
 
+FLOW_TARGETS += top-place
+CHECK_TARGETS += check-floorplan-top
+EARLY_TARGETS += top-early
+CLEAN_TARGETS += clean-top
+
 # AGGREGATES
-ci: $(FLOW_TARGETS) $(CHECK_TARGETS) $(EARLY_TARGETS)
+all: $(FLOW_TARGETS)
+
+# CI runs the function checks beside the flow. The flow goes to its own
+# build folder with the quick placement, so that it never mixes with the full
+# runs, and signoff gets the cores that the flow leaves free.
+CI_BUILD := $(BUILD)/ci
+SIGNOFF_CORES := 8
+FAULTS := tests/faults
+
+.PHONY: ci ci-function ci-flow ci-flow-targets model-check own-checks
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-function: model-check
+	signoff run signoff/lfnst_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/signoff-top
+	python3 scripts/reset_x.py --build $(CI_BUILD)/reset_x
+	! python3 scripts/reset_x.py --fault $(FAULTS)/reset_x_recon_valid.patch --build $(CI_BUILD)/reset_x_fault
+	! python3 scripts/vt_share.py $(FAULTS)/vt_share_bad.v
+	! python3 scripts/vt_share.py $(FAULTS)/vt_share_syntax.v
+	! python3 scripts/vt_share.py $(FAULTS)/vt_share_truncated.def
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-flow-targets BUILD=$(CI_BUILD) SLICE_VIEWS=$(CI_BUILD)/flow-slice/views PLACE_QUICK=1
+
+ci-flow-targets: $(FLOW_TARGETS) $(CHECK_TARGETS) $(EARLY_TARGETS)
+	python3 scripts/vt_share.py $(SLICE)/1_synth.v
+	python3 scripts/vt_share.py $(TOP)/1_synth.v
+
+own-checks: $(CHECK_TARGETS)
+	python3 scripts/reset_x.py
+	python3 scripts/vt_share.py $(SLICE)/1_synth.v
+	python3 scripts/vt_share.py $(TOP)/1_synth.v
 
 clean: $(CLEAN_TARGETS)
-	rm -rf $(BUILD)/stamps
+	rm -rf $(BUILD)/stamps $(CI_BUILD)

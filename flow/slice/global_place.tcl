@@ -16,7 +16,14 @@ source flow/slice/pins.tcl
 
 # PLACEMENT
 buffer_ports
-global_placement -timing_driven -routability_driven -density $place_density
+# A quick run (PLACE_QUICK=1) checks constraints and the floorplan, not
+# timing, so it leaves out the timing-driven passes, which take three quarters
+# of the stage.
+if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)} {
+  global_placement -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 
 report_timing_summary 3_1_gplace
 write_db $build/3_1_gplace.odb
