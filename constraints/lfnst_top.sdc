@@ -93,22 +93,23 @@ set_input_delay {*}$fabric_edge -max 500 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_edge -min 0 [get_ports rst_fabric_n]
 
 # scan_ (south)
-# Chains 0 to 45 shift on clk_core and chain 46 on clk_fabric. The tester
-# budget is a fifth of the shift period. In functional mode the pins are not
-# sampled, so they get a nominal 100 ps.
+# The last chain shifts on clk_fabric and every other chain on clk_core. The
+# tester budget is a fifth of the shift period. In functional mode the pins
+# are not sampled, so they get a nominal 100 ps.
 if {$sdc_mode eq "func"} {
   set scan_budget 100
 } else {
   set scan_budget 2000
 }
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 46} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set fabric_scan_in [get_ports {scan_in[46]}]
-set fabric_scan_out [get_ports {scan_out[46]}]
+set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
 set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max $scan_budget $core_scan_out

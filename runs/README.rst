@@ -25,7 +25,7 @@ placer's least RUDY congestion, since nothing is routed yet.
      - not timed
      - not routed
      - not run
-     - 5,815 um2 of cells, 39,695 cells
+     - 5,815 um2 of cells, 39,691 cells
    * - `top_floorplan <top_floorplan.rst>`_
      - top
      - floorplan and grid
@@ -34,16 +34,16 @@ placer's least RUDY congestion, since nothing is routed yet.
      - not timed
      - not routed
      - not run
-     - die 456.084 x 380.160 um, 173,385 um2
+     - die 417.960 x 348.300 um, 145,575 um2
    * - `top_place <top_place.rst>`_
      - top
      - detailed placement
-     - +10.7
+     - +24.8
      - 0
-     - +4.5
-     - RUDY 1.22
+     - +4.9
+     - RUDY 1.26
      - not run
-     - 6,424 um2 of cells in 29,356 um2 of rows
+     - 6,307 um2 of cells in 25,476 um2 of rows
    * - `trial-synthesis <trial-synthesis.rst>`_, 16 columns
      - slice
      - synthesis

@@ -3,10 +3,10 @@ Top floorplan: die from the slice outline
 
 The top's outline is derived in ``flow/top/floorplan.tcl`` from the slice
 abstract that it reads, so it follows the slice whenever the slice flow
-changes its outline. We ran it on an abstract written by ``write_abstract_lef``
-from the slice flow's floorplan database (``2_5_gates.odb``), whose outline
-comes from the slice's 53% starting utilization on its synthesized netlist: a
-core of 205.2 x 156.6 um with a 2.16 um margin.
+changes its outline. The final run read the slice flow's own views
+(``make slice-views``, copied to ``build/flow-top/slice-views`` so that the
+top's runs do not restart the slice flow): an outline of 190.458 x 146.070 um,
+set by the slice's 53% starting utilization on its synthesized netlist.
 
 Derivation
 ----------
@@ -16,24 +16,22 @@ All sizes in um. The site is 0.054 wide and the row 0.27 high.
 =====================================  =============================  =================
 figure                                 rule                           value
 =====================================  =============================  =================
-slice outline                          slice flow                     209.520 x 160.920
-slice pitch (S0 to S1)                 slice + 10 channel, on site    219.564
+slice outline                          slice flow                     190.458 x 146.070
+slice pitch (S0 to S1)                 slice + 10 channel, on site    200.502
 east strip, least                      keep-out + 2 halo              27.000
-width                                  pitch + slice + east, on site  456.084
-height before aspect                   2 slices + 50 band, on row     372.060
-aspect before                          width / height                 1.226
-height                                 width / 1.2, on row            380.160
-band                                   height - 2 slices              58.320
-die area                                                              173,385 um2
+width                                  pitch + slice + east, on site  417.960
+height before aspect                   2 slices + 50 band, on row     342.360
+aspect before                          width / height                 1.221
+height                                 width / 1.2, on row            348.300
+band                                   height - 2 slices              56.160
+die area                                                              145,575 um2
 =====================================  =============================  =================
 
-``place_macro`` puts S1 and S3 on the track grid at x = 219.600, so the
-channels measure 10.080 um and the east strip 26.964 um.
-
 The plan's first estimate was 329 x 274 um from a 147 x 112 um slice. The
-slice came out 62.5 um wider and 48.9 um taller, and the die grew from
-90,000 to 173,000 um2. Width binds now, so the 1.2:1 rule makes the band
-58.3 um instead of 50.
+slice came out 43.5 um wider and 34.1 um taller, and the die grew from
+90,000 to 145,600 um2. Width binds, so the 1.2:1 rule makes the band 56.2 um
+instead of 50. Earlier outlines of the slice (154.3 x 118.8 and
+209.5 x 160.9 um) gave dies of 345 x 288 and 456 x 380 um by the same rule.
 
 Changes that the runs forced
 ----------------------------
@@ -50,34 +48,42 @@ Changes that the runs forced
   on the south and north edges so that the outer rails stay inside the die.
 - Slice scan pins. They first sat with the AHB pins in the east strip. Their
   nets then ran 160 um over S3 between two buffers with no row in between,
-  and kept slews near 490 ps after repair. From the channel between S2 and
-  S3 they climb along rows to the band.
+  and kept slews near 490 ps after repair. The chains of S1 and S3 now use
+  the south end of the channel, next to those slices' scan pins. The chains
+  of S0 and S2 would need 400 um from there, so they are fixed on M7 on the
+  south edge straight below S2's scan pins, and reach S0 over S2 and the
+  band on M7.
+- Scan chain count. The chain numbers were first written into the constraints
+  and the pin script. Both now take them from the netlist (the slice's
+  ``scan_in`` width and the last top chain for clk_fabric), since the chains
+  went from 47 to 65.
 
 Blocks and pins
 ---------------
 
-- S0 and S1 at y = 219.240 in R0, S2 and S3 at y = 0 in MX. Every slice's pin
+- S0 and S1 at y = 202.230 in R0, S2 and S3 at y = 0 in MX. Every slice's pin
   edge faces the band.
-- ``u_cubuf_h`` (MY) at x = 5.022 and ``u_cubuf_v`` (R0) at x = 58.320, both
-  at y = 166.608, with 20 um of ingress rows between their pin edges.
-- ``u_declog`` (R0) at x = 438.318, y = 169.056, against the east edge with
-  its pins facing decision_ctrl.
-- Keep-out 431.084 to 456.084 by 355.160 to 380.160: a hard placement
+- ``u_cubuf_h`` (MY) at x = 5.022 and ``u_cubuf_v`` (R0) at x = 58.320, with
+  20 um of ingress rows between their pin edges.
+- ``u_declog`` (R0) against the east edge at the height of the band, its pins
+  facing decision_ctrl.
+- Keep-out 392.960 to 417.960 by 323.300 to 348.300: a hard placement
   blockage and a routing obstruction on M1 to M9, over the east strip only.
 
 ============================================  ======  =================================
-pins                                          edge    span (um), layers
+pins                                          edge    span, layers
 ============================================  ======  =================================
-coef\_, recon\_, clk_core, rst_core_n (566)   west    160.9 to 219.2, M4 and M6
-rate\_ (204)                                  east    0 to 355.2, M4 and M6
-ahb\_, clk_fabric, rst_fabric_n, scan_en,     south   429.1 to 456.1, M5 and M7
-top scan chains 40 to 46 (115)
-slice scan chains 0 to 39 (80)                south   209.5 to 219.6 (channel), M5 and M7
+coef\_, recon\_, clk_core, rst_core_n (566)   west    the band's height, M4 and M6
+rate\_ (204)                                  east    below the keep-out, M4 and M6
+ahb\_, clk_fabric, rst_fabric_n, scan_en,     south   east strip, M5 and M7
+top scan chains 44 to 64
+slice chains of S1 and S3                     south   channel, M5 and M7
+slice chains of S0 and S2                     south   under S2's scan pins, M7, fixed
 ============================================  ======  =================================
 
 Not checked
 -----------
 
-The abstract has the slice's real ports and outline, but its pin order is
-the slice flow's of today. The run must be repeated on the slice's own views
-(``make slice-views``) once they exist.
+The slice views are the slice's placed views of today, before its clock
+tree. Their pin order and outline may still change, and the top must then be
+run again.

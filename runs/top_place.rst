@@ -8,30 +8,25 @@ density of 0.55, ``repair_design``, legalization, a second ``repair_design``
 and a final ``detailed_placement``. Timing is at SS with ideal clocks, read
 from ``build/flow-top/reports/3_1_place.timing.rpt``.
 
-The slice views were not yet written by the slice flow. The abstract came
-from the slice's floorplan database and the Liberty view was a stand-in with
-the slice's ports and fixed arcs at SS (60 ps setup, 8 ps hold and 135 ps
-clock to output at every pin). Slack into and out of the slices is therefore
-only as good as that stand-in.
-
 Result
 ------
 
-Top RTL of commit ede6aa5, slice outline 209.520 x 160.920 um::
+Top RTL of commit ceb1526, slice views from the slice flow's placement
+(190.458 x 146.070 um, slow corner only)::
 
-    3_1_place: wns 10.7 ps
+    3_1_place: wns 24.8 ps
     tns max 0.0
-    worst slack min 4.5
-    Design area 145102 um^2 84% utilization.
-    [INFO GPL-0056] Minimum observed routing congestion: 1.2176
-    ok   rows 29356 um2, standard cells 6424 um2 (21.9% of rows), macros 138678 um2, die utilization 83.7%
+    worst slack min 4.9
+    Design area 121402 um^2 83% utilization.
+    [INFO GPL-0056] Minimum observed routing congestion: 1.2616
+    ok   rows 25476 um2, standard cells 6307 um2 (24.8% of rows), macros 115095 um2, die utilization 83.4%
     FLOORPLAN PASS
 
-No slew or capacitance violation is left after the second repair. The first
-repair (226 buffers on 141 nets) leaves long wires between buffers that it
-wanted over a slice and that legalization moved to the nearest row. The
-second one, after legalization, inserted 15 buffers on the 11 nets that
-still broke the slew limit.
+The first repair (120 buffers on 67 nets) leaves long wires between buffers
+that it wanted over a slice and that legalization moved to the nearest row.
+The second one, after legalization, inserted 7 buffers on the 5 nets that
+still broke the slew limit. What remains are the four ``scan_en`` drivers of
+the slices (below).
 
 Worst paths
 -----------
@@ -39,33 +34,56 @@ Worst paths
 ===========================================================  ========  ======================================
 path                                                         slack ps  note
 ===========================================================  ========  ======================================
-recon_ready to u_recon.g_slice[1].u_return.u_second_gate     +10.7     ICG enable at S1's return buffer
-recon_ready to u_recon.g_slice[3].u_return.u_second_gate     +20.5     same at S3
-recon_ready to u_recon.g_slice[1/3].u_return.second_valid    +41       buffer state
-rate_ready to u_rate.g_slice[0].u_return.u_second_gate       +44.5     same structure on rate\_
-u_ingress.load_header to u_feeder.g_bus[3].g_far.u_band      +48.5     header fan-out to the far band stage
-coef_data to u_ingress.load_data                             +389      port register at the west edge
-u_recon.out_data to recon_data                               +308      output register at the west edge
-u_rate.out_data to rate_data                                 +144      east edge, below the keep-out
-u_feeder.g_bus[1] to u_slice1/strip_data                     +643      arrival 385 ps against the slice's 449
-u_feeder.g_bus[3] to u_slice3/strip_data                     +727      arrival 301 ps
+recon_ready to u_recon.g_slice[3].u_return.u_second_gate     +24.8     ICG enable at S3's return buffer
+recon_ready to u_recon.g_slice[1].u_return.u_second_gate     +38.3     same at S1
+rate_ready to u_rate.g_slice[0].u_return.u_second_gate       +39.5     same structure on rate\_
+recon_ready to u_recon.g_slice[3].u_return.second_valid      +56.7     buffer state
+coef_data to u_ingress.load_data                             +379      port register at the west edge
+u_recon.out_data to recon_data                               +295      output register at the west edge
+u_rate.out_data to rate_data                                 +174      east edge, below the keep-out
+u_regs.g_kernel[2] to u_slice2/kw_data                       +597      least slack into a slice pin
+u_feeder.g_bus[1] to u_slice1/strip_data                     +621      far slice, strip bus
 ===========================================================  ========  ======================================
 
 Every path within 60 ps of the limit starts at ``recon_ready`` or
 ``rate_ready``. Each ready port has 505 or 560 ps outside and then passes the
 round-robin choice (``load`` and ``pop`` in recon_egress and rate_egress)
 into the two-entry buffer of every slice_return, whose clock-gate enables and
-valid flops sit near the far slices' return pins. In the worst run the port
-wire alone took 145 ps, because the input buffer is pulled toward those
-loads. An RTL fix is to register each ready port before it reaches the four
-return buffers (a skid stage at the output register), or to keep the
-return buffers beside the output register at the west end. The 256-bit buses
-themselves are not critical: the band stage in strip_feeder and slice_return
-leaves every slice pin with 64 ps or more against the slice's 449 ps budget.
+valid flops sit near the far slices' return pins. In one run the port wire
+alone took 145 ps, because the input buffer is pulled toward those loads.
+An RTL fix is to register each ready port before it reaches the four return
+buffers (a skid stage at the output register), or to keep the return buffers
+beside the output register at the west end. The 256-bit buses themselves are
+not critical: the band stage in strip_feeder and the capture in slice_return
+leave every slice pin with about 600 ps against the slice view's setup.
 
 The keep-out costs the top nothing in timing. It lies over the east strip, so
 S1 keeps its place, and ``rate_`` pins end 25 um below the north edge, where
-the worst ``rate_data`` path still has 144 ps.
+the worst ``rate_data`` path still has 174 ps.
+
+Slice views
+-----------
+
+The slice's views are new, and four things in them showed at the top:
+
+- ``scan_en`` has 8,787 fF of input capacitance and ``clk_core`` 2,328 fF:
+  the slice's own enable is not buffered yet. Timing-driven placement at the
+  top stopped on it (RSZ-2008, ``wire step options empty``). The top now
+  gives each slice's ``scan_en`` its own BUFx16f on a dont-touch net, and
+  those four drivers are the only slew and capacitance violations left
+  (12 ns, 8.8 pF).
+- ``rec_data`` and ``lvl_data`` arrive at -1,057 ps at the top with ideal
+  clocks, though the view's tables give 176 ps, so out-of-slice paths show
+  slack over one period. The arcs are extrapolated from the ideal clock's
+  zero slew, and must be read again once the clock tree is built.
+- The upper ``dec_total`` bits are constant inside the slice since costs
+  went to 38 bits, so the view gives them no arc. The 40 top registers that
+  capture them are unconstrained, and ``signoff --early`` fails
+  ``constrained`` on them. The port or the top's capture register should
+  narrow to the bits that carry data.
+- There is only a slow view. Sign-off takes a block with one view as typical
+  only and wants 10% derates on it; the configuration names slow, typical and
+  fast files, and the 5% in the SDC assumes all three.
 
 Runs compared
 -------------
@@ -73,14 +91,19 @@ Runs compared
 The recon_ready paths move by tens of picoseconds between runs with small
 changes to the RTL or the outline, so the figure below is a range.
 
-=========================================  ==========  =============  ============  ==========
-run                                        die (um)    WNS (ps)       RUDY, least   band (um)
-=========================================  ==========  =============  ============  ==========
-stand-in slice 154.3 x 118.8, band 50      345 x 288   -57 to +49     1.41          50.2
-same, band 70                              369 x 308   -19            1.18          70.2
-slice 209.5 x 160.9, east strip 25.0       454 x 379   -84 and +26    1.23          56.7
-slice 209.5 x 160.9, east strip 27.0       456 x 380   +10.7          1.22          58.3
-=========================================  ==========  =============  ============  ==========
+===========================================  ==========  =============  ============  ==========
+run                                          die (um)    WNS (ps)       RUDY, least   band (um)
+===========================================  ==========  =============  ============  ==========
+stand-in slice 154.3 x 118.8, band 50        345 x 288   -57 to +49     1.41          50.2
+same, band 70                                369 x 308   -19            1.18          70.2
+stand-in slice 209.5 x 160.9, east 25.0      454 x 379   -84 and +26    1.23          56.7
+stand-in slice 209.5 x 160.9, east 27.0      456 x 380   +10.7          1.22          58.3
+slice views 190.5 x 146.1, east 27.0         418 x 348   +24.8          1.26          56.2
+===========================================  ==========  =============  ============  ==========
+
+The stand-in views were an abstract written from the slice flow's floorplan
+and a Liberty file with the slice's ports and fixed arcs (60 ps setup, 135 ps
+clock to output), used until the slice flow wrote its own.
 
 The global placer stopped short of its routability target in every run
 ("could not reach target"). The least RUDY congestion it saw fell from 1.41
@@ -120,12 +143,18 @@ Early sign-off
 --------------
 
 ``signoff run signoff/lfnst_top.toml --early build/flow-top/3_1_place.odb``
-with the stand-in views passed lock, placement (taps), sdc, constrained and
-exceptions in both modes (SIGNOFF PARTIAL). The first attempt failed sdc
+passed lock, placement (taps), sdc, constrained and exceptions in both modes
+(SIGNOFF PARTIAL) with the stand-in views. The first attempt had failed sdc
 because no ``[[timing.port]]`` entry covered the scan pins, the clocks and
 every port in shift mode. The configuration now gives them, and the
 functional scan budget went from 0 to a nominal 100 ps because a budget must
 be above zero.
+
+With the slice's own views, which have no typical or fast file yet, the run
+needed copies of the slow view under those names. It then failed
+``constrained`` on the 40 ``dec_total`` capture registers and ``sdc`` on the
+slices' 5% derate, both for the reasons given under Slice views. Lock,
+placement and exceptions passed.
 
 Not run
 -------

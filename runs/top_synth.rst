@@ -9,9 +9,9 @@ with its real ports. The memories are the platform's fakeram views.
 Result
 ------
 
-From ``build/flow-top/synth_summary.txt`` on the top RTL of commit ede6aa5::
+From ``build/flow-top/synth_summary.txt`` on the top RTL of commit ceb1526 (ede6aa5 gave the same count)::
 
-    standard cells  39695 (37857 without buffers and ties)
+    standard cells  39691 (37857 without buffers and ties)
     flops           12900
     clock gates     65
     cell area       5814.9 um2
@@ -45,10 +45,9 @@ Against the plan
   the estimate, almost all of it in registers: two 256-bit and two 192-bit
   skid stages per slice on the return side alone give about 7,600 flops.
   About 9,900 of the inverters sit on the QN output of DFFHQN flops.
-- The top's scan has six core chains and one fabric chain at most 700 flops
-  each, 4,900 flops in all. With 12,900 flops the chains would be about 1,840
-  long, so either the chain count in ``lfnst_pkg`` or the register count has
-  to change before scan is stitched at the top.
+- The top's own scan first had six core chains of at most 700 flops, 4,200
+  flops for 12,900. The package now has 20 core chains and one fabric chain
+  (14,700 flops at most), so the count fits.
 
 Not done
 --------

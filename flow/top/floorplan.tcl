@@ -160,15 +160,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # coef_, recon_ and the core clock and reset enter the band from the west, and
 # rate_ leaves from the east strip below the keep-out. The AHB port, the fabric
 # clock and reset, scan_en and the top's own chains sit on the south edge of
-# the east strip. The slice chains use the south end of the channel between
-# S2 and S3, where rows run up to the band for their buffers.
-set slice_scan {}
-for {set chain 0} {$chain < 40} {incr chain} {
-  lappend slice_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+# the east strip. The chains of S1 and S3 use the south end of the channel,
+# next to those slices' scan pins, where rows run up to the band.
+set slice_chains 0
+foreach mterm [[[ord::get_db] findMaster lfnst_slice] getMTerms] {
+  if {[string match {scan_in*} [$mterm getName]]} {
+    incr slice_chains
+  }
+}
+set west_scan {}
+set channel_scan {}
+for {set slice 0} {$slice < 4} {incr slice} {
+  for {set bit 0} {$bit < $slice_chains} {incr bit} {
+    set chain [expr {$slice * $slice_chains + $bit}]
+    if {$slice % 2 == 0} {
+      lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    } else {
+      lappend channel_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
 }
 set top_scan {}
 foreach port [get_ports {scan_in* scan_out*}] {
-  if {[get_full_name $port] ni $slice_scan} {
+  if {[get_full_name $port] ni [concat $west_scan $channel_scan]} {
     lappend top_scan [get_full_name $port]
   }
 }
@@ -178,9 +192,22 @@ set_io_pin_constraint -pin_names [get_ports rate_*] \
   -region [format "right:%.3f-%.3f" 0 [expr {$height - $keepout_size}]]
 set_io_pin_constraint -pin_names [concat [get_ports {ahb_* clk_fabric rst_fabric_n scan_en}] $top_scan] \
   -region [format "bottom:%.3f-%.3f" $east_left $width]
-set_io_pin_constraint -pin_names $slice_scan \
+set_io_pin_constraint -pin_names $channel_scan \
   -region [format "bottom:%.3f-%.3f" $slice_width $slice_pitch]
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers
+
+# The chains of S0 and S2 leave straight below the scan pins at the west end
+# of S2, on M7, the only top layer over a slice. From the channel they would
+# need 400 um of wire, and repair_design inside timing-driven placement stops
+# on such a net (RSZ-2008). The pins are fixed, so later pin placement keeps them.
+set m7_pitch 0.064
+set m7_offset 0.016
+lassign [box_microns [[find_macro u_slice2] getBBox]] scan_x
+set scan_x [expr {$m7_offset + ceil(($scan_x + 1.0 - $m7_offset) / $m7_pitch) * $m7_pitch}]
+foreach pin $west_scan {
+  place_pin -pin_name $pin -layer M7 -location [list $scan_x 0] -pin_size {0.032 0.4} -force_to_die_boundary
+  set scan_x [expr {$scan_x + 4 * $m7_pitch}]
+}
 
 report_design_area
 write_db $build/2_1_floorplan.odb

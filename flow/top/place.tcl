@@ -18,6 +18,15 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# The slice view gives scan_en the load of every scan flop in the slice, which
+# repair_design cannot buffer (RSZ-2008). Each slice gets its own driver on a
+# net that repair leaves alone, until the slice buffers that net itself.
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  insert_buffer -load_pins [get_pins $slice/scan_en] -buffer_cell BUFx16f_ASAP7_75t_R \
+    -buffer_name ${slice}_scan_en_driver -net_name ${slice}_scan_en
+  set_dont_touch [get_nets ${slice}_scan_en*]
+}
+
 # GLOBAL PLACEMENT
 # A first pass without the pins places the logic, the pins are then assigned
 # within their edges, and the second pass places against them.
