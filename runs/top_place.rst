@@ -159,6 +159,11 @@ placement and exceptions passed.
 Not run
 -------
 
+The final run read slice views with 11 scan chains while the top RTL of
+ceb1526 gives each slice 12, so the twelfth chain of every slice was left
+unconnected at the slice and its pins were placed with the top's own chains.
+The run must be repeated once the slice flow writes views at 12 chains.
+
 Clock tree, routing, extraction, IR drop and every check after placement.
 Scan is not stitched at the top. The real slice views and a second corner
 were not available.
