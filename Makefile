@@ -27,6 +27,9 @@ $(BUILD)/stamps/%.md5: % FORCE
 
 FORCE:
 
+# One command line of an openroad stage, for an environment prefix.
+openroad_stage_line = BUILD_DIR=$(2) $(OPENROAD) $(1) > $(2)/logs/$(3).log 2>&1 || { tail -20 $(2)/logs/$(3).log; exit 1; }
+
 # Runs an openroad stage: $(1) script, $(2) build folder, $(3) log name.
 define openroad_stage
 	@mkdir -p $(2)/logs $(2)/reports
@@ -55,10 +58,11 @@ SLICE_ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_5_gates.odb
 slice-place: $(SLICE)/3_3_place.odb
-slice-views: $(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib
+slice-views: $(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_fast.lib
 
 $(SLICE)/1_synth.v: $(call stamps,$(SLICE_RTL) flow/slice/config.mk flow/common/synth_summary.py)
 	rm -rf $(SLICE)/orfs
+	mkdir -p $(SLICE)
 	$(call SLICE_ORFS_SYNTH,$(SLICE)/orfs,$(SLICE_RTL)) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
 	cp $(SLICE)/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
 	python3 flow/common/synth_summary.py $(SLICE_SYNTH_REPORT) | tee $(SLICE)/synth_summary.txt
@@ -73,6 +77,7 @@ $(SLICE)/c12/lfnst_pkg.sv: $(call stamps,$(SLICE_PACKAGE))
 
 $(SLICE)/c12/1_synth.v: $(call stamps,$(SLICE)/c12/lfnst_pkg.sv $(SLICE_RTL) flow/slice/config.mk)
 	rm -rf $(SLICE)/c12/orfs
+	mkdir -p $(SLICE)/c12
 	$(call SLICE_ORFS_SYNTH,$(SLICE)/c12/orfs,$(patsubst $(SLICE_PACKAGE),$(SLICE)/c12/lfnst_pkg.sv,$(SLICE_RTL))) \
 	  > $(SLICE)/c12/synth.log 2>&1 || { tail -20 $(SLICE)/c12/synth.log; exit 1; }
 	cp $(SLICE)/c12/orfs/results/asap7/lfnst_slice/base/1_2_yosys.v $@
@@ -106,8 +111,10 @@ $(SLICE)/3_3_place.odb: $(call stamps,flow/slice/place.tcl $(SLICE_SETUP) $(SLIC
 	$(call openroad_stage,flow/slice/place.tcl,$(SLICE),3_3_place)
 
 # Abstract and slow-corner Liberty of the placed slice, for the top.
-$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/3_3_place.odb)
-	$(call openroad_stage,flow/slice/views.tcl,$(SLICE),4_views)
+$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_typ.lib $(SLICE)/views/lfnst_slice_fast.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/3_3_place.odb)
+	$(call openroad_stage,flow/slice/views.tcl,$(SLICE),4_views_slow)
+	LIB_CORNER=TT $(call openroad_stage_line,flow/slice/views.tcl,$(SLICE),4_views_typ)
+	LIB_CORNER=FF $(call openroad_stage_line,flow/slice/views.tcl,$(SLICE),4_views_fast)
 
 check-floorplan: $(SLICE)/3_3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --settings flow/slice/settings.tcl \
@@ -136,7 +143,7 @@ TOP := $(BUILD)/flow-top
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_OWN_RTL := $(filter-out rtl/slice/%,$(TOP_RTL)) $(filter rtl/slice/%_pkg.sv,$(TOP_RTL))
 export SLICE_VIEWS ?= $(SLICE)/views
-TOP_SLICE_VIEWS := $(SLICE_VIEWS)/lfnst_slice.lef $(SLICE_VIEWS)/lfnst_slice_slow.lib
+TOP_SLICE_VIEWS := $(SLICE_VIEWS)/lfnst_slice.lef $(SLICE_VIEWS)/lfnst_slice_slow.lib $(SLICE_VIEWS)/lfnst_slice_typ.lib $(SLICE_VIEWS)/lfnst_slice_fast.lib
 TOP_SETUP := flow/top/settings.tcl flow/common/load.tcl
 TOP_TIMING := flow/common/timing.tcl constraints/lfnst_top.sdc
 TOP_SYNTH_REPORT := $(TOP)/orfs/reports/asap7/lfnst_top/base/synth_stat.txt
@@ -150,6 +157,7 @@ top-place: $(TOP)/3_1_place.odb
 
 $(TOP)/1_synth.v: $(call stamps,$(TOP_OWN_RTL) flow/top/config.mk constraints/lfnst_top.sdc $(TOP_SLICE_VIEWS))
 	rm -rf $(TOP)/orfs
+	mkdir -p $(TOP)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
 	  VERILOG_FILES="$(abspath $(TOP_RTL))" SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) NUM_CORES=$(THREADS) \

@@ -300,7 +300,7 @@ rec_last                      out  1      last beat of the strip
 dec_valid                     out  1      a split of a CU is complete (pulse)
 dec_split                     out  1      which split
 dec_cu                        out  8      tag
-dec_total                     out  48     the split's total cost
+dec_total                     out  48     the split's total cost (bits 47:38 zero)
 dec_strips                    out  2      strips in the split minus one
 dec_index                     out  8      LFNST index per strip
 dec_pick_valid                in   1      top's pick for the slice's CU (pulse)

@@ -7,6 +7,7 @@ package lfnst_pkg;
   localparam int COEF_BITS = 16;
   localparam int KERNEL_BITS = 8;
   localparam int COST_BITS = 48;
+  localparam int TOTAL_BITS = 38;         // split totals stay below 2^38
   localparam int LEVELS_PER_RATE_BEAT = 12;
 
   // SCAN

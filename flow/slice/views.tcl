@@ -10,5 +10,8 @@ source flow/common/timing.tcl
 estimate_parasitics -placement
 
 file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-write_timing_model -library_name ${design}_slow -cell_name $design $build/views/${design}_slow.lib
+set view [dict get {SS slow TT typ FF fast} $lib_corner]
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}
+write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib

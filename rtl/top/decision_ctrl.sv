@@ -60,12 +60,14 @@ module decision_ctrl
     logic                capture_valid;
     logic [ARRIVAL-1:0]  capture_data;
 
+    // The slice drives the total's bits above TOTAL_BITS as zero, with no
+    // timing arc, so they are not captured.
     pipeline_stage #(.FLAGS(1), .WIDTH(ARRIVAL)) u_capture (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .in_flags  (dec_valid[s]),
-      .in_data   ({dec_split[s], dec_index[s], dec_strips[s], dec_total[s], dec_cu[s]}),
+      .in_data   ({dec_split[s], dec_index[s], dec_strips[s], COST_BITS'(dec_total[s][TOTAL_BITS-1:0]), dec_cu[s]}),
       .out_flags (capture_valid),
       .out_data  (capture_data)
     );
