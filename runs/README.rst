@@ -98,3 +98,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - RUDY 1.04
      - not run
      - 11,836 um2 of cells in a 26,385 um2 core
+   * - `slice_place <slice_place.rst>`_, run 6
+     - slice
+     - detailed placement
+     - -248.8
+     - -136,302
+     - +14.1
+     - RUDY 1.02
+     - not run
+     - 16,926 um2 design area, 59% of the core

@@ -148,3 +148,24 @@ Not done
 - No clock tree, routing or parasitic extraction. Hold is not meaningful yet.
 - Synthesis and the flow to placement take about 26 minutes together, more
   than CI's 20-minute aim; timing-driven global placement is most of it.
+
+Run 6: re-pipelined RTL
+-----------------------
+
+Run 6 placed commit 92c7418, where the quantizer lanes take the QP decode and
+rate price a stage earlier, the cost unit reads late copies of the active
+split's cost0 and Ex, the column operands are registered and the inverse
+level is read with the memory. The outline is now derived by the floorplan
+stage from the netlist (53.0%). From ``build/flow-slice/logs/3_3_place.log``::
+
+    3_1_gplace: wns -309.9 ps
+    3_3_place: wns -248.8 ps
+    tns max -136301.8
+    worst slack min 14.1
+    Design area 16926 um2 59% utilization.
+    FLOORPLAN PASS (12 chains of at most 672 flops)
+
+The worst path is still the cost unit's quantizer term stage
+(``u_cost.u_lane.dequant_b`` to ``u_cost.u_lane.term``). The miss is about
+190 ps beyond the -56 ps aimed for. The layout picture was not taken again
+for this run.

@@ -17,31 +17,30 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 **Status: not signed off.** The design is at the trial-netlist stage: both
 levels are synthesized and placed at 891 MHz on the designed floorplan, and
-the top meets setup at placement, but the slice misses its clock by about
-half a period at placement. Nothing is routed yet. Every open item is listed
+the top meets setup at placement, but the slice misses its clock by 249 ps at
+placement. Nothing is routed yet. Every open item is listed
 in `signoff/pending` and `tb/pending`.
 
 ## Targets and measured results
 
-Figures come from the runs named, on commit FIGURE_COMMIT unless the run
-record names another. Figures that rest on the typical-only SRAM views are
+Figures come from the runs named, on the commit named in each run record. Figures that rest on the typical-only SRAM views are
 estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | top: +10.7 ps at placement (ideal clocks); slice: -534 ps at placement (run 5), -204 ps on the re-pipelined synthesized netlist | runs/top_place.rst, runs/slice_place.rst |
+| core clock | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | top: +10.7 ps at placement (ideal clocks); slice: -248.8 ps at placement (run 6, commit 92c7418) | runs/top_place.rst, runs/slice_place.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; not yet timed after placement | runs/top_place.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
 | columns | 16 planned, 12 to 16 accepted | 16 (12 gives 192 cycles a strip and misses both goals) | runs/trial-synthesis.rst |
-| slice cells | 29,000 planned, size check at 87,000 without buffers | about 83,000 without buffers and ties (90,387 in all) | slice synthesis of commit 92c7418 |
-| top cells | 14,000 planned, size check at 42,000 | 39,695 | runs/top_synth.rst |
+| slice cells | 29,000 planned, size check at 87,000 without buffers | 90,387 in all (synthesis of commit 92c7418) | make ci, synth_summary |
+| top cells | 14,000 planned, size check at 42,000 | 39,197 (37,401 without buffers and ties) | make ci, synth_summary |
 | outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | die 1.200:1, slice at 53% (derived from each netlist), channels 10.0 um | runs/top_floorplan.rst, make check-floorplan |
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required in the flow settings | make check-floorplan, check-floorplan-top |
-| SLVT share | at most 35% of cells | slice 8.1% placed, top 3.6% placed, every flop RVT | scripts/vt_share.py on run 4 and top_place |
+| SLVT share | at most 35% of cells | slice 18.5% synthesized (92c7418), top 6.6% synthesized, every flop RVT | scripts/vt_share.py in make ci |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | not run | none |
 | scan chains | at most 700 flops a chain | slice 12 chains; top 20 core and 1 fabric chain | make check-floorplan |
 | sign-off | SIGNOFF PASS at every level | lock, design, bench and mutants pass; the rest is open | signoff/pending |
@@ -69,7 +68,7 @@ installed; the model uses the Python standard library only.
 
 ## Commands
 
-The test command, run by CI:
+The test command, run by CI (about 29 minutes on 15 cores):
 
     make ci
 
