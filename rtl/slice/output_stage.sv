@@ -368,15 +368,17 @@ module output_stage
   end
 
   // RECON BEATS
+  // A beat is loaded whenever the skid entry is empty, so rec_ready reaches
+  // only the port and skid registers and never the beat select or the holds.
   logic [4:0]   rec_count;
-  logic         rec_free;
+  logic         load_free;
   logic         z_ready;
   logic         z_take;
+  logic         load;
   logic [255:0] z_beat;
 
-  assign rec_free = !rec_valid || rec_ready;
   assign z_ready = z_complete && z_owner == slot_parity && z_kernel == slot_kernel;
-  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && rec_count != slot_info.beats && rec_free;
+  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && rec_count != slot_info.beats && load_free;
   // A beat can go out in the cycle its last quarter lands, with that
   // quarter taken from the lanes.
   logic last_landing;
@@ -387,8 +389,9 @@ module output_stage
 
   assign held_beat = hold[hold_out];
   assign out_beat = last_landing ? {lanes_recon, held_beat[191:0]} : held_beat;
-  assign out_take = slot_valid && slot_index == 2'd0 && rec_free &&
+  assign out_take = slot_valid && slot_index == 2'd0 && load_free &&
                     (hold_state[hold_out] == HOLD_DONE || (hold_state[hold_out] == HOLD_WAIT && last_landing));
+  assign load = z_take || out_take;
   assign z_release = z_take && rec_count == slot_info.beats - 5'd1;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_z_lane
@@ -404,44 +407,75 @@ module output_stage
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      rec_valid <= 1'b0;
-    else if (z_take || out_take)
-      rec_valid <= 1'b1;
-    else if (rec_ready)
-      rec_valid <= 1'b0;
+    if (!rst_n || record_valid)
+      rec_count <= 5'd0;
+    else if (load)
+      rec_count <= rec_count + 5'd1;
   end
 
-  logic rec_clk;
+  // Beat fields from the top: last, beat, strip, split, CU, data.
+  localparam int BEAT = 272;
+
+  logic [BEAT-1:0] load_beat;
+  logic [BEAT-1:0] skid_beat;
+  logic [BEAT-1:0] port_beat;
+
+  assign load_beat = {rec_count == slot_info.beats - 5'd1, rec_count[3:0], slot_info.strip, slot_split,
+                      slot_info.cu, z_take ? z_beat : out_beat};
+
+  // SKID AND PORT REGISTERS
+  logic port_free;
+  logic port_load;
+  logic skid_valid;
+  logic skid_load;
+  logic skid_clk;
+  logic port_clk;
+
+  assign load_free = !skid_valid;
+  assign port_free = !rec_valid || rec_ready;
+  assign port_load = port_free && (skid_valid || load);
+  assign skid_load = load && !port_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free)
+        rec_valid <= skid_valid || load;
+      if (port_free)
+        skid_valid <= 1'b0;
+      else if (load)
+        skid_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk)
+    skid_beat <= load_beat;
 
   clock_gate u_rec_gate (
     .clk       (clk),
-    .enable    (z_take || out_take),
+    .enable    (port_load),
     .scan_en   (scan_en),
-    .gated_clk (rec_clk)
+    .gated_clk (port_clk)
   );
 
-  always_ff @(posedge rec_clk) begin
-    rec_data <= z_take ? z_beat : out_beat;
-    rec_cu <= slot_info.cu;
-    rec_split <= slot_split;
-    rec_strip <= slot_info.strip;
-    rec_beat <= rec_count[3:0];
-  end
+  always_ff @(posedge port_clk)
+    port_beat <= skid_valid ? skid_beat : load_beat;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      rec_last <= 1'b0;
-    else if (z_take || out_take)
-      rec_last <= (rec_count == slot_info.beats - 5'd1);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || record_valid)
-      rec_count <= 5'd0;
-    else if (z_take || out_take)
-      rec_count <= rec_count + 5'd1;
-  end
+  assign rec_data = port_beat[255:0];
+  assign rec_cu = port_beat[263:256];
+  assign rec_split = port_beat[264];
+  assign rec_strip = port_beat[266:265];
+  assign rec_beat = port_beat[270:267];
+  assign rec_last = port_beat[271];
 
   // STRIP END AND SPLIT TOTALS
   logic [1:0][SUM_BITS-1:0] split_total;
