@@ -31,8 +31,18 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_corners 5_1_grt_first
 
+# PORT REGISTERS
+# Routed leaves spread the arrivals more than the placement estimate showed,
+# so the port registers are balanced again on the global routes, to a window
+# well inside the 56 ps that sign-off allows.
+global_route -start_incremental
+balance_port_registers ss 25 20
+global_route -end_incremental
+
 # ELECTRICAL REPAIR
-repair_design
+# Extraction after routing read up to 8% more slew than the global routes,
+# so slew and load are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
@@ -44,6 +54,7 @@ estimate_parasitics -global_routing
 # gained no WNS, so it is left out here.
 repair_timing -setup -repair_tns 0 -skip_last_gasp -max_utilization 75
 repair_hold_both_modes $hold_margin
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
