@@ -256,11 +256,71 @@ note that could catch them:
 
 The slice's own sign-off run draws its mutants from the slice alone and
 runs them through the top's bench. On the routed slice of run 7 (RTL of
-3c9678d) it passed its bars with four survivors that still need better
-tests: ``cost_unit`` with a level-valid flag stuck at 1 and with
-``pass_final[1]`` stuck at 0 in the decision, ``output_stage`` with the
-``!rec_valid`` term of ``rec_free`` stuck at 0, and ``column_seq`` with a
-constant bit inverted in the squash condition of the speculative inverse.
+3c9678d) it passed its bars with four survivors. One of them, the
+``!rec_valid`` term of the output stage's ``rec_free`` stuck at 0, went
+with the skid register of d87e2d7. On d87e2d7 the draw catches 29 of 30
+mutants over all modules and 18 of 20 in control logic, and the other three
+still survive. None of them can change a port, so they stay listed as
+survivors:
+
+- ``cost_unit``, kernel 2's level-valid flag of output 14 set again in the
+  cycle after every strip start. The flag holds an inverse row back until
+  its level is stored, which matters only for the first rows of a 4x4
+  strip, whose eight inverse rows follow its forward pass at once. With 16
+  outputs, an inverse row issues at least 16 words after the forward word
+  of the same output, and the level is stored about 10 cycles after that
+  word. A probe on the twelve runs found the flags of outputs 8 to 15 set
+  at least 6 cycles before their rows issued.
+- ``cost_unit``, ``pass_final[1]`` stuck at 0 in the decision. Outputs of
+  kernel 2 that were issued before its abort was seen are then decided
+  again. The running sum only grows, so each of them is again over budget,
+  and the one change is that the final output clears ``pass_abort[1]``.
+  The sequencer reads that flag only in kernel 2's forward pass, which it
+  has left once the final word issued. The twelve runs reach this case 285
+  times.
+- ``column_seq``, the squash of the speculative inverse setting
+  ``z_running`` instead of clearing it. A squash before the last inverse
+  row issued leaves no completion to land. Only a 4x4 strip issues all
+  eight rows within the 12 cycles before kernel 2's outcome, and its late
+  completion then raises ``z_complete`` for kernel 2 and the strip's
+  parity. With index 1, kernel 1's inverse starts in the next cycle and
+  clears it. With index 0, it stays until the next inverse start. The
+  only strip that could use it is a later one of the same parity with
+  index 2, and that strip starts its own inverse before kernel 2's outcome
+  lets its record into the output stage. The twelve runs reach a late
+  completion after a squash to index 0 235 times.
+
+A draw with ``--seed 2`` on d87e2d7 caught only 26 of 30 over all modules,
+exactly the bar. One of its survivors, ``column_seq`` issuing kernel 1
+while the output stage still reads kernel 1's levels (``level_lock[0]``
+ignored), is a real fault that no run reached. The run ``+test=drain``
+now catches it. Its case set holds two 32x32 CUs for slice 0. The first
+picks its horizontal split, and the second sends its strips split by
+split, opening with a kernel 1 winner on the horizontal split.
+``rate_ready`` stays low until 400 cycles after the second CU's first two
+strips are taken, so that strip's level words wait for the first CU's
+drain while its vertical strip is ready on the column array. With the
+fault, the levels of the first strip come out as the next strip's kernel
+1 levels on ``rate_``. The design files already hold twelve runs, so the
+run is listed as an extra bench in both sign-off files. Extra benches
+count for coverage and mutants but not at a release. With it the second
+draw catches 27 of 30 and 18 of 20, and the default draw is unchanged.
+
+The other five survivors of that draw have no test yet:
+
+- ``adder_tree``, a forward output clipped to -32767 instead of -32768.
+  Only the costs change, so a case needs a negatively clipped output in a
+  winning candidate.
+- ``column_seq``, a strip that starts on an idle column array issuing its
+  first word a cycle late. This adds one cycle of latency, inside every
+  bound.
+- ``strip_loader``, the arm excluded from coverage above.
+- ``output_stage``, the tag of a finished vertical split taken again from
+  a horizontal last strip. While the vertical report waits, the
+  horizontal strips of a later CU wait on the winner store, so only the
+  same CU's last strip gets there, with the same tag and strip count.
+- ``kernel_fetch``, the enable of ``u_kern1`` raised for kernel 2
+  accesses, which reads words that nothing uses.
 
 Scan shift simulation
 ---------------------

@@ -731,10 +731,55 @@ def check_aborts(cus, memory):
         raise RuntimeError("largest-total CU does not reach 2^37")
 
 
+# HELD DRAIN SET
+
+def index_one_strip(rng, memory, width, height, mode, qp):
+    """Kernel 1 wins, with levels spread over most of its outputs."""
+    for _ in range(2000):
+        length = lm.lf_length(width, height)
+        matrix = memory.matrix(1, lm.lfnst_set(mode), length)
+        weights = sparse_weights(rng, qp, rng.between(8, 12), 2.0, 5.0)
+        noise = 0.1 * step(qp)
+        vector = [round(v + noise * rng.gaussian()) for v in synthesize(matrix, weights)]
+        coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        if result.index == 1 and sum(1 for level in result.levels if level) >= 8:
+            return strip
+    raise RuntimeError("no kernel 1 strip for %dx%d mode %d qp %d" % (width, height, mode, qp))
+
+
+def drain_set(memory):
+    """Two CUs for one slice. The first picks its horizontal split, and the second
+    sends its strips split by split, starting with a kernel 1 winner on that split."""
+    rng = SplitMix64(0x4452414E)
+    first = Cu(0, 32, 32, 14, 30)
+    first.fill(lambda split, k, w, h: lm.Strip(w, h, 14, 30, decaying_strip(
+        rng, w, h, 14, 30, 1.0 if split == 0 else 4.0)))
+    for _ in range(50):
+        second = Cu(1, 32, 32, 30, 28)
+        second.fill(lambda split, k, w, h: index_one_strip(rng, memory, w, h, 30, 28) if split == 0
+                    else kernel2_strip(rng, memory, w, h, 30, 28))
+        if lm.run_cu(second.splits, memory).split == 0:
+            break
+    cus = [first, second]
+    check_drain(cus, memory)
+    return cus, sequential_order(cus[:1]) + [(1, split, k) for k in range(4) for split in (0, 1)]
+
+
+def check_drain(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    first, second = (lm.run_cu(cu.splits, memory) for cu in cus)
+    if first.split != 0:
+        raise RuntimeError("held drain set: the first CU picks vertical")
+    if second.split != 0 or second.strips[0][0].index != 1 or not second.strips[1][0].allowed:
+        raise RuntimeError("held drain set: the second CU does not pick a kernel 1 winner first")
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
-        ("aborts", aborts_set))
+        ("aborts", aborts_set), ("drain", drain_set))
 
 
 def generate(directory):

@@ -47,6 +47,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, on the RTL's tied scan ports"
 
+# BENCH
+# The design files hold twelve runs, so the held-drain run is listed here.
+[[extra_bench]]
+top = "lfnst_tb"
+files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sync_2ff.sv",
+         "rtl/top/ahb_slave.sv", "rtl/top/cdc_handshake.sv", "rtl/top/coef_ingress.sv",
+         "rtl/top/core_regs.sv", "rtl/top/cu_buffer.sv", "rtl/top/decision_ctrl.sv",
+         "rtl/top/pipeline_stage.sv", "rtl/top/rate_egress.sv", "rtl/top/recon_egress.sv",
+         "rtl/top/slice_return.sv", "rtl/top/strip_feeder.sv", "rtl/lfnst_top.sv",
+         "tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
+         "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drain"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "strip_loader"

@@ -2071,6 +2071,28 @@ module lfnst_tb;
     check_idle_registers("stalls");
   endtask
 
+  // Both CUs take slice 0, and rate_ready stays low until the second CU's first two
+  // strips have been in for 400 cycles. Its first level words then wait on the first
+  // CU's undrained ones while the column array goes on to the next strip.
+  localparam int DRAIN_HOLD = 400;
+
+  task automatic test_drain();
+    int taken = cu_strip_count[0] + 2;
+    watchdog_ns = 60000.0;
+    set_enable(1'b1);
+    rate_force_low = 1'b1;
+    send_set(0, cu_total, 1'b0);
+    last_progress_cycle = cycle;
+    while (accepted_total < taken && cycle - last_progress_cycle < STALL_LIMIT)
+      @(posedge clk_core);
+    repeat (DRAIN_HOLD) @(posedge clk_core);
+    rate_force_low = 1'b0;
+    finish_traffic("held drain");
+    if (launch_slice[0] != 0 || launch_slice[1] != 0)
+      fail("held drain: the two CUs did not both take slice 0");
+    check_idle_registers("held drain");
+  endtask
+
   // The tag is reused only if its previous CU has finished.
   task automatic send_under_tag(input int c, input logic [7:0] tag, output int launch);
     launch = -1;
@@ -2533,12 +2555,13 @@ module lfnst_tb;
       "latency", "shapes": start_run("shapes", 1'b0);
       "review": start_run("review", 1'b0);
       "aborts": start_run("aborts", 1'b0);
+      "drain": start_run("drain", 1'b0);
       "ahb": start_run("review", 1'b1);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu": begin
+      "reset_both", "fifth_cu", "drain": begin
         ->test_start;
         @(test_done);
       end
@@ -2595,6 +2618,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "fifth_cu") begin
       test_fifth_cu();
+      ->test_done;
+    end
+  end
+
+  initial begin : drain_run
+    @(test_start);
+    if (test_name == "drain") begin
+      test_drain();
       ->test_done;
     end
   end
