@@ -161,3 +161,8 @@ plusargs = ["+test=drain"]
 module = "strip_loader"
 text = ["2'b11: begin", "if (order_count == 2'd1)"]
 reason = "a last load beat never meets the pop of the only waiting strip: an idle column array pops a strip in the cycle after its last beat, ingress leaves at least two cycles between strips, and with the column array busy both slots stay taken until after that pop"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the register slave takes NONSEQ and SEQ transfers alike and needs neither burst nor protection information, as AHB-Lite allows (the interface note marks burst and protection as unused)"
