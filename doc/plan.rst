@@ -281,14 +281,25 @@ by unit).
 - Every signal pin is on the south edge on M3 and M5. Signals route on M2 to
   M6.
 - The grid is M1 and M2 rails with M5 and M6 straps, M5 straps over each
-  memory, and the supply pins on the M6 straps.
+  memory, and the supply pins on the M6 straps. The core M5 straps are 2.7 um
+  apart, half the M6 pitch, because at 5.4 um the rails under a row of clock
+  buffers dropped 0.64% against the slice's 0.4% share.
+- The slice has thirteen scan chains (``SLICE_CHAINS``), since its 8,434 flops
+  would make twelve chains of 703.
 - Scan flops are swapped in after the grid and stitched by location after
   global placement, into chains of at most 700 flops.
 
 After placement the slice's clock tree is built at SS from BUFx12 buffers,
 with clock wires estimated on M5, and the memory clocks are hung on the
 nearest ungated register leaf. From the tree on, each session holds SS for
-setup and FF for hold, and hold is repaired with ``scan_en`` free. The
+setup and FF for hold, and hold is repaired with ``scan_en`` free and a
+12 ps margin (extraction took up to 11.5 ps of a 6 ps margin in earlier runs,
+and flat timing reads hold inside a block a few ps worse). After the first
+global route, every port register whose clock arrival lies more than 25 ps
+from the registers' mean moves to a leaf of the same branch within 20 um
+whose registers arrive nearest the mean, because the routed tree spread the
+port registers beyond the 56 ps (5% of the period) that sign-off allows.
+Slew and load are repaired with a 20% margin at global route. The
 ``scan_en`` port gets its own buffer tree before global routing, because sign-off
 holds it by case analysis and the earlier repairs leave it alone. Global route
 must end with zero overflow on M2 to M6 (clock on M4 to M6) before detailed
