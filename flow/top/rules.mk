@@ -135,3 +135,22 @@ CHECK_TARGETS += check-floorplan-top
 EARLY_TARGETS += top-early
 CLEAN_TARGETS += clean-top
 
+
+# FLAT TIMING
+# The top in sta with every slice from its own final netlist and SPEF, at each
+# corner and mode. The top's SPEF comes from its extracted timing stage. The
+# check is first run on a missing slice SPEF and on one cut off halfway, where
+# it must fail.
+FLAT_BUILD := $(BUILD)/checks/flat_timing
+FLAT_INPUTS := --slice-netlist $(SLICE)/final.v --slice-spef $(SLICE)/final.spef \
+  --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef
+
+$(TOP)/final.spef: $(TOP)/reports/6_final.timing.rpt ;
+
+.PHONY: flat-timing
+flat-timing: $(SLICE)/final.v $(SLICE)/final.spef $(TOP)/final.v $(TOP)/final.spef
+	{ python3 scripts/flat_timing.py $(FLAT_INPUTS) --fault missing --out $(FLAT_BUILD)/missing || true; } \
+	  | grep "FLAT TIMING FAIL"
+	{ python3 scripts/flat_timing.py $(FLAT_INPUTS) --fault truncated --out $(FLAT_BUILD)/truncated || true; } \
+	  | grep "FLAT TIMING FAIL"
+	python3 scripts/flat_timing.py $(FLAT_INPUTS) --out $(FLAT_BUILD)/run
