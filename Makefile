@@ -109,7 +109,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-slice signoff-top
 
-signoff: signoff-slice signoff-top scan-shift own-checks
+signoff: signoff-slice signoff-top scan-shift flat-timing own-checks
 	python3 scripts/vt_share.py $(SLICE)/final.v
 	python3 scripts/vt_share.py $(TOP)/final.v
 
