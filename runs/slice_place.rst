@@ -215,3 +215,38 @@ The worst placed path is ``u_cost.tag`` to ``u_cost.winner_running``, the
 kernel select into the budget test and the running winner's enable. Many paths
 end within a few ps of zero, because repair stops there, so the plan's 25 ps of
 setup margin is not there yet. ``slice_placed.png`` is this placement.
+
+Runs 8 and 9: registered recon ready
+------------------------------------
+
+The routed run 7 missed setup by 187 ps from the ``rec_ready`` input into
+the 256 recon data enables, so the output stage now loads a beat only while
+its skid entry is empty, and ``rec_ready`` reaches only the port and skid
+registers (d87e2d7). That added 273 flops. Run 8 placed that RTL, and its
+stitch stage reported::
+
+    scan: chain 9 has 703 flops, over 700
+    scan: 8434 units in 12 chains of at most 703, 24 dead drivers removed
+
+Run 8 was stopped after its clock tree had started, and the slice now has
+thirteen chains (``SLICE_CHAINS``, 57a6e67). Run 9 placed the RTL of
+that commit from synthesis::
+
+    standard cells  84921 (78392 without buffers and ties)
+    vt share        RVT 76.6%, LVT 2.4%, SLVT 21.0%
+    outline: cells 10516.1 um2, macros 4213.4 um2, core 190.998 x 145.530 um
+    3_3_place: wns -4.0 ps
+    ok   starting utilization 53.0% (cells 10516 um2 + macros 4213 um2 over core 27796 um2; target 53 +- 2)
+    ok   chain 12: 646 flops (at most 700)
+    FLOORPLAN PASS
+
+=====================================  ==========  ==========  ==========
+figure                                 run 7       run 8       run 9
+=====================================  ==========  ==========  ==========
+placed WNS at SS                       -2.1 ps     -5.6 ps     -4.0 ps
+placed TNS                             -4.3 ps     not read    -52.3 ps
+cells without buffers and ties         77,721      78,392      78,392
+flops                                  8,161       8,434       8,434
+scan chains                            12 of 681   12 of 703   13 of 649
+SLVT share of synthesized cells        22.1%       21.0%       21.0%
+=====================================  ==========  ==========  ==========
