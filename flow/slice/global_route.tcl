@@ -38,6 +38,7 @@ report_corners 5_1_grt_first
 global_route -start_incremental
 balance_port_registers ss 25 20
 global_route -end_incremental
+estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR
 # Extraction after routing read up to 8% more slew than the global routes,
