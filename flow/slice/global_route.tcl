@@ -31,15 +31,6 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_corners 5_1_grt_first
 
-# PORT REGISTERS
-# Routed leaves spread the arrivals more than the placement estimate showed,
-# so the port registers are balanced again on the global routes, to a window
-# well inside the 56 ps that sign-off allows.
-global_route -start_incremental
-balance_port_registers ss 25 20
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # ELECTRICAL REPAIR
 # Extraction after routing read up to 8% more slew than the global routes,
 # so slew and load are repaired with a margin.
