@@ -301,3 +301,72 @@ condition) that still need better tests. Levels, goals and faults had nothing
 to judge. ``runs/signoff.csv`` does not exist yet, so record is open. The
 verdict was SIGNOFF FAIL, which the removal of the stale rows turns into
 open items for slack, electrical, clocks, ir and record.
+
+Run 9: registered recon ready, thirteen chains
+----------------------------------------------
+
+Run 9 of ``slice_place`` (RTL of 57a6e67) went through the same stages with
+four changes, each from a miss of the run 7 sign-off:
+
+- ``rec_ready`` reaches only the port and skid registers (d87e2d7).
+- The core M5 straps are 2.7 um apart instead of 5.4 um (VDD drop 0.639%).
+- Slew and load are repaired at global route with a 20% margin, before and
+  after timing repair (59 pins over 320 ps after extraction).
+- Hold is repaired to a 12 ps margin instead of 6 ps (-1.9 ps at FF after
+  extraction).
+
+The stage lines::
+
+    4_1_cts_tree: wns -53.5 ps, tns -6442.8 ps, hold -54.0 ps at SS and -38.0 ps at FF
+    4_1_cts: wns -21.5 ps, tns -71.6 ps, hold 21.0 ps at SS and 12.0 ps at FF
+    5_1_grt_first: wns -104.6 ps, tns -27685.3 ps, hold -10.9 ps at SS and -15.4 ps at FF
+    5_1_grt: wns -51.6 ps, tns -11253.8 ps, hold 26.9 ps at SS and 3.2 ps at FF
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 05:44:01, elapsed time = 01:00:49, memory = 24386.25 (MB), peak = 28225.30 (MB)
+    [INFO DPL-0001] Placed 379390 filler instances.
+    final: wns -70.7 ps, tns -19740.1 ps, hold 20.2 ps at SS and 0.9 ps at FF
+
+Global route ended with no overflow (M2 46.5%, M3 42.6%, M4 28.2%, M5 17.4%,
+M6 16.1% used). The tree and global route put in 3,806 hold buffers (2,609
+and 1,197).
+
+=======================  ============  ============
+figure                   run 7         run 9
+=======================  ============  ============
+placed WNS               -2.1 ps       -4.0 ps
+after the tree           -18.4 ps      -21.5 ps
+global route             -145.0 ps     -51.6 ps
+final, extracted         -187.0 ps     -70.7 ps
+final TNS                -25.0 ns      -19.7 ns
+hold at FF, final        -1.9 ps       +0.9 ps
+router violations        0             0
+detailed route           70 min        61 min
+die                      194.832 x     195.318 x
+                         149.580 um    149.850 um
+=======================  ============  ============
+
+The recon ready paths are gone. The worst paths now fall in three groups,
+each a depth in the RTL that the repair cannot remove:
+
+    -70.7  u_output.slot_info[3] -> u_output.port_beat[205]   (beat select from the strip shape, then the skid select)
+    -54.2  u_output.hold_process -> u_lanes.square_sum[13]    (output stage value select into the quantizer lanes)
+    -53.9  beat_mode[4] -> u_loader.context_x[381]            (mode decode into the 1,024 context enables)
+
+Each needs one more register stage in the RTL (the beat's slot registered a
+cycle ahead, the lanes' input select registered, the mode decoded a cycle
+ahead), which has not been done.
+
+Two attempts at balancing the port registers' clocks failed and are not in
+the flow. Moving a port register to a nearby leaf of its branch whose
+registers arrive nearest the mean closed all 205 outliers beyond 45 ps on
+the extracted run 7 database in one pass (a trial session). Done at global
+route, the next parasitics estimate stopped twice (``[ERROR EST-0104]
+inconsistent parasitics state``), after 12 moves. As an ECO on the routed
+database, the router took up every net again rather than the 223 that had
+changed (1,287,018 violations at 40% of the first pass and 33.6 GB), so that
+session was stopped.
+
+``scripts/vt_share.py`` on this run's ``final.v`` passes the SLVT share
+(17.8%) and the flops (all RVT), and fails the clock cells: 383 of the tree's
+1,799 cells are LVT or SLVT, all of them ``clkload`` dummy loads that timing
+repair swapped.
