@@ -224,7 +224,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 hold_across_slices
-repair_timing -hold -hold_margin 10
+# The routed slice views bring the slices' own buses into hold repair, and
+# with the memories' inputs that passes the default limit of 20% of the
+# instances (RSZ-0060 at 11,316 buffers).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

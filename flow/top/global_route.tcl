@@ -21,7 +21,7 @@ report_stage 5_0_grt
 repair_design
 repair_timing -setup -repair_tns 100
 hold_across_slices
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
