@@ -370,3 +370,22 @@ session was stopped.
 (17.8%) and the flops (all RVT), and fails the clock cells: 383 of the tree's
 1,799 cells are LVT or SLVT, all of them ``clkload`` dummy loads that timing
 repair swapped.
+
+Sign-off on run 9
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_slice.toml -D slice=<run 9 build> --record -j 6``
+took 25 minutes. Twenty-three checks pass, among them electrical (no slew
+over 320 ps), clocks (port skew 44.5 ps against 56.1 ps, 0 of 1,424 port
+registers over, without any balancing of our own), drc, lvs, gatesim on both
+netlists, equiv, mutants (29 of 30 and 18 of 20, three survivors argued in
+the verification note) and routing. Hold passes at every corner (+0.9 ps at
+FF, into ``u_win_h``). The open items::
+
+    fail setup/func/SS: -0.070714 ns (at least 0), u_output.slot_info[3]$_DFFE_PP_/QN to u_output.port_beat[205]$_DFF_P_/D; 1187 of 17267 endpoints miss, by 19.74 ns in all
+    fail drop/VDD: 0.43143 % (at most 0.4), 3.02 mV at clkbuf_0_clk_core (122.958, 46.17)
+
+The halved M5 pitch took the drop from 0.639% to 0.431%. What is left sits
+at the clock root beside ``u_win_v``. ``runs/signoff.csv`` holds this run's
+figures. Electrical, clocks and record failed only on their stale pending
+rows, which were removed.
