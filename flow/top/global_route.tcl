@@ -17,11 +17,12 @@ constrain_on_tree -global_routing
 report_stage 5_0_grt
 
 # REPAIR
-# Repairs move cells, so each is followed by an incremental route.
+# Repairs move cells, so each is followed by an incremental route. Hold is
+# repaired after the tree only: here, on global-route parasitics with the
+# routed slice views, the hold pass had not finished a single report line
+# after 33 minutes.
 repair_design
 repair_timing -setup -repair_tns 100
-hold_across_slices
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
