@@ -178,6 +178,17 @@ its column array, in arrival order. For each strip:
    ``quant_lanes``, adds the HF cost, and writes the levels into ``u_win_h`` or
    ``u_win_v``.
 
+Where a select would sit in front of a wide load, we register its decode a
+cycle ahead instead, which adds no cycle:
+
+- The mode's transpose and set are decoded into the beat port register, ahead
+  of the loader's capture enables.
+- The output stage registers the lane values of the quarter that can issue
+  next, and takes a replay beat that lands in the same cycle from the port
+  register.
+- The recon beat's LF slots and count compares follow ``rec_count`` one beat
+  ahead.
+
 Column pipeline, one register each: kernel address, SRAM read, capture at the
 macro, operand register at the columns, multiply, tree with the chunk
 accumulate, final add with round and clip, quantize (4), cost. The sequencer

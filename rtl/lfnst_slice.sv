@@ -80,7 +80,8 @@ module lfnst_slice
   logic         beat_last_strip;
   logic [2:0]   beat_width;
   logic [2:0]   beat_height;
-  logic [6:0]   beat_mode;
+  logic         beat_transposed;
+  logic [1:0]   beat_set;
   logic [5:0]   beat_qp;
   logic         access_valid;
   logic         access_write;
@@ -125,7 +126,8 @@ module lfnst_slice
     beat_last_strip <= strip_last_strip;
     beat_width <= strip_width;
     beat_height <= strip_height;
-    beat_mode <= strip_mode;
+    beat_transposed <= mode_transposed(strip_mode);
+    beat_set <= lfnst_set(strip_mode);
     beat_qp <= strip_qp;
     access_write <= kw_write;
     access_kernel <= kw_kernel;
@@ -133,10 +135,12 @@ module lfnst_slice
     pick_split <= dec_pick_split;
   end
 
+  // The mode is decoded on its way into the port register, to keep the
+  // compare off the loader's LF capture enables.
   strip_info_t beat_info;
 
   assign beat_info = decode_header(beat_cu, beat_strip, beat_last_strip, beat_width, beat_height,
-                                   beat_mode, beat_qp);
+                                   beat_transposed, beat_set, beat_qp);
 
   // SHARED QUANTIZER LANES
   // The loader's cost0 job has priority; the output stage waits for a free cycle.

@@ -60,13 +60,19 @@ package lfnst_slice_pkg;
     return 2'd1;
   endfunction
 
+  function automatic logic mode_transposed(input logic [6:0] mode);
+    return mode > 7'd34;
+  endfunction
+
+  // The mode arrives decoded, as its transpose and kernel set.
   function automatic strip_info_t decode_header(
     input logic [7:0] cu,
     input logic [1:0] strip,
     input logic       last_strip,
     input logic [2:0] width,
     input logic [2:0] height,
-    input logic [6:0] mode,
+    input logic       transposed,
+    input logic [1:0] set,
     input logic [5:0] qp
   );
     strip_info_t info;
@@ -77,8 +83,8 @@ package lfnst_slice_pkg;
     info.last_strip = last_strip;
     info.width = width;
     info.height = height;
-    info.transposed = (mode > 7'd34);
-    info.set = lfnst_set(mode);
+    info.transposed = transposed;
+    info.set = set;
     info.qp = qp;
     info.lf48 = (side >= 3'd3);
     info.lf16 = (side == 3'd2);

@@ -185,13 +185,8 @@ module output_stage
                          !finish_valid[slot_split];
   assign lanes_qp = slot_info.qp;
 
-  logic [255:0] process_data;
-
-  assign process_data = hold[hold_process];
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_quarter
     logic [6:0] slot;
-    assign lanes_value[lane] = process_data[64 * quarter + 16 * lane +: 16];
     assign slot = lf_slot(slot_info.width, slot_info.height, slot_info.transposed,
                           {process_beat[3:0], quarter, 2'(lane)});
     assign quarter_hf[lane] = !slot[6];
@@ -236,6 +231,25 @@ module output_stage
       end
     end
   end
+
+  // QUARTER VALUES
+  // The lane values are registered a cycle ahead, for the quarter that can
+  // issue next, to keep the hold select off the quantizer rows. A replay beat
+  // landing in the same cycle is taken from the port register. A recon write
+  // needs no bypass, because it lands three cycles after its own issue and
+  // never in the quarter that issues next.
+  logic         step_process;
+  logic [1:0]   step_quarter;
+  logic [255:0] stay_data;
+  logic [255:0] step_data;
+
+  assign step_quarter = quarter + 2'd1;
+  assign step_process = (quarter == 2'd3) ? !hold_process : hold_process;
+  assign stay_data = (replay_valid && hold_write == hold_process) ? replay_data : hold[hold_process];
+  assign step_data = (replay_valid && hold_write == step_process) ? replay_data : hold[step_process];
+
+  always_ff @(posedge clk)
+    lanes_value <= quarter_issue ? step_data[64 * step_quarter +: 64] : stay_data[64 * quarter +: 64];
 
   logic lane_done;
 
@@ -371,6 +385,8 @@ module output_stage
   // A beat is loaded whenever the skid entry is empty, so rec_ready reaches
   // only the port and skid registers and never the beat select or the holds.
   logic [4:0]   rec_count;
+  logic         rec_done;          // rec_count has reached the strip's beats
+  logic         rec_final;         // rec_count is on the strip's last beat
   logic         load_free;
   logic         z_ready;
   logic         z_take;
@@ -378,7 +394,7 @@ module output_stage
   logic [255:0] z_beat;
 
   assign z_ready = z_complete && z_owner == slot_parity && z_kernel == slot_kernel;
-  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && rec_count != slot_info.beats && load_free;
+  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && !rec_done && load_free;
   // A beat can go out in the cycle its last quarter lands, with that
   // quarter taken from the lanes.
   logic last_landing;
@@ -392,25 +408,49 @@ module output_stage
   assign out_take = slot_valid && slot_index == 2'd0 && load_free &&
                     (hold_state[hold_out] == HOLD_DONE || (hold_state[hold_out] == HOLD_WAIT && last_landing));
   assign load = z_take || out_take;
-  assign z_release = z_take && rec_count == slot_info.beats - 5'd1;
+  assign z_release = z_take && rec_final;
+
+  // BEAT LOOKAHEAD
+  // The count compares and each lane's LF slot follow rec_count one beat
+  // ahead, so the beat select starts at flops. They have no reset, because
+  // the slot is empty after a reset and the next record sets them.
+  logic [4:0] count_step;
+
+  assign count_step = rec_count + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_valid)
+      rec_count <= 5'd0;
+    else if (load)
+      rec_count <= count_step;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      rec_done <= record_info.beats == 5'd0;
+      rec_final <= record_info.beats == 5'd1;
+    end else if (load) begin
+      rec_done <= count_step == slot_info.beats;
+      rec_final <= count_step == slot_info.beats - 5'd1;
+    end
+  end
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_z_lane
     logic [6:0] slot;
-    assign slot = lf_slot(slot_info.width, slot_info.height, slot_info.transposed,
-                          {rec_count[3:0], 4'(lane)});
+
+    always_ff @(posedge clk) begin
+      if (record_valid)
+        slot <= lf_slot(record_info.width, record_info.height, record_info.transposed, {4'd0, 4'(lane)});
+      else if (load)
+        slot <= lf_slot(slot_info.width, slot_info.height, slot_info.transposed, {count_step[3:0], 4'(lane)});
+    end
+
     always_comb begin
       z_beat[16 * lane +: 16] = 16'd0;
       for (int entry = 0; entry < 48; entry++)
         if (REACH[48 * lane + entry] && slot == {1'b1, 6'(entry)})
           z_beat[16 * lane +: 16] = z[entry];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || record_valid)
-      rec_count <= 5'd0;
-    else if (load)
-      rec_count <= rec_count + 5'd1;
   end
 
   // Beat fields from the top: last, beat, strip, split, CU, data.
@@ -420,7 +460,7 @@ module output_stage
   logic [BEAT-1:0] skid_beat;
   logic [BEAT-1:0] port_beat;
 
-  assign load_beat = {rec_count == slot_info.beats - 5'd1, rec_count[3:0], slot_info.strip, slot_split,
+  assign load_beat = {rec_final, rec_count[3:0], slot_info.strip, slot_split,
                       slot_info.cu, z_take ? z_beat : out_beat};
 
   // SKID AND PORT REGISTERS
@@ -485,7 +525,7 @@ module output_stage
   logic [8:0]       words_next;
 
   assign total_next = split_total[slot_split] + strip_total;
-  assign strip_end = lane_done && rec_count == slot_info.beats && !write_valid;
+  assign strip_end = lane_done && rec_done && !write_valid;
   assign index_next = split_index[slot_split] | (8'(slot_index) << (2 * slot_info.strip));
   assign words_next = split_offset_words + {2'b0, slot_info.beats, 2'b0};
 
@@ -569,6 +609,12 @@ module output_stage
       assert (arrived != requested);
       assert (hold_state[hold_write] == HOLD_EMPTY);
     end
+  end
+
+  // The lanes take the registered values of the issuing quarter.
+  always_ff @(posedge clk) begin
+    if (rst_n && quarter_issue)
+      assert (lanes_value == hold[hold_process][64 * quarter +: 64]);
   end
 
 endmodule
