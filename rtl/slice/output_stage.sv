@@ -611,10 +611,11 @@ module output_stage
     end
   end
 
-  // The lanes take the registered values of the issuing quarter.
+  // The lanes take the registered values of the issuing quarter. A full hold
+  // takes no replay beat, so stay_data is that hold here.
   always_ff @(posedge clk) begin
     if (rst_n && quarter_issue)
-      assert (lanes_value == hold[hold_process][64 * quarter +: 64]);
+      assert (lanes_value == stay_data[64 * quarter +: 64]);
   end
 
 endmodule
