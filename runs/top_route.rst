@@ -216,3 +216,45 @@ Not done
   was not run; sign-off's own extraction stands in.
 - The M8 and M9 mesh was not checked apart from sign-off's grid and ir.
 - The flat timing script was not written.
+
+Run on the routed slice of run 9
+--------------------------------
+
+The whole top was built again with ``make top-gds`` on the routed views of
+slice run 9 (RTL of 57a6e67, one corner a session, from the SDC without a
+driving cell) and the top netlist of that commit, with its scan stage::
+
+    slice 195.318 x 149.850 um, channel 10.044 um
+    die 456.840 x 380.700 um, aspect 1.200, area 173919 um2
+    band 149.850 to 230.850 um (81.000 um), east strip 56.160 um
+    scan: 13138 flops in 21 chains of at most 650, 42 dead drivers removed
+    3_1_place: wns 44.3 ps
+    gated balance, pass 1: 44 groups delayed, group means 607.4 to 639.7 ps
+    slice insertion 274.8 ps, slices at 321.4 ps, registers at 623.7 ps
+    slice balance: 0 delay buffers, registers at 623.7 ps, slices at 596.2 ps
+    4_0_tree: wns -119.9 ps, tns -427.9 ps, hold -113.5 ps at SS and -119.1 ps at FF
+    4_1_cts: wns 9.7 ps, tns 0.0 ps, hold -33.7 ps at SS and -43.3 ps at FF
+    5_1_grt: wns -9.9 ps, tns -35.1 ps, hold -46.8 ps at SS and -38.3 ps at FF
+
+Two stages stopped on the way, and each was changed:
+
+- The tree stage's hold pass stopped at its buffer limit (``[ERROR
+  RSZ-0060] Max buffer count reached`` at 11,316 buffers, -73.7 ps left),
+  because the routed views bring the slices' buses into hold repair beside
+  the memories' inputs. The limit is now 40% of the instances. The pass then
+  put in 17,370 buffers and stopped at -44.2 ps on scan inputs of the strip
+  feeder's port registers (``RSZ-0064``), which it could not mend.
+- The hold pass at global route, on global-route parasitics, had printed
+  no line after 33 minutes and was stopped. Hold is now repaired after the
+  tree only, so this run leaves hold misses of up to 46.8 ps at SS.
+
+The worst hold paths after the tree run into the CU buffer memory
+``u_cubuf_h`` (its clock hung on a leaf 222 ps later than the ingress
+registers that write it) and into scan inputs. The view's clock-tree path
+(274.8 ps) is shorter than the mean arrival at the slice's own registers in
+its sign-off (396.8 ps at SS), so the slices' registers are clocked about
+95 ps after the top's (718.2 against 623.7 ps). Both are for the next run: the memory leaf and the view's insertion
+figure.
+
+Global route had no overflow (M2 24.6%, M3 22.0%, M4 30.0%, M6 22.4%, M7
+2.3% used).
