@@ -250,3 +250,26 @@ flops                                  8,161       8,434       8,434
 scan chains                            12 of 681   12 of 703   13 of 649
 SLVT share of synthesized cells        22.1%       21.0%       21.0%
 =====================================  ==========  ==========  ==========
+
+Run 10: three register stages
+-----------------------------
+
+The routed run 9 left three path groups in the RTL (``runs/slice_route.rst``).
+The current RTL registers each select a cycle ahead: the recon beat's count
+compares and LF slots, the quantizer lanes' input values, and the transpose
+flag and LFNST set decoded from ``strip_mode`` on its way into the port
+register. The bench still gives 171 cycles and 27.778 strips per 1000
+cycles. Run 10 took that RTL through placement only::
+
+    standard cells  86966 (80205 without buffers and ties)
+    flops           8598
+    outline: cells 10708.0 um2, macros 4213.4 um2, core 192.240 x 146.610 um
+    scan: 8598 units in 13 chains of at most 662, 26 dead drivers removed
+    3_3_place: wns -3.6 ps
+    tns max -11.8
+
+None of the three groups is among the 20 worst placed paths. The quantizer
+lane group still appears, now from the new ``u_output.lanes_value``
+register with two cells ahead of the square tree instead of nine. The worst
+is ``u_loader.energy_first`` into ``u_loader.context_energy``. Run 10 has not
+been routed, so its effect at the extracted SS corner is not known.
