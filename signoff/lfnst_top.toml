@@ -114,12 +114,6 @@ to = ["u_fabric_reset.*"]
 modes = ["func"]
 reason = "HRESETn of the fabric domain, taken into the core through its own reset_sync; in the fabric domain it is a synchronous input timed against clk_fabric"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "both resets are held inactive while the chains shift, and the scan muxes bypass the synchronizers' functional inputs"
-
 # REGISTER HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
