@@ -188,3 +188,39 @@ placer's least RUDY congestion, since nothing is routed yet.
      - not routed
      - not run
      - 91,301 cells without buffers and ties (over the size limit)
+   * - `slice_place <slice_place.rst>`_, run 9
+     - slice
+     - detailed placement
+     - -4.0
+     - -52.3
+     - +15.2
+     - not routed
+     - not run
+     - 53.0% starting utilization, 13 chains of 649
+   * - `slice_route <slice_route.rst>`_, run 9 placement
+     - slice
+     - GDS, views and sign-off
+     - -70.7
+     - -19,740
+     - +0.9 (FF, sign-off)
+     - 0 (global route)
+     - 0 (router), drc passes
+     - 195.318 x 149.850 um, 379,390 fillers
+   * - `slice_place <slice_place.rst>`_, run 10 (three register stages)
+     - slice
+     - detailed placement
+     - -3.6
+     - -11.8
+     - +17.0
+     - not routed
+     - not run
+     - 192.240 x 146.610 um core, 13 chains of 662
+   * - `top_route <top_route.rst>`_, on the routed slice of run 9
+     - top
+     - GDS and sign-off
+     - -7.3 (flow), -8.0 (sign-off)
+     - -14.5
+     - -39.2 (SS, sign-off)
+     - 0 (global route)
+     - 0 (router); drc not finished
+     - die 456.840 x 380.700 um, 173,919 um2

@@ -258,3 +258,50 @@ figure.
 
 Global route had no overflow (M2 24.6%, M3 22.0%, M4 30.0%, M6 22.4%, M7
 2.3% used).
+
+Detailed route converged in 50 minutes at four threads, with a peak of
+33.2 GB in its fourth pass::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:08:07, elapsed time = 00:49:46, memory = 32519.68 (MB), peak = 33225.72 (MB)
+    6_final: wns -7.3 ps, tns -14.5 ps, hold -39.2 ps at SS and -37.3 ps at FF
+    6_final: top only, slow min slack -22.462587, u_ingress.load_data[249]$_DFF_P_/SI
+
+``runs/top_routed.png`` is this layout.
+
+Sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_top.toml`` ran on this database with ``--record``,
+with drc in a run of its own beside it. When this record was written these
+had passed: lock, size, structure (with the eight unread AHB inputs listed),
+equiv, design, bench, coverage, gatesim on both netlists, grid, rtl,
+mutants, lvs, placement, macros, parasitics, corners and power. Crossings
+failed on its shift-mode reset entry, which matched nothing once the top's
+scan was in the netlist. The entry was removed, and ``--only crossings``
+then passed. Open::
+
+    fail setup/func/SS: -0.007953 ns (at least 0), recon_ready to u_recon.u_skid_gate.u_icg/ENA; 2 of 28722 endpoints miss
+    fail hold/func/SS: -0.039239 ns (at least 0), u_slice3/rec_data[186] to u_recon.g_slice[3].u_return.u_capture.out_data[186]$_DFF_P_/D; 965 of 28717 endpoints miss
+    fail slew/func/SS: 168 pins over; worst wire9697/A 0.552 ns (at most 0.32)
+
+Routing, antenna, ir, clocks, sdc, constrained, exceptions, levels, record
+and drc had not reported.
+
+``scripts/flat_timing.py`` read the top's final netlist and SPEF with each
+slice from run 9's netlist and SPEF:
+
+=========  ================================  ==============  ======================
+corner     setup WNS                         hold WNS        boundary setup / hold
+=========  ================================  ==============  ======================
+SS func    -62.6 ps (4,658, in the slices)   -22.5 ps (3)    +44.5 / +62.7 ps
+SS shift   +181.3 ps                         +1.6 ps         +7,114 / +85.9 ps
+TT func    +110.5 ps                         -32.5 ps (305)  +382.8 / +41.8 ps
+TT shift   +304.6 ps                         +16.2 ps        +7,235 / +53.7 ps
+FF func    not timed                         -36.2 ps (631)  hold +12.1 ps
+=========  ================================  ==============  ======================
+
+Flat, every path across the slice boundary passes. The hold misses that
+sign-off reads at the boundary come from the view, whose clock path is
+122 ps shorter than the slice registers' arrival. Scan shift passes on all
+73 chains of the placed top with the placed slices filled in.
