@@ -32,8 +32,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MEMORY GRID
 # The memories bring VDD and VSS as M4 bars across their full width. M5
 # straps over each memory pick them up and meet the core M6 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells $macros -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The memory grid's halo is 1 um short of the placement halo. At the full
+# halo the core straps stopped short of the first row's rail beside each
+# memory, which then had no M2 to M5 via along the memory's width: in run 9
+# that rail above u_win_h and u_win_v dropped 3.0 mV (0.431%), the block's
+# worst, while the next rail up dropped 0.13 mV.
+set memory_grid_halo [expr {$macro_halo - 1.0}]
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macros \
+  -halo [list $memory_grid_halo $memory_grid_halo $memory_grid_halo $memory_grid_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
