@@ -18,3 +18,52 @@ proc microns {value} {
 proc box_microns {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
+
+# CLOCK TREE CELLS
+# Every buffer, inverter, clock gate and dummy load reached from the named
+# clock ports through buffers, inverters and gates alone is held from the
+# resizer, so that no later repair changes its cell or its threshold.
+# Registers, memories and blocks end the walk.
+proc hold_clock_tree_cells {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "hold_clock_tree_cells: no port $port"
+    }
+    lappend nets [$bterm getNet]
+  }
+  set seen [dict create]
+  set held 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[dict exists $seen [$inst getName]] || [$master isBlock]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      $inst setDoNotTouch 1
+      incr held
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne ""} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  if {$held == 0} {
+    error "hold_clock_tree_cells: no clock tree cell found from $ports"
+  }
+  puts "clock tree: $held cells held from repair"
+}

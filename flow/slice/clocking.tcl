@@ -89,16 +89,3 @@ proc repair_hold_both_modes {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# CLOCK TREE CELLS
-# Every buffer, inverter and dummy load that the tree builder placed is held
-# from the resizer, so that no repair changes its cell or its threshold.
-proc hold_clock_tree_cells {} {
-  set held 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clkbuf|clkload|clkinv|delaybuf)} [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr held
-    }
-  }
-  puts "clock tree: $held cells held from repair"
-}

@@ -123,9 +123,10 @@ $(SLICE)/final.gds: $(call stamps,$(SLICE)/final.def)
 # Abstract, GDS and a Liberty view a corner of the routed slice, for the top.
 # The quick flow has no routed slice and writes them from placement.
 SLICE_VIEWS_FROM := $(if $(filter 1,$(PLACE_QUICK)),3_3_place,final)
+SLICE_VIEWS_SPEF := $(if $(filter 1,$(PLACE_QUICK)),,$(SLICE)/final.spef)
 SLICE_VIEW_LINE = VIEWS_FROM=$(SLICE_VIEWS_FROM) $(1) $(call openroad_stage_line,flow/slice/views.tcl,$(SLICE),$(2))
 
-$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_typ.lib $(SLICE)/views/lfnst_slice_fast.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/$(SLICE_VIEWS_FROM).odb)
+$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_typ.lib $(SLICE)/views/lfnst_slice_fast.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS_SPEF))
 	@mkdir -p $(SLICE)/logs
 	$(call SLICE_VIEW_LINE,,4_views_slow)
 	$(call SLICE_VIEW_LINE,LIB_CORNER=TT,4_views_typ)

@@ -13,10 +13,13 @@ read_db $build/$source.odb
 # clock-to-output. The SDC leaves out the port drivers here, because the
 # model would count them into every arc.
 set ::env(SDC_FOR_VIEWS) 1
+# The final stage's SPEF is read before the SDC, whose port budgets count
+# from the registers' mean clock arrival. Extraction alone does not reach the
+# timer: run 9's views, written after extract_parasitics without read_spef,
+# had no wire load at all, and gave a clock-tree path of 274.8 ps where the
+# registers are clocked at 348.8 ps on average (378.4 ps with the SPEF).
 if {$source eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  file delete $design.totCap
+  read_spef $build/final.spef
   set ::clock_tree_built 1
   source flow/common/timing.tcl
   set_propagated_clock [all_clocks]
