@@ -50,30 +50,7 @@ proc leaf_nets {root} {
   return $found
 }
 
-foreach {iterm root} $memory_clocks {
-  set pin [$iterm getBBox]
-  set nearest ""
-  set nearest_distance 1e12
-  foreach net [leaf_nets $root] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
-      if {$distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-      }
-    }
-  }
-  if {$nearest eq ""} {
-    error "no leaf of $root for [[$iterm getInst] getName]"
-  }
-  $iterm connect $nearest
-  puts [format "memory clock %s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [$nearest getName] [microns $nearest_distance]]
-}
+# The memories are hung on a leaf once the tree is balanced, below.
 
 # GATED BRANCHES
 # The builder balances the clock gates' pins, not the registers behind them,
@@ -212,6 +189,59 @@ if {![ideal_slice_view $insertion]} {
     [mean_clock_arrival clk_core slow] [slice_arrival $slice_pins $insertion]]
 }
 
+# MEMORY CLOCKS
+# Each memory takes the register leaf, within 80 um of its clock pin, whose
+# arrival at SS is nearest the registers' mean, or the nearest leaf if none
+# is that close. Run 9's top hung them on the nearest leaf before the tree
+# was balanced, and the CU buffer memory u_cubuf_h came out 222 ps later
+# than the ingress registers that write it (hold -113 ps at the tree).
+set memory_reach 80.0
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core slow]
+foreach {iterm root} $memory_clocks {
+  set pin [$iterm getBBox]
+  set nearest ""
+  set nearest_distance 1e12
+  set best ""
+  set best_offset 1e12
+  foreach net [leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [microns [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]]
+      if {$distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set offset [expr {abs($arrival - $register_mean)}]
+      if {$distance <= $memory_reach && $offset < $best_offset} {
+        set best $net
+        set best_offset $offset
+        set best_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of $root for [[$iterm getInst] getName]"
+  }
+  if {$best eq ""} {
+    set best $nearest
+    set best_distance $nearest_distance
+    set best_offset -1
+  }
+  $iterm connect $best
+  puts [format "memory clock %s on %s, driver %.1f um away, %.1f ps from the register mean" \
+    [[$iterm getInst] getName] [$best getName] $best_distance $best_offset]
+}
+estimate_parasitics -placement
+
+# The tree's buffers, gates, delay stages and dummy loads keep their cells
+# from here on: run 9's repairs swapped 322 dummy loads (clkload) off RVT.
+hold_clock_tree_cells {clk_core clk_fabric}
+
 # CONSTRAINTS ON THE BUILT TREE
 constrain_on_tree -placement
 report_stage 4_0_tree
@@ -226,8 +256,13 @@ repair_timing -setup -repair_tns 100
 hold_across_slices
 # The routed slice views bring the slices' own buses into hold repair, and
 # with the memories' inputs that passes the default limit of 20% of the
-# instances (RSZ-0060 at 11,316 buffers).
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# instances (RSZ-0060 at 11,316 buffers). Without leave to break setup, run
+# 9's pass stopped at -44.2 ps on scan inputs of the strip feeder's port
+# registers (RSZ-0064).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+# The hold buffers' own loads are repaired here and again at global route:
+# run 9 left 168 pins over the slew limit after routing.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
