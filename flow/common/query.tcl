@@ -20,10 +20,12 @@ proc box_microns {box} {
 }
 
 # CLOCK TREE CELLS
-# Every buffer, inverter, clock gate and dummy load reached from the named
-# clock ports through buffers, inverters and gates alone is held from the
-# resizer, so that no later repair changes its cell or its threshold.
-# Registers, memories and blocks end the walk.
+# Every buffer, inverter and dummy load reached from the named clock ports
+# through buffers, inverters and clock gates alone is held from the resizer,
+# so that no later repair changes its cell or its threshold. Registers,
+# memories and blocks end the walk. The clock gates stay free, because a
+# held gate's SE pin cannot take the scan enable tree's buffers (RSZ-3006).
+# They are RVT at synthesis and no repair has swapped one.
 proc hold_clock_tree_cells {ports} {
   set block [ord::get_db_block]
   set nets {}
@@ -53,8 +55,10 @@ proc hold_clock_tree_cells {ports} {
         continue
       }
       dict set seen [$inst getName] 1
-      $inst setDoNotTouch 1
-      incr held
+      if {![string match ICG* $name]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ne ""} {
           lappend nets [$out getNet]

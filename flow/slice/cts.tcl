@@ -18,7 +18,7 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 attach_memory_clocks $memory_clocks
 detailed_placement
 
-# The tree's buffers, gates and dummy loads keep their cells from here on. In run 9
+# The tree's buffers and dummy loads keep their cells from here on. In run 9
 # timing repair swapped 383 of the dummy loads (clkload) to LVT and SLVT,
 # which broke the rule that the clock tree is RVT.
 hold_clock_tree_cells clk_core

@@ -190,16 +190,36 @@ if {![ideal_slice_view $insertion]} {
 }
 
 # MEMORY CLOCKS
-# Each memory takes the register leaf, within 80 um of its clock pin, whose
-# arrival at SS is nearest the registers' mean, or the nearest leaf if none
-# is that close. Run 9's top hung them on the nearest leaf before the tree
-# was balanced, and the CU buffer memory u_cubuf_h came out 222 ps later
-# than the ingress registers that write it (hold -113 ps at the tree).
-set memory_reach 80.0
+# Each memory takes the register leaf, within 100 um of its clock pin, whose
+# arrival at SS is nearest the mean of the registers that write the memory,
+# or the nearest leaf if none is that close. Run 9's top hung them on the
+# nearest leaf before the tree was balanced, and the CU buffer memory
+# u_cubuf_h came out 222 ps later than the ingress registers that write it
+# (hold -113 ps at the tree). Matched to the mean of all registers instead,
+# it still sat 136 ps behind them at FF.
+proc writer_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
+  set total 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq "" || [get_pins -quiet [get_full_name $cell]/CLK] eq ""} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register writes $inst"
+  }
+  return [expr {$total / $count}]
+}
+
+set memory_reach 100.0
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk_core slow]
 foreach {iterm root} $memory_clocks {
   set pin [$iterm getBBox]
+  set writers [writer_arrival [[$iterm getInst] getName]]
   set nearest ""
   set nearest_distance 1e12
   set best ""
@@ -216,7 +236,7 @@ foreach {iterm root} $memory_clocks {
         set nearest_distance $distance
       }
       set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      set offset [expr {abs($arrival - $register_mean)}]
+      set offset [expr {abs($arrival - $writers)}]
       if {$distance <= $memory_reach && $offset < $best_offset} {
         set best $net
         set best_offset $offset
@@ -233,12 +253,12 @@ foreach {iterm root} $memory_clocks {
     set best_offset -1
   }
   $iterm connect $best
-  puts [format "memory clock %s on %s, driver %.1f um away, %.1f ps from the register mean" \
-    [[$iterm getInst] getName] [$best getName] $best_distance $best_offset]
+  puts [format "memory clock %s on %s, driver %.1f um away, %.1f ps from its writers at %.1f ps" \
+    [[$iterm getInst] getName] [$best getName] $best_distance $best_offset $writers]
 }
 estimate_parasitics -placement
 
-# The tree's buffers, gates, delay stages and dummy loads keep their cells
+# The tree's buffers, delay stages and dummy loads keep their cells
 # from here on: run 9's repairs swapped 322 dummy loads (clkload) off RVT.
 hold_clock_tree_cells {clk_core clk_fabric}
 
