@@ -191,28 +191,29 @@ if {![ideal_slice_view $insertion]} {
 
 # MEMORY CLOCKS
 # Each memory takes the register leaf, within 100 um of its clock pin, whose
-# arrival at SS is nearest the mean of the registers that write the memory,
-# or the nearest leaf if none is that close. Run 9's top hung them on the
-# nearest leaf before the tree was balanced, and the CU buffer memory
-# u_cubuf_h came out 222 ps later than the ingress registers that write it
-# (hold -113 ps at the tree). Matched to the mean of all registers instead,
-# it still sat 136 ps behind them at FF.
+# arrival at SS is nearest the early edge (the tenth percentile) of the
+# registers that write the memory, or the nearest leaf if none is that
+# close. The memories' hold time is 50 ps, so a memory clocked after its
+# earliest writers needs long chains of hold buffers. Run 9's top hung them
+# on the nearest leaf before the tree was balanced, and u_cubuf_h came out
+# 222 ps after the ingress registers that write it (hold -113 ps at the
+# tree). Matched to the writers' mean instead, it was still 148 ps behind
+# the earliest of them at FF, and hold repair stopped at -24.6 ps.
 proc writer_arrival {inst} {
   set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
-  set total 0.0
-  set count 0
+  set arrivals {}
   foreach start [get_fanin -to $inputs -startpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $start]
     if {$cell eq "" || [get_pins -quiet [get_full_name $cell]/CLK] eq ""} {
       continue
     }
-    set total [expr {$total + [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]}]
-    incr count
+    lappend arrivals [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
   }
-  if {$count == 0} {
+  if {![llength $arrivals]} {
     error "no register writes $inst"
   }
-  return [expr {$total / $count}]
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 10}]]
 }
 
 set memory_reach 100.0
