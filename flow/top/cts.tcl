@@ -16,7 +16,7 @@ set_wire_rc -clock -layer M5
 # slices and the clock gates) on one macro tree and delays the register tree
 # to meet the slices' insertion delay. The gated registers then run a full
 # slice latency ahead of the others. So the memories and slices come off the
-# clock here: the memories go onto the register tree's nearest leaf, and the
+# clock here: the memories go onto the register tree (see MEMORY CLOCKS), and the
 # slices get a branch of their own, balanced below.
 set memory_clocks {}
 set slice_clocks {}
@@ -39,18 +39,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # The builder splits each clock into a tree for the clock gates and one for
-# the registers (named _regs), so the memories take the register leaves.
-proc leaf_nets {root} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-# The memories are hung on a leaf once the tree is balanced, below.
+# the registers (named _regs). The memories are hung on the register tree
+# once it is balanced, below.
 
 # GATED BRANCHES
 # The builder balances the clock gates' pins, not the registers behind them,
@@ -190,15 +180,29 @@ if {![ideal_slice_view $insertion]} {
 }
 
 # MEMORY CLOCKS
-# Each memory takes the register leaf, within 100 um of its clock pin, whose
-# arrival at SS is nearest the early edge (the tenth percentile) of the
-# registers that write the memory, or the nearest leaf if none is that
-# close. The memories' hold time is 50 ps, so a memory clocked after its
-# earliest writers needs long chains of hold buffers. Run 9's top hung them
-# on the nearest leaf before the tree was balanced, and u_cubuf_h came out
-# 222 ps after the ingress registers that write it (hold -113 ps at the
-# tree). Matched to the writers' mean instead, it was still 148 ps behind
-# the earliest of them at FF, and hold repair stopped at -24.6 ps.
+# Each memory takes the net of the register tree, at any level, whose
+# arrival at its clock pin best meets the early edge (the tenth percentile) of the registers that write
+# the memory. The memories' hold time is 50 ps, so a memory clocked after
+# its earliest writers needs long chains of hold buffers. The arrival at the
+# pin is the leaf driver's plus the wire, which grows with the square of its
+# length: in a trial on run 9's placement a 97 um wire from the leaf driver
+# added 84 ps at FF (191 ps of slew), and the hold repair stopped at
+# -24.6 ps with that wire (-84.9 ps on global-route parasitics). Run 9 itself
+# took the nearest leaf before the tree was balanced, and u_cubuf_h came out
+# 222 ps after its writers (hold -113 ps at the tree). Every leaf near the
+# memories arrives 50 to 100 ps after their writers, which sit on gated
+# branches, so the earlier levels of the tree are candidates too.
+proc tree_nets {root} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "clknet_*_${root}_regs" [$net getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set wire_delay_per_um2 0.012  ;# ps at SS, from that trial
 proc writer_arrival {inst} {
   set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
   set arrivals {}
@@ -216,48 +220,42 @@ proc writer_arrival {inst} {
   return [lindex $arrivals [expr {[llength $arrivals] / 10}]]
 }
 
-set memory_reach 100.0
 estimate_parasitics -placement
 foreach {iterm root} $memory_clocks {
   set pin [$iterm getBBox]
   set writers [writer_arrival [[$iterm getInst] getName]]
-  set nearest ""
-  set nearest_distance 1e12
   set best ""
   set best_offset 1e12
-  foreach net [leaf_nets $root] {
+  foreach net [tree_nets $root] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
       }
       lassign [[$driver getInst] getLocation] x y
       set distance [microns [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]]
-      if {$distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-      }
       set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      set offset [expr {abs($arrival - $writers)}]
-      if {$distance <= $memory_reach && $offset < $best_offset} {
+      set estimate [expr {$arrival + $wire_delay_per_um2 * $distance * $distance}]
+      set offset [expr {abs($estimate - $writers)}]
+      if {$offset < $best_offset} {
         set best $net
         set best_offset $offset
         set best_distance $distance
+        set best_estimate $estimate
       }
     }
   }
-  if {$nearest eq ""} {
-    error "no leaf of $root for [[$iterm getInst] getName]"
-  }
   if {$best eq ""} {
-    set best $nearest
-    set best_distance $nearest_distance
-    set best_offset -1
+    error "no register tree net of $root for [[$iterm getInst] getName]"
   }
   $iterm connect $best
-  puts [format "memory clock %s on %s, driver %.1f um away, %.1f ps from its writers at %.1f ps" \
-    [[$iterm getInst] getName] [$best getName] $best_distance $best_offset $writers]
+  puts [format "memory clock %s on %s, driver %.1f um away, estimated at %.1f ps against its writers at %.1f ps" \
+    [[$iterm getInst] getName] [$best getName] $best_distance $best_estimate $writers]
 }
 estimate_parasitics -placement
+foreach {iterm root} $memory_clocks {
+  set name [[$iterm getInst] getName]/clk
+  puts [format "memory clock %s at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+}
 
 # The tree's buffers, delay stages and dummy loads keep their cells
 # from here on: run 9's repairs swapped 322 dummy loads (clkload) off RVT.
@@ -280,6 +278,11 @@ hold_across_slices
 # instances (RSZ-0060 at 11,316 buffers). Without leave to break setup, run
 # 9's pass stopped at -44.2 ps on scan inputs of the strip feeder's port
 # registers (RSZ-0064).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+# A second pass on the placed buffers: the first stops short on the memories'
+# inputs (RSZ-0064, -23.7 ps at FF in a trial on run 9's placement).
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
 # The hold buffers' own loads are repaired here and again at global route:
 # run 9 left 168 pins over the slew limit after routing.

@@ -21,12 +21,12 @@ report_stage 5_0_grt
 # repaired after the tree only: here, on global-route parasitics with the
 # routed slice views, the hold pass had not finished a single report line
 # after 33 minutes.
-# Slew and load are repaired with a margin, before and after setup repair:
-# run 9, repaired without one, had 168 pins over the slew limit after
-# extraction (worst 552 ps against 320 ps at SS).
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load are repaired here without a margin. With a 20% margin, as
+# in the slice, the first pass on global-route parasitics ran 47 minutes
+# without a report line and was stopped; the margin is taken after the hold
+# buffers of the tree stage instead.
+repair_design
 repair_timing -setup -repair_tns 100
-repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
