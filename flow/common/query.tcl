@@ -20,6 +20,21 @@ proc box_microns {box} {
 }
 
 # CLOCK TREE CELLS
+# The tree builder picks its dummy loads (clkload) from every threshold, so
+# each tree cell is set to its RVT twin, which has the same footprint.
+proc rvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
+    return
+  }
+  set twin [[ord::get_db] findMaster ${stem}R]
+  if {$twin eq "NULL" || $twin eq ""} {
+    error "no RVT twin of $name for [$inst getName]"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+}
+
 # Every buffer, inverter and dummy load reached from the named clock ports
 # through buffers, inverters and clock gates alone is held from the resizer,
 # so that no later repair changes its cell or its threshold. Registers,
@@ -56,6 +71,7 @@ proc hold_clock_tree_cells {ports} {
       }
       dict set seen [$inst getName] 1
       if {![string match ICG* $name]} {
+        rvt_master $inst
         $inst setDoNotTouch 1
         incr held
       }
