@@ -389,3 +389,76 @@ The halved M5 pitch took the drop from 0.639% to 0.431%. What is left sits
 at the clock root beside ``u_win_v``. ``runs/signoff.csv`` holds this run's
 figures. Electrical, clocks and record failed only on their stale pending
 rows, which were removed.
+
+Run 10: three register stages routed
+------------------------------------
+
+Run 10 takes the placement of the same name in ``slice_place`` (RTL of
+0b72464, whose register stages answer run 9's three path groups) from the
+tree to GDS and views. The slice's flow is that of 9243f15 with three
+changes from run 9's misses:
+
+- The memories' power grid stops 1 um inside the 2 um placement halo. Run 9's
+  worst VDD drop (3.0 mV) sat on the first rail above ``u_win_h`` and
+  ``u_win_v``, which had no core M5 strap over it along the memory's width,
+  while the rail above it dropped 0.13 mV.
+- The tree's buffers and dummy loads are held from repair after the tree.
+- The views read the final SPEF (see the top record: without it they carried
+  no wire load).
+
+Because the grid changed, the stages ran again from the floorplan. The RTL
+differs from run 10's placement only in an assertion (96bc760), which
+synthesis ignores, so the synthesized netlist was kept. The tree stage
+stopped once at global route::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_output.g_hold\[0\].g_part\[2\].u_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_en_buffered18638
+
+since the hold then covered the clock gates too, whose SE pins take the scan
+enable tree. The gates were left free and the run went on from the tree::
+
+    4_1_cts_tree: wns -51.1 ps, tns -4911.7 ps, hold -48.2 ps at SS and -31.4 ps at FF
+    4_1_cts: wns -18.7 ps, tns -74.2 ps, hold 20.7 ps at SS and 12.0 ps at FF
+    5_1_grt_first: wns -96.3 ps, tns -24520.1 ps, hold 19.6 ps at SS and 1.3 ps at FF
+    5_1_grt: wns -46.2 ps, tns -3252.3 ps, hold 30.2 ps at SS and 12.0 ps at FF
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:38:57, elapsed time = 01:10:18, memory = 26173.96 (MB), peak = 28897.95 (MB)
+    [INFO DPL-0001] Placed 386437 filler instances.
+    final: wns -31.1 ps, tns -1159.6 ps, hold 16.9 ps at SS and 1.2 ps at FF
+
+Global route ended with no overflow (M2 48.3%, M3 42.9%, M4 29.1%, M5 18.2%,
+M6 19.3% used). The tree and global route put in 2,920 hold buffers (2,752
+and 168).
+
+=======================  ============  ============
+figure                   run 9         run 10
+=======================  ============  ============
+placed WNS               -4.0 ps       -3.6 ps
+after the tree           -21.5 ps      -18.7 ps
+global route             -51.6 ps      -46.2 ps
+final, extracted         -70.7 ps      -31.1 ps
+final TNS                -19.7 ns      -1.16 ns
+hold at FF, final        +0.9 ps       +1.2 ps
+flops                    8,434         8,598
+router violations        0             0
+detailed route           61 min        70 min
+=======================  ============  ============
+
+None of run 9's three groups is among the 20 worst. What is left is the
+fanout of the quantization parameter register and the output stage's
+running total::
+
+    -31.1  u_output.lanes_qp[2] -> u_output.strip_total[37]        (QP scale and the strip's running total, 30 levels)
+    -28.7  beat_data[64] -> u_loader.context_allowed[0]
+    -26.7  u_output.slot_index[0] -> u_output.port_beat[39]
+    -25.1  u_output.lanes_qp[0] -> u_lanes.product_sum_1[14]      (QP into the quantizer lanes)
+
+The launch of ``lanes_qp`` sits 48.6 ps after the capture in the worst
+path, and ``lanes_qp[2]`` drives its loads through two buffers of fanout 7
+and 13.
+
+``scripts/vt_share.py`` on this run's ``final.v``: SLVT 15.2%, every flop RVT,
+and 392 of the tree's 1,785 cells in LVT or SLVT, all ``clkload``. Holding
+the cells did not help, since the tree builder picks its dummy loads from
+every threshold. The tree stage now sets each tree cell to its RVT twin
+before holding it (6dadfb7), after this run.

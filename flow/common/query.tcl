@@ -42,6 +42,8 @@ proc rvt_master {inst} {
 # held gate's SE pin cannot take the scan enable tree's buffers (RSZ-3006).
 # They are RVT at synthesis and no repair has swapped one.
 proc hold_clock_tree_cells {ports} {
+  # A held cell is skipped by global_connect, so the supplies are tied first.
+  global_connect
   set block [ord::get_db_block]
   set nets {}
   foreach port $ports {
