@@ -224,3 +224,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 (router); drc not finished
      - die 456.840 x 380.700 um, 173,919 um2
+   * - `slice_route <slice_route.rst>`_, run 10 placement
+     - slice
+     - GDS, views and sign-off
+     - -31.1
+     - -1,160
+     - +1.2 (FF, flow), +1.5 (FF, sign-off)
+     - 0 (global route)
+     - 0 (router), drc passes
+     - 196.560 x 150.930 um, 386,437 fillers

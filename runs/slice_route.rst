@@ -462,3 +462,36 @@ and 392 of the tree's 1,785 cells in LVT or SLVT, all ``clkload``. Holding
 the cells did not help, since the tree builder picks its dummy loads from
 every threshold. The tree stage now sets each tree cell to its RVT twin
 before holding it (6dadfb7), after this run.
+
+Sign-off on run 10
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_slice.toml -D slice=<run 10 build> --record -j 6``
+took 27 minutes. Twenty-three checks pass, among them clocks, drc, lvs,
+gatesim on both netlists, equiv, mutants, routing and hold (+1.5 ps at FF in
+sign-off). The verdict was SIGNOFF FAIL::
+
+    fail pins: 3542 supply pins are on no net of their kind (global_connect ties cells that were added late): clkbuf_6_62__f_clk_core_regs/VDD, ...
+    error run: the current of clkbuf_6_62__f_clk_core_regs, clkbuf_leaf_413_clk_core_regs, clkbuf_leaf_412_clk_core_regs and 1768 more cannot be counted, since their supply pins are on no supply net
+    fail slew/func/SS: 88 pins over; worst _118595_/B 0.3602 ns (at most 0.32), _118370_/B 0.3602 ns (at most 0.32)
+    fail setup/func/SS: -0.031083 ns (at least 0), u_output.lanes_qp[2]$_DFFE_PP_/QN to u_output.strip_total[37]$_DFFE_PP_/D; 120 of 17595 endpoints miss, by 1.16 ns in all
+
+The grid and ir failures come from the new hold on the tree's cells:
+``global_connect`` skips a held cell, and the tree stage held them before it
+tied the supplies, so the 1,771 tree cells stayed on no supply net in the
+database (the rails reach them in the layout, and lvs passed). The flow now
+ties the supplies before the hold (0c68ef1). Run 10's final database was
+tied once by a short session outside the flow (release the held cells, run
+``global_connect``, hold them again: 1,771 cells tied, no supply pin left
+open), and ``signoff run --only grid,ir`` on it then passed::
+
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  ir           2 of 2 items passed, 739 s
+
+with a VDD drop of 1.76 mV (0.251%, from 0.431% on run 9), so the memory
+grid's halo closed the rail above the winner memories. The record in
+``runs/signoff.csv`` is from the full run, before the tie, so it has no
+drop figure.
+
+The 88 slew pins are the loads of one net from a placement buffer (net15837,
+129 pins from ``place15838``, BUFx10). Slack is as in the flow.
