@@ -305,3 +305,95 @@ Flat, every path across the slice boundary passes. The hold misses that
 sign-off reads at the boundary come from the view, whose clock path is
 122 ps shorter than the slice registers' arrival. Scan shift passes on all
 73 chains of the placed top with the placed slices filled in.
+
+Clock-tree trials on run 9's top placement
+------------------------------------------
+
+Before the next full run, the tree stage was tried again on run 9's placed
+top (``3_1_place.odb``) in separate build folders, with slice views written
+again from run 9's routed slice by the corrected view stage. Each trial is
+one session of ``flow/top/cts.tcl`` (about 11 minutes at four threads).
+
+The slice views of run 9 had no wire load. ``views.tcl`` extracted the
+parasitics but never read them back, and extraction alone does not reach the
+timer. A session on run 9's final database measured the registers' clock
+arrival with and without the final SPEF::
+
+    no SPEF:   8438 clock pins, mean 240.3 max 288.5 min 226.4   (view: max_clock_tree_path 274.8 ps)
+    with SPEF: 8438 clock pins, mean 348.8 max 397.4 min 310.4   (view: max_clock_tree_path 378.4 ps)
+
+The view stage now reads ``final.spef`` before the SDC. With the corrected
+views the tree stage delays the top's register tree by three buffers to meet
+the slices::
+
+    slice insertion 378.4 ps, slices at 327.3 ps, registers at 623.7 ps
+    slice balance: 3 delay buffers, registers at 720.7 ps, slices at 699.1 ps
+
+and the hold misses on the slice outputs, run 9's worst, are gone after the
+tree. What is left at FF lies on the inputs of the CU buffer ``u_cubuf_h``,
+written by the ingress registers, which sit on a gated branch and arrive
+50 to 100 ps ahead of every register-tree net near the memories:
+
+=====================================================  ==========  ==========  ===========
+memory clock choice                                    wire        hold SS     hold FF
+=====================================================  ==========  ==========  ===========
+nearest leaf, before the balance (run 9)               59.7 um     -33.7 ps    -43.3 ps
+leaf nearest the registers' mean, within 80 um         79.5 um     -0.4 ps     -23.8 ps
+leaf nearest the writers' mean, within 100 um          97.4 um     -0.4 ps     -24.6 ps
+tree net nearest the writers' early edge, with wire    59.7 um     -0.4 ps     -23.7 ps
+as above, and a second hold pass                       59.7 um     +7.1 ps     -23.7 ps
+=====================================================  ==========  ==========  ===========
+
+Wire length decides most of it. In the third trial the 97 um wire from the
+leaf added 83.9 ps at FF with 191 ps of slew at the memory's pin, and a
+global route of that trial read -84.9 ps at FF on the same paths. The flow
+keeps the last row. The hold pass stops on these paths with ``[WARNING
+RSZ-0064] Unable to repair all hold checks within margin``, and the second
+pass adds no buffer to them, for a reason not yet found.
+
+The same global route trial also timed the slew repair. With a 20% margin
+(as in the slice), its first ``repair_design`` on global-route parasitics had
+printed no line after 47 minutes and was stopped. The top's global route
+stage therefore keeps plain ``repair_design``, and the margin is taken once,
+after the tree's hold buffers.
+
+The tree's buffers, delay stages and dummy loads are now held from repair
+(3,465 cells in the trials), since run 9's repairs swapped 322 dummy loads
+off RVT.
+
+Run on the routed slice of run 10
+---------------------------------
+
+The whole top was built again with ``make top-gds`` on the views of slice run
+10 (written with their SPEF) and the flow of 0c68ef1, whose tree stage sets
+the tree's cells to RVT, ties their supplies and holds them::
+
+    slice 196.560 x 150.930 um, channel 10.044 um
+    die 459.432 x 382.860 um, aspect 1.200, area 175898 um2
+    scan: 13138 flops in 21 chains of at most 650, 42 dead drivers removed
+    3_1_place: wns -21.2 ps
+    slice insertion 361.5 ps, slices at 329.7 ps, registers at 617.5 ps
+    slice balance: 3 delay buffers, registers at 714.8 ps, slices at 684.6 ps
+    memory clock u_cu_buffer.u_cubuf_h.u_macro on clknet_4_5__leaf_clk_core_regs, driver 70.7 um away, estimated at 763.9 ps against its writers at 748.6 ps
+    memory clock u_cu_buffer.u_cubuf_v.u_macro on clknet_3_0_0_clk_core_regs, driver 87.9 um away, estimated at 750.2 ps against its writers at 750.7 ps
+    memory clock u_decision.u_declog.u_macro on clknet_leaf_70_clk_core_regs, driver 60.2 um away, estimated at 796.7 ps against its writers at 754.1 ps
+    clock tree: 3354 cells held from repair
+    4_0_tree: wns -147.1 ps, tns -2804.4 ps, hold -120.6 ps at SS and -75.4 ps at FF
+    4_1_cts: wns -11.4 ps, tns -12.4 ps, hold 9.0 ps at SS and -20.1 ps at FF
+    5_1_grt: wns -19.6 ps, tns -52.6 ps, hold -3.9 ps at SS and -55.8 ps at FF
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0267] cpu time = 03:21:17, elapsed time = 00:53:34, memory = 17710.34 (MB), peak = 20435.95 (MB)
+    6_final: wns -16.4 ps, tns -50.4 ps, hold -20.9 ps at SS and -59.0 ps at FF
+
+The tree put in 12,159 hold buffers in two passes (12,143 and 16). Global
+route had no overflow (M2 23.9%, M3 22.0%, M4 30.6%, M6 22.3%, M7 1.9%
+used). Detailed route left one violation after its 64 passes, an M3 spacing
+between VSS and ``net14202`` at (196.596, 165.797) um, at the corner of
+``u_slice0``. The worst hold misses on the router's extraction are scan
+inputs of the ingress registers (-59.0 ps at FF, from ``u_feeder.slot_header``),
+``u_feeder`` into ``u_recon`` (-56.6 ps) and the coefficient inputs into the
+ingress registers (-27.6 ps). The worst setup path is -16.4 ps.
+``scripts/vt_share.py`` on the final netlist passes: SLVT 1.9%, every flop
+and all 3,421 clock cells RVT. The floorplan check on the routed database
+(``scripts/check_floorplan_top.py``) passes. ``runs/top_routed.png`` is this
+layout.

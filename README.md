@@ -15,19 +15,25 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level](runs/top_routed.png)
 
-**Status: not signed off.** The slice of run 9 (RTL of 57a6e67) is routed to
-GDS with no router violations and passes 23 sign-off checks, hold, slew and
-port skew among them. It misses setup by 70.7 ps at SS on three logic depths
-in the RTL, and the static VDD drop by 0.031 points (0.431% against 0.4%).
-The current RTL adds a register stage to each of those three paths (placed
-at -3.6 ps, with none of them among the 20 worst), which has not been routed
-yet. The top is routed to GDS on the slice's routed views
-with no router violations. Sign-off reads setup -8.0 ps and hold -39.2 ps at
-SS through the views, and 168 pins over the slew limit. Flat timing passes
-every path across the slice boundary, and its misses lie inside the slices and
-in the top's own hold. Scan shift passes on all 73 chains. Every open item is listed in `signoff/pending`. The RTL is
-not frozen yet: the new register stages and the top's hold repair still
-have to go through a routed run.
+**Status: not signed off. RTL frozen at 96bc760.** The slice of run 10 is
+routed to GDS and views with no router violations. In sign-off it passes 23
+checks, hold, clocks, drc and lvs among them, and grid and IR drop (0.251%)
+once its clock-tree cells were tied to the supplies. It misses setup by
+31.1 ps at SS on the fanout of the quantization parameter and has 88 pins of
+one net over the slew limit. The top is routed to GDS on the slice's views of
+run 10 with one router violation left. Its sign-off results and the flat
+timing across the slice boundary are in runs/top_route.rst. Every open item
+is listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at 96bc760. From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+| level | outline | area | cells | run |
+|---|---|---|---|---|
+| `lfnst_slice` | 196.560 x 150.930 um | 29,666.8 um2 | 86,966 synthesized (80,205 without buffers and ties), 93,699 placed without fill and taps, 8,598 flops | slice run 10, runs/slice_route.rst |
+| `lfnst_top` | die 459.432 x 382.860 um | 175,898 um2 | 40,906 synthesized (38,895 without buffers and ties), 60,045 placed without fill and taps, 13,138 flops, four slices and three SRAMs | top run on the slice of run 10, runs/top_route.rst |
 
 ## Targets and measured results
 
@@ -36,7 +42,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | placement -4.0 ps; routed and extracted -70.7 ps, TNS -19.7 ns (run 9, 57a6e67) | runs/slice_place.rst, runs/slice_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | placement -3.6 ps; routed and extracted -31.1 ps, TNS -1.16 ns (run 10) | runs/slice_place.rst, runs/slice_route.rst |
 | core clock, top | as above | routed on the slice views of run 9: -7.3 ps in the flow, -8.0 ps in sign-off (2 endpoints); flat with the slices' netlists and SPEF -62.6 ps, all inside the slices | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
 | hold | 8 ps uncertainty, SS and FF | slice (run 9): +0.9 ps at FF in sign-off; top: -39.2 ps at SS through the views, flat -36.2 ps at FF, boundary paths pass flat | runs/slice_route.rst, runs/top_route.rst |
@@ -44,15 +50,15 @@ Figures that rest on the typical-only SRAM views are estimates.
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
 | columns | 16 planned, 12 to 16 accepted | 16 (12 gives 192 cycles a strip and misses both goals) | runs/trial-synthesis.rst |
-| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 80,205 without buffers and ties, 86,966 in all, 8,598 flops (current RTL, placed only); run 9: 78,392 and 84,921 | runs/slice_place.rst runs 8 and 9 |
-| top cells | 14,000 planned, size check at 42,000 | 38,895 without buffers and ties, 40,906 in all (3c9678d) | runs/top_place.rst |
-| outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 195.318 x 149.850 um at 53.0% (run 9); die 456.840 x 380.700 um (173,919 um2), 1.200:1; channels 10.044 um | runs/slice_place.rst run 9, runs/top_route.rst |
+| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 80,205 without buffers and ties, 86,966 in all, 8,598 flops (run 10) | runs/slice_place.rst run 10 |
+| top cells | 14,000 planned, size check at 42,000 | 38,895 without buffers and ties, 40,906 in all, 13,138 flops (run on the slice of run 10) | runs/top_route.rst |
+| outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 196.560 x 150.930 um at 52.9% (run 10); die 459.432 x 382.860 um (175,898 um2), 1.200:1; channels 10.080 um | runs/slice_place.rst, runs/top_route.rst, check-floorplan-top on the routed top |
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required | make check-floorplan-top |
-| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required in the flow settings; the routed top has no signal wire above M7 | check-floorplan, runs/top_route.rst |
-| SLVT share | at most 35% of cells | slice 21.0% synthesized and 17.8% in the final netlist (run 9), every flop RVT; 383 clock dummy loads not RVT; top 5.8% synthesized | scripts/vt_share.py in make ci and make signoff |
+| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
+| SLVT share | at most 35% of cells | slice 18.8% synthesized and 15.2% in the final netlist of run 10, every flop RVT, 392 clock dummy loads not RVT (the tree stage sets them to RVT since 6dadfb7); top 1.9% in the final netlist, every flop and clock cell RVT | scripts/vt_share.py in make ci and make signoff |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: VDD 0.431% on run 9 (0.639% on run 7), top not judged yet | signoff/pending, runs/slice_route.rst |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 649 (run 9); top 20 core chains and 1 fabric chain of at most 650 (run on the routed slice of run 9); scan shift passes on all 73 chains at placement | make scan-shift, check-floorplan, check-floorplan-top |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 662 (run 10); top 20 core chains and 1 fabric chain of at most 650 | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | lines 100%, branches 99.5% | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 16 of 20 in CI; slice draw 29 of 30 and 18 of 20 (run 9 sign-off) | make ci, runs/slice_route.rst |
 | sign-off | SIGNOFF PASS at every level | not reached; see `signoff/pending` | signoff/pending |
