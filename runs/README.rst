@@ -233,3 +233,21 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 (router), drc passes
      - 196.560 x 150.930 um, 386,437 fillers
+   * - `top_route <top_route.rst>`_, clock-tree trials on run 9's placement
+     - top
+     - clock tree (one trial to global route)
+     - +2.3 to -11.4 (trials)
+     - 0 to -12.4
+     - -20.1 to -24.6 (FF)
+     - 0 (global route trial)
+     - not run
+     - 15,205 to 15,795 hold buffers
+   * - `top_route <top_route.rst>`_, on the routed slice of run 10
+     - top
+     - GDS and sign-off
+     - -16.4 (flow and sign-off)
+     - -50.4
+     - -59.0 (FF, sign-off)
+     - 0 (global route)
+     - 1 (router and sign-off routing); drc see record
+     - die 459.432 x 382.860 um, 175,898 um2, 60,045 cells without fill and taps

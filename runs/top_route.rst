@@ -397,3 +397,53 @@ ingress registers (-27.6 ps). The worst setup path is -16.4 ps.
 and all 3,421 clock cells RVT. The floorplan check on the routed database
 (``scripts/check_floorplan_top.py``) passes. ``runs/top_routed.png`` is this
 layout.
+
+Sign-off and flat timing on run 10's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_top.toml -D slice_views=<run 10 views> -D
+top_build=<this build> --record -j 8`` ran every check but drc in 56
+minutes, and drc in a run of its own beside it (``--only drc -j 2``).
+Twenty-two checks pass, among them equiv, bench, coverage, gatesim on both
+netlists, crossings, grid, lvs, macros, power, mutants (29 of 30, 17 of 20
+in control), parasitics, corners, sdc, constrained and exceptions. The
+verdict was SIGNOFF FAIL::
+
+    fail setup/func/SS: -0.016437 ns (at least 0), u_feeder.read_done[1]$_SDFF_PN0_/QN to u_feeder.g_bus[0].u_port.out_data[233]$_DFF_P_/D; 7 of 28722 endpoints miss
+    fail hold/func/SS: -0.020879 ns (at least 0), u_feeder.slot_header[4][7]$_DFFE_PP_/QN to u_ingress.load_data[12]$_DFF_P_/SI; 8 of 28717 endpoints miss
+    fail hold/func/FF: -0.058996 ns (at least 0), u_feeder.read_slice[3]$_DFF_P_/QN to u_ingress.load_data[252]$_DFF_P_/SI; 343 of 28717 endpoints miss
+    fail slew/func/SS: 171 pins over; worst wire27157/A 0.5811 ns (at most 0.32), wire27208/A 0.5353 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.12724 ns (at most 0.0561), u_ingress.load_data[12]$_DFF_P_/CLK at 0.9444, mean 0.8172; 256 of 824 port registers over
+    fail drop/VSS: 1.6436 % (at most 1.6), 11.5 mV at u_decision.u_declog.u_macro (450.026, 191.184)
+    fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net14202 at 196.605 165.804 um
+    fail lfnst_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+Against run 9's views the boundary hold misses read through the views are
+gone, and what is left of hold lies inside the top (scan inputs, feeder to
+recon, coefficient inputs). The port skew is new: run 9's sign-off had not
+reached the clocks check. The ingress port registers sit behind the beat
+clock gate and arrive 127 ps after the mean at SS. ``runs/signoff.csv`` holds
+the run's 15 figures (power 20.4 mW, an estimate on the typical-only SRAM
+and slice views).
+
+``scripts/flat_timing.py`` read the top's final netlist and SPEF (from the
+router's extraction, ``make top-final-timing``) with each slice from run 10's
+netlist and SPEF, in 29 minutes:
+
+=========  ================================  ==============  ======================
+corner     setup WNS                         hold WNS        boundary setup / hold
+=========  ================================  ==============  ======================
+SS func    -31.1 ps (437, in the slices)     -34.9 ps (233)  +57.0 / -22.8 ps
+SS shift   +169.3 ps                         -32.2 ps (3)    +7,101 / +4.1 ps
+TT func    +162.2 ps                         -45.8 ps (182)  +355.4 / -11.1 ps
+TT shift   +287.5 ps                         +8.1 ps         +7,244 / +11.5 ps
+FF func    not timed                         -59.0 ps (310)  hold -11.0 ps
+FF shift   not timed                         -11.0 ps (3)    hold -11.0 ps
+=========  ================================  ==============  ======================
+
+Flat, the boundary now misses hold by up to 22.8 ps at SS, from
+``u_slice0``'s ``lvl_data`` registers (clocked at 762.5 ps) into
+``u_rate``'s capture registers (912.4 ps). The view-based sign-off reads
+these paths as passing. Scan shift (``scripts/scan_shift.py``) passes on all
+73 chains of at most 662 flops, with the placed top of this run and run 10's
+placed slices.

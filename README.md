@@ -20,9 +20,12 @@ routed to GDS and views with no router violations. In sign-off it passes 23
 checks, hold, clocks, drc and lvs among them, and grid and IR drop (0.251%)
 once its clock-tree cells were tied to the supplies. It misses setup by
 31.1 ps at SS on the fanout of the quantization parameter and has 88 pins of
-one net over the slew limit. The top is routed to GDS on the slice's views of
-run 10 with one router violation left. Its sign-off results and the flat
-timing across the slice boundary are in runs/top_route.rst. Every open item
+one net over the slew limit. The top is routed to GDS on those views with
+one router violation left. Its sign-off passes 22 checks and misses setup by
+16.4 ps, hold by 59.0 ps at FF (scan inputs and paths inside the top), port
+skew (127 ps against 56 ps), the VSS drop (1.644% against 1.6%) and 171 slew
+pins. Flat timing passes setup across the slice boundary and misses hold
+there by 22.8 ps at SS. Scan shift passes on all 73 chains. Every open item
 is listed in `signoff/pending`.
 
 ## RTL freeze
@@ -43,9 +46,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | placement -3.6 ps; routed and extracted -31.1 ps, TNS -1.16 ns (run 10) | runs/slice_place.rst, runs/slice_route.rst |
-| core clock, top | as above | routed on the slice views of run 9: -7.3 ps in the flow, -8.0 ps in sign-off (2 endpoints); flat with the slices' netlists and SPEF -62.6 ps, all inside the slices | runs/top_route.rst |
+| core clock, top | as above | routed on the views of slice run 10: -16.4 ps in the flow and in sign-off (7 endpoints); flat with the slices' netlists and SPEF -31.1 ps, all inside the slices, boundary setup +57.0 ps | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice (run 9): +0.9 ps at FF in sign-off; top: -39.2 ps at SS through the views, flat -36.2 ps at FF, boundary paths pass flat | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice (run 10): +1.5 ps at FF in sign-off; top: -20.9 ps at SS and -59.0 ps at FF in sign-off, inside the top; flat -59.0 ps at FF, boundary -22.8 ps at SS | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
@@ -57,11 +60,11 @@ Figures that rest on the typical-only SRAM views are estimates.
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
 | SLVT share | at most 35% of cells | slice 18.8% synthesized and 15.2% in the final netlist of run 10, every flop RVT, 392 clock dummy loads not RVT (the tree stage sets them to RVT since 6dadfb7); top 1.9% in the final netlist, every flop and clock cell RVT | scripts/vt_share.py in make ci and make signoff |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: VDD 0.431% on run 9 (0.639% on run 7), top not judged yet | signoff/pending, runs/slice_route.rst |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 662 (run 10); top 20 core chains and 1 fabric chain of at most 650 | make scan-shift, check-floorplan, check-floorplan-top |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: VDD 0.251% on run 10 (0.431% on run 9); top: VSS 1.644% at the decision log, VDD passes (estimates on the typical-only SRAM and slice views) | runs/slice_route.rst, runs/top_route.rst |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 662 (run 10); top 20 core chains and 1 fabric chain of at most 650; scan shift passes on all 73 chains at placement | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | lines 100%, branches 99.5% | make ci |
-| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 16 of 20 in CI; slice draw 29 of 30 and 18 of 20 (run 9 sign-off) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | not reached; see `signoff/pending` | signoff/pending |
+| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20 (sign-off on the run of slice run 10's views); slice draw 29 of 30 and 18 of 20 (run 9 sign-off) | make ci, runs/slice_route.rst |
+| sign-off | SIGNOFF PASS at every level | not reached: slice SIGNOFF FAIL (run 10), top SIGNOFF FAIL (run on slice run 10's views); see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
 
 ## Layout of the repository
 
