@@ -364,11 +364,15 @@ slice, enable fault 12       the broken chain never shows its       fail
                              pattern
 top (current RTL)   69       48 slice chains, 20 core chains of     pass    113 s
                              649 or 650, 1 fabric chain of 143
+top (slice run 10)  73       52 slice chains of at most 662, 20     pass    178 s
+                             core chains, 1 fabric chain
 ==================  =======  =====================================  ======  ======
 
-These are the placed slice of run 7 (``slice_place``) and the top placed on
-the current RTL with its own scan (``top_place``). All 45,782 scan flops of
-the top, the four slices included, are on chains. An earlier run on a top
+These are the placed slice of run 7 (``slice_place``), the top placed on
+the RTL of that time with its own scan (``top_place``), and the top placed
+on slice run 10's views with run 10's placed slices filled in
+(``top_route``). All scan flops of each top are on chains (45,782 on the
+first, 47,530 on the second, the four slices included). An earlier run on a top
 database built before the top's scan stage failed, as it should: 25 chains
 wrong and the top's own flops without scan.
 
