@@ -249,5 +249,5 @@ placer's least RUDY congestion, since nothing is routed yet.
      - -50.4
      - -59.0 (FF, sign-off)
      - 0 (global route)
-     - 1 (router and sign-off routing); drc see record
+     - 1 (router and sign-off routing); drc: 61,743 V6 spacing markers in the grid
      - die 459.432 x 382.860 um, 175,898 um2, 60,045 cells without fill and taps

@@ -447,3 +447,15 @@ Flat, the boundary now misses hold by up to 22.8 ps at SS, from
 these paths as passing. Scan shift (``scripts/scan_shift.py``) passes on all
 73 chains of at most 662 flops, with the placed top of this run and run 10's
 placed slices.
+
+drc ran again on its own at twelve workers (36 minutes), after a first run
+at two workers had done 103 of its 359 windows in 47 minutes and was
+stopped. It fails on one rule that stock blocks do not break::
+
+    fail rule/V6.S.1-2-3: 61743 of 'Min. spacing between V6 : 45nm' at (67.00, 162.54) in lfnst_top, (66.93, 162.54) in lfnst_top, (66.67, 164.70) in lfnst_top and 61740 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+
+The markers lie in the grid's via arrays. The band's stacks up to M7 (rails
+M2 to M7, CU buffers M4 to M7) are cut at the default pitch, while the
+slices' M6 to M7 connection already has a 78 nm cut pitch. A wider cut pitch
+on those connections has not been tried. The deck ran on 359 of the die's
+1,794 windows.

@@ -23,8 +23,8 @@ once its clock-tree cells were tied to the supplies. It misses setup by
 one net over the slew limit. The top is routed to GDS on those views with
 one router violation left. Its sign-off passes 22 checks and misses setup by
 16.4 ps, hold by 59.0 ps at FF (scan inputs and paths inside the top), port
-skew (127 ps against 56 ps), the VSS drop (1.644% against 1.6%) and 171 slew
-pins. Flat timing passes setup across the slice boundary and misses hold
+skew (127 ps against 56 ps), the VSS drop (1.644% against 1.6%), 171 slew
+pins and V6 spacing in the grid's via arrays (drc). Flat timing passes setup across the slice boundary and misses hold
 there by 22.8 ps at SS. Scan shift passes on all 73 chains. Every open item
 is listed in `signoff/pending`.
 
