@@ -42,6 +42,176 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
 # the registers (named _regs). The memories are hung on the register tree
 # once it is balanced, below.
 
+# INGRESS BRANCH
+# The ingress strip's port registers (u_ingress.load_data, 256 of them) line
+# the west edge, far from the rest of the register tree. In one tree with
+# the others, the builder reached them through leaf-level wires of about
+# 100 um from buffers in the band, and on slice run 12's views sign-off read
+# them at up to 873.5 ps against a mean of 755.0 ps, beyond the port
+# registers' window of 56.1 ps (the estimate had them 29 to 134 ps after the
+# others, leaf by leaf). A buffer placed on the clock net ahead of the tree
+# stops the builder (CTS-0105: the net already has a clock buffer, and no
+# tree is built), so the strip is given a tree of its own once the builder
+# is done: a root buffer at the strip's centroid and one leaf buffer for
+# each run of ingress_leaf_size registers along the strip, ordered by x.
+# The unit's other registers sit in the band with the rest of the tree and
+# stay on it (taken into the strip's tree, they came out up to 82 ps after
+# the mean on their 114 um leaf net). Leaf buffers of the builder's tree
+# that are left without a register go, with their dummy loads. The balance
+# below treats the strip as a group, delayed at its root buffer like a
+# clock gate.
+set ingress_leaf_size 24
+proc ingress_branch {leaf_size} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pins {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_*_clk_core_regs" [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "u_ingress.load_data*" [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$inst getLocation] x y
+        lappend pins [list $x $y $iterm $net]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "no ingress port register on the register tree"
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set old_nets [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign $pin x y iterm net
+    dict set old_nets [$net getName] $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  set root_net [odb::dbNet_create $block ingress_clock]
+  set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] ingress_clock_root]
+  $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $root setPlacementStatus PLACED
+  [$root findITerm Y] connect $root_net
+  set leaves 0
+  for {set first 0} {$first < $count} {incr first $leaf_size} {
+    set run [lrange $pins $first [expr {$first + $leaf_size - 1}]]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_${leaves}_ingress_clock]
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] ingress_leaf_$leaves]
+    set run_x 0
+    set run_y 0
+    foreach pin $run {
+      lassign $pin x y iterm
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr run_x $x
+      incr run_y $y
+    }
+    $leaf setLocation [expr {$run_x / [llength $run]}] [expr {$run_y / [llength $run]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm Y] connect $leaf_net
+    [$leaf findITerm A] connect $root_net
+    incr leaves
+  }
+  # Builder's leaves left with dummy loads alone
+  set removed 0
+  dict for {name net} $old_nets {
+    set sinks 0
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match "clkload*" [$inst getName]]} {
+        lappend loads $inst
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 && $driver ne "" && [string match "clkbuf_leaf_*" [$driver getName]]} {
+      foreach inst [concat $loads [list $driver]] {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "ingress branch: %d registers on %d leaves, %d cells of the old leaves removed" $count $leaves $removed]
+
+  # ROOT
+  # The root takes the register tree's net, among the ingress_taps nets
+  # below the trunk whose drivers lie nearest to it, that brings the strip's
+  # mean arrival closest to the rest of the register tree's, each tried on
+  # the placement estimate. The strip then moves with that tree when the
+  # balance below delays it (matched to the latest gated group instead, the
+  # strip took the tree's delay on top and came out 70 ps after the rest).
+  set input [$root findITerm A]
+  lassign [$root getLocation] root_x root_y
+  set candidates {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match "clknet_*_clk_core_regs" $name] || [trunk_net $name] || [string match "clknet_leaf_*" $name]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend candidates [list [expr {abs($x - $root_x) + abs($y - $root_y)}] $net]
+      }
+    }
+  }
+  set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$::ingress_taps - 1}]]
+  set pins [get_pins -of_objects [get_nets clknet_leaf_*_ingress_clock] -filter "direction == input"]
+  $input connect [lindex $candidates 0 1]
+  estimate_parasitics -placement
+  set target [mean_arrival [dict get [register_groups] clk_core_regs]]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance net
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    puts [format "ingress root on %s (%.1f um): strip at %.1f ps, register tree at %.1f ps" [$net getName] \
+      [microns $distance] $mean $target]
+    if {$best eq "" || abs($mean - $target) < abs($best_mean - $target)} {
+      set best $net
+      set best_mean $mean
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "ingress root on %s: strip at %.1f ps" [$best getName] $best_mean]
+}
+
+# The register tree's first three levels (clknet_0_, _1_ and _2_) carry
+# half the tree or more: a tap there moves every register below it.
+proc trunk_net {name} {
+  return [regexp {^clknet_[0-2]_} $name]
+}
+
+# Register clock pins by the root net of their tree (clk_core_regs, a clock
+# gate's output or ingress_clock), the fabric clock's aside.
+proc register_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || [get_property [get_cells -of_objects $pin] ref_name] in [concat $::macros lfnst_slice]} {
+      continue
+    }
+    regsub {^clknet_[0-9_]*(leaf_)?[0-9_]*} [get_full_name $net] {} root
+    if {![string match "*clk_fabric*" $root]} {
+      dict lappend groups $root $pin
+    }
+  }
+  return $groups
+}
+
+
 # GATED BRANCHES
 # The builder balances the clock gates' pins, not the registers behind them,
 # so the groups of registers under each gate land up to 200 ps apart. Each
@@ -86,28 +256,20 @@ proc delay_until {root name lag} {
   return $stage
 }
 
-set groups [dict create]
-foreach pin [all_registers -clock_pins] {
-  set net [get_nets -of_objects $pin]
-  if {$net eq "" || [get_property [get_cells -of_objects $pin] ref_name] in [concat $macros lfnst_slice]} {
-    continue
-  }
-  regsub {^clknet_[0-9_]*(leaf_)?[0-9_]*} [get_full_name $net] {} root
-  if {![string match "*clk_fabric*" $root]} {
-    dict lappend groups $root $pin
-  }
-}
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+set ingress_taps 12
+ingress_branch $ingress_leaf_size
+set groups [register_groups]
 estimate_parasitics -placement
 set step 30.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set means [dict map {root pins} $groups {mean_arrival $pins}]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values [dict remove $means ingress_clock]]]
   set added 0
   dict for {root mean} $means {
     set count [expr {int(round(($latest - $mean) / $step))}]
-    if {$count < 1} {
+    if {$count < 1 || $root eq "ingress_clock"} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets $root] -filter "direction == output"]
@@ -121,7 +283,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
     insert_delay $pins gate_delay_${pass}_[incr added] $count
   }
   estimate_parasitics -placement
+  # The ingress strip hangs below the register tree's root, so it takes that
+  # root's delay as well: it is matched to that tree alone, after the others.
+  # Counted with them, it took both delays and the groups ran away (means
+  # of 668.6 to 746.0 ps after the second pass); matched to the latest
+  # group, it came out 38 ps after its tree at the tree stage.
   set means [dict map {root pins} $groups {mean_arrival $pins}]
+  set count [expr {int(round(([dict get $means clk_core_regs] - [dict get $means ingress_clock]) / $step))}]
+  if {$count >= 1} {
+    insert_delay [get_pins ingress_clock_root/A] gate_delay_${pass}_[incr added] $count
+    estimate_parasitics -placement
+    set means [dict map {root pins} $groups {mean_arrival $pins}]
+  }
   puts [format "gated balance, pass %d: %d groups delayed, group means %.1f to %.1f ps" $pass $added \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
@@ -227,6 +400,12 @@ foreach {iterm root} $memory_clocks {
   set best ""
   set best_offset 1e12
   foreach net [tree_nets $root] {
+    # A trunk net is no tap: with the ingress branch in, u_cubuf_h took
+    # clknet_1_0_1 at 125.9 um, which moved half the tree (setup -330.0 ps
+    # at the tree stage, against -113.8 ps before).
+    if {[trunk_net [$net getName]]} {
+      continue
+    }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -256,6 +435,60 @@ foreach {iterm root} $memory_clocks {
   set name [[$iterm getInst] getName]/clk
   puts [format "memory clock %s at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
 }
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period
+# (56.1 ps) of the registers' mean clock arrival. The tree's figure for that
+# is reported here, by unit, as the estimate sees it.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+  set registers [dict create]
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne "" && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc register_mean {} {
+  set pins {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $::macros lfnst_slice]} {
+      lappend pins $pin
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+proc report_port_registers {stage registers} {
+  set mean [register_mean]
+  set late 0
+  set worst 0.0
+  set units [dict create]
+  foreach name $registers {
+    set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) > 56.1} {
+      incr late
+      dict incr units [lindex [split $name .] 0]
+    }
+  }
+  puts [format "port registers, %s: %d, worst %.1f ps from the mean of %.1f ps, %d beyond 56.1 ps (%s)" \
+    $stage [llength $registers] $worst $mean $late $units]
+}
+
+set port_regs [port_registers]
+estimate_parasitics -placement
+report_port_registers "tree" $port_regs
 
 # The tree's buffers, delay stages and dummy loads keep their cells
 # from here on: run 9's repairs swapped 322 dummy loads (clkload) off RVT.
