@@ -119,9 +119,9 @@ scan-shift: $(SCAN_SLICE_DB) $(SCAN_TOP_DB)
 # build folder the flow used.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-eco-slice signoff-eco-top
 
-signoff: signoff-slice signoff-top scan-shift flat-timing own-checks
+signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top scan-shift flat-timing own-checks
 	python3 scripts/vt_share.py $(SLICE)/final.v
 	python3 scripts/vt_share.py $(TOP)/final.v
 
@@ -135,6 +135,16 @@ signoff-top: top-gds
 	cmp -s $(TOP)/reports/bumps.toml signoff/lfnst_top.bumps.toml || \
 	  { echo "signoff/lfnst_top.bumps.toml does not match the grid of $(TOP): make top-bumps"; exit 1; }
 	signoff run signoff/lfnst_top.toml -D slice_views=$(SLICE_VIEWS) -D top_build=$(TOP) --out $(SIGNOFF_OUT)/lfnst_top
+
+# The ECO of each level on its signed-off database, against the same limits
+# with the updated kit's Liberty and extraction rules.
+signoff-eco-slice: eco-slice
+	signoff run signoff/lfnst_slice_eco.toml -D slice=$(SLICE) -D eco=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE) \
+	  --out $(SIGNOFF_OUT)/lfnst_slice_eco
+
+signoff-eco-top: eco-top
+	signoff run signoff/lfnst_top_eco.toml -D top_build=$(TOP) -D eco=$(ECO_TOP) -D eco_views=$(ECO_VIEWS) \
+	  -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_OUT)/lfnst_top_eco
 
 clean: $(CLEAN_TARGETS)
 	rm -rf $(BUILD)/stamps $(CI_BUILD)
