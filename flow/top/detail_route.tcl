@@ -18,46 +18,92 @@ write_db $build/5_2_route.odb
 # on the top of slice run 10's views, its first pass showed 945,377
 # violations at 20%, against 4,291 in a full route.
 source flow/common/timing.tcl
-
-# EXTRACTION
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_post_route_before.spef
-file delete $design.totCap
 
-# PARASITICS
-# Every net is estimated from its global route first, so that the nets that
-# the repairs create or change are estimated the same way. The extracted
-# values then replace the estimates on the routed nets.
-constrain_on_tree
-set record [layout_record]
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_spef -corner slow $build/5_3_post_route_before.spef
-read_spef -corner fast $build/5_3_post_route_before.spef
-report_stage 5_3_post_route_first
+# One round of repair on the extracted wires, then the detailed route of the
+# changed nets in this session. Returns nothing; the stage's figures are in
+# the log as 5_3_post_route_<round>.
+proc post_route_round {round} {
+  global build design platform post_route_slew_margin post_route_setup_margin
 
-# REPAIR
-# The long-wire buffers of global route drive routed wires longer than their
-# estimates, and routing adds hold delay differences of up to 40 ps at FF,
-# so slew, setup and hold are repaired again on the extracted wires.
-hold_across_slices
-repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
-repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
-repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
-place_changed_only $record
-check_placement -verbose
-set nets [changed_nets $record]
-puts "5_3_post_route: [remove_changed_wires $nets] of [llength $nets] changed nets unrouted"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_post_route_congestion.rpt
-write_changes $record $build/reports/5_3_post_route_changes.csv
-global_connect
+  # EXTRACTION
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_post_route_${round}.spef
+  file delete $design.totCap
 
-# DETAILED ROUTE OF THE CHANGED NETS
-detailed_route -output_drc $build/reports/5_3_post_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $build/reports/5_3_post_route_antennas.rpt
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+  # PARASITICS
+  # Every net is estimated from its global route first, so that the nets that
+  # the repairs create or change are estimated the same way. The extracted
+  # values then replace the estimates on the routed nets.
+  constrain_on_tree
+  set record [layout_record]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef -corner slow $build/5_3_post_route_${round}.spef
+  read_spef -corner fast $build/5_3_post_route_${round}.spef
+  report_stage 5_3_post_route_${round}_before
+
+  # REPAIR
+  # The long-wire buffers of global route drive routed wires longer than their
+  # estimates, and routing adds hold delay differences of up to 40 ps at FF,
+  # so slew, setup and hold are repaired again on the extracted wires.
+  hold_across_slices
+  repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
+  repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+  # SETUP AFTER HOLD
+  # The hold pass may break setup where a port's trunk feeds both port
+  # registers and a clock gate's enable, whose pin is clocked ahead of the
+  # registers: on slice run 12's views two hold buffers on recon_ready left
+  # its path into u_recon.u_skid_gate at -44.7 ps. Setup is repaired again
+  # without removing buffers, and hold once more without leave to break it.
+  repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
+  place_changed_only $record
+  check_placement -verbose
+  set nets [changed_nets $record]
+  puts "5_3_post_route_${round}: [remove_changed_wires $nets] of [llength $nets] changed nets unrouted"
+  global_route -end_incremental -congestion_report_file $build/reports/5_3_post_route_${round}_congestion.rpt
+  write_changes $record $build/reports/5_3_post_route_${round}_changes.csv
+  global_connect
+
+  # DETAILED ROUTE OF THE CHANGED NETS
+  detailed_route -output_drc $build/reports/5_3_post_route_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  check_antennas -report_file $build/reports/5_3_post_route_${round}_antennas.rpt
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+}
+
+# Setup at SS, hold at SS and FF, and the pins over their slew limit, on
+# freshly extracted wires.
+proc extracted_slacks {round} {
+  global build design platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_post_route_${round}_after.spef
+  file delete $design.totCap
+  read_spef -corner slow $build/5_3_post_route_${round}_after.spef
+  read_spef -corner fast $build/5_3_post_route_${round}_after.spef
+  constrain_on_tree
+  report_stage 5_3_post_route_${round}_after
+  return [list [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+    [sta::max_slew_violation_count]]
+}
+
+# A second round runs only where the first leaves a setup, hold or slew miss
+# on the wires as routed: on slice run 12's views the first round's repair
+# judged hold at +10.0 ps at FF and the routed result read -4.3 ps, and the
+# buffers that it added left 36 pins over the slew limit.
+post_route_round 1
+write_db $build/5_3_post_route.odb
+lassign [extracted_slacks 1] setup hold_slow hold_fast slews
+puts [format "5_3_post_route_1: setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF, %d slew pins" \
+  $setup $hold_slow $hold_fast $slews]
+if {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slews > 0} {
+  post_route_round 2
+  extracted_slacks 2
 }
 write_db $build/5_3_post_route.odb
