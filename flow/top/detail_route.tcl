@@ -77,7 +77,11 @@ proc post_route_round {round} {
 }
 
 # Setup at SS, hold at SS and FF, and the pins over their slew limit, on
-# freshly extracted wires.
+# freshly extracted wires. Extraction drops the router's patches from the
+# database (91,595 RECT statements in the routed DEF, 1,041 after), so the
+# database is written before it, and only another detailed route may
+# follow: the first top run on slice run 12's views extracted after its first
+# route, and its final DEF held 93,792 after the second.
 proc extracted_slacks {round} {
   global build design platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -104,6 +108,6 @@ puts [format "5_3_post_route_1: setup %.1f ps, hold %.1f ps at SS and %.1f ps at
   $setup $hold_slow $hold_fast $slews]
 if {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slews > 0} {
   post_route_round 2
+  write_db $build/5_3_post_route.odb
   extracted_slacks 2
 }
-write_db $build/5_3_post_route.odb
