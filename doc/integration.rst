@@ -7,12 +7,12 @@ places two copies, one for each encoding pipe. These notes cover what the SoC
 must provide around the macro and what it gets with it. The ports and their
 protocols are in the interface note.
 
-Figures for the slice come from slice run 10 and figures for the top from the
-top run on slice run 10's views, as recorded in the run records Slice clock
-tree, routing and GDS (section Run 10) and Top routing at 891 MHz (section
-Run on the routed slice of run 10). The memories have a typical view only,
-so every timing, power and drop figure that passes through a memory or
-through the slice views is an estimate.
+Figures for the slice come from slice run 12 and figures for the top from the
+second top run on slice run 12's views, as recorded in the run records Slice
+clock tree, routing and GDS (section Run 12) and Top routing at 891 MHz
+(section Second run on slice run 12's views). The memories have a typical
+view only, so every timing, power and drop figure that passes through a
+memory or through the slice views is an estimate.
 
 Clocks and resets
 -----------------
@@ -35,22 +35,24 @@ slice's figures are what the top's tree was balanced against.
 ============  ==========  ======  ========  ========  ================================
 view          clock       corner  min (ps)  max (ps)  run
 ============  ==========  ======  ========  ========  ================================
-lfnst_top     clk_core    SS      373.8     921.8     top run on slice run 10's views
-lfnst_top     clk_core    TT      288.0     685.1     top run on slice run 10's views
-lfnst_top     clk_core    FF      236.2     544.8     top run on slice run 10's views
-lfnst_top     clk_fabric  SS      153.6     170.5     top run on slice run 10's views
-lfnst_top     clk_fabric  TT      110.4     123.2     top run on slice run 10's views
-lfnst_top     clk_fabric  FF      86.4      97.1      top run on slice run 10's views
-lfnst_slice   clk_core    SS      291.8     361.5     slice run 10
-lfnst_slice   clk_core    TT      213.9     265.5     slice run 10
-lfnst_slice   clk_core    FF      166.8     212.6     slice run 10
+lfnst_top     clk_core    SS      332.8     822.7     second top run, slice run 12
+lfnst_top     clk_core    TT      249.5     326.9     second top run, slice run 12
+lfnst_top     clk_core    FF      368.1     270.6     second top run, slice run 12
+lfnst_top     clk_fabric  SS      245.0     273.1     second top run, slice run 12
+lfnst_top     clk_fabric  TT      182.0     204.6     second top run, slice run 12
+lfnst_top     clk_fabric  FF      144.5     164.9     second top run, slice run 12
+lfnst_slice   clk_core    SS      301.7     378.0     slice run 12
+lfnst_slice   clk_core    TT      219.4     279.7     slice run 12
+lfnst_slice   clk_core    FF      170.6     222.4     slice run 12
 ============  ==========  ======  ========  ========  ================================
 
 The top's figures were written from its final database and SPEF by the
-hand-off target (see Timing views and corners). The top's ``clk_core``
-range is wide, so the port budgets below count from the mean arrival at the
-port registers instead, which sign-off of the same top run measured as
-817.2 ps at SS.
+hand-off target (see Timing views and corners). Its ``clk_core`` figures at
+TT and FF do not agree with SS (the FF minimum lies above the FF maximum,
+and the TT maximum is 326.9 ps against 822.7 ps at SS); this has not been
+looked into, so the SoC should not balance to them yet. The port budgets
+below count from the mean arrival at the port registers instead, which
+sign-off of the same top run measured as 753.7 ps at SS.
 
 Start-up
 --------
@@ -98,15 +100,15 @@ pin, a fifth of the shift period.
 ==========  ================  ==========  ==============  ================================
 chains      owner             clock       flops a chain   run
 ==========  ================  ==========  ==============  ================================
-0 to 51     slices, 13 each   clk_core    at most 662     slice run 10
-52 to 71    top core logic    clk_core    at most 650     top run on slice run 10's views
-72          top fabric logic  clk_fabric  at most 650     top run on slice run 10's views
+0 to 51     slices, 13 each   clk_core    at most 663     slice run 12
+52 to 71    top core logic    clk_core    at most 650     top runs on slice run 12's views
+72          top fabric logic  clk_fabric  at most 650     top runs on slice run 12's views
 ==========  ================  ==========  ==============  ================================
 
 The top's 21 chains hold its 13,138 flops. Slice ``s`` owns chains
 ``13*s`` to ``13*s+12``. No chain mixes the two clocks. The scan shift
-simulation passes on all 73 chains of the placed top of that run with run
-10's placed slices filled in (the verification note, section Scan shift
+simulation passes on all 73 chains of the placed top on slice run 12's
+views with run 12's placed slices filled in (the verification note, section Scan shift
 simulation). Every clock gate opens when ``scan_en`` is
 high, so shift reaches the gated flops.
 
@@ -192,43 +194,39 @@ M9     vertical        1.600       10.000            mesh, VDD at x = 7 + 10k an
 =====  ==============  ==========  ================  ===========================================
 
 Each VDD strap has its VSS strap half a pitch away, so the M8 and M9 straps of
-the two nets are 5 um apart (3.4 um gap). The positions are those of the top
-run on slice run 10's views, whose M7 straps stood 10.8 um apart everywhere;
-the grid now puts them 5.4 um apart over the slices. The straps stop short of the keep-out.
+the two nets are 5 um apart (3.4 um gap). The straps stop short of the
+keep-out.
 
 The SoC feeds VDD and VSS from bumps on the M9 mesh. For the drop analysis we
 assumed flip-chip bumps on a 35 um array centred on the die, VDD and VSS
 alternating along rows and columns, so each rail's bumps are a diagonal
 (49.5 um) apart. Each bump is a 16 um pad that feeds the M9 straps of its net
 under it at three points, 6 um apart along the strap. Bumps whose pad leaves
-the die, and feed points in the keep-out, are left out.
-
-The bump sites that sign-off read are those of the committed bump list, which
-was generated from the grid of the first top floorplan (die 417.960 x
-348.300 um, the run record Top floorplan). It holds 50 VDD and 49 VSS bumps
-with 240 and 222 feed points, covering x 27 to 387 um and y 28.15 to
-320.15 um only, so the east 72 um and the north 62 um of the present die have
-no feed point. Generated again from the grid of the top run on slice run
-10's views (a scratch file, not read by sign-off), the same rule gives 71 VDD
-and 71 VSS bumps with 213 feed points each. The drop has not been analysed on
-those sites.
+the die, and feed points in the keep-out, are left out. The committed bump
+list is generated from the top's grid (``make top-bumps``), and ``make
+signoff`` stops when it differs from the grid being signed off: 71 VDD and
+71 VSS bumps with 213 feed points each.
 
 The static drop budget is 2% of the supply per rail, of which 0.4% is the
-slice's and 1.6% the top's, both held by the sign-off limits.
+slice's and 1.6% the top's, both held by the sign-off limits. The top's
+analysis gives each slice copy 38.8 mW, the slice's own sign-off power.
 
 ======  ======  ======  =================================================  ================================
 level   rail    limit   measured                                           run
 ======  ======  ======  =================================================  ================================
-slice   VDD     0.4%    0.251% (1.76 mV), passes                           slice run 10, supplies tied
-slice   VSS     0.4%    passes                                             slice run 10, supplies tied
-top     VDD     1.6%    passes                                             top run on slice run 10's views
-top     VSS     1.6%    1.644% (11.5 mV at ``u_declog``, (450.0, 191.2))   top run on slice run 10's views
+slice   VDD     0.4%    0.274%, passes                                     slice run 12
+slice   VSS     0.4%    passes                                             slice run 12
+top     VDD     1.6%    1.72% (12.0 mV at the middle of ``u_slice0``)      second top run, slice run 12
+top     VSS     1.6%    1.38%, passes                                      second top run, slice run 12
 ======  ======  ======  =================================================  ================================
 
 The top's figures are estimates, since the memories and slices are modelled
-by their typical and timing views, and they rest on the stale bump sites
-above. The worst VSS point lies 69.0 um from the nearest VSS feed point of
-the committed list, and would lie 8.0 um from one on the regenerated sites.
+by their typical and timing views. The analysis draws each slice's power at
+the midpoint of each of its M6 supply straps, so the top's worst node is the
+middle of a slice. With the slice's straps cut into 5.4 um pieces, which
+spreads the load along them, the same analysis of the previous top run read
+VDD 1.11% and VSS 0.82% (the run record Top routing at 891 MHz, section
+Static drop with the slices in the load). That abstract is not delivered.
 
 Timing views and corners
 ------------------------
@@ -276,10 +274,10 @@ VDD and VSS only as edge pins on M8 and on the M1 and M2 rail ends, and
 obstructs M1 to M9 over the die, so the bump map is drawn against the M9
 straps of the DEF or GDS.
 
-``make handoff-base`` was run on slice run 10 and the top run on its views,
-with those builds held (``make -o``): 26 files, with the top's views and both
-levels' SDCs written in the run. The ``eco`` part was only dry-run
-(``make -n``), because no ECO build exists yet.
+``make handoff-base`` was run on slice run 12 and the second top run on its
+views: 26 files, with the top's views and both levels' SDCs written in the
+run. The ``eco`` part has not been run, because no ECO build exists on these
+databases.
 
 Late kit update ECO
 -------------------
@@ -322,23 +320,25 @@ Open items
 ----------
 
 Every open item of sign-off is listed in ``signoff/pending``. Those that
-touch integration are below, with figures from slice run 10 and the top run
-on its views.
+touch integration are below, from the second top run on slice run 12's views.
+The slice itself is signed off.
 
-- Setup at SS misses by 31.1 ps in the slice and by 16.4 ps in the top.
-- Hold inside the top misses by up to 59.0 ps at FF, and flat timing misses
-  hold across the slice boundary by 22.8 ps at SS.
-- Port skew at SS is 127.2 ps against 56.1 ps, on the ingress port registers
-  behind the beat clock gate.
-- The VSS drop of the top is 1.644% against 1.6%, read on the stale bump
-  sites described under Power. The bump list must be generated again from the
-  present grid before the drop is judged.
-- The top has one M3 spacing violation from the router and 61,743 V6 spacing
-  markers in the grid's via arrays. The flow now gives the grid's stacks up
-  to M7 the slices' cut pitch, which that run predates.
-- 88 slice pins and 171 top pins are over the 320 ps slew limit.
-- The slice's own sign-off is not a PASS, so the top's levels check is open.
-- The idle-latency bench fails on the RTL, which leaves coverage and mutants
-  open at both levels.
+- Setup at SS misses by 28.0 ps in the top, on ``rate_ready`` into the
+  enables of the rate stage's two port clock gates. The SoC's budget for
+  ``rate_ready`` is unchanged.
+- Port skew at SS is 90.6 ps against 56.1 ps on the ingress port registers,
+  and 8 of their clock pins see 82.2 ps of slew at TT against 60 ps.
+- 30 pins are over the 320 ps slew limit at SS, on the scan nets of S0 and S2
+  that cross slice S2 from the south edge. Those 52 scan pins may move in a
+  later run.
+- The top's VDD drop reads 1.72% against 1.6% in the middle of a slice, for
+  the reason given under Power.
+- The layout of this run lost the router's patches, so it fails drc and
+  its GDS lacks 16 M2 shapes of its database. It must not be used. The flow
+  has been corrected and not yet run again.
+- Flat timing misses hold across the slice boundary by 3.7 ps at SS and
+  1.2 ps at FF.
+- The top's ``clk_core`` insertion delays at TT and FF are inconsistent, as
+  noted under Clocks and resets.
 - The top's abstract has no M9 supply pins.
-- The ECO has not been run.
+- No ECO has been routed on these databases.

@@ -314,3 +314,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 and 0 (both routes); drc passes
      - die 459.432 x 382.860 um, 175,898 um2
+   * - `top_route <top_route.rst>`_, second run on the routed slice of run 12
+     - top
+     - GDS and sign-off
+     - -28.3 (flow), -28.0 (sign-off)
+     - -48.9 (flow)
+     - +4.1 (FF, flow); passes in sign-off
+     - 0 (global route)
+     - 0, 0 and 0 (three routes); drc fails on the lost router patches (44,265 V1 enclosure markers)
+     - die 459.432 x 382.860 um, 175,898 um2

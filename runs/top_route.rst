@@ -592,3 +592,201 @@ Flat timing (``make flat-timing``)::
 so the boundary hold went from -22.8 to -2.7 ps at SS with the post-route
 hold repair on the views. Scan shift passes on all 73 chains
 (``SCAN-SHIFT PASS: 73 chains of at most 663 flops``).
+
+Second run on slice run 12's views
+----------------------------------
+
+The same views and RTL as the run above, with two changes to the top's
+stages (the ingress tree and the post-route rounds), each aimed at a miss of
+that run's sign-off.
+
+Port skew: the ingress strip's own tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress port registers (``u_ingress.load_data``, 256 flops along the west
+edge) came out up to 118.5 ps after the registers' mean in sign-off. The
+tree stage's estimate showed the same: the builder reached them through
+leaf-level wires of about 100 um from level-4 buffers in the band
+(``clkbuf_4_2__f_clk_core_regs`` at x = 138.7 um for leaves at x = 30 to
+41 um), and had them 29 to 134 ps after the rest, leaf by leaf. The skew was
+already in the tree, so routing was not the cause.
+
+Three ways were tried at the tree stage, each judged on the estimate by the
+port registers beyond the 56.1 ps window:
+
+=====================================================  =================================
+try                                                    port registers beyond 56.1 ps
+=====================================================  =================================
+tree as built                                          138 of 832
+late leaves moved onto earlier tree nets by estimate   212 (the quadratic wire estimate
+                                                       misjudged the 70 to 100 um taps)
+strip on a buffer ahead of the builder                 no tree built (CTS-0105)
+strip given its own tree after the builder, tapped     4, all port clock gates; every
+where it meets the register tree's mean                flop within 40 ps
+=====================================================  =================================
+
+The kept version builds the strip a tree of its own once the builder is
+done (a root at the strip's centroid, one BUFx8 leaf for each 24 flops in
+x order), tries the twelve nearest tree nets below the trunk as its tap and
+keeps the one that brings the strip closest to the register tree's mean.
+The balance then moves the strip with that tree. Two faults on the way are
+noted in ``flow/top/cts.tcl``: balanced against the latest gated group, the
+strip took its tree's delay on top and ran away, and a memory taken onto a
+trunk net (``clknet_1_0_1`` at 125.9 um) moved half the tree. Trunk nets
+are now no taps for either.
+
+::
+
+    ingress branch: 256 registers on 11 leaves, 43 cells of the old leaves removed
+    ingress root on clknet_3_0_0_clk_core_regs: strip at 555.7 ps
+    gated balance, pass 1: 57 groups delayed, group means 630.2 to 665.2 ps
+    port registers, tree: 832, worst 194.9 ps from the mean of 765.5 ps, 4 beyond 56.1 ps (u_rate 2 u_recon 2)
+
+The four are the clock gates of the recon and rate ports, whose pins sit
+ahead of their registers by design.
+
+Static drop with the slices in the load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ir check now gives each slice copy its 38.8 mW (``macro_mw`` in
+``signoff/lfnst_top.toml``). On the routed top of the run above (same grid
+as this run, M7 at 5.4 um over the slices), ``signoff run --only ir`` read::
+
+    fail drop/VDD: 1.7206 % (at most 1.6), 12 mV at u_slice0 (98.282, 305.187)
+    VSS: 1.38 %
+
+The worst node is the middle of the slice. The analysis draws a block's
+power at the midpoint of each of its supply pin shapes, and each of the
+slice's VDD pins is an M6 strap 192 um long. The current file shows the
+load converging on the column x = 98.28 um along every strap (1.4 to
+1.8 mA in the last M6 segment of each of the 28 straps). The top's own
+cells next to the slices sit at 0.697 V or better, and the worst node
+outside the slices is u_declog at 1.106% (VDD) and 0.813% (VSS).
+
+Two trials of the same check on the same layout, each in a run folder of
+its own:
+
+=================================================  =========  =========
+trial                                              VDD        VSS
+=================================================  =========  =========
+as built (3 feed points along the strap under      1.72%      1.38%
+each bump pad)
+5 feed points under each pad                       1.69%      1.35%
+slice abstract with its supply straps cut into     1.11%      0.82%
+5.4 um pieces, top rebuilt from the DEF
+=================================================  =========  =========
+
+So the bump model is not the cause, and with the slice's load spread along
+its straps the top is within its 1.6% share. The cut abstract is not taken
+into the flow: the top's floorplan and grid stages run on it in a scratch
+folder put 4 x 5 via arrays in place of 4 x 7 on the
+VSS straps over the slices where an M7 strap crosses a cut, so it changes
+the layout as well as the analysis. The row stays open until the abstract's
+supply pins are cut away from the M7 straps' landings or the grid is made
+strong enough for the lumped load.
+
+Post-route repair in rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now repairs setup again after the hold pass (without removing
+buffers) and hold once more without leave to break setup, and it extracts
+the routed result in the router's session. Where setup, hold or slew still
+miss on those wires, it runs a second round. A trial that put back, before
+legalization, every cell that the resizer had moved (2,297 cells in the
+first round) stopped the stage with DPL-0033 (593 overlaps): the resizer
+moves neighbours to make room for its buffers, and with the neighbours back
+the buffers have nowhere to go. That trial cost the first detailed route,
+and the stage no longer tries it.
+
+=================================  ==============  ==============  =========
+point                              setup (SS)      hold (FF)       slew pins
+=================================  ==============  ==============  =========
+routed, extracted, before repair   -28.2 ps        -36.0 ps        not read
+round 1 repair, on its estimate    -13.1 ps        +10.0 ps        0
+round 1 routed, extracted          -26.1 ps        -14.6 ps        28
+round 2 repair, on its estimate    -23.7 ps        +10.0 ps        0
+=================================  ==============  ==============  =========
+
+Round 1 changed 4,951 instances: 2,603 added (2,434 hold buffers), 51
+resized and 2,297 moved by the resizer's own legalization; 8,076 nets were
+routed again. Round 2 routed 828 changed nets again. The setup miss is on ``rate_ready``
+into the enables of the rate stage's two port clock gates::
+
+    rate_ready (in)                 1391.9
+    hold27354/Y (BUFx12f_ASAP7_75t_SL) ... hold27355/Y      1440.4
+    rebuffer29515/Y (BUFx24_ASAP7_75t_SL)                   1490.1
+    _37994_/Y (NOR2x2_ASAP7_75t_SL)                         1547.6
+    u_rate.u_out_gate.u_icg/ENA                             1583.0
+    u_rate.u_out_gate.u_icg/CLK     533.2 ps after the edge, 275.6 ps ahead of the port's reference register
+    slack                                                    -26.1
+
+The gate's clock pin is 275.6 ps ahead of the register that the port's
+budget counts from, since the gate's 204 registers hang below it on a tree
+of their own. The port's trunk also feeds port registers that need hold
+delay at FF, and the hold buffers sit ahead of the fanout, so neither pass
+can take them off the gate's path. Repair cannot close this: the enable
+needs either the hold delay on the registers' branch alone or a gate whose
+pin is clocked nearer its registers.
+
+Sign-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_top.toml`` with every group but drc (``-j 6``),
+and drc in a run of its own (``-j 4``), beside flat timing, the hand-off of
+the base views and a CI run in a clone. Hold now passes at SS, TT and FF in
+both modes. The open checks::
+
+    fail setup/func/SS: -0.028045 ns (at least 0), rate_ready to u_rate.u_skid_gate.u_icg/ENA; 2 of 28721 endpoints miss
+    fail slew/func/SS: 30 pins over; worst wire29801/A 0.5571 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.090597 ns (at most 0.0561), u_ingress.load_data[4]$_DFF_P_/CLK at 0.8443, mean 0.7537; 263 of 824 port registers over
+    fail slew/func/TT: 82.178 ps (at most 60), u_ingress.load_data[4]$_DFF_P_/CLK; 8 of 13138 pins over
+    fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 224.574 154.323 um, ...
+    fail drop/VDD: 1.7204 % (at most 1.6), 12 mV at u_slice0 (98.282, 305.187)
+
+- Setup: the post-route passes cannot take the hold buffers off the gate's
+  path (see Post-route repair in rounds).
+- Slew: ``wire29801`` stands at (5.076, 153.900) um, at the band's edge just
+  above S2, and takes ``scan_in[30]`` straight from its pin on the south
+  edge, 150 um of M7 across S2 where no buffer can stand. The other pins are
+  the same kind of net and the ``scan_in`` ports of those chains.
+- Port skew: worst 118.5 to 90.6 ps, but 169 to 263 registers over. The tree
+  stage's estimate had every port flop within 40 ps of the mean, so the
+  strip's routed leaves (24 flops each over up to 45 um, on M2 and M3) are
+  much slower than the M5 estimate of the builder's own trees. This was not
+  looked into further.
+- lvs: the database was written after the extraction that follows the last
+  detailed route, and extraction drops the router's patches (91,595 RECT
+  statements in ``5_2_route``'s DEF, 1,041 after ``extract_parasitics`` on it
+  in a scratch session). 9830148 writes the database first; not yet run.
+- ir: as on the first run, the middle of a slice (see Static drop with the
+  slices in the load).
+- routing: 43,837 markers of the router's own rules on the final layout
+  (30,990 Min_Area on M2, 2,918 Corner_Spacing on M3), where each of the
+  three routes ended with 0. These are the same lost patches.
+- levels: the check finds no run of the slice's own that judged the GDS that
+  the top reads, although that file is byte-identical to run 12's
+  ``final.gds``, whose run under ``build/signoff/lfnst_slice`` is a PASS. Not
+  looked into.
+- record: hold and power had moved from the committed figures (hold
+  -0.059 to +0.004 ns, power 20.4 to 176.1 mW now that the slices count).
+  ``runs/signoff.csv`` now holds this run's figures.
+
+The run ended ``SIGNOFF FAIL lfnst_top (not signed off): 21 passed; failed:
+lvs, record; open: routing, ir, slack, clocks, electrical, levels``. Drc, in
+a run of its own on the same 359 windows on which the first run passed,
+fails with the marks of the lost patches::
+
+    fail rule/V1.M2.EN.2: 44265 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+    fail rule/M3.S.6: 2389 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    fail rule/M2.S.6: 224, M4.S.2: 12, V1.S.3: 9
+
+Flat timing (``make flat-timing``)::
+
+    SS func: setup wns -18.8 ps, tns -30.0 ps, 2 failing, hold wns -3.7 ps, 1 failing, boundary setup 5.3 ps (top to u_slice3), boundary hold -3.7 ps (u_slice3 to top)
+    FF func: hold wns -1.2 ps, 4 failing, boundary hold -1.2 ps (top to u_slice2)
+    FLAT TIMING FAIL: SS func setup -18.8 ps; SS func hold -3.7 ps; SS shift hold -3.7 ps; FF func hold -1.2 ps
+
+Boundary setup went from -14.1 to +5.3 ps. ``scripts/vt_share.py`` passes
+(SLVT 3.6%, every flop and all 3,503 clock cells RVT) and ``make
+check-route-top`` passes. The placement is that of the first run, so the
+scan shift result on 73 chains stands.

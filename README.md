@@ -15,17 +15,17 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level](runs/top_routed.png)
 
-**Status: the slice is signed off, the top is not.** The slice of run 12
-(RTL of 95a1b58, outline held at its freeze size) is routed, repaired on its
-extracted wires in the router's session and routed again with no violation,
-and gives SIGNOFF PASS on `signoff/lfnst_slice.toml`: 28 checks, setup
-+0.54 ps at SS and hold +9.8 ps at FF. The top on run 12's views is routed
-twice with no violation and misses setup by 44.7 ps (two input ports into
-clock-gate enables behind post-route hold buffers), hold by 4.3 ps at FF,
-port skew (118.5 ps against 56.1 ps) and 36 slew pins; these and the checks
-that had not finished stand in `signoff/pending`. The late kit update is scripted and
-its cost measured, and the ECO runs through repair on both levels, but no
-ECO has been routed yet, so there is no ECO sign-off and no release.
+**Status: the slice is signed off, the top is not, and there is no
+release.** The slice of run 12 (RTL of 95a1b58, outline held at its freeze
+size) gives SIGNOFF PASS on `signoff/lfnst_slice.toml`: 28 checks, setup
++0.54 ps at SS and hold +9.8 ps at FF. The second top run on run 12's views
+(flow of 97f90b6) misses setup by 28.0 ps on `rate_ready` into the enables of
+two port clock gates, has 30 slew pins on the scan nets that cross slice S2,
+and lost the router's patches to an extraction after its last route, which
+fails drc, lvs and routing; hold passes at every corner, and the
+ingress port registers now have a tree of their own, which took the worst port skew from 118.5 to 90.6 ps but left more registers outside the 56.1 ps window. The VDD drop reads 1.72% against 1.6% in the middle of a slice, where the analysis draws the slice's load. These
+misses stand in `signoff/pending`. The late kit update is scripted and its
+cost measured, but no ECO has been routed, so there is no ECO sign-off.
 
 ## RTL freeze
 
@@ -53,9 +53,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 12: routed and extracted -31.0 ps before the post-route repair, +0.5 ps in the flow and +0.54 ps in sign-off after it (run 10: -31.1 ps) | runs/slice_route.rst |
-| core clock, top | as above | on the views of slice run 12: -44.7 ps in sign-off (5 endpoints, `recon_ready` and `rate_ready` into clock-gate enables behind post-route hold buffers), -42.9 ps in the flow; flat with the slices' netlists and SPEF -32.0 ps, boundary -14.1 ps | runs/top_route.rst |
+| core clock, top | as above | second run on the views of slice run 12: -28.0 ps in sign-off (2 endpoints, `rate_ready` into the rate stage's port clock-gate enables), -28.3 ps in the flow; flat with the slices' netlists and SPEF -18.8 ps, boundary +5.3 ps (first run: -44.7 ps, boundary -14.1 ps) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top on run 12's views: -4.3 ps at FF in sign-off (scan inputs of `u_ingress.load_data`); flat -4.3 ps at FF, boundary -2.7 ps at SS (-22.8 ps on run 10's views) | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, second run on run 12's views: passes at every corner in sign-off, +4.1 ps at FF in the flow; flat -3.7 ps at SS and -1.2 ps at FF across the boundary (-22.8 ps on run 10's views) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
@@ -66,12 +66,12 @@ Figures that rest on the typical-only SRAM views are estimates.
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
-| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.7% in the final netlist on run 12's views, every flop and clock cell RVT | scripts/vt_share.py in make ci and make signoff |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top: not measured with the slices' power in the load (a trial with it on run 10's grid read VDD 2.19%; the grid and the configuration were changed since); estimates on the typical-only SRAM views | runs/slice_route.rst, runs/top_route.rst, signoff/pending |
+| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.6% in the final netlist of the second run on run 12's views, every flop and clock cell RVT | scripts/vt_share.py in make ci and make signoff |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, second run on run 12's views, each slice at 38.8 mW: VDD 1.72% at the middle of a slice, where the analysis draws the slice's load, VSS 1.38%; estimates on the typical-only SRAM views | runs/slice_route.rst, runs/top_route.rst, signoff/pending |
 | scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the top on its views) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 28 checks); top on run 12's views: not signed off (setup, hold at FF, 36 slew pins and port skew open; drc passes; IR, routing and levels not finished at this commit); see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 28 checks); top, second run on run 12's views: not signed off (setup, slew, port skew, clock slew, drc, lvs, routing and ir open); see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
 
 ## Layout of the repository
 
