@@ -17,6 +17,26 @@ PIN_EDGES = (
     ("ahb_", "south"), ("clk_fabric", "south"), ("rst_fabric_n", "south"), ("scan_", "south"),
 )
 
+# The chains of S0 and S2 enter and leave on the west edge at the ends of the
+# band, next to those slices' scan pins; every other scan pin is on the south.
+WEST_SCAN_SLICES = (0, 2)
+
+
+def package_sizes():
+    return dict((name, int(value)) for name, value in
+                re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", open(PACKAGE).read()))
+
+
+def pin_edge(name):
+    match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+    if match:
+        sizes = package_sizes()
+        index = int(match.group(2))
+        if index < sizes["SLICES"] * sizes["SLICE_CHAINS"] and index // sizes["SLICE_CHAINS"] in WEST_SCAN_SLICES:
+            return "west"
+    return next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+
+
 SLICES = (("u_slice0", "R0", "above"), ("u_slice1", "R0", "above"),
           ("u_slice2", "MX", "below"), ("u_slice3", "MX", "below"))
 MEMORIES = (("cubuf_h", "fakeram7_64x256", "MY"), ("cubuf_v", "fakeram7_64x256", "R0"),
@@ -146,8 +166,7 @@ def centre(inst):
 
 
 def check_scan(block):
-    sizes = dict((name, int(value)) for name, value in
-                 re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", open(PACKAGE).read()))
+    sizes = package_sizes()
     slice_chains = sizes["SLICE_CHAINS"]
     first_own = sizes["SLICES"] * slice_chains
     clocks = ["clk_core"] * sizes["TOP_CORE_CHAINS"] + ["clk_fabric"] * sizes["TOP_FABRIC_CHAINS"]
@@ -307,7 +326,7 @@ def main(path):
         net = bterm.getNet()
         if net is not None and net.getSigType() in ("POWER", "GROUND"):
             continue
-        edge = next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+        edge = pin_edge(name)
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if edge is None or not boxes:
             unassigned.append(name)

@@ -164,56 +164,68 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # coef_, recon_ and the core clock and reset enter the band from the west, and
-# rate_ leaves from the east strip below the keep-out. The AHB port, the fabric
-# clock and reset, scan_en and the top's own chains sit on the south edge of
-# the east strip. The chains of S1 and S3 use the south end of the channel,
-# next to those slices' scan pins, where rows run up to the band.
+# rate_ leaves from the east edge just below the decision log. The AHB port,
+# the fabric clock and reset, scan_en and the top's own chains sit on the
+# south edge of the east strip. The chains of S1 and S3 use the south end of
+# the channel, next to those slices' scan pins, where rows run up to the band.
 set slice_chains 0
 foreach mterm [[[ord::get_db] findMaster lfnst_slice] getMTerms] {
   if {[string match {scan_in*} [$mterm getName]]} {
     incr slice_chains
   }
 }
-set west_scan {}
+set north_scan {}
+set south_scan {}
 set channel_scan {}
 for {set slice 0} {$slice < 4} {incr slice} {
   for {set bit 0} {$bit < $slice_chains} {incr bit} {
     set chain [expr {$slice * $slice_chains + $bit}]
-    if {$slice % 2 == 0} {
-      lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-    } else {
-      lappend channel_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    switch $slice {
+      0 {lappend north_scan {*}$pins}
+      2 {lappend south_scan {*}$pins}
+      default {lappend channel_scan {*}$pins}
     }
   }
 }
 set top_scan {}
 foreach port [get_ports {scan_in* scan_out*}] {
-  if {[get_full_name $port] ni [concat $west_scan $channel_scan]} {
+  if {[get_full_name $port] ni [concat $north_scan $south_scan $channel_scan]} {
     lappend top_scan [get_full_name $port]
   }
 }
+
+# The chains of S0 and S2 enter and leave on the west edge at the two ends of
+# the band, a few um from those slices' scan pins, which sit at the band's
+# west end. On the south edge below S2 (the first and second runs), their
+# nets crossed 150 um of S2 on M7, where no buffer can stand, and sign-off
+# read 30 pins over the slew limit on them (557 ps at SS against 320 ps).
+# The band's west edge keeps the rest for coef_ and recon_.
+set scan_window 4.0
+set west_scan_bottom [list $band_bottom [expr {$band_bottom + $scan_window}]]
+set west_scan_top [list [expr {$band_top - $scan_window}] $band_top]
+
+# The rate port's registers hang below the rate stage's two port clock gates.
+# Along the whole east edge (357 um, the first and second runs) their tree
+# put the gates' clock pins 275.6 ps ahead of the port's reference register,
+# and rate_ready missed setup into the gates' enables by 28.0 ps at SS. The
+# port now takes a stretch of the east edge just below the decision log,
+# about 18 slots a um on M4 and M6 for its 196 pins.
+set rate_span 48.0
+lassign [box_microns [[find_macro *u_declog*] getBBox]] declog_left declog_bottom
+set rate_top [expr {$declog_bottom - $macro_halo - 0.4}]
+set rate_bottom [expr {$rate_top - $rate_span}]
+
 set_io_pin_constraint -pin_names [get_ports {coef_* recon_* clk_core rst_core_n}] \
-  -region [format "left:%.3f-%.3f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names [get_ports rate_*] \
-  -region [format "right:%.3f-%.3f" 0 [expr {$height - $keepout_size}]]
+  -region [format "left:%.3f-%.3f" [expr {$band_bottom + $scan_window + 0.5}] [expr {$band_top - $scan_window - 0.5}]]
+set_io_pin_constraint -pin_names $south_scan -region [format "left:%.3f-%.3f" {*}$west_scan_bottom]
+set_io_pin_constraint -pin_names $north_scan -region [format "left:%.3f-%.3f" {*}$west_scan_top]
+set_io_pin_constraint -pin_names [get_ports rate_*] -region [format "right:%.3f-%.3f" $rate_bottom $rate_top]
 set_io_pin_constraint -pin_names [concat [get_ports {ahb_* clk_fabric rst_fabric_n scan_en}] $top_scan] \
   -region [format "bottom:%.3f-%.3f" $east_left $width]
 set_io_pin_constraint -pin_names $channel_scan \
   -region [format "bottom:%.3f-%.3f" $slice_width $slice_pitch]
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers
-
-# The chains of S0 and S2 leave straight below the scan pins at the west end
-# of S2, on M7, the only top layer over a slice. From the channel they would
-# need 400 um of wire, and repair_design inside timing-driven placement stops
-# on such a net (RSZ-2008). The pins are fixed, so later pin placement keeps them.
-set m7_pitch 0.064
-set m7_offset 0.016
-lassign [box_microns [[find_macro u_slice2] getBBox]] scan_x
-set scan_x [expr {$m7_offset + ceil(($scan_x + 1.0 - $m7_offset) / $m7_pitch) * $m7_pitch}]
-foreach pin $west_scan {
-  place_pin -pin_name $pin -layer M7 -location [list $scan_x 0] -pin_size {0.032 0.4} -force_to_die_boundary
-  set scan_x [expr {$scan_x + 4 * $m7_pitch}]
-}
 
 report_design_area
 write_db $build/2_1_floorplan.odb
