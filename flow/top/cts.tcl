@@ -53,14 +53,35 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
 # stops the builder (CTS-0105: the net already has a clock buffer, and no
 # tree is built), so the strip is given a tree of its own once the builder
 # is done: a root buffer at the strip's centroid and one leaf buffer for
-# each run of ingress_leaf_size registers along the strip, ordered by x.
+# each cluster of at most ingress_leaf_size registers. The clusters come
+# from halving the strip across its longer side until each is small enough.
+# The second run took runs of 24 registers in x order instead: the strip is
+# 30 um wide and 45 um high, so each leaf spanned up to 46 um in y (one
+# 50 um in x as well), its routed wire on M2 and M3 was far slower than the
+# tree stage's M5 estimate, and sign-off read the strip up to 90.6 ps after
+# the registers' mean with 82.2 ps of clock slew at TT.
 # The unit's other registers sit in the band with the rest of the tree and
 # stay on it (taken into the strip's tree, they came out up to 82 ps after
 # the mean on their 114 um leaf net). Leaf buffers of the builder's tree
 # that are left without a register go, with their dummy loads. The balance
 # below treats the strip as a group, delayed at its root buffer like a
 # clock gate.
-set ingress_leaf_size 24
+set ingress_leaf_size 16
+
+# Splits a list of {x y ...} entries in two across its longer side, again and
+# again, into clusters of at most size entries.
+proc bisect {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set pins [lsort -integer -index $index $pins]
+  set half [expr {[llength $pins] / 2}]
+  concat [bisect [lrange $pins 0 [expr {$half - 1}]] $size] [bisect [lrange $pins $half end] $size]
+}
+
 proc ingress_branch {leaf_size} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -97,8 +118,7 @@ proc ingress_branch {leaf_size} {
   $root setPlacementStatus PLACED
   [$root findITerm Y] connect $root_net
   set leaves 0
-  for {set first 0} {$first < $count} {incr first $leaf_size} {
-    set run [lrange $pins $first [expr {$first + $leaf_size - 1}]]
+  foreach run [bisect $pins $leaf_size] {
     set leaf_net [odb::dbNet_create $block clknet_leaf_${leaves}_ingress_clock]
     set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] ingress_leaf_$leaves]
     set run_x 0
@@ -185,6 +205,7 @@ proc ingress_branch {leaf_size} {
   }
   $input disconnect
   $input connect $best
+  set ::ingress_tap [$best getName]
   puts [format "ingress root on %s: strip at %.1f ps" [$best getName] $best_mean]
 }
 
@@ -403,7 +424,10 @@ foreach {iterm root} $memory_clocks {
     # A trunk net is no tap: with the ingress branch in, u_cubuf_h took
     # clknet_1_0_1 at 125.9 um, which moved half the tree (setup -330.0 ps
     # at the tree stage, against -113.8 ps before).
-    if {[trunk_net [$net getName]]} {
+    # Nor is the ingress strip's tap: u_cubuf_h on it, 100.8 um from the
+    # driver, put the strip 188 ps after the registers' mean at the tree
+    # stage and cost 3,600 more hold buffers on the coef_ port.
+    if {[trunk_net [$net getName]] || [$net getName] eq $::ingress_tap} {
       continue
     }
     foreach driver [$net getITerms] {
@@ -511,12 +535,12 @@ hold_across_slices
 # instances (RSZ-0060 at 11,316 buffers). Without leave to break setup, run
 # 9's pass stopped at -44.2 ps on scan inputs of the strip feeder's port
 # registers (RSZ-0064).
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
 # A second pass on the placed buffers: the first stops short on the memories'
 # inputs (RSZ-0064, -23.7 ps at FF in a trial on run 9's placement).
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
 # The hold buffers' own loads are repaired here and again at global route:
 # run 9 left 168 pins over the slew limit after routing.
 repair_design -slew_margin 20 -cap_margin 20

@@ -24,7 +24,7 @@ define_process_corner -ext_model_index 0 X
 # changed nets in this session. Returns nothing; the stage's figures are in
 # the log as 5_3_post_route_<round>.
 proc post_route_round {round} {
-  global build design platform post_route_slew_margin post_route_setup_margin
+  global build design platform post_route_slew_margin post_route_setup_margin hold_margin
 
   # EXTRACTION
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -50,7 +50,7 @@ proc post_route_round {round} {
   hold_across_slices
   repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
   repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
   # SETUP AFTER HOLD
   # The hold pass may break setup where a port's trunk feeds both port
   # registers and a clock gate's enable, whose pin is clocked ahead of the
@@ -58,7 +58,7 @@ proc post_route_round {round} {
   # its path into u_recon.u_skid_gate at -44.7 ps. Setup is repaired again
   # without removing buffers, and hold once more without leave to break it.
   repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp -skip_buffer_removal
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
   place_changed_only $record
   check_placement -verbose

@@ -24,6 +24,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
+# HOLD
+# Margin in ps for every hold repair. Flat timing of the second run on slice
+# run 12's views (each slice from its own netlist and SPEF) read hold across
+# the boundary at -3.7 ps at SS and -1.2 ps at FF where the repair on the
+# views had kept 10 ps, so the margin covers what the views miss as well.
+set hold_margin 15
+
 # POST-ROUTE REPAIR
 set post_route_setup_margin 25  ;# ps, kept for the late kit update
 set post_route_slew_margin 10   ;# percent, on extracted wires
