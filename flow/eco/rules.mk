@@ -120,10 +120,11 @@ $(ECO_SLICE)/final.gds: $(call stamps,$(ECO_SLICE)/final.def)
 ECO_VIEW_LINE = $(1) KIT_UPDATE=$(KIT_UPDATE) $(call openroad_stage_line,flow/eco/views.tcl,$(ECO_SLICE),$(2))
 
 $(ECO_VIEWS)/lfnst_slice.lef $(ECO_VIEWS)/lfnst_slice_slow.lib $(ECO_VIEWS)/lfnst_slice_typ.lib $(ECO_VIEWS)/lfnst_slice_fast.lib &: \
-  $(call stamps,flow/eco/views.tcl $(ECO_COMMON) flow/slice/settings.tcl $(SLICE_TIMING) $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef)
+  $(call stamps,flow/eco/views.tcl scripts/cut_supply_pins.py flow/top/pdn.tcl $(ECO_COMMON) flow/slice/settings.tcl $(SLICE_TIMING) $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef)
 	$(call ECO_VIEW_LINE,,eco_views_slow)
 	$(call ECO_VIEW_LINE,LIB_CORNER=TT,eco_views_typ)
 	$(call ECO_VIEW_LINE,LIB_CORNER=FF,eco_views_fast)
+	$(call SLICE_CUT_LINE,$(ECO_VIEWS)/lfnst_slice.lef,$(ECO_SLICE)/logs/eco_views_cut.log)
 
 $(ECO_VIEWS)/lfnst_slice.gds: $(ECO_SLICE)/final.gds
 	@mkdir -p $(@D)

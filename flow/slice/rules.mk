@@ -128,11 +128,19 @@ SLICE_VIEWS_FROM := $(if $(filter 1,$(PLACE_QUICK)),3_3_place,final)
 SLICE_VIEWS_SPEF := $(if $(filter 1,$(PLACE_QUICK)),,$(SLICE)/final.spef)
 SLICE_VIEW_LINE = VIEWS_FROM=$(SLICE_VIEWS_FROM) $(1) $(call openroad_stage_line,flow/slice/views.tcl,$(SLICE),$(2))
 
-$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_typ.lib $(SLICE)/views/lfnst_slice_fast.lib &: $(call stamps,flow/slice/views.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS_SPEF))
+# The abstract's M6 supply pins are cut into pieces between the top's M7
+# straps. The top's drop analysis draws a block's power at the middle of each
+# pin shape, and on whole 192 um straps it put the four slices' load on one
+# column (VDD 1.72% at the middle of u_slice0). The gaps stay clear of every
+# strap, so the top's via arrays are the same as on the whole straps.
+SLICE_CUT_LINE = python3 scripts/cut_supply_pins.py $(1) $(1) > $(2) 2>&1 || { cat $(2); exit 1; }
+
+$(SLICE)/views/lfnst_slice.lef $(SLICE)/views/lfnst_slice_slow.lib $(SLICE)/views/lfnst_slice_typ.lib $(SLICE)/views/lfnst_slice_fast.lib &: $(call stamps,flow/slice/views.tcl scripts/cut_supply_pins.py flow/top/pdn.tcl $(SLICE_SETUP) $(SLICE_TIMING) $(SLICE)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS_SPEF))
 	@mkdir -p $(SLICE)/logs
 	$(call SLICE_VIEW_LINE,,4_views_slow)
 	$(call SLICE_VIEW_LINE,LIB_CORNER=TT,4_views_typ)
 	$(call SLICE_VIEW_LINE,LIB_CORNER=FF,4_views_fast)
+	$(call SLICE_CUT_LINE,$(SLICE)/views/lfnst_slice.lef,$(SLICE)/logs/4_views_cut.log)
 
 $(SLICE)/views/lfnst_slice.gds: $(SLICE)/final.gds
 	@mkdir -p $(@D)
