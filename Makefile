@@ -116,8 +116,11 @@ scan-shift: $(SCAN_SLICE_DB) $(SCAN_TOP_DB)
 # checks on the result. It takes hours and runs outside CI. A level that
 # fails its sign-off run stops the target, so the misses are the next work.
 # The top's levels check reads the slice's run from build/signoff, whatever
-# build folder the flow used.
+# build folder the flow used. It finds the slice's GDS among the files that
+# the slice's run recorded by hash, and a run records only files inside the
+# project, so the build folder must be build or a link under the project.
 SIGNOFF_OUT := build/signoff
+in_project = case "$(abspath $(1))" in $(CURDIR)/*) ;; *) echo "$(1) lies outside the project: the top's levels check cannot find its GDS; use a link under build/"; exit 1;; esac
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco-slice signoff-eco-top
 
@@ -126,6 +129,7 @@ signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top scan-shift 
 	python3 scripts/vt_share.py $(TOP)/final.v
 
 signoff-slice: slice-final
+	@$(call in_project,$(SLICE))
 	signoff run signoff/lfnst_slice.toml -D slice=$(SLICE) --out $(SIGNOFF_OUT)/lfnst_slice
 
 # The drop analysis feeds the top at the bump sites of the committed list,
