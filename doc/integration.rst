@@ -145,33 +145,40 @@ Pins
 ----
 
 Signal pins sit on three edges. The west and east edges use M4 and M6 and
-the south edge M5 (and M7 for the chains of S0 and S2), as set in the top's
-flow settings and pin placement. Signals route on M2 to M7 and the top routes
-only M7 over a slice. Positions are along the edge, in um, from the top run on
-slice run 10's views.
+the south edge M5, as set in the top's flow settings and pin placement.
+Signals route on M2 to M7 and the top routes only M7 over a slice. Positions
+are pin centres along the edge, in um, from the third top run on slice run
+12's views.
 
 =================================================  =====  =====  =========  =====================
 pins                                               count  edge   layers     span (um)
 =================================================  =====  =====  =========  =====================
-``coef_*`` (ready included)                        290    west   M4, M6     y 160.620 to 205.740
-``recon_*`` (ready included)                       274    west   M4, M6     y 174.348 to 206.224
-``rst_core_n``                                     1      west   M6         y 180.112
-``clk_core``                                       1      west   M4         y 231.852
-``rate_*`` (ready included)                        204    east   M4, M6     y 195.216 to 216.208
+``coef_*`` (ready included)                        290    west   M4, M6     y 176.272 to 208.140
+``recon_*`` (ready included)                       274    west   M4         y 173.196 to 199.500
+``rst_core_n``                                     1      west   M4         y 180.588
+``clk_core``                                       1      west   M4         y 227.340
+scan chains 0 to 12 (S0)                           26     west   M4         y 229.452 to 231.852
+scan chains 26 to 38 (S2)                          26     west   M4         y 151.020 to 153.420
+``rate_*`` (ready included)                        204    east   M4, M6     y 154.768 to 167.952
 ``ahb_*``                                          97     south  M5         x 403.212 to 414.732
 ``clk_fabric``, ``rst_fabric_n``, ``scan_en``      3      south  M5         x 404.748 to 411.660
 scan chains 52 to 72                               42     south  M5         x 403.980 to 416.748
 scan chains 13 to 25 and 39 to 51 (S1, S3)         52     south  M5         x 201.612 to 206.508
-scan chains 0 to 12 and 26 to 38 (S0, S2)          52     south  M7, fixed  x 1.040 to 14.096
 =================================================  =====  =====  =========  =====================
 
-The chains of S0 and S2 leave the die straight below S2's scan pins, because
-from the channel they would need about 400 um of wire. Their pins are fixed
-in the flow and do not move when pins are placed again.
+The chains of S0 and S2 enter and leave on the west edge at the two ends of
+the band, a few um from those slices' scan pins. On the south edge below S2,
+as in the earlier runs, their nets crossed 150 um of S2 on M7 where no buffer
+can stand and broke the slew limit. The rate port takes 48 um of the east
+edge just below the decision log, so that the registers behind its two port
+clock gates stay close together.
 
 Inside the macro each slice has 1,136 signal pins on its south edge, 756 on
-M3 and 380 on M5, and its supply pins are its M6 straps (28 VDD and 29 VSS
-shapes in its abstract).
+M3 and 380 on M5. Its supply pins are its M6 straps. In the slice's abstract
+each strap is cut into pieces of about 5.4 um, with 32 nm gaps that lie
+halfway between the top's M7 straps and are covered by an M6 obstruction, so
+that the drop analysis spreads the slice's load along the straps. The top's
+via arrays onto the slices are the same as on whole straps.
 
 Power
 -----

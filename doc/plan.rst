@@ -382,8 +382,13 @@ sits against the east edge. The 25 x 25 um northeast corner is a placement
 blockage and a routing obstruction on M1 to M9. Pins: ``coef_``, ``recon_``,
 ``clk_core`` and ``rst_core_n`` on the west edge, ``rate_`` on the east edge,
 ``ahb_``, ``clk_fabric``, ``rst_fabric_n`` and the scan ports on the south
-edge. The top floorplan record in runs/ gives the derivation for the current
-slice outline.
+edge, except the chains of S0 and S2. Those enter and leave on the west edge
+at the two ends of the band, next to the slices' scan pins, because from the
+south edge their nets would cross S2 on M7 with no room for a buffer. The
+``rate_`` pins keep to 48 um of the east edge below ``u_declog``, so that the
+registers behind the rate stage's port clock gates stay close together and
+the gates are clocked near their registers. The top floorplan record in
+runs/ gives the derivation for the current slice outline.
 
 The top grid is M7 straps onto the slice M6 supply pins and the band's rails,
 with an M8 and M9 mesh. The straps stand 5.4 um apart over the slices and
@@ -391,7 +396,11 @@ with an M8 and M9 mesh. The straps stand 5.4 um apart over the slices and
 between straps took VDD to 2.19% with the slices' power in the load, and
 every strap over the band stacks vias down to its rails across the buses. The via arrays up to M7 (from the band's M2 rails,
 the memories' M4 bars and the slices' M6 straps) use a 0.078 um cut pitch,
-since the default arrays break the deck's V6 spacing. For the drop analysis the supplies are fed at bump
+since the default arrays break the deck's V6 spacing. The drop analysis
+draws a block's power at the middle of each of its supply pin shapes, so the
+slice's abstract has its M6 straps cut into pieces of about 5.4 um, with the
+gaps halfway between the top's M7 straps, where they change no via array.
+For the drop analysis the supplies are fed at bump
 sites on a 35 um array, VDD and VSS alternating, so each rail's bumps are
 50 um apart, each bump given as several points over its 16 um pad on the M9
 straps. The 2% drop per rail is shared as 0.4% in the slice and 1.6% at the

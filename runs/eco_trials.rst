@@ -189,3 +189,36 @@ What was not checked
 - FF hold shares the session with SS, with the arcs that the FF libraries
   add (STA-1111), as in the cost record.
 - Shift mode and TT were not timed.
+
+First ECO on slice run 12
+-------------------------
+
+``make eco-slice`` was started on run 12's signed-off database (flow of
+82a9f17, four threads) with the base wires extracted by the updated rules.
+The repair ran as settled above::
+
+    banned cells: 8034 instances swapped, none left
+    eco_start: wns -170.3 ps, tns -60586.8 ps, hold 30.6 ps at SS and 9.0 ps at FF
+    next SLVT drive: 3561 swapped cells resized
+    eco_next_drive: wns -85.1 ps, tns -17993.9 ps, hold 30.6 ps at SS and 9.0 ps at FF
+    eco_sized: wns -93.2 ps, tns -8892.7 ps, hold 30.6 ps at SS and 7.0 ps at FF
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    eco_repaired: wns -76.9 ps, tns -7046.5 ps, hold 30.6 ps at SS and 12.0 ps at FF
+    eco: wires of 417 of 13165 changed nets destroyed
+
+So on run 12 the repair leaves -76.9 ps on its estimate, where trial 4 on
+run 10 reached +1.6 ps. The detailed route of the changed nets took the
+whole slice through its passes (18,762 violations after the first, 1,594
+after the second, 32.5 GB). In the third pass it stopped with DRT-1231 on
+``u_inverse.accumulator[1104]$_DFF_P_/D``, and the script's fallback
+destroyed that net's wires and started the route again from its first pass
+(11,547 violations at 70% of it after 14 minutes). The ECO was stopped there,
+after 95 minutes, because its route and the top's could not share the
+machine's memory, and the top's third run went first. No ECO database,
+change list or ECO sign-off exists for run 12.
+
+- The -76.9 ps is the repair's estimate before routing. How far the routed
+  ECO would miss, and where, has not been measured.
+- The fallback on DRT-1231 costs a whole detailed route. Destroying the
+  pin's net before the first route, or running the second route with the
+  first one's state, was not tried.
