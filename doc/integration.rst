@@ -8,9 +8,9 @@ must provide around the macro and what it gets with it. The ports and their
 protocols are in the interface note.
 
 Figures for the slice come from slice run 12 and figures for the top from the
-second top run on slice run 12's views, as recorded in the run records Slice
+third top run on slice run 12's views, as recorded in the run records Slice
 clock tree, routing and GDS (section Run 12) and Top routing at 891 MHz
-(section Second run on slice run 12's views). The memories have a typical
+(section Third run on slice run 12's views). The memories have a typical
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
@@ -35,24 +35,25 @@ slice's figures are what the top's tree was balanced against.
 ============  ==========  ======  ========  ========  ================================
 view          clock       corner  min (ps)  max (ps)  run
 ============  ==========  ======  ========  ========  ================================
-lfnst_top     clk_core    SS      332.8     822.7     second top run, slice run 12
-lfnst_top     clk_core    TT      249.5     326.9     second top run, slice run 12
-lfnst_top     clk_core    FF      368.1     270.6     second top run, slice run 12
-lfnst_top     clk_fabric  SS      245.0     273.1     second top run, slice run 12
-lfnst_top     clk_fabric  TT      182.0     204.6     second top run, slice run 12
-lfnst_top     clk_fabric  FF      144.5     164.9     second top run, slice run 12
+lfnst_top     clk_core    SS      327.1     845.1     third top run, slice run 12
+lfnst_top     clk_core    TT      243.8     346.2     third top run, slice run 12
+lfnst_top     clk_core    FF      194.8     288.0     third top run, slice run 12
+lfnst_top     clk_fabric  SS      274.6     312.7     third top run, slice run 12
+lfnst_top     clk_fabric  TT      202.6     234.1     third top run, slice run 12
+lfnst_top     clk_fabric  FF      160.8     189.3     third top run, slice run 12
 lfnst_slice   clk_core    SS      301.7     378.0     slice run 12
 lfnst_slice   clk_core    TT      219.4     279.7     slice run 12
 lfnst_slice   clk_core    FF      170.6     222.4     slice run 12
 ============  ==========  ======  ========  ========  ================================
 
-The top's figures were written from its final database and SPEF by the
-hand-off target (see Timing views and corners). Its ``clk_core`` figures at
-TT and FF do not agree with SS (the FF minimum lies above the FF maximum,
-and the TT maximum is 326.9 ps against 822.7 ps at SS); this has not been
-looked into, so the SoC should not balance to them yet. The port budgets
-below count from the mean arrival at the port registers instead, which
-sign-off of the same top run measured as 753.7 ps at SS.
+The figures are the rising-edge values of the views' clock-tree path arcs,
+written from the final database and SPEF by the hand-off target (see Timing
+views and corners). The table of the second run mixed timing groups of
+neighbouring pins, which gave an FF minimum above the FF maximum. The top's
+SS maximum (845.1 ps) stands far above its TT maximum (346.2 ps), where the
+minimums scale as the corners do; which sink sets it has not been looked
+into, so the SoC should not balance to the top's maximum yet. The port
+budgets below count from the mean arrival at the port registers instead.
 
 Start-up
 --------
@@ -223,17 +224,16 @@ level   rail    limit   measured                                           run
 ======  ======  ======  =================================================  ================================
 slice   VDD     0.4%    0.274%, passes                                     slice run 12
 slice   VSS     0.4%    passes                                             slice run 12
-top     VDD     1.6%    1.72% (12.0 mV at the middle of ``u_slice0``)      second top run, slice run 12
-top     VSS     1.6%    1.38%, passes                                      second top run, slice run 12
+top     VDD     1.6%    1.12% (7.8 mV at ``u_declog``), passes              third top run, slice run 12
+top     VSS     1.6%    1.34% (9.4 mV in the band), passes                 third top run, slice run 12
 ======  ======  ======  =================================================  ================================
 
 The top's figures are estimates, since the memories and slices are modelled
 by their typical and timing views. The analysis draws each slice's power at
-the midpoint of each of its M6 supply straps, so the top's worst node is the
-middle of a slice. With the slice's straps cut into 5.4 um pieces, which
-spreads the load along them, the same analysis of the previous top run read
-VDD 1.11% and VSS 0.82% (the run record Top routing at 891 MHz, section
-Static drop with the slices in the load). That abstract is not delivered.
+the middle of each of its supply pin shapes. The slice's abstract has its M6
+straps cut into pieces of about 5.4 um for that reason (see Pins), so the
+slice's load is spread along its straps. On whole straps the second top run
+read VDD 1.72% at the middle of a slice.
 
 Timing views and corners
 ------------------------
@@ -281,7 +281,7 @@ VDD and VSS only as edge pins on M8 and on the M1 and M2 rail ends, and
 obstructs M1 to M9 over the die, so the bump map is drawn against the M9
 straps of the DEF or GDS.
 
-``make handoff-base`` was run on slice run 12 and the second top run on its
+``make handoff-base`` was run on slice run 12 and the third top run on its
 views: 26 files, with the top's views and both levels' SDCs written in the
 run. The ``eco`` part has not been run, because no ECO build exists on these
 databases.
@@ -312,9 +312,10 @@ SoC must take the ECO's netlist, SPEF, timing views and GDS.
 =======================================  ===========================  ==============
 figure                                   measured                     run
 =======================================  ===========================  ==============
-ECO setup and hold, both levels          see runs/                    ECO not run
-changed instances beyond the swaps       see runs/                    ECO not run
-insertion delays of the ECO views        see runs/                    ECO not run
+ECO setup and hold, slice                -76.9 ps (repair estimate)   first slice ECO on run 12, stopped
+ECO setup and hold, top                  not measured                 ECO not run
+changed instances beyond the swaps       not measured                 no ECO database
+insertion delays of the ECO views        not measured                 no ECO database
 =======================================  ===========================  ==============
 
 Before any ECO, the run record Cost of the late kit update timed the swap
@@ -327,25 +328,19 @@ Open items
 ----------
 
 Every open item of sign-off is listed in ``signoff/pending``. Those that
-touch integration are below, from the second top run on slice run 12's views.
+touch integration are below, from the third top run on slice run 12's views.
 The slice itself is signed off.
 
-- Setup at SS misses by 28.0 ps in the top, on ``rate_ready`` into the
-  enables of the rate stage's two port clock gates. The SoC's budget for
-  ``rate_ready`` is unchanged.
-- Port skew at SS is 90.6 ps against 56.1 ps on the ingress port registers,
-  and 8 of their clock pins see 82.2 ps of slew at TT against 60 ps.
-- 30 pins are over the 320 ps slew limit at SS, on the scan nets of S0 and S2
-  that cross slice S2 from the south edge. Those 52 scan pins may move in a
-  later run.
-- The top's VDD drop reads 1.72% against 1.6% in the middle of a slice, for
-  the reason given under Power.
-- The layout of this run lost the router's patches, so it fails drc and
-  its GDS lacks 16 M2 shapes of its database. It must not be used. The flow
-  has been corrected and not yet run again.
-- Flat timing misses hold across the slice boundary by 3.7 ps at SS and
-  1.2 ps at FF.
-- The top's ``clk_core`` insertion delays at TT and FF are inconsistent, as
-  noted under Clocks and resets.
+- Clock slew at TT is 136.9 ps against 60 ps on 34 of the top's 13,138 clock
+  pins. The worst is on a leaf that also carries the clock pin of
+  ``u_cubuf_v``.
+- Flat timing misses hold across the slice boundary by 11.2 ps at SS in
+  functional mode (28 endpoints, from ``u_slice1`` into the decision stage's
+  capture registers) and by 0.4 ps in shift mode. The slice's SS view gives
+  those outputs a later minimum clock-to-output than its netlist does.
+- The top's SS maximum insertion delay is far above its TT one, as noted
+  under Clocks and resets.
 - The top's abstract has no M9 supply pins.
-- No ECO has been routed on these databases.
+- No ECO has been routed on these databases. The slice's ECO on run 12 was
+  stopped in its detailed route (the run record Kit update ECO trials, section
+  First ECO on slice run 12).

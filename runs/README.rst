@@ -323,3 +323,30 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0, 0 and 0 (three routes); drc fails on the lost router patches (44,265 V1 enclosure markers)
      - die 459.432 x 382.860 um, 175,898 um2
+   * - `top_route <top_route.rst>`_, third run on the routed slice of run 12, first try
+     - top
+     - global route (stopped)
+     - -39.1
+     - -66.1
+     - -89.2 (FF)
+     - 0 (global route)
+     - not run
+     - all 256 ingress registers beyond the port window at the tree stage
+   * - `top_route <top_route.rst>`_, third run on the routed slice of run 12
+     - top
+     - GDS and sign-off
+     - +18.5 (flow), +19.6 (sign-off)
+     - 0
+     - +6.0 (FF, flow and sign-off)
+     - 0 (global route)
+     - 0 and 0 (two routes); drc passes on 359 windows
+     - die 459.432 x 382.860 um, 175,898 um2
+   * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
+     - slice
+     - ECO detailed route (stopped)
+     - -76.9 (repair estimate)
+     - -7,046.5 (repair estimate)
+     - +12.0 (FF, repair estimate)
+     - not routed
+     - not run
+     - 8,034 banned instances swapped
