@@ -51,6 +51,20 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 
+# A slice's timing view has one table an arc, from the slice's maximum path
+# (write_timing_model takes no derate into it). Its clock-to-output is then
+# later than the slice's own minimum: at SS, the slice's dec_total[37] is
+# 491.7 ps in the view and 468.5 ps as the slice's minimum path without
+# derates (0.953 of it), and flat timing on the third top run read hold at
+# -11.2 ps on those outputs where the views passed. The early derate on the
+# slice views is therefore 0.95 x 0.953, rounded down to 0.90. It applies to
+# the views only: flat timing links the slices' netlists, and no
+# lfnst_slice cell is found there.
+set slice_view_cells [get_lib_cells -quiet */lfnst_slice]
+if {[llength $slice_view_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $slice_view_cells
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]

@@ -67,19 +67,25 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
 # below treats the strip as a group, delayed at its root buffer like a
 # clock gate.
 set ingress_leaf_size 16
+set ingress_leaf_span 40.0
 
 # Splits a list of {x y ...} entries in two across its longer side, again and
-# again, into clusters of at most size entries.
-proc bisect {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# again, into clusters of at most size entries whose box has a half perimeter
+# of at most span (in database units). Split by count alone, the third run's
+# leaf 15 took strip registers together with u_ingress registers placed
+# 30 to 60 um east of the strip (a box of 60 x 47 um), and sign-off read up
+# to 108.2 ps of clock slew at TT there.
+proc bisect {pins size span} {
   set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
   set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $size && $extent <= $span)} {
+    return [list $pins]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set pins [lsort -integer -index $index $pins]
   set half [expr {[llength $pins] / 2}]
-  concat [bisect [lrange $pins 0 [expr {$half - 1}]] $size] [bisect [lrange $pins $half end] $size]
+  concat [bisect [lrange $pins 0 [expr {$half - 1}]] $size $span] [bisect [lrange $pins $half end] $size $span]
 }
 
 proc ingress_branch {leaf_size} {
@@ -118,7 +124,8 @@ proc ingress_branch {leaf_size} {
   $root setPlacementStatus PLACED
   [$root findITerm Y] connect $root_net
   set leaves 0
-  foreach run [bisect $pins $leaf_size] {
+  set span [expr {round($::ingress_leaf_span * [$block getDbUnitsPerMicron])}]
+  foreach run [bisect $pins $leaf_size $span] {
     set leaf_net [odb::dbNet_create $block clknet_leaf_${leaves}_ingress_clock]
     set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] ingress_leaf_$leaves]
     set run_x 0
@@ -397,6 +404,16 @@ proc tree_nets {root} {
 }
 
 set wire_delay_per_um2 0.012  ;# ps at SS, from that trial
+# Each memory's clock pin is driven by a buffer of its own beside the tap's
+# driver. On the third top run the memories hung straight on their taps, and
+# their wires stretched the taps' nets: u_cubuf_v's pin, 38 um from its leaf
+# driver, shared clknet_leaf_57_clk_core_regs with two registers 6 and 51 um
+# away, and sign-off read 136.9 ps of clock slew at TT on the far one
+# (u_feeder.slot_header[1][13], 60 ps allowed); u_cubuf_h's pin lay 117 um
+# from its level-3 driver, which also drives a buffer of the tree. The
+# buffer's delay is taken as 20 ps at SS in the choice of tap; the arrival at
+# each pin is reported after.
+set memory_buffer_delay 20.0
 proc writer_arrival {inst} {
   set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
   set arrivals {}
@@ -437,13 +454,14 @@ foreach {iterm root} $memory_clocks {
       lassign [[$driver getInst] getLocation] x y
       set distance [microns [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]]
       set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      set estimate [expr {$arrival + $wire_delay_per_um2 * $distance * $distance}]
+      set estimate [expr {$arrival + $memory_buffer_delay + $wire_delay_per_um2 * $distance * $distance}]
       set offset [expr {abs($estimate - $writers)}]
       if {$offset < $best_offset} {
         set best $net
         set best_offset $offset
         set best_distance $distance
         set best_estimate $estimate
+        set best_driver $driver
       }
     }
   }
@@ -451,14 +469,114 @@ foreach {iterm root} $memory_clocks {
     error "no register tree net of $root for [[$iterm getInst] getName]"
   }
   $iterm connect $best
-  puts [format "memory clock %s on %s, driver %.1f um away, estimated at %.1f ps against its writers at %.1f ps" \
-    [[$iterm getInst] getName] [$best getName] $best_distance $best_estimate $writers]
+  # The memory's own buffer stands beside the tap's driver, so that the wire
+  # to the memory loads that buffer alone.
+  set name [[$iterm getInst] getName]
+  lassign [[$best_driver getInst] getLocation] x y
+  estimate_parasitics -placement
+  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "memory clock %s on %s through its buffer, driver %.1f um away, estimated at %.1f ps against its writers at %.1f ps" \
+    $name [$best getName] $best_distance $best_estimate $writers]
 }
 estimate_parasitics -placement
 foreach {iterm root} $memory_clocks {
   set name [[$iterm getInst] getName]/clk
   puts [format "memory clock %s at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
 }
+
+# FAR SINKS
+# On the third top run every register over the clock slew limit at TT sat
+# far from its net's driver: the builder's level-4 buffers of clk_fabric
+# (clkbuf_4_4__f and 4_5__f, at x 319 um) drove u_handshake's and u_ahb's
+# registers 70 um away; a gated level of u_regs.kw_clk drove registers 75 um
+# away; the ingress strip's leaf 15 took, besides the strip, registers at up
+# to 60 um from the strip (see the span bound above); and u_feeder.slot_header[1][13] lay 51 um from its leaf driver. The
+# routed leaf wires run on M2 and M3, far slower than the M5 estimate, and
+# sign-off read 60 to 137 ps there. So each clock net's sinks farther than
+# far_sink_limit from its driver are taken off it in groups of sinks within
+# far_group_radius of one another, each group on a buffer at its centroid.
+# Memories and slices keep their own drivers, and the ingress strip's leaves
+# are bounded by their span above.
+set far_sink_limit 30.0
+set far_group_radius 20.0
+proc far_sink_buffers {limit radius} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set added 0
+  set moved 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [string match "ingress_leaf_*" [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {[microns [expr {abs($x - $dx) + abs($y - $dy)}]] > $limit} {
+        lappend far [list $x $y [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    # Groups: each far sink joins the first group whose seed lies within
+    # radius, or seeds a new one.
+    set groups {}
+    foreach sink [lsort -integer -index 0 $far] {
+      lassign $sink x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] sx sy
+        if {[microns [expr {abs($x - $sx) + abs($y - $sy)}]] <= $radius} {
+          lset groups $i end+1 $sink
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $sink]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $group {
+        lassign $sink x y pin
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins $pin]
+      }
+      set count [llength $group]
+      insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_R \
+        -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+        -buffer_name far_clock_$added -net_name far_clock_$added
+      incr added
+      incr moved $count
+    }
+  }
+  puts [format "far sinks: %d sinks beyond %.0f um of their drivers moved onto %d buffers" $moved $limit $added]
+}
+far_sink_buffers $far_sink_limit $far_group_radius
+estimate_parasitics -placement
 
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 5% of the period
