@@ -242,6 +242,17 @@ The corners are those of the kit's Liberty headers. The memories have a
 typical view only (0.70 V, 25 C), which stands at every corner with a 10%
 derate on its cells.
 
+Each level's Liberty view has one table an arc, written by OpenROAD's
+``write_timing_model`` from the block's maximum path without derates. Its
+clock-to-output is therefore later than the block's minimum: at SS the
+slice's ``dec_total[37]`` is 491.7 ps in the view against 468.5 ps as the
+slice's own minimum path (0.953 of it), and the third top run's flat timing
+missed hold at the slice boundary by 11.2 ps where the views passed. The
+top's SDC derates the slice views' early cell delays to 0.90 (0.95 x 0.953,
+rounded down). A level that reads ``lfnst_top``'s views should put the same
+early derate on the ``lfnst_top`` cell, since the top's views are written
+the same way; the ratio was measured on the slice only.
+
 ======  ============  ===========  ============================================
 corner  voltage       temperature  use
 ======  ============  ===========  ============================================

@@ -222,3 +222,25 @@ change list or ECO sign-off exists for run 12.
 - The fallback on DRT-1231 costs a whole detailed route. Destroying the
   pin's net before the first route, or running the second route with the
   first one's state, was not tried.
+
+Run 12's base slack on the carry chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from run 12's slice sign-off report (setup at SS) and the ECO's
+``eco_start`` report, not run again:
+
+- Run 12 was signed off with +0.5 ps of setup at SS, on
+  ``u_columns.product_route[54]`` to ``u_inverse.accumulator[809]``, whose
+  path runs through 13 ``MAJx2_ASAP7_75t_SL`` cells of about 31 ps each.
+  ``MAJx2`` is the smallest drive of its family in SLVT, so the update bans
+  every one of them (1,426 on run 10).
+- After the swap the worst path is the same kind of chain
+  (``u_columns.product_route[33]`` to ``u_inverse.accumulator[1106]``), its
+  8 ``MAJx2`` cells now LVT at about 40 ps each, at -170.3 ps.
+
+The setup slack that the plan asks the base to keep for the update on these
+chains (the 177 ps measured on run 10) is not there on run 12, and the
+repair's sizing cannot buy it back on a chain of one cell type. Closing the
+update therefore needs either a base that does not rest on banned cells in
+the accumulator's carry chains, or a shorter chain in the RTL; neither was
+tried.

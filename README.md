@@ -18,16 +18,21 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 **Status: the slice is signed off, the top is not, and there is no
 release.** The slice of run 12 (RTL of 95a1b58, outline held at its freeze
 size) gives SIGNOFF PASS on `signoff/lfnst_slice.toml`: 29 checks, setup
-+0.54 ps at SS and hold +9.8 ps at FF. The third top run on run 12's views
-(flow of d7e577a) passes every check of `signoff/lfnst_top.toml` but one:
-setup +19.6 ps at SS, hold +6.0 ps, port skew, drc, lvs, the router's rules,
-VDD drop 1.12% and VSS 1.34% (limit 1.6%), and levels all pass. Clock slew
-at TT is open, 136.9 ps against 60 ps on 34 of 13,138 clock pins, on a leaf
-that a CU buffer's clock pin shares. Flat timing with the slices' own
-netlists misses hold across the slice boundary at SS by 11.2 ps. Both stand
-in `signoff/pending`. The late kit update is scripted and its cost measured;
-the slice's ECO was started on run 12 but stopped in its detailed route, so
-there is no ECO database and no ECO sign-off.
++0.54 ps at SS and hold +9.8 ps at FF. The fourth top run on run 12's views
+(flow of 7dd5358) passes 27 checks of `signoff/lfnst_top.toml` and fails
+two: setup +22.6 ps at SS, hold +8.5 ps, clock slew, drc, lvs, the router's
+rules, VSS drop and levels pass; port skew reads 65.3 ps against 56.1 ps on
+4 of 824 port registers (u_ingress registers placed east of the ingress
+strip), and VDD drop 1.64% against 1.6% at the west end of the band. Flat
+timing with the slices' own netlists now passes the slice outputs' boundary
+hold at SS (+22.4 ps, -11.2 ps on the third run), and misses hold by
+13.4 ps at SS in shift mode on two input ports and by 2.1 ps at FF into
+`u_slice2`'s inputs. All three stand in `signoff/pending`. The late kit
+update is scripted and its cost measured; the slice's ECO was started on
+run 12 but stopped in its detailed route, so there is no ECO database and
+no ECO sign-off. Run 12 keeps +0.5 ps of setup on carry chains of
+`MAJx2` SLVT cells that the update bans, so the update cannot be taken by
+the repair alone (runs/eco_trials.rst).
 
 ## RTL freeze
 
@@ -45,7 +50,7 @@ The slice's core is held at its freeze size since, because the netlist of
 | level | outline | area | cells | run |
 |---|---|---|---|---|
 | `lfnst_slice` | 196.560 x 150.930 um | 29,666.8 um2 | 86,966 synthesized (80,205 without buffers and ties), 93,699 placed without fill and taps, 8,598 flops | slice run 10, runs/slice_route.rst |
-| `lfnst_top` | die 459.432 x 382.860 um | 175,898 um2 | 40,935 synthesized (38,903 without buffers and ties), 67,666 in the final netlist without fill, taps and macros, 13,138 flops, four slices and three SRAMs | third top run on the slice of run 12, runs/top_route.rst |
+| `lfnst_top` | die 459.432 x 382.860 um | 175,898 um2 | 40,935 synthesized (38,903 without buffers and ties), 67,546 in the final netlist without fill, taps and macros, 13,138 flops, four slices and three SRAMs | fourth top run on the slice of run 12, runs/top_route.rst |
 
 ## Targets and measured results
 
@@ -55,9 +60,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 12: routed and extracted -31.0 ps before the post-route repair, +0.5 ps in the flow and +0.54 ps in sign-off after it (run 10: -31.1 ps) | runs/slice_route.rst |
-| core clock, top | as above | third run on the views of slice run 12: +19.6 ps in sign-off, +18.5 ps in the flow; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.1 ps (second run: -28.0 ps in sign-off) | runs/top_route.rst |
+| core clock, top | as above | fourth run on the views of slice run 12: +22.6 ps in sign-off, +22.8 ps in the flow; flat with the slices' netlists and SPEF +5.1 ps, boundary +16.4 ps (third run: +19.6 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, third run on run 12's views: +6.0 ps in sign-off, +6.0 ps at FF in the flow with a 15 ps repair margin; flat -11.2 ps at SS across the boundary (28 endpoints) and -0.4 ps in shift, TT and FF pass (second run: -3.7 ps at SS, -1.2 ps at FF) | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, fourth run on run 12's views: +8.5 ps in sign-off, +8.5 ps at FF in the flow with a 15 ps repair margin and an early derate of 0.90 on the slice views; flat: boundary +22.4 ps at SS (third run -11.2 ps), -13.4 ps at SS in shift on two input ports, -2.1 ps at FF into u_slice2's inputs (18 endpoints) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
@@ -68,12 +73,12 @@ Figures that rest on the typical-only SRAM views are estimates.
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required; the scan chains of S0 and S2 use the west edge at the band's ends, the other scan pins the south edge | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
-| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.4% in the final netlist of the third run on run 12's views, every flop and all 3,489 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, third run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% (u_declog), VSS 1.34% (band); estimates on the typical-only SRAM views (second run: VDD 1.72% at the middle of a slice) | runs/slice_route.rst, runs/top_route.rst, signoff/pending |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views) | make scan-shift, check-floorplan, check-floorplan-top |
+| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.3% in the final netlist of the fourth run on run 12's views, every flop and all 3,517 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, fourth run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.64% at the west end of the band (over), VSS 0.94% (band); estimates on the typical-only SRAM views (third run: VDD 1.12%, VSS 1.34%) | runs/slice_route.rst, runs/top_route.rst, signoff/pending |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth run shares) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top, third run on run 12's views: not signed off, clock slew at TT open (34 pins), every other check passes; flat timing misses boundary hold at SS; see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top, fourth run on run 12's views: not signed off, 27 checks pass, port skew (65.3 ps against 56.1 ps, 4 registers) and VDD drop (1.64% against 1.6%) fail; flat timing misses hold at SS in shift on two input ports and at FF into u_slice2; see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
 
 ## Layout of the repository
 
