@@ -68,6 +68,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
 # clock gate.
 set ingress_leaf_size 16
 set ingress_leaf_span 40.0
+set ingress_outlier_limit 40.0
 
 # Splits a list of {x y ...} entries in two across its longer side, again and
 # again, into clusters of at most size entries whose box has a half perimeter
@@ -109,23 +110,55 @@ proc ingress_branch {leaf_size} {
   }
   set pins [lsort -integer -index 0 $pins]
   set old_nets [dict create]
-  set sum_x 0
-  set sum_y 0
   foreach pin $pins {
     lassign $pin x y iterm net
     dict set old_nets [$net getName] $net
-    incr sum_x $x
-    incr sum_y $y
   }
-  set count [llength $pins]
+  # OUTLIERS
+  # Clusters whose centroid lies farther than ingress_outlier_limit from the
+  # strip's median stay on the builder's tree. On the fourth run, eight
+  # u_ingress registers placed 30 to 60 um east of the strip got leaves of
+  # their own under the strip's root, far from it, and sign-off read them up
+  # to 65.3 ps after the registers' mean at SS (56.1 ps allowed); the root
+  # then drove 24 leaves, beside the VDD drop's worst node (1.64%). Left on
+  # the register tree in a trial on the same placement, no u_ingress
+  # register was beyond the window at the tree stage (3 before).
+  set span [expr {round($::ingress_leaf_span * [$block getDbUnitsPerMicron])}]
+  set limit [expr {round($::ingress_outlier_limit * [$block getDbUnitsPerMicron])}]
+  set median_x [lindex [lsort -integer [lmap pin $pins {lindex $pin 0}]] [expr {[llength $pins] / 2}]]
+  set median_y [lindex [lsort -integer [lmap pin $pins {lindex $pin 1}]] [expr {[llength $pins] / 2}]]
+  set runs {}
+  set outliers 0
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach run [bisect $pins $leaf_size $span] {
+    set run_x 0
+    set run_y 0
+    foreach pin $run {
+      incr run_x [lindex $pin 0]
+      incr run_y [lindex $pin 1]
+    }
+    set cx [expr {$run_x / [llength $run]}]
+    set cy [expr {$run_y / [llength $run]}]
+    if {abs($cx - $median_x) + abs($cy - $median_y) > $limit} {
+      incr outliers [llength $run]
+      continue
+    }
+    lappend runs $run
+    incr sum_x $run_x
+    incr sum_y $run_y
+    incr count [llength $run]
+  }
+  puts [format "ingress outliers: %d registers in clusters beyond %.0f um of the strip's median stay on the register tree" \
+    $outliers $::ingress_outlier_limit]
   set root_net [odb::dbNet_create $block ingress_clock]
   set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] ingress_clock_root]
   $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $root setPlacementStatus PLACED
   [$root findITerm Y] connect $root_net
   set leaves 0
-  set span [expr {round($::ingress_leaf_span * [$block getDbUnitsPerMicron])}]
-  foreach run [bisect $pins $leaf_size $span] {
+  foreach run $runs {
     set leaf_net [odb::dbNet_create $block clknet_leaf_${leaves}_ingress_clock]
     set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] ingress_leaf_$leaves]
     set run_x 0
