@@ -10,7 +10,11 @@ protocols are in the interface note.
 Figures for the slice come from slice run 12 and figures for the top from the
 third top run on slice run 12's views, as recorded in the run records Slice
 clock tree, routing and GDS (section Run 12) and Top routing at 891 MHz
-(section Third run on slice run 12's views). The memories have a typical
+(section Third run on slice run 12's views). The drop figures and the open
+items come from the fourth top run (section Fourth run on slice run 12's
+views), which keeps the third run's floorplan, pins and placement and
+changes its clock tree and hold repair; its views and hand-off were not
+written, so the insertion delays below are the third run's. The memories have a typical
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
@@ -224,8 +228,8 @@ level   rail    limit   measured                                           run
 ======  ======  ======  =================================================  ================================
 slice   VDD     0.4%    0.274%, passes                                     slice run 12
 slice   VSS     0.4%    passes                                             slice run 12
-top     VDD     1.6%    1.12% (7.8 mV at ``u_declog``), passes              third top run, slice run 12
-top     VSS     1.6%    1.34% (9.4 mV in the band), passes                 third top run, slice run 12
+top     VDD     1.6%    1.64% (11.5 mV, west end of the band), fails       fourth top run, slice run 12
+top     VSS     1.6%    0.94% (6.6 mV in the band), passes                 fourth top run, slice run 12
 ======  ======  ======  =================================================  ================================
 
 The top's figures are estimates, since the memories and slices are modelled
@@ -339,16 +343,19 @@ Open items
 ----------
 
 Every open item of sign-off is listed in ``signoff/pending``. Those that
-touch integration are below, from the third top run on slice run 12's views.
+touch integration are below, from the fourth top run on slice run 12's views.
 The slice itself is signed off.
 
-- Clock slew at TT is 136.9 ps against 60 ps on 34 of the top's 13,138 clock
-  pins. The worst is on a leaf that also carries the clock pin of
-  ``u_cubuf_v``.
-- Flat timing misses hold across the slice boundary by 11.2 ps at SS in
-  functional mode (28 endpoints, from ``u_slice1`` into the decision stage's
-  capture registers) and by 0.4 ps in shift mode. The slice's SS view gives
-  those outputs a later minimum clock-to-output than its netlist does.
+- Port skew at SS is 65.3 ps against 56.1 ps on 4 of the top's 824 port
+  registers, all u_ingress registers placed east of the ingress strip.
+- The VDD drop is 1.64% against 1.6% at the west end of the band, beside the
+  ingress strip's root clock buffer. An estimate on the typical-only SRAM
+  views.
+- Flat timing misses hold by 13.4 ps at SS in shift mode on two input ports
+  (``recon_ready``, ``ahb_haddr[12]``), whose budgets it counts from a mean
+  that takes in the slices' registers, and by 2.1 ps at FF into
+  ``u_slice2``'s inputs (18 endpoints). The slice outputs' boundary hold at
+  SS passes with the early derate on the slice views.
 - The top's SS maximum insertion delay is far above its TT one, as noted
   under Clocks and resets.
 - The top's abstract has no M9 supply pins.
