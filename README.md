@@ -27,7 +27,10 @@ strip), and VDD drop 1.64% against 1.6% at the west end of the band. Flat
 timing with the slices' own netlists now passes the slice outputs' boundary
 hold at SS (+22.4 ps, -11.2 ps on the third run), and misses hold by
 13.4 ps at SS in shift mode on two input ports and by 2.1 ps at FF into
-`u_slice2`'s inputs. All three stand in `signoff/pending`. The late kit
+`u_slice2`'s inputs. All three stand in `signoff/pending`. A fifth top run
+(flow of 6d6990f) leaves the ingress registers east of the strip on the
+register tree, and its tree stage puts none beyond the port window; its
+route and sign-off are not recorded yet. The late kit
 update is scripted and its cost measured; the slice's ECO was started on
 run 12 but stopped in its detailed route, so there is no ECO database and
 no ECO sign-off. Run 12 keeps +0.5 ps of setup on carry chains of
