@@ -63,12 +63,32 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 set slice_view_cells [get_lib_cells -quiet */lfnst_slice]
 if {[llength $slice_view_cells]} {
   set_timing_derate -early 0.90 -cell_delay $slice_view_cells
+  # The view's hold checks at the slice inputs are written the same way,
+  # without the slice's derates and hold uncertainty: at FF, u_slice2's
+  # strip_data[55] has a hold check of 143.1 ps in the fast view and
+  # 156.8 ps in the slice with them (1.096 times), and flat timing of the
+  # fourth top run read hold at -2.1 ps on 18 such inputs where the views
+  # passed. The early check derate of 1.10 on the views raises every hold
+  # check at a slice input by that share (on the fourth run's database,
+  # strip_data[55] went from +10.4 to -3.9 ps at FF), so the top's hold
+  # repair meets them. Setup checks at the slice inputs are not derated:
+  # flat timing passed setup at every corner on the fourth run.
+  set_timing_derate -early 1.10 -cell_check $slice_view_cells
 }
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk_core]
-set fabric_edge [at_mean_arrival clk_fabric]
+# Flat timing links the slices' netlists, where at_mean_arrival would take in
+# the slices' registers too. That run measures the mean over the top's own
+# registers, as every other run does here, and passes the reference registers
+# in port_edges.
+if {[info exists ::port_edges]} {
+  set core_edge [dict get $::port_edges clk_core]
+  set fabric_edge [dict get $::port_edges clk_fabric]
+} else {
+  set core_edge [at_mean_arrival clk_core]
+  set fabric_edge [at_mean_arrival clk_fabric]
+}
 
 # coef_ (west)
 set coef_inputs [get_ports coef_* -filter "direction == input"]

@@ -18,6 +18,7 @@ BANNER = re.compile(r"OpenSTA \S+ |License GPLv3|This is free software|under cer
 NUMBER = r"(-?\d+\.\d)"
 SUMMARY = re.compile(r"flat: (max|min) wns %s tns %s failing (\d+)$" % (NUMBER, NUMBER))
 PATH = re.compile(r"flat: (worst|boundary) (max|min) %s (\S+) (\S+)$" % NUMBER)
+REFERENCE = re.compile(r"flat: (clk_core|clk_fabric) reference (\S+), mean %s ps over (\d+) top registers$" % NUMBER)
 UNANNOTATED = re.compile(r"flat: unannotated (\d+) drivers, (\d+) with loads(.*)$")
 OTHER = re.compile(r"flat: (linked \d+ slices, \d+ tap cells without timing|\d+ boundary pins|done \w+ \w+)$")
 SLACK = re.compile(r"^\s*%s\s+slack \((MET|VIOLATED)\)" % NUMBER)
@@ -58,7 +59,11 @@ def run_session(corner, mode, inputs, out, timeout):
         summary = SUMMARY.match(line)
         path = PATH.match(line)
         unannotated = UNANNOTATED.match(line)
-        if summary:
+        reference = REFERENCE.match(line)
+        if reference:
+            clock, pin, mean, count = reference.groups()
+            figures.setdefault("reference", {})[clock] = (pin, float(mean), int(count))
+        elif summary:
             side, wns, tns, failing = summary.groups()
             figures[side] = (float(wns), float(tns), int(failing))
         elif path:
@@ -70,6 +75,8 @@ def run_session(corner, mode, inputs, out, timeout):
             raise Failed("%s: unexpected line in %s: %s" % (name, log, line))
     if "flat: done %s %s" % (corner, mode) not in lines:
         raise Failed("%s: no closing line in %s" % (name, log))
+    if sorted(figures.get("reference", {})) != ["clk_core", "clk_fabric"]:
+        raise Failed("%s: no reference register line for each clock in %s" % (name, log))
     if "unannotated" not in figures:
         raise Failed("%s: no annotation line in %s" % (name, log))
     if figures["unannotated"][1]:
@@ -172,6 +179,8 @@ def main():
                         slack, start, end = figures["paths"][("boundary", side)][0]
                         text += " boundary %s %.1f ps (%s to %s)," % (
                             "setup" if side == "max" else "hold", slack, slice_of(start), slice_of(end))
+                for clock, (pin, mean, count) in sorted(figures["reference"].items()):
+                    text += " %s from %s (mean %.1f ps, %d registers)," % (clock, pin, mean, count)
                 print("%s %.0f s" % (text, figures["seconds"]), flush=True)
     except Failed as failure:
         reasons.insert(0, str(failure))

@@ -93,11 +93,66 @@ close $file
 puts "flat: unannotated $unannotated drivers, [llength $loaded] with loads [lrange $loaded 0 4]"
 
 # CONSTRAINTS
-# The SDC is read on propagated clocks, as after the flow's clock tree, so that
-# the port budgets count from the registers' mean arrival. That mean takes in
-# the slices' registers here, so the budgets can differ slightly from the top's
-# own runs. Unlike the flow, each mode keeps its case analysis on scan_en.
+# The SDC is read on propagated clocks, as after the flow's clock tree. Its
+# port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's flow and sign-off, where the slices are views and the
+# memories are skipped. at_mean_arrival would take in the slices' registers
+# here: on the fourth top run that moved the reference and read hold at
+# -13.4 ps at SS in shift mode on two input ports that sign-off passes. So a
+# first read counts the budgets from the ideal clock edge, the mean is taken
+# here over the registers outside the slices and memories, the register
+# nearest it becomes each clock's reference, and a second read counts the
+# budgets from that. Unlike the flow, each mode keeps its case analysis on
+# scan_en.
 set ::clock_tree_built 1
+set ::port_edges {clk_core {-clock clk_core} clk_fabric {-clock clk_fabric}}
+read_sdc constraints/lfnst_top.sdc
+set_propagated_clock [all_clocks]
+
+proc top_reference {clock} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [$pin instance]
+    if {[string first / [get_full_name $inst]] >= 0} continue
+    if {[string match fakeram* [get_property $inst ref_name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set at [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $at $clock]} continue
+    set corners [dict get $at $clock]
+    if {[dict size $corners] != 1} {
+      error "top_reference: $clock has [dict size $corners] corners at [get_full_name $pin]"
+    }
+    lappend arrivals [list $pin [lindex [dict values $corners] 0]]
+  }
+  if {![llength $arrivals]} {
+    error "top_reference: no top register on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ranked {}
+  foreach entry $arrivals {
+    set pin [lindex $entry 0]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set time [lindex [dict values [dict get $rising $clock]] 0]
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin]]
+  }
+  if {![llength $ranked]} {
+    error "top_reference: $clock reaches every top register inverted"
+  }
+  set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  puts "flat: $clock reference $name, mean [format %.1f [sta::time_sta_ui $mean]] ps\
+    over [llength $arrivals] top registers"
+  return $name
+}
+
+set edges [dict create]
+foreach clock {clk_core clk_fabric} {
+  dict set edges $clock [list -clock $clock -reference_pin [get_pins [top_reference $clock]]]
+}
+set ::port_edges $edges
 read_sdc constraints/lfnst_top.sdc
 set_propagated_clock [all_clocks]
 

@@ -69,6 +69,45 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
 set ingress_leaf_size 16
 set ingress_leaf_span 40.0
 set ingress_outlier_limit 40.0
+set ingress_root_clearance 10.0
+set ingress_leaf_clearance 5.0
+
+# Moves a placed instance along its row to at least clearance um from either
+# end of the row segment under it (the rows stop at the macros' halos). The
+# supply rails reach a segment's end from one strap only: on the fourth run
+# the strip's root, at the strip's centroid 0.2 um from the end of a row
+# against u_cubuf_h, drew 33.0 uW of the 91.2 uW within 10 um of the worst
+# VDD node (1.64%), and two leaves beside it 16.3 uW more.
+proc clear_of_row_ends {inst clearance} {
+  set block [ord::get_db_block]
+  set clear [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set low [$box xMin]
+    set high [expr {[$box xMax] - $width}]
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $low $high]
+    }
+  }
+  if {$best eq ""} {
+    error "[$inst getName]: no row at y [microns $y] um"
+  }
+  lassign $best distance low high
+  if {$high - $low < 2 * $clear} {
+    set new_x [expr {($low + $high) / 2}]
+  } else {
+    set new_x [expr {max($low + $clear, min($high - $clear, $x))}]
+  }
+  $inst setLocation $new_x $y
+  return [expr {abs($new_x - $x)}]
+}
 
 # Splits a list of {x y ...} entries in two across its longer side, again and
 # again, into clusters of at most size entries whose box has a half perimeter
@@ -156,6 +195,9 @@ proc ingress_branch {leaf_size} {
   set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] ingress_clock_root]
   $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $root setPlacementStatus PLACED
+  set moved [clear_of_row_ends $root $::ingress_root_clearance]
+  puts [format "ingress root at (%.1f, %.1f) um, moved %.1f um clear of the row's ends" \
+    {*}[lmap v [$root getLocation] {microns $v}] [microns $moved]]
   [$root findITerm Y] connect $root_net
   set leaves 0
   foreach run $runs {
@@ -172,6 +214,10 @@ proc ingress_branch {leaf_size} {
     }
     $leaf setLocation [expr {$run_x / [llength $run]}] [expr {$run_y / [llength $run]}]
     $leaf setPlacementStatus PLACED
+    set moved [clear_of_row_ends $leaf $::ingress_leaf_clearance]
+    if {$moved > 0} {
+      puts [format "ingress leaf %d moved %.1f um clear of the row's ends" $leaves [microns $moved]]
+    }
     [$leaf findITerm Y] connect $leaf_net
     [$leaf findITerm A] connect $root_net
     incr leaves
