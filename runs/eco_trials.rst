@@ -244,3 +244,64 @@ repair's sizing cannot buy it back on a chain of one cell type. Closing the
 update therefore needs either a base that does not rest on banned cells in
 the accumulator's carry chains, or a shorter chain in the RTL; neither was
 tried.
+
+Trial 5: useful skew on slice run 12
+------------------------------------
+
+Every endpoint that the first ECO on run 12 left failing was clocked about
+50 ps before the register that launched it. From its ``eco_repaired``
+report at SS (clock arrival at the launching and the capturing register)::
+
+    -76.9  455.1  403.1  u_columns.product_route[33] to u_inverse.accumulator[1106]
+    -69.4  434.8  388.4  u_lanes.absolute_3[19] to u_lanes.term_sum[57]
+    -66.7  449.7  374.7  u_columns.level[0] to u_columns.level_product[20]
+    -60.5  452.9  391.8  u_cost.tag[77] to u_cost.winner_running[27]
+
+The ECO now adds a step after the swapped cells' own repair
+(``skew_failing_leaves`` in ``flow/eco/eco.tcl``): a leaf buffer of the
+tree with a failing register on it gets a ``BUFx4`` stage ahead of its
+input, which delays every sink of the leaf alike, if the paths that those
+sinks launch keep 10 ps beyond the stage's estimated 15 ps. One stage a leaf
+a round, the timing built again after each round, five rounds at most. The
+tree's cells are held from repair (dont_touch), and ``insert_buffer``
+refuses them (RSZ-3017), so the stage is connected in odb with the hold
+released for the edit.
+
+The trial ran the ECO script on run 12's signed-off database up to the
+repair's last report, four threads, beside the sixth top run's detailed
+route (no legalization, route or change list)::
+
+    eco_swapped_resized: wns -92.5 ps, tns -17181.0 ps, hold 30.6 ps at SS and 9.0 ps at FF
+    skew round 0: 190 failing leaves, 101 take a stage
+    skew round 1: 115 failing leaves, 47 take a stage
+    skew round 2: 90 failing leaves, 21 take a stage
+    skew round 3: 73 failing leaves, 4 take a stage
+    skew round 4: 71 failing leaves, 0 take a stage
+    skew: 173 leaf stages added
+    eco_skewed: wns -66.8 ps, tns -4860.1 ps, hold -48.5 ps at SS and -30.8 ps at FF
+    eco_sized: wns -82.4 ps, tns -3283.8 ps, hold -48.5 ps at SS and -30.8 ps at FF
+    [INFO RSZ-0032] Inserted 343 hold buffers.
+    eco_repaired: wns -64.2 ps, tns -3555.6 ps, hold 13.7 ps at SS and 12.0 ps at FF
+
+==========================  ========  ========  ============  =====================
+repair on run 12            WNS (ps)  TNS (ns)  hold SS/FF    added cells
+==========================  ========  ========  ============  =====================
+first ECO (no skew)         -76.9     -7.05     30.6/12.0     46 hold buffers
+trial 5 (skew)              -64.2     -3.56     13.7/12.0     173 stages, 343 hold
+==========================  ========  ========  ============  =====================
+
+- The skew halves the TNS and gains 12.7 ps of WNS. The sizing that follows
+  it trades 15.6 ps of WNS for 1.6 ns of TNS, and the buffering on the worst
+  path wins it back.
+- The worst endpoint is now ``u_lanes.term_sum[57]`` (-64.2 ps), whose leaf
+  took no stage: the registers on it launch paths with less than 25 ps to
+  spare. The accumulator class follows at -51.5 ps.
+- The hold buffers grow from 46 to 343, for the registers delayed.
+- Like the first ECO's -76.9 ps, these are the repair's estimates before
+  routing.
+
+With this third kind of repair (twins and the next drive, swapped cells
+first, useful skew) the slice's update still misses by about 64 ps on its
+estimate. What remains is the chains' own delay on LVT twins at the raised
+capacitance, and only a base with that margin on those paths, or shorter
+chains, would remove it.

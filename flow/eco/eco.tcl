@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set kit_update $::env(KIT_UPDATE)
 set_thread_count 4
+source flow/common/query.tcl
 
 # UPDATED KIT
 # The kit update may ship its Liberty decompressed, so each file is looked up
@@ -286,6 +287,121 @@ proc release_held {held} {
   foreach inst $held {
     $inst setDoNotTouch 0
   }
+}
+
+# USEFUL SKEW
+# On slice run 12 the endpoints that the repairs left failing were clocked
+# about 50 ps before their launching registers (eco_repaired at SS:
+# u_columns.product_route[33] at 455.1 ps, u_inverse.accumulator[1106] at
+# 403.1 ps, -76.9 ps), and no sizing recovers a chain of LVT twins. So a leaf
+# buffer of the tree with failing registers on it gets a BUFx4 stage ahead of
+# its input, which delays every sink of the leaf alike, as long as the paths
+# that those sinks launch keep margin ps beyond the stage's estimated delay.
+# One stage a leaf a round, the timing built again after each round, until
+# no failing leaf can take one more or the rounds run out. Hold at the
+# delayed registers is left to the hold repair that follows.
+set skew_stage_estimate 15.0 ;# ps, a BUFx4 driving one leaf buffer at SS
+
+# The worst setup slack (ps) of the paths that the sinks of leaf's output net
+# launch, or "" when none of them starts a timed path.
+proc leaf_launch_slack {leaf} {
+  set worst ""
+  set net [get_nets -of_objects [get_pins $leaf/Y]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set sink [get_cells -of_objects $load]
+    foreach pin [get_pins -of_objects $sink -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack > 1e6} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# {leaf buffer {worst failing endpoint slack}} for the failing endpoints whose
+# register is clocked straight from a buffer.
+proc failing_leaves {} {
+  set leaves [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {![llength $net]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set leaf [get_full_name $cell]
+    set slack [get_property $path slack]
+    if {![dict exists $leaves $leaf] || $slack < [dict get $leaves $leaf]} {
+      dict set leaves $leaf $slack
+    }
+  }
+  return $leaves
+}
+
+# Returns the number of stages added; reparse is run after each round to
+# rebuild the parasitics and the constraints.
+proc skew_failing_leaves {rounds margin reparse} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves [failing_leaves]
+    set chosen {}
+    dict for {leaf slack} $leaves {
+      set launch [leaf_launch_slack $leaf]
+      if {$launch ne "" && $launch - $::skew_stage_estimate >= $margin} {
+        lappend chosen $leaf
+      }
+    }
+    puts [format "skew round %d: %d failing leaves, %d take a stage" $round [dict size $leaves] [llength $chosen]]
+    if {![llength $chosen]} {
+      break
+    }
+    # Written in odb: insert_buffer refuses the tree's leaf buffers
+    # (RSZ-3017 on clkbuf_leaf_30_u_inverse.g_group[2].group_clk).
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    foreach leaf $chosen {
+      set inst [sta::sta_to_db_inst [get_cells $leaf]]
+      set input [$inst findITerm A]
+      set old_net [$input getNet]
+      set name skew_[incr added]
+      set stage [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      # The tree's cells and nets are held from repair (dont_touch), which
+      # odb also enforces on connections: released for the edit only.
+      set held_inst [$inst isDoNotTouch]
+      set held_net [$old_net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $old_net setDoNotTouch 0
+      $input disconnect
+      $input connect $net
+      [$stage findITerm A] connect $old_net
+      [$stage findITerm Y] connect $net
+      $inst setDoNotTouch $held_inst
+      $old_net setDoNotTouch $held_net
+      $stage setLocation {*}[$inst getLocation]
+      $stage setPlacementStatus PLACED
+      $stage setDoNotTouch $held_inst
+      $net setDoNotTouch $held_net
+    }
+    uplevel #0 $reparse
+  }
+  return $added
 }
 
 # LEGALIZATION OF THE CHANGES

@@ -69,7 +69,7 @@ ECO_SLICE := $(BUILD)/eco-slice
 ECO_TOP := $(BUILD)/eco-top
 ECO_VIEWS := $(ECO_SLICE)/views
 ECO_ROUTE_THREADS := 4
-ECO_COMMON := flow/eco/eco.tcl $(KIT_UPDATE_FILES)
+ECO_COMMON := flow/eco/eco.tcl flow/common/query.tcl $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-top
 

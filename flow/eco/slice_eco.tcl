@@ -56,6 +56,15 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -ma
 release_held $held
 report_eco eco_swapped_resized ss ff
 
+# Useful skew on the leaves that the swaps left failing (see eco.tcl). The
+# stages are new cells and show in the change list as added.
+set stages [skew_failing_leaves 5 10.0 {
+  estimate_parasitics -placement
+  annotate_parasitics
+}]
+puts "skew: $stages leaf stages added"
+report_eco eco_skewed ss ff
+
 # Every failing endpoint by sizing, threshold and pin swaps, which change one
 # instance each, then buffering on the worst path alone. Buffering across all
 # endpoints had not ended after 12 minutes.
