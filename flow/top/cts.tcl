@@ -590,6 +590,7 @@ proc far_sink_buffers {limit radius} {
   }
   set added 0
   set moved 0
+  set lifted 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -648,11 +649,28 @@ proc far_sink_buffers {limit radius} {
       insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_R \
         -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
         -buffer_name far_clock_$added -net_name far_clock_$added
+      # Behind a buffer, the group's buffer takes that buffer's input, so
+      # that the group sits at the level of the sinks that it left instead
+      # of a buffer's delay after them. On the sixth run, u_recon.recon_valid
+      # alone on such a buffer below its leaf came out 59.4 ps after the
+      # registers' mean at SS (56.1 ps allowed), and the hold buffers that
+      # its lateness called for on recon_ready cost the recon port gates
+      # 19.3 ps of setup. Behind a clock gate it stays below the gate.
+      if {[string match "BUF*" [[$driver getMaster] getName]]} {
+        set upstream [[$driver findITerm A] getNet]
+        # insert_buffer appends a number to the name that it is given.
+        set group_driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+        set input [[sta::sta_to_db_inst [get_cells -of_objects $group_driver]] findITerm A]
+        $input disconnect
+        $input connect $upstream
+        incr lifted
+      }
       incr added
       incr moved $count
     }
   }
-  puts [format "far sinks: %d sinks beyond %.0f um of their drivers moved onto %d buffers" $moved $limit $added]
+  puts [format "far sinks: %d sinks beyond %.0f um of their drivers moved onto %d buffers, %d of them beside their driver's buffer" \
+    $moved $limit $added $lifted]
 }
 far_sink_buffers $far_sink_limit $far_group_radius
 estimate_parasitics -placement
