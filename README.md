@@ -32,7 +32,10 @@ the sixth run's tree, which keeps the ingress registers east of the strip
 on the register tree and moves the ingress clock root clear of a row's end,
 fixed both of those. Flat timing with the slices' own netlists now passes
 hold at every corner and mode and misses setup on the same `recon_ready`
-paths. All four misses stand in `signoff/pending`. The late kit update is
+paths. All four misses stand in `signoff/pending`. After the sixth run the
+tree stage hangs its far-sink buffers beside their driver's buffer instead of
+below it, the cause found for both `u_recon` misses; it has been tried at the
+tree stage only (runs/top_route.rst). The late kit update is
 scripted and its cost measured; the slice's ECO, now with useful skew on
 the failing clock leaves, reaches -64.2 ps on its estimate before routing
 (-76.9 ps without), and its routed database does not exist yet, so there is
