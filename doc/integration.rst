@@ -11,10 +11,11 @@ Figures for the slice come from slice run 12 and figures for the top from the
 third top run on slice run 12's views, as recorded in the run records Slice
 clock tree, routing and GDS (section Run 12) and Top routing at 891 MHz
 (section Third run on slice run 12's views). The drop figures and the open
-items come from the fourth top run (section Fourth run on slice run 12's
+items come from the sixth top run (section Sixth run on slice run 12's
 views), which keeps the third run's floorplan, pins and placement and
-changes its clock tree and hold repair; its views and hand-off were not
-written, so the insertion delays below are the third run's. The memories have a typical
+changes its clock tree and hold repair; the views and hand-off of the
+fourth and sixth runs were not written, so the insertion delays below are
+the third run's. The memories have a typical
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
@@ -228,8 +229,8 @@ level   rail    limit   measured                                           run
 ======  ======  ======  =================================================  ================================
 slice   VDD     0.4%    0.274%, passes                                     slice run 12
 slice   VSS     0.4%    passes                                             slice run 12
-top     VDD     1.6%    1.64% (11.5 mV, west end of the band), fails       fourth top run, slice run 12
-top     VSS     1.6%    0.94% (6.6 mV in the band), passes                 fourth top run, slice run 12
+top     VDD     1.6%    1.12% (7.8 mV, at u_declog), passes               sixth top run, slice run 12
+top     VSS     1.6%    0.98% (6.8 mV, ingress channel), passes            sixth top run, slice run 12
 ======  ======  ======  =================================================  ================================
 
 The top's figures are estimates, since the memories and slices are modelled
@@ -343,22 +344,24 @@ Open items
 ----------
 
 Every open item of sign-off is listed in ``signoff/pending``. Those that
-touch integration are below, from the fourth top run on slice run 12's views.
+touch integration are below, from the sixth top run on slice run 12's views.
 The slice itself is signed off.
 
-- Port skew at SS is 65.3 ps against 56.1 ps on 4 of the top's 824 port
-  registers, all u_ingress registers placed east of the ingress strip.
-- The VDD drop is 1.64% against 1.6% at the west end of the band, beside the
-  ingress strip's root clock buffer. An estimate on the typical-only SRAM
-  views.
-- Flat timing misses hold by 13.4 ps at SS in shift mode on two input ports
-  (``recon_ready``, ``ahb_haddr[12]``), whose budgets it counts from a mean
-  that takes in the slices' registers, and by 2.1 ps at FF into
-  ``u_slice2``'s inputs (18 endpoints). The slice outputs' boundary hold at
-  SS passes with the early derate on the slice views.
+- Setup misses by 19.3 ps at SS on ``recon_ready`` into the recon unit's
+  port clock gates, and port skew at SS is 59.4 ps against 56.1 ps on one
+  of the 824 port registers (``u_recon.recon_valid``). The run record traces
+  both to that register's late clock, which called for the hold buffers on
+  ``recon_ready`` that the gates' enables share.
+- The ``coef_ready`` output's buffer reaches 323.6 ps of slew against
+  320 ps at SS; it lies 132 um from its pin.
+- Flat timing misses setup on the same ``recon_ready`` paths and passes
+  hold at every corner and mode.
 - The top's SS maximum insertion delay is far above its TT one, as noted
   under Clocks and resets.
 - The top's abstract has no M9 supply pins.
 - No ECO has been routed on these databases. The slice's ECO on run 12 was
-  stopped in its detailed route (the run record Kit update ECO trials, section
-  First ECO on slice run 12).
+  stopped in its detailed route twice: once for the top's route (the run
+  record Kit update ECO trials, section First ECO on slice run 12), and once,
+  with useful skew added, by the out-of-memory killer beside the top's
+  sign-off (the run record Top routing at 891 MHz, section Sixth run on slice
+  run 12's views).
