@@ -11,6 +11,48 @@ set block [ord::get_db_block]
 # above, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
+# OUTPUT PORT BUFFERS
+# Global placement pulls a port buffer toward the logic that drives it. On
+# the sixth run the coef_ready buffer (BUFx2, output468) sat at x 132.4 um,
+# beside its driver, and drove the 132 um wire to its pin on the west edge:
+# sign-off read 323.6 ps of slew against 320 ps at SS, and the post-route
+# rounds left it. A buffer of buffer_ports that lies more than
+# port_buffer_reach um from its pin is moved to the nearest point of the
+# core; the repairs below then buffer its input net, which the placement's
+# repair_design handled for the other long port nets (BUFx16f wire buffers).
+set port_buffer_reach 40.0
+proc port_buffers_to_pins {reach} {
+  set block [ord::get_db_block]
+  set u [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach bt [$block getBTerms] {
+    if {[$bt getIoType] ne "OUTPUT" || [$bt getNet] eq "NULL"} continue
+    set bpins [$bt getBPins]
+    if {[llength $bpins] == 0} continue
+    set box [[lindex $bpins 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[$bt getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match output* [$inst getName]] || [$inst isFixed]} continue
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set cx [expr {$x + [$master getWidth] / 2}]
+      set cy [expr {$y + [$master getHeight] / 2}]
+      set distance [expr {(abs($cx - $px) + abs($cy - $py)) / double($u)}]
+      if {$distance <= $reach} continue
+      set nx [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set ny [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $nx $ny
+      lappend moved [format "%s (%s, %.1f um)" [$inst getName] [$bt getName] $distance]
+    }
+  }
+  puts "output port buffers moved to their pins: [llength $moved] [join $moved {, }]"
+}
+port_buffers_to_pins $port_buffer_reach
+
 # MACRO CLOCKS
 # The tree builder puts every sink that is not a register (the memories, the
 # slices and the clock gates) on one macro tree and delays the register tree
