@@ -8,14 +8,12 @@ must provide around the macro and what it gets with it. The ports and their
 protocols are in the interface note.
 
 Figures for the slice come from slice run 12 and figures for the top from the
-third top run on slice run 12's views, as recorded in the run records Slice
+seventh top run on slice run 12's views, as recorded in the run records Slice
 clock tree, routing and GDS (section Run 12) and Top routing at 891 MHz
-(section Third run on slice run 12's views). The drop figures and the open
-items come from the sixth top run (section Sixth run on slice run 12's
-views), which keeps the third run's floorplan, pins and placement and
-changes its clock tree and hold repair; the views and hand-off of the
-fourth and sixth runs were not written, so the insertion delays below are
-the third run's. The memories have a typical
+(section Seventh run on slice run 12's views), unless a figure names another
+run. The seventh run keeps the third run's floorplan, pins and placement and
+changes its clock tree and hold repair; its hand-off (``make handoff-base``)
+wrote the views whose insertion delays are given below. The memories have a typical
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
@@ -40,12 +38,12 @@ slice's figures are what the top's tree was balanced against.
 ============  ==========  ======  ========  ========  ================================
 view          clock       corner  min (ps)  max (ps)  run
 ============  ==========  ======  ========  ========  ================================
-lfnst_top     clk_core    SS      327.1     845.1     third top run, slice run 12
-lfnst_top     clk_core    TT      243.8     346.2     third top run, slice run 12
-lfnst_top     clk_core    FF      194.8     288.0     third top run, slice run 12
-lfnst_top     clk_fabric  SS      274.6     312.7     third top run, slice run 12
-lfnst_top     clk_fabric  TT      202.6     234.1     third top run, slice run 12
-lfnst_top     clk_fabric  FF      160.8     189.3     third top run, slice run 12
+lfnst_top     clk_core    SS      334.7     858.2     seventh top run, slice run 12
+lfnst_top     clk_core    TT      247.1     624.7     seventh top run, slice run 12
+lfnst_top     clk_core    FF      197.0     489.9     seventh top run, slice run 12
+lfnst_top     clk_fabric  SS      283.0     346.8     seventh top run, slice run 12
+lfnst_top     clk_fabric  TT      211.1     260.3     seventh top run, slice run 12
+lfnst_top     clk_fabric  FF      169.1     209.2     seventh top run, slice run 12
 lfnst_slice   clk_core    SS      301.7     378.0     slice run 12
 lfnst_slice   clk_core    TT      219.4     279.7     slice run 12
 lfnst_slice   clk_core    FF      170.6     222.4     slice run 12
@@ -54,11 +52,15 @@ lfnst_slice   clk_core    FF      170.6     222.4     slice run 12
 The figures are the rising-edge values of the views' clock-tree path arcs,
 written from the final database and SPEF by the hand-off target (see Timing
 views and corners). The table of the second run mixed timing groups of
-neighbouring pins, which gave an FF minimum above the FF maximum. The top's
-SS maximum (845.1 ps) stands far above its TT maximum (346.2 ps), where the
-minimums scale as the corners do; which sink sets it has not been looked
-into, so the SoC should not balance to the top's maximum yet. The port
-budgets below count from the mean arrival at the port registers instead.
+neighbouring pins, which gave an FF minimum above the FF maximum. On the
+third run the top's SS maximum (845.1 ps) stood far above its TT maximum
+(346.2 ps). On the seventh run the maximums scale as the corners do, and
+each lies 54 to 61 ps after the mean clock arrival at the top's registers
+at its corner (797.7, 566.8 and 435.4 ps at SS, TT and FF, the means from
+which flat timing counted the port budgets on that run). Which sink sets
+each maximum has not been looked into. The port budgets below count from
+the mean arrival at the port registers, so that is the figure for the SoC
+to balance to.
 
 Start-up
 --------
@@ -224,14 +226,14 @@ The static drop budget is 2% of the supply per rail, of which 0.4% is the
 slice's and 1.6% the top's, both held by the sign-off limits. The top's
 analysis gives each slice copy 38.8 mW, the slice's own sign-off power.
 
-======  ======  ======  =================================================  ================================
-level   rail    limit   measured                                           run
-======  ======  ======  =================================================  ================================
-slice   VDD     0.4%    0.274%, passes                                     slice run 12
-slice   VSS     0.4%    passes                                             slice run 12
-top     VDD     1.6%    1.12% (7.8 mV, at u_declog), passes               sixth top run, slice run 12
-top     VSS     1.6%    0.98% (6.8 mV, ingress channel), passes            sixth top run, slice run 12
-======  ======  ======  =================================================  ================================
+=====  ====  =====  ===================================  =============================
+level  rail  limit  measured                             run
+=====  ====  =====  ===================================  =============================
+slice  VDD   0.4%   0.274%, passes                       slice run 12
+slice  VSS   0.4%   passes                               slice run 12
+top    VDD   1.6%   1.12% (7.8 mV, at u_declog), passes  seventh top run, slice run 12
+top    VSS   1.6%   0.82% (5.8 mV, at u_declog), passes  seventh top run, slice run 12
+=====  ====  =====  ===================================  =============================
 
 The top's figures are estimates, since the memories and slices are modelled
 by their typical and timing views. The analysis draws each slice's power at
@@ -297,7 +299,7 @@ VDD and VSS only as edge pins on M8 and on the M1 and M2 rail ends, and
 obstructs M1 to M9 over the die, so the bump map is drawn against the M9
 straps of the DEF or GDS.
 
-``make handoff-base`` was run on slice run 12 and the third top run on its
+``make handoff-base`` was run on slice run 12 and the seventh top run on its
 views: 26 files, with the top's views and both levels' SDCs written in the
 run. The ``eco`` part has not been run, because no ECO build exists on these
 databases.
@@ -343,21 +345,13 @@ the slice's slow view came out with a clock-tree path of 372.0 ps against
 Open items
 ----------
 
-Every open item of sign-off is listed in ``signoff/pending``. Those that
-touch integration are below, from the sixth top run on slice run 12's views.
-The slice itself is signed off.
+Every open item of sign-off is listed in ``signoff/pending``. Both levels
+pass their base sign-off: the slice on run 12 and the top on its seventh run
+on slice run 12's views (the run record Top routing at 891 MHz, section
+Seventh run on slice run 12's views). The items that touch integration:
 
-- Setup misses by 19.3 ps at SS on ``recon_ready`` into the recon unit's
-  port clock gates, and port skew at SS is 59.4 ps against 56.1 ps on one
-  of the 824 port registers (``u_recon.recon_valid``). The run record traces
-  both to that register's late clock, which called for the hold buffers on
-  ``recon_ready`` that the gates' enables share.
-- The ``coef_ready`` output's buffer reaches 323.6 ps of slew against
-  320 ps at SS; it lies 132 um from its pin.
-- Flat timing misses setup on the same ``recon_ready`` paths and passes
-  hold at every corner and mode.
-- The top's SS maximum insertion delay is far above its TT one, as noted
-  under Clocks and resets.
+- Which sink sets the top's maximum insertion delay has not been looked
+  into (see Clocks and resets).
 - The top's abstract has no M9 supply pins.
 - No ECO has been routed on these databases. The slice's ECO on run 12 was
   stopped in its detailed route twice: once for the top's route (the run

@@ -341,6 +341,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 and 0 (two routes); drc passes on 359 windows
      - die 459.432 x 382.860 um, 175,898 um2
+   * - `top_route <top_route.rst>`_, seventh run on the routed slice of run 12
+     - top
+     - GDS and sign-off (SIGNOFF PASS)
+     - +5.9 (flow), +5.1 (sign-off)
+     - 0
+     - +10.4 (FF, flow and sign-off)
+     - 0 (global route)
+     - 0, 0 and 0 (three routes); drc passes
+     - die 459.432 x 382.860 um, 175,898 um2
    * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
      - slice
      - ECO detailed route (stopped)

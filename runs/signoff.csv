@@ -15,16 +15,16 @@ lfnst_slice,timed_endpoints,36616
 lfnst_slice,wire_length_um,637049
 lfnst_top,bench_latency_cycles,171
 lfnst_top,bench_strips_per_kcycle,27.778
-lfnst_top,cell_area_um2,9632.89
+lfnst_top,cell_area_um2,9501.95
 lfnst_top,core_area_um2,175898
 lfnst_top,die_area_um2,175898
 lfnst_top,excepted_endpoints,348
 lfnst_top,exceptions,8
-lfnst_top,hold_slack_ns,0.006343
+lfnst_top,hold_slack_ns,0.010353
 lfnst_top,max_delays_ns,1.122
 lfnst_top,period_ns,1.122
-lfnst_top,power_mw,176.221
-lfnst_top,setup_slack_ns,-0.019302
+lfnst_top,power_mw,176.18
+lfnst_top,setup_slack_ns,0.005081
 lfnst_top,synth_cells,40935
 lfnst_top,timed_endpoints,58610
-lfnst_top,wire_length_um,920712
+lfnst_top,wire_length_um,921838

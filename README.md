@@ -15,33 +15,30 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level](runs/top_routed.png)
 
-**Status: the slice is signed off, the top is not, and there is no
-release.** The slice of run 12 (RTL of 95a1b58, outline held at its freeze
-size) gives SIGNOFF PASS on `signoff/lfnst_slice.toml`: 29 checks, setup
-+0.54 ps at SS and hold +9.8 ps at FF. The sixth top run on run 12's views
-(flow of d898a61) passes 26 checks of `signoff/lfnst_top.toml` and fails
-three: setup -19.3 ps at SS on `recon_ready` into the recon unit's port
-clock gates, whose enable shares four hold buffers with the skid register's
-hold path; port skew 59.4 ps against 56.1 ps on one register
-(`u_recon.recon_valid`); and slew 323.6 ps against 320 ps on the
-`coef_ready` port buffer. Hold (+6.3 ps), clock slew, drc, lvs, the
-router's rules, both drops (VDD 1.12%, VSS 0.98%, estimates) and levels
-pass. The fourth run (flow of 7dd5358) had passed setup (+22.6 ps) and
-failed port skew (65.3 ps, four ingress registers) and VDD drop (1.64%);
-the sixth run's tree, which keeps the ingress registers east of the strip
-on the register tree and moves the ingress clock root clear of a row's end,
-fixed both of those. Flat timing with the slices' own netlists now passes
-hold at every corner and mode and misses setup on the same `recon_ready`
-paths. All four misses stand in `signoff/pending`. After the sixth run the
-tree stage hangs its far-sink buffers beside their driver's buffer instead of
-below it, the cause found for both `u_recon` misses; it has been tried at the
-tree stage only (runs/top_route.rst). The late kit update is
-scripted and its cost measured; the slice's ECO, now with useful skew on
-the failing clock leaves, reaches -64.2 ps on its estimate before routing
-(-76.9 ps without), and its routed database does not exist yet, so there is
-no ECO sign-off. Run 12 keeps +0.5 ps of setup on carry chains of `MAJx2`
-SLVT cells that the update bans, so the update cannot be taken by the
-repair alone (runs/eco_trials.rst).
+**Status: both levels are signed off on the base kit; the late kit
+update's ECO is not done, and there is no release.** The slice of run 12
+(RTL of 95a1b58, outline held at its freeze size) gives SIGNOFF PASS on
+`signoff/lfnst_slice.toml`: 29 checks, setup +0.54 ps at SS and hold
++9.8 ps at FF. The seventh top run on run 12's views (flow of faa28ee) gives
+SIGNOFF PASS on `signoff/lfnst_top.toml`: 29 checks, setup +5.1 ps at SS,
+hold +10.4 ps, both drops (VDD 1.12%, VSS 0.82%, estimates), drc, lvs and
+levels. Flat timing with the slices' own netlists and SPEF passes setup
+(+5.1 ps) and hold at every corner and mode. The sixth run's three misses
+(setup on `recon_ready`, port skew on `u_recon.recon_valid`, slew on the
+`coef_ready` port buffer) were fixed by two changes to the tree stage: a
+far-sink clock buffer now sits at the level of the sinks that it leaves,
+so `recon_valid` is no longer late, and a port buffer far from its output
+pin is moved to the pin (runs/top_route.rst). These are single runs of the
+flow and of the sign-off on the build of earlier sessions; `make signoff`
+from an empty build has not been run on this commit.
+
+The late kit update is scripted and its cost measured. The slice's ECO, with
+useful skew on the failing clock leaves, reaches -64.2 ps on its estimate
+before routing (-76.9 ps without), and its routed database does not exist
+yet, so neither level has an ECO sign-off; both stand in `signoff/pending`.
+Run 12 keeps +0.5 ps of setup on carry chains of `MAJx2` SLVT cells that the
+update bans, so the update cannot be taken by the repair alone
+(runs/eco_trials.rst).
 
 ## RTL freeze
 
@@ -59,7 +56,7 @@ The slice's core is held at its freeze size since, because the netlist of
 | level | outline | area | cells | run |
 |---|---|---|---|---|
 | `lfnst_slice` | 196.560 x 150.930 um | 29,666.8 um2 | 86,966 synthesized (80,205 without buffers and ties), 93,699 placed without fill and taps, 8,598 flops | slice run 10, runs/slice_route.rst |
-| `lfnst_top` | die 459.432 x 382.860 um | 175,898 um2 | 40,935 synthesized (38,903 without buffers and ties), 67,546 in the final netlist without fill, taps and macros, 13,138 flops, four slices and three SRAMs | fourth top run on the slice of run 12 (the sixth run shares its synthesis and placement), runs/top_route.rst |
+| `lfnst_top` | die 459.432 x 382.860 um | 175,898 um2 | 40,935 synthesized (38,903 without buffers and ties), 68,222 in the final netlist without fill, taps and macros, 13,138 flops, four slices and three SRAMs | seventh top run on the slice of run 12 (it shares the fourth run's synthesis and placement), runs/top_route.rst |
 
 ## Targets and measured results
 
@@ -69,9 +66,9 @@ Figures that rest on the typical-only SRAM views are estimates.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 12: routed and extracted -31.0 ps before the post-route repair, +0.5 ps in the flow and +0.54 ps in sign-off after it (run 10: -31.1 ps) | runs/slice_route.rst |
-| core clock, top | as above | sixth run on the views of slice run 12: -19.3 ps in sign-off on recon_ready into u_recon's port clock gates, -21.4 ps in the flow; flat with the slices' netlists and SPEF -19.3 ps on the same paths, boundary +5.1 ps (fourth run: +22.6 ps in sign-off) | runs/top_route.rst |
+| core clock, top | as above | seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, sixth run on run 12's views: +6.3 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +6.3 ps, SS shift +27.7 ps; the fourth run -2.1 ps at FF into u_slice2 and -13.4 ps at SS in shift) | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
@@ -82,12 +79,12 @@ Figures that rest on the typical-only SRAM views are estimates.
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required; the scan chains of S0 and S2 use the west edge at the band's ends, the other scan pins the south edge | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
-| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.2% in the final netlist of the sixth run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, sixth run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% at u_declog, VSS 0.98% in the ingress channel; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst, signoff/pending |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth and sixth runs share) | make scan-shift, check-floorplan, check-floorplan-top |
+| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.4% in the final netlist of the seventh run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, seventh run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% and VSS 0.82%, both worst at u_declog; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top, sixth run on run 12's views: not signed off, 26 checks pass, setup (-19.3 ps), port skew (59.4 ps against 56.1 ps, 1 register) and port slew (323.6 ps against 320 ps) fail; flat timing misses setup on the same paths; see `signoff/pending` | runs/slice_route.rst, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO has no sign-off at either level (`signoff/pending`) | runs/slice_route.rst, runs/top_route.rst |
 
 ## Layout of the repository
 
