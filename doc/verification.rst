@@ -112,7 +112,7 @@ aborts                 strips whose kernels both abort within their first three
                        between 2^37 and 2^38, one on each slice, with
                        recon_ready high 20% and rate_ready 30% of the time
 fifth_cu               four CUs opened by their first strips, then a fifth CU
-                       that must wait at coef_ for 1,500 cycles
+                       that must wait at ``coef_`` for 1,500 cycles
 stalls (seeds 1, 2)    random back-pressure and gaps, rate_ready low across a CU
 ahb                    register map, kernel load and readback, refusals, ERROR
                        cases, BUSY and IDLE, decision-log snapshot rule
@@ -437,19 +437,19 @@ emerging, and the top. The databases are the variables ``SCAN_SLICE_DB`` and
 the current top placement. CI does not run it, because its quick placement is
 not the stitched layout.
 
-==================  =======  =====================================  ======  ======
-level               chains   flops a chain                          result  time
-==================  =======  =====================================  ======  ======
-slice (run 7)       12       11 of 681, 1 of 670                    pass    23 s
-slice, open fault   12       the broken chain never shows its       fail
-                             pattern
-slice, enable fault 12       the broken chain never shows its       fail
-                             pattern
-top (current RTL)   69       48 slice chains, 20 core chains of     pass    113 s
-                             649 or 650, 1 fabric chain of 143
-top (slice run 10)  73       52 slice chains of at most 662, 20     pass    178 s
-                             core chains, 1 fabric chain
-==================  =======  =====================================  ======  ======
+===================  =======  =====================================  ======  ======
+level                chains   flops a chain                          result  time
+===================  =======  =====================================  ======  ======
+slice (run 7)        12       11 of 681, 1 of 670                    pass    23 s
+slice, open fault    12       the broken chain never shows its       fail
+                              pattern
+slice, enable fault  12       the broken chain never shows its       fail
+                              pattern
+top (current RTL)    69       48 slice chains, 20 core chains of     pass    113 s
+                              649 or 650, 1 fabric chain of 143
+top (slice run 10)   73       52 slice chains of at most 662, 20     pass    178 s
+                              core chains, 1 fabric chain
+===================  =======  =====================================  ======  ======
 
 These are the placed slice of run 7 (``slice_place``), the top placed on
 the RTL of that time with its own scan (``top_place``), and the top placed
