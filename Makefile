@@ -53,6 +53,7 @@ all: $(FLOW_TARGETS)
 CI_BUILD := $(BUILD)/ci
 SIGNOFF_CORES := 8
 FAULTS := tests/faults
+SYNTH_UPDATE_FAULT := python3 flow/eco/synth_update.py --banned $(FAULTS)/eco_check_banned_cells.txt --netlist $(FAULTS)/synth_update.v
 ECO_CHECK_FAULT := python3 scripts/eco_check.py --banned $(FAULTS)/eco_check_banned_cells.txt --base $(FAULTS)/eco_check_base.def
 
 .PHONY: ci ci-function ci-flow ci-flow-targets model-check own-checks
@@ -79,6 +80,11 @@ ci-function: model-check
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_truncated.def --changes $(FAULTS)/eco_check_good.csv
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_unlisted.csv
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_empty.csv
+	@mkdir -p $(CI_BUILD)
+	$(SYNTH_UPDATE_FAULT) --classes $(FAULTS)/synth_update_classes.txt --out $(CI_BUILD)/synth_update.v
+	grep -q "^  DFFHQNx1_ASAP7_75t_R " $(CI_BUILD)/synth_update.v
+	! grep -q "^  AND2x2_ASAP7_75t_SL " $(CI_BUILD)/synth_update.v
+	! $(SYNTH_UPDATE_FAULT) --classes $(FAULTS)/synth_update_bad_classes.txt --out $(CI_BUILD)/synth_update_bad.v
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-flow-targets BUILD=$(CI_BUILD) SLICE_VIEWS=$(CI_BUILD)/flow-slice/views PLACE_QUICK=1

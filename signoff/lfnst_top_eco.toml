@@ -10,8 +10,10 @@ eco = "build/eco-top"
 eco_views = "build/eco-slice/views"
 kit_update = "build/kit_update"
 
+# The synthesized netlist is the base's with each banned cell on its twin
+# (flow/eco/synth_update.py), since the updated Liberty lacks the banned cells.
 [files]
-synth = "$top_build/1_synth.v"
+synth = "$eco/synth.v"
 odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 

@@ -353,14 +353,49 @@ proc failing_leaves {} {
   return $leaves
 }
 
+# Registers on a timed path from an input port or to an output port. Their
+# clocks stay as built: the port budgets count from their mean clock arrival,
+# and sign-off bounds their skew. In the routed slice ECO on run 12, stages on
+# their leaves took pick_valid 88.4 ps past the mean at SS (limit 56.1 ps).
+proc port_registers {} {
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 \
+      -endpoint_path_count 1000000] {
+    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $cells]} {
+      dict set registers [get_full_name $cells] 1
+    }
+  }
+  return $registers
+}
+
+proc leaf_clocks_any {leaf registers} {
+  set net [get_nets -of_objects [get_pins $leaf/Y]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[dict exists $registers [get_full_name [get_cells -of_objects $load]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Returns the number of stages added; reparse is run after each round to
 # rebuild the parasitics and the constraints.
 proc skew_failing_leaves {rounds margin reparse} {
   set added 0
+  set ports [port_registers]
+  puts "skew: [dict size $ports] port registers keep their clocks"
   for {set round 0} {$round < $rounds} {incr round} {
     set leaves [failing_leaves]
     set chosen {}
     dict for {leaf slack} $leaves {
+      if {[leaf_clocks_any $leaf $ports]} {
+        continue
+      }
       set launch [leaf_launch_slack $leaf]
       if {$launch ne "" && $launch - $::skew_stage_estimate >= $margin} {
         lappend chosen $leaf
@@ -378,9 +413,12 @@ proc skew_failing_leaves {rounds margin reparse} {
       set inst [sta::sta_to_db_inst [get_cells $leaf]]
       set input [$inst findITerm A]
       set old_net [$input getNet]
+      # The net takes a name of its own: a net named as its driver made the
+      # SPEF's node names (skew_1:10) read as pins of the stage, and the timer
+      # dropped their parasitics (STA-1652 on 153 stage nets in sign-off).
       set name skew_[incr added]
       set stage [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clk]
       $net setSigType CLOCK
       # The tree's cells and nets are held from repair (dont_touch), which
       # odb also enforces on connections: released for the edit only.
@@ -394,6 +432,12 @@ proc skew_failing_leaves {rounds margin reparse} {
       [$stage findITerm Y] connect $net
       $inst setDoNotTouch $held_inst
       $old_net setDoNotTouch $held_net
+      # global_connect passes over dont_touch cells, so the stage takes its
+      # supplies here (the first slice ECO on run 12 left 173 stages' VDD and
+      # VSS on no net, which sign-off's grid check caught).
+      foreach supply {VDD VSS} {
+        [$stage findITerm $supply] connect [$block findNet $supply]
+      }
       $stage setLocation {*}[$inst getLocation]
       $stage setPlacementStatus PLACED
       $stage setDoNotTouch $held_inst
@@ -530,6 +574,13 @@ proc reroute_changes {reference} {
   global build
   set nets [changed_nets $reference [instance_record]]
   puts "eco: wires of [destroy_wires $nets] of [llength $nets] changed nets destroyed"
+  # Pin access again for the cells as they now stand, as the base flows run
+  # it ahead of their global route. The routes of both levels' ECOs on run 12,
+  # which ran without it, stopped with DRT-1231 on pins of flops that the ECO
+  # had not changed (accumulator[1104]/D, entry_operand[17]/SI in the slice,
+  # out_data[132]/SE, second_data[46]/D in the top), each costing a route
+  # from its first pass. Whether this step prevents that is not yet known.
+  pin_access
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
   set_thread_count $::env(ROUTE_THREADS)

@@ -74,8 +74,23 @@ ECO_COMMON := flow/eco/eco.tcl flow/common/query.tcl $(KIT_UPDATE_FILES)
 .PHONY: eco eco-slice eco-top
 
 eco: eco-slice eco-top
-eco-slice: $(ECO_SLICE)/final.gds $(ECO_VIEWS)/lfnst_slice.lef $(ECO_VIEWS)/lfnst_slice.gds $(ECO_SLICE)/reports/eco_check.txt
-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_check.txt
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_VIEWS)/lfnst_slice.lef $(ECO_VIEWS)/lfnst_slice.gds $(ECO_SLICE)/reports/eco_check.txt \
+  $(ECO_SLICE)/synth.v
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_check.txt $(ECO_TOP)/synth.v
+
+# The base's synthesized netlist with each banned cell on its twin, which the
+# ECO's sign-off reads as the synthesized netlist: the base's own holds cells
+# that the updated Liberty lacks. $(1) base netlist, $(2) output.
+ECO_SYNTH_INPUTS := flow/eco/synth_update.py $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/banned_classes.txt
+eco_synth = @mkdir -p $(@D)/logs; python3 flow/eco/synth_update.py --banned $(KIT_UPDATE)/banned_cells.txt \
+  --classes $(KIT_UPDATE)/banned_classes.txt --netlist $(1) --out $(2) > $(@D)/logs/eco_synth.log \
+  || { cat $(@D)/logs/eco_synth.log; rm -f $(2); exit 1; }
+
+$(ECO_SLICE)/synth.v: $(call stamps,$(ECO_SYNTH_INPUTS) $(SLICE)/1_synth.v)
+	$(call eco_synth,$(SLICE)/1_synth.v,$@)
+
+$(ECO_TOP)/synth.v: $(call stamps,$(ECO_SYNTH_INPUTS) $(TOP)/1_synth.v)
+	$(call eco_synth,$(TOP)/1_synth.v,$@)
 
 # Runs an ECO session: $(1) script, $(2) build folder, $(3) base database, $(4) log name.
 eco_line = ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_START=$(3) ECO_SPEF=$(2)/start.spef KIT_UPDATE=$(KIT_UPDATE) \
