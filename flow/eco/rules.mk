@@ -167,3 +167,11 @@ $(ECO_TOP)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDAT
 
 $(ECO_TOP)/final.gds: $(call stamps,$(ECO_TOP)/final.def $(ECO_VIEWS)/lfnst_slice.gds)
 	$(call eco_gds,lfnst_top,$(ECO_TOP),$(ECO_TOP_LEFS),$(SLICE_CELL_GDS) $(ECO_VIEWS)/lfnst_slice.gds)
+
+# Pictures of each level's ECO changes, for the run records.
+.PHONY: eco-images
+eco-images: $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_changes.csv $(ECO_TOP)/final.odb $(ECO_TOP)/eco_changes.csv
+	openroad -python -exit flow/eco/change_image.py $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_changes.csv \
+	  $(ECO_SLICE)/reports/slice_eco_changes.png
+	openroad -python -exit flow/eco/change_image.py $(ECO_TOP)/final.odb $(ECO_TOP)/eco_changes.csv \
+	  $(ECO_TOP)/reports/top_eco_changes.png
