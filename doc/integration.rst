@@ -299,10 +299,11 @@ VDD and VSS only as edge pins on M8 and on the M1 and M2 rail ends, and
 obstructs M1 to M9 over the die, so the bump map is drawn against the M9
 straps of the DEF or GDS.
 
-``make handoff-base`` was run on slice run 12 and the seventh top run on its
-views: 26 files, with the top's views and both levels' SDCs written in the
-run. The ``eco`` part has not been run, because no ECO build exists on these
-databases.
+``make handoff`` was run on slice run 12, the seventh top run on its views
+and the ECOs of both (the run record Kit update ECO, routed): 56 files, 26
+of the base and 30 of the ECO, with the top's views and both levels' SDCs
+written in the run. The slice's ECO files come from an ECO that fails its
+sign-off (see Late kit update ECO).
 
 Late kit update ECO
 -------------------
@@ -321,20 +322,52 @@ routed level and works as follows:
   rules at SS, TT and FF.
 
 For integration the outline, the pins and their order, the slices, the
-memories, the clock tree, the logic function and every layer above each
-level's routing stay as they are (V6 to M9 in the slice, V7 to M9 and so the
-M8 and M9 mesh in the top). The ECO check allows no banned instance, fewer than 5%
-of the instances changed beyond the swaps and at most 35% SLVT cells. The
-SoC must take the ECO's netlist, SPEF, timing views and GDS.
+memories, the logic function and every layer above each level's routing stay
+as they are (V6 to M9 in the slice, V7 to M9 and so the M8 and M9 mesh in the
+top). The clock tree stays too, except that the slice's ECO puts useful-skew
+stages (``BUFx4``, named ``skew_N``) ahead of some leaf buffers, which
+lengthens the slice's clock-tree path. The ECO check allows no banned
+instance, fewer than 5% of the instances changed beyond the swaps and at
+most 35% SLVT cells. The SoC must take the ECO's netlist, SPEF, timing views
+and GDS.
 
-=======================================  ===========================  ==============
-figure                                   measured                     run
-=======================================  ===========================  ==============
-ECO setup and hold, slice                -76.9 ps (repair estimate)   first slice ECO on run 12, stopped
-ECO setup and hold, top                  not measured                 ECO not run
-changed instances beyond the swaps       not measured                 no ECO database
-insertion delays of the ECO views        not measured                 no ECO database
-=======================================  ===========================  ==============
+Figures of the ECOs on slice run 12 and the seventh top run (the run record
+Kit update ECO, routed):
+
+=======================================  =============================================
+figure                                   measured
+=======================================  =============================================
+setup at SS, slice                       -68.9 ps (ECO and sign-off), 698 endpoints
+hold at FF, slice                        -6.5 ps, 12 scan-in pins behind skew stages
+setup at SS, top                         +2.8 ps (ECO and sign-off)
+hold at FF, top                          +10.0 ps (ECO and sign-off)
+changed beyond the swaps                 slice 3.43%, top 0.12%
+banned instances left                    0 at both levels
+SLVT share                               slice 11.4%, top 0.6%
+sign-off                                 both SIGNOFF FAIL (the top: slew, levels)
+=======================================  =============================================
+
+The clock-tree paths of the ECO views (``make handoff``), against the base
+views above:
+
+============  ==========  ======  ========  ========
+view          clock       corner  min (ps)  max (ps)
+============  ==========  ======  ========  ========
+lfnst_slice   clk_core    SS      309.0     471.9
+lfnst_slice   clk_core    TT      225.0     339.4
+lfnst_slice   clk_core    FF      175.0     262.9
+lfnst_top     clk_core    SS      351.4     441.4
+lfnst_top     clk_core    TT      259.6     341.5
+lfnst_top     clk_core    FF      206.7     280.7
+lfnst_top     clk_fabric  SS      294.5     361.7
+lfnst_top     clk_fabric  TT      219.7     271.6
+lfnst_top     clk_fabric  FF      176.1     218.5
+============  ==========  ======  ========  ========
+
+The slice's maximum rose by 94 ps at SS, from the skew stages. The top's
+maximum at SS fell from 858.2 to 441.4 ps although the slices' own rose; why
+the two top views differ this much has not been looked into, so the top's
+ECO maximums are not yet fit to balance an SoC tree against.
 
 Before any ECO, the run record Cost of the late kit update timed the swap
 alone on slice run 10 and the top run on its views. Setup at SS went from
@@ -353,9 +386,12 @@ Seventh run on slice run 12's views). The items that touch integration:
 - Which sink sets the top's maximum insertion delay has not been looked
   into (see Clocks and resets).
 - The top's abstract has no M9 supply pins.
-- No ECO has been routed on these databases. The slice's ECO on run 12 was
-  stopped in its detailed route twice: once for the top's route (the run
-  record Kit update ECO trials, section First ECO on slice run 12), and once,
-  with useful skew added, by the out-of-memory killer beside the top's
-  sign-off (the run record Top routing at 891 MHz, section Sixth run on slice
-  run 12's views).
+- The slice's ECO fails its sign-off: setup -68.9 ps at SS on the carry
+  chains, hold -6.5 ps at FF behind the skew stages, and failures from the
+  ECO script (stage names, stage supplies, port skew) whose fixes are
+  committed but not yet run. The slice's ECO views, and so the top's ECO,
+  come from that database.
+- The top's ECO maximum insertion delay is not understood (see Late kit
+  update ECO).
+- The top's ECO leaves five pins over the 320 ps slew limit at SS (327.1 ps
+  at most); the fix is committed but not yet run.

@@ -433,3 +433,9 @@ gates are not flip-flops and stay allowed.
 The update also raises the capacitance of M1 to M7 by 10%, both in the layer
 RC that repair and global routing estimate with and in the extraction rules.
 M8, M9, the vias and every resistance keep the kit's values.
+
+The ECO of each level starts from its signed-off database and keeps the
+base's logic. Its sign-off configuration reads, as the synthesized netlist,
+the base's synthesized netlist with each banned cell on its twin of the same
+function (RVT for a flop, LVT for logic), written at build time by
+``flow/eco/synth_update.py``, since the updated Liberty has no banned cell.

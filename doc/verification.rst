@@ -476,3 +476,15 @@ database or through its own ``--fault`` option. The reset check's fault patch
 was written again for the recon egress with its skid entry, after the old one
 stopped applying. CI now requires the reset check to report the unknown
 output, not merely to fail, so a patch that no longer applies stops CI.
+
+``scripts/eco_check.py`` holds an ECO's change list against the base and ECO
+DEFs: no banned instance left, fewer than 5% of instances changed beyond the
+banned swaps, at most 35% SLVT, and every changed instance listed. CI runs it
+on a good case and on six bad ones in ``tests/faults/`` (a banned instance
+left, too many changes, a truncated list, a truncated DEF, an unlisted change
+and an empty list), each of which must fail. ``flow/eco/synth_update.py``,
+which puts the banned cells of a synthesized netlist on their twins for the
+ECO's sign-off, runs in CI on a small netlist, whose banned flop must come out
+RVT and banned logic LVT, and on a class list that names a cell outside the
+banned list, which must fail. On the routed ECOs of run 12 and the seventh top
+run, ``eco_check.py`` passed both levels (runs record Kit update ECO, routed).

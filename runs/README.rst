@@ -359,3 +359,21 @@ placer's least RUDY congestion, since nothing is routed yet.
      - not routed
      - not run
      - 8,034 banned instances swapped
+   * - `eco_route <eco_route.rst>`_, slice ECO on run 12
+     - slice
+     - ECO database, GDS, views and sign-off (SIGNOFF FAIL)
+     - -68.9 (ECO and sign-off)
+     - -7,990.7
+     - -6.5 (FF, ECO and sign-off)
+     - global route ended with congestion (GRT-0115), left to the router
+     - routing check passes; 1,391 kept router markers; drc passes
+     - 3.43% of instances beyond the swaps, no banned instance, 11.4% SLVT
+   * - `eco_route <eco_route.rst>`_, top ECO on the seventh run and the slice ECO's views
+     - top
+     - ECO database, GDS and sign-off (SIGNOFF FAIL: slew, levels)
+     - +2.8 (ECO and sign-off)
+     - 0
+     - +10.0 (FF, ECO and sign-off)
+     - no congestion reported by the incremental global route
+     - routing check passes; 1,213 kept router markers; drc passes
+     - 0.12% of instances beyond the swaps, no banned instance, 0.6% SLVT

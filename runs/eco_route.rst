@@ -122,8 +122,8 @@ constrained, sdc, routing, goals). The failures and their causes:
 The routing check's tiles found markers at their edges that the
 re-check of shifted tiles cleared, and its final list is empty.
 
-Changes after this run (commit after 453fcef, not yet run)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Changes after this run (89132da, not yet run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The stage nets are named ``skew_N_clk``, apart from the stages.
 - Each stage's VDD and VSS are connected when it is made.
@@ -142,3 +142,105 @@ The setup miss is the one that Kit update ECO trials found on the estimate
 (-64.2 ps there, -68.9 ps routed): the chains' own delay on LVT twins at the
 raised capacitance, which three kinds of repair did not recover. The hold miss
 at FF is new, and no fix for it is in these changes.
+
+Top
+---
+
+``make eco-top`` on the seventh top run, with the slice's ECO views above
+(written by ``flow/eco/views.tcl`` from the slice's ECO database, one corner
+a session). The top's own ECO has no useful skew. Its base wires were
+extracted with the scaled rules in a session apart, beside the slice's repair.
+::
+
+    banned cells: 1922 instances swapped, none left
+    eco_start: wns -38.0 ps, tns -428.7 ps, hold 16.2 ps at SS and 5.4 ps at FF
+    next SLVT drive: 43 swapped cells resized
+    eco_next_drive: wns -19.7 ps, tns -26.0 ps, hold 16.2 ps at SS and 5.4 ps at FF
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    eco_repaired: wns 4.0 ps, tns 0.0 ps, hold 16.2 ps at SS and 10.0 ps at FF
+    eco: wires of 65 of 350 changed nets destroyed
+
+The route stopped twice with DRT-1231, each time on a flop that the ECO had
+not changed, and ran a third time from its first pass::
+
+    [ERROR DRT-1231] Pin u_rate.g_slice\[3\].u_return.u_capture.out_data\[132\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_recon.g_slice\[2\].u_return.second_data\[46\]$_DFF_P_/D does not have access point
+
+The third route ended after 64 passes with 1,213 violations, the count at
+which it had stood from its sixth pass, against 1,214 when the second route
+stopped: the same kept markers as in the slice (sign-off's routing check,
+below). The ECO took about 55 minutes; the router peaked at 14.4 GB.
+::
+
+    eco_final: wns 2.8 ps, tns 0.0 ps, hold 16.2 ps at SS and 10.0 ps at FF
+    eco_top: ... 1991 of 68229 instances changed (2.9%): banned 1922, setup 0, hold 0, slew 0, added 68, removed 1
+
+==========================================  =========  =================
+class                                       instances  counted
+==========================================  =========  =================
+banned, swapped in place                    1,911      swap
+banned, resized and moved by legalization   11         beyond the swaps
+added, ``BUFx6f`` long-wire buffers         49         beyond the swaps
+(``wire*``, slew repair)
+added, ``BUFx2`` hold buffers (``hold*``)   19         beyond the swaps
+removed, a ``BUFx4f`` hold buffer           1          beyond the swaps
+==========================================  =========  =================
+
+``scripts/eco_check.py``::
+
+    ok   banned instances left: 0
+    ok   changed beyond the banned swaps: 80 of 68229 instances, 0.12% (limit under 5%), banned swaps 1911
+    ok   SLVT share 0.6% of 68289 cells (limit 35%)
+    ECO-CHECK PASS
+
+.. image:: top_eco_changes.png
+
+Grey the banned swaps, orange the added buffers. The swaps lie in the band
+between the slices, most of them west of the middle around the coefficient
+ingress and the feeder.
+
+Sign-off of the top ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lfnst_top_eco.toml --record`` (``-j 10``, 58 minutes,
+beside ``make handoff``), with the configuration's synthesized netlist
+already on the updated cells (``flow/eco/synth_update.py``): SIGNOFF FAIL, 28
+checks passed, among them size, equiv, rtl, frozen, gatesim, structure,
+crossings, grid, parasitics, slack (36 of 36), clocks, power, ir, routing and
+drc. Its figures went to ``runs/signoff.csv`` under ``lfnst_top_eco``::
+
+    setup_slack_ns=0.002795 hold_slack_ns=0.009991 power_mw=176.297 cell_area_um2=9511.06
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst place10495/A 0.3271 ns (at most 0.32), _33736_/Y 0.3234 ns (at most 0.32)
+    FAIL  levels       0 of 1 items passed
+            fail lfnst_slice: build/signoff/lfnst_slice_eco/report.json says FAIL
+
+The drops are those of the base run, VDD 1.12% and VSS 0.82% (estimates on
+the typical-only memory views). Setup +2.8 ps and hold +10.0 ps agree with
+the ECO's own figures.
+
+- electrical: the ECO's slew repair ran with no margin, where the top's
+  post-route stage repairs with 10%. The top's ECO now repairs with that
+  margin; not yet run.
+- levels: the check reads the slice's ECO sign-off, which fails.
+
+Hand-off
+--------
+
+``make handoff`` ran at bbebfd1 with the level builds held (``make -o`` on
+``make handoff-inputs``), so the ECO databases above are the ones of 453fcef's
+flow: 56 files, 26 of the base and 30 of the ECO, listed with their md5 in
+``MANIFEST.txt``. The ECO views' clock-tree paths are in the integration
+note. The top's ECO maximum at SS, 441.4 ps against the base's 858.2 ps, has
+not been explained.
+
+Not run
+-------
+
+- The ECO script's fixes of this record (stage names and supplies, port
+  registers, pin access, the top's slew margin): both ECOs must run again.
+- Flat timing, scan shift and the four-state reset simulation on the ECO
+  netlists.
+- ``make signoff`` from an empty build, which would rebuild every level and
+  both ECOs: by the stage times in the run records it takes well over eight
+  hours, longer than a session.

@@ -28,3 +28,18 @@ lfnst_top,setup_slack_ns,0.005081
 lfnst_top,synth_cells,40935
 lfnst_top,timed_endpoints,58610
 lfnst_top,wire_length_um,921838
+lfnst_top_eco,bench_latency_cycles,171
+lfnst_top_eco,bench_strips_per_kcycle,27.778
+lfnst_top_eco,cell_area_um2,9511.06
+lfnst_top_eco,core_area_um2,175898
+lfnst_top_eco,die_area_um2,175898
+lfnst_top_eco,excepted_endpoints,348
+lfnst_top_eco,exceptions,8
+lfnst_top_eco,hold_slack_ns,0.009991
+lfnst_top_eco,max_delays_ns,1.122
+lfnst_top_eco,period_ns,1.122
+lfnst_top_eco,power_mw,176.297
+lfnst_top_eco,setup_slack_ns,0.002795
+lfnst_top_eco,synth_cells,40935
+lfnst_top_eco,timed_endpoints,58610
+lfnst_top_eco,wire_length_um,921995

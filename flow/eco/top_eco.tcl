@@ -56,7 +56,9 @@ size_swapped_up $base $banned
 estimate_parasitics -placement
 annotate_parasitics
 report_eco eco_next_drive slow fast
-repair_design
+# With the post-route stage's margin: without it the top's ECO on the seventh
+# run left five pins up to 327.1 ps of slew at SS in sign-off (limit 320 ps).
+repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
 set after_slew [instance_record]
 set held [hold_unswapped $base $banned]
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal

@@ -15,8 +15,10 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level](runs/top_routed.png)
 
-**Status: both levels are signed off on the base kit; the late kit
-update's ECO is not done, and there is no release.** The slice of run 12
+**Status: both levels are signed off on the base kit. The late kit
+update's ECO is routed at both levels; the top's ECO misses slew on five
+pins and its levels check, the slice's ECO fails its sign-off, so the design
+with the update is not signed off and there is no release 1.0.** The slice of run 12
 (RTL of 95a1b58, outline held at its freeze size) gives SIGNOFF PASS on
 `signoff/lfnst_slice.toml`: 29 checks, setup +0.54 ps at SS and hold
 +9.8 ps at FF. The seventh top run on run 12's views (flow of faa28ee) gives
@@ -32,13 +34,44 @@ pin is moved to the pin (runs/top_route.rst). These are single runs of the
 flow and of the sign-off on the build of earlier sessions; `make signoff`
 from an empty build has not been run on this commit.
 
-The late kit update is scripted and its cost measured. The slice's ECO, with
-useful skew on the failing clock leaves, reaches -64.2 ps on its estimate
-before routing (-76.9 ps without), and its routed database does not exist
-yet, so neither level has an ECO sign-off; both stand in `signoff/pending`.
-Run 12 keeps +0.5 ps of setup on carry chains of `MAJx2` SLVT cells that the
-update bans, so the update cannot be taken by the repair alone
-(runs/eco_trials.rst).
+The late kit update was taken by ECO on both signed-off databases
+(runs/eco_route.rst, flow of 453fcef). The slice's ECO changes 3.43% of its
+instances beyond the banned swaps and leaves no banned instance, but misses
+setup by 68.9 ps at SS on the carry chains and hold by 6.5 ps at FF behind
+its useful-skew stages, and its sign-off (SIGNOFF FAIL) also found faults of
+the ECO script: each skew stage and its net shared a name, which Yosys and
+the timer refused, the stages had no supplies, and a stage skewed a port
+register. Those three are fixed in the ECO script, and the configuration now
+reads a synthesized netlist on the updated cells, but none of it has run. The top's
+ECO, on the slice ECO's views, changes 0.12% beyond the swaps and closes at
++2.8 ps; its sign-off (SIGNOFF FAIL, 28 checks passed, setup +2.8 ps and hold
++10.0 ps) misses the 320 ps slew limit on five pins (327.1 ps at SS), since the
+ECO's slew repair ran without the post-route margin (now added, not yet run),
+and its levels check fails because the slice's ECO sign-off fails. Run 12
+keeps +0.5 ps of setup on carry chains of `MAJx2` SLVT cells that the update bans, and three kinds
+of repair have not bought back the loss (runs/eco_trials.rst), so the slice's
+setup miss stands in `signoff/pending` with its figure.
+
+## Late kit update: before and after the ECO
+
+Base: slice run 12 and the seventh top run (SIGNOFF PASS on the base kit).
+ECO: `make eco-slice` and `make eco-top` on them, flow of 453fcef, timed with
+the updated Liberty and the scaled extraction rules (runs/eco_route.rst).
+
+| target | requirement | slice before | slice after ECO | top before | top after ECO |
+|---|---|---|---|---|---|
+| setup at SS | 0 ps or more | +0.54 ps | -68.9 ps (698 endpoints) | +5.1 ps | +2.8 ps |
+| hold at FF | 0 ps or more | +9.8 ps | -6.5 ps (12 endpoints) | +10.4 ps | +10.0 ps |
+| banned instances | none | 8,034 | 0 | 1,922 | 0 |
+| changed beyond the banned swaps | under 5% | - | 3.43% (3,264 of 95,117) | - | 0.12% (80 of 68,229) |
+| SLVT share | at most 35% | 15.6% | 11.4% | 3.4% | 0.6% |
+| macros, pins, outline | unchanged | - | macros unmoved (eco_check.py finds no unlisted change); pins and outline not checked, as the frozen check could not run | - | unchanged (frozen check passes) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF PASS | SIGNOFF FAIL: slew on 5 pins (327.1 ps), levels |
+
+Release 1.0 is not named: it needs SIGNOFF PASS on the base and ECO
+configurations of both levels from one `make signoff`, or the best routed
+databases with the remaining misses in `signoff/pending`, and the slice's ECO
+is not yet at its best (its script fixes have not been run).
 
 ## RTL freeze
 
@@ -84,7 +117,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO has no sign-off at either level (`signoff/pending`) | runs/slice_route.rst, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO fails sign-off at both levels (slice: setup, hold and script faults; top: slew on five pins and levels; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst |
 
 ## Layout of the repository
 
@@ -134,7 +167,8 @@ Other targets:
 | `make signoff` | every level from its sources to GDS, the ECO of each level on its routed database, `signoff run` on the base and ECO configuration of each level, and the project's own checks (hours, outside CI) |
 | `make kit-update` | the late kit update derived from the installed kit: the banned cells, Liberty without them, M1 to M7 capacitance raised 10% in the layer RC and the extraction rules |
 | `make eco-cost`, `make eco-cost-top` | each routed level timed before and after the kit update, without repair |
-| `make eco-slice`, `make eco-top`, `make eco` | the ECO on each level's routed database, its GDS, the slice's ECO views and the ECO check |
+| `make eco-slice`, `make eco-top`, `make eco` | the ECO on each level's routed database, its GDS, the slice's ECO views, the ECO check and the synthesized netlist on the updated cells that the ECO's sign-off reads |
+| `make eco-images` | a picture of each level's ECO changes by reason, from its change list |
 | `make handoff` | GDS, database, DEF, netlist, SPEF, SDC, LEF and Liberty of each level before and after the ECO, with the ECO's change list, under `build/handoff/` |
 
 `build/` holds every generated file and can be deleted at any time. A
