@@ -365,9 +365,13 @@ lfnst_top     clk_fabric  FF      176.1     218.5
 ============  ==========  ======  ========  ========
 
 The slice's maximum rose by 94 ps at SS, from the skew stages. The top's
-maximum at SS fell from 858.2 to 441.4 ps although the slices' own rose; why
-the two top views differ this much has not been looked into, so the top's
-ECO maximums are not yet fit to balance an SoC tree against.
+ECO view is wrong: its maximum at SS fell from 858.2 to 441.4 ps, yet a
+session set up as the views' session, on each top's final database at SS,
+found the clock at all 13,145 of the top's register clock pins later in the
+ECO than in the base (mean 874.6 against 848.1 ps, latest 968.3 against
+935.3 ps). Why ``write_timing_model`` gives the ECO top these arcs was not
+found, so the top's ECO insertion delays must not be used to balance an SoC
+tree.
 
 Before any ECO, the run record Cost of the late kit update timed the swap
 alone on slice run 10 and the top run on its views. Setup at SS went from
@@ -391,7 +395,7 @@ Seventh run on slice run 12's views). The items that touch integration:
   ECO script (stage names, stage supplies, port skew) whose fixes are
   committed but not yet run. The slice's ECO views, and so the top's ECO,
   come from that database.
-- The top's ECO maximum insertion delay is not understood (see Late kit
-  update ECO).
+- The top's ECO view gives clock-tree paths far below its registers' clock
+  arrival (see Late kit update ECO).
 - The top's ECO leaves five pins over the 320 ps slew limit at SS (327.1 ps
   at most); the fix is committed but not yet run.

@@ -231,8 +231,11 @@ Hand-off
 ``make handoff-inputs``), so the ECO databases above are the ones of 453fcef's
 flow: 56 files, 26 of the base and 30 of the ECO, listed with their md5 in
 ``MANIFEST.txt``. The ECO views' clock-tree paths are in the integration
-note. The top's ECO maximum at SS, 441.4 ps against the base's 858.2 ps, has
-not been explained.
+note. The top's ECO view is wrong in one respect: its maximum clock-tree
+path at SS is 441.4 ps against the base view's 858.2 ps, while a session set
+up as the views' session found every one of the top's 13,145 register clock
+pins clocked later in the ECO than in the base (mean 874.6 against 848.1 ps).
+The cause in ``write_timing_model`` was not found.
 
 Not run
 -------
