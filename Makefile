@@ -79,6 +79,7 @@ ci-function: model-check
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_truncated.csv
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_truncated.def --changes $(FAULTS)/eco_check_good.csv
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_unlisted.csv
+	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_reason.csv
 	! $(ECO_CHECK_FAULT) --eco $(FAULTS)/eco_check_good.def --changes $(FAULTS)/eco_check_empty.csv
 	@mkdir -p $(CI_BUILD)
 	$(SYNTH_UPDATE_FAULT) --classes $(FAULTS)/synth_update_classes.txt --out $(CI_BUILD)/synth_update.v

@@ -1,7 +1,8 @@
 # Changed-instance CSV, one row per instance whose cell or location the ECO changed, with the header
 #   instance,old_cell,new_cell,old_x,old_y,new_x,new_y,reason
-# Coordinates are the DEF placement in um; reason is banned, setup, hold, slew, added or removed,
-# and an added row leaves the old_ fields empty, a removed row the new_ fields.
+# Coordinates are the DEF placement in um; reason is the step that changed the instance: banned
+# (the swap), setup, hold or slew (the repairs). A row for an added instance leaves the old_ fields
+# empty, one for a removed instance the new_ fields, and a banned row has both.
 import argparse
 import csv
 import gzip
@@ -16,7 +17,7 @@ import vt_share  # noqa: E402
 
 CHANGE_LIMIT = 5.0                     # percent of the level's instances
 COLUMNS = ["instance", "old_cell", "new_cell", "old_x", "old_y", "new_x", "new_y", "reason"]
-REASONS = {"banned", "setup", "hold", "slew", "added", "removed"}
+REASONS = {"banned", "setup", "hold", "slew"}
 TOLERANCE = 0.0005                     # um
 PHYSICAL = {"fill", "tap", "decap"}
 
@@ -102,8 +103,10 @@ def read_changes(path):
         reason = entry["reason"]
         if reason not in REASONS:
             raise CheckError("%s line %d: unknown reason %r" % (path, number, reason))
-        old_side = reason != "added"
-        new_side = reason != "removed"
+        old_side = bool(entry["old_cell"])
+        new_side = bool(entry["new_cell"])
+        if not (old_side or new_side) or (reason == "banned" and not (old_side and new_side)):
+            raise CheckError("%s line %d: cells missing for reason %s" % (path, number, reason))
         try:
             for side, present in (("old", old_side), ("new", new_side)):
                 fields = [entry[side + "_cell"], entry[side + "_x"], entry[side + "_y"]]

@@ -22,7 +22,6 @@ REASONS = {
     "banned": (150, 150, 150),
     "slew": (40, 160, 40),
     "setup": (30, 90, 220),
-    "added": (230, 120, 0),
     "hold": (200, 0, 160),
 }
 
@@ -63,7 +62,7 @@ def main():
 
     # The swaps first, so that the repairs show on top of them.
     with open(args.changes) as handle:
-        rows = [row for row in csv.DictReader(handle) if row["reason"] != "removed"]
+        rows = [row for row in csv.DictReader(handle) if row["new_cell"]]
     if not rows:
         raise SystemExit(f"{args.changes} lists no change")
     order = list(REASONS)

@@ -618,34 +618,29 @@ proc summary {level figures counts total} {
 
 # CHANGE LIST
 # One row an instance that is new, removed, resized or moved, with the cells
-# and places (um) of the base and of the ECO. New and removed cells are added
-# and removed, whichever repair made them. Any other takes the reason of the
-# first step that changed it: banned for the swaps, then slew, setup and hold
-# for the repairs.
+# and places (um) of the base and of the ECO; a new instance leaves the base's
+# fields empty, a removed one the ECO's. The reason is the first step whose
+# record differs from the base for that instance: banned for the swaps, then
+# the repairs (slew, setup, hold) in the order that they ran. steps is a list
+# of step and record, and a step may stand more than once.
 proc change_reasons {base steps final} {
   set reasons [dict create]
   foreach name [dict keys [dict merge $base $final]] {
-    if {![dict exists $final $name]} {
-      dict set reasons $name removed
-      continue
-    }
-    if {![dict exists $base $name]} {
-      dict set reasons $name added
-      continue
-    }
-    set was [lrange [dict get $base $name] 0 2]
-    if {$was eq [lrange [dict get $final $name] 0 2]} {
+    set was [expr {[dict exists $base $name] ? [lrange [dict get $base $name] 0 2] : {}}]
+    set now [expr {[dict exists $final $name] ? [lrange [dict get $final $name] 0 2] : {}}]
+    if {$was eq $now} {
       continue
     }
     set reason ""
     foreach {step record} $steps {
-      if {[dict exists $record $name] && [lrange [dict get $record $name] 0 2] ne $was} {
+      set then [expr {[dict exists $record $name] ? [lrange [dict get $record $name] 0 2] : {}}]
+      if {$then ne $was} {
         set reason $step
         break
       }
     }
     if {$reason eq ""} {
-      error "$name moved although its cell did not change"
+      error "$name changed after the last repair"
     }
     dict set reasons $name $reason
   }
@@ -655,7 +650,7 @@ proc change_reasons {base steps final} {
 proc write_changes {file base steps final} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set reasons [change_reasons $base $steps $final]
-  set counts [dict create banned 0 setup 0 hold 0 slew 0 added 0 removed 0]
+  set counts [dict create banned 0 slew 0 setup 0 hold 0]
   set out [open $file w]
   puts $out instance,old_cell,new_cell,old_x,old_y,new_x,new_y,reason
   foreach name [lsort [dict keys $reasons]] {

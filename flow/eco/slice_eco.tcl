@@ -42,6 +42,7 @@ report_eco eco_start ss ff
 
 # REPAIR
 size_swapped_up $base $banned
+set after_drive [instance_record]
 
 # The resized cells leave their nets invalid in the estimate, and the repairs
 # refuse to start on that (EST-0104). A placement estimate clears them, and
@@ -94,7 +95,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/final.v
 set counts [write_changes $build/eco_changes.csv $base \
-  [list banned $swapped slew $after_slew setup $after_setup hold $after_hold] [instance_record]]
+  [list banned $swapped setup $after_drive slew $after_slew setup $after_setup hold $after_hold] [instance_record]]
 
 # EXTRACTION
 # The updated rules are one set, so one SPEF serves both corners.

@@ -53,6 +53,7 @@ report_eco eco_start slow fast
 # repair resizes only swapped cells. The rest are the repairs of the top's
 # global route and tree stages.
 size_swapped_up $base $banned
+set after_drive [instance_record]
 estimate_parasitics -placement
 annotate_parasitics
 report_eco eco_next_drive slow fast
@@ -86,7 +87,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fillers $build/final.v
 set counts [write_changes $build/eco_changes.csv $base \
-  [list banned $swapped slew $after_slew setup $after_setup hold $after_hold] [instance_record]]
+  [list banned $swapped setup $after_drive slew $after_slew setup $after_setup hold $after_hold] [instance_record]]
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
