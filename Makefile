@@ -131,7 +131,7 @@ in_project = case "$(abspath $(1))" in $(CURDIR)/*) ;; *) echo "$(1) lies outsid
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco-slice signoff-eco-top
 
-signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top scan-shift flat-timing own-checks
+signoff: signoff-slice signoff-top signoff-eco-slice signoff-eco-top scan-shift flat-timing scan-shift-eco flat-timing-eco own-checks
 	python3 scripts/vt_share.py $(SLICE)/final.v
 	python3 scripts/vt_share.py $(TOP)/final.v
 

@@ -37,7 +37,8 @@ def run_session(corner, mode, inputs, out, timeout):
     """Runs one corner and mode in sta and returns its parsed figures."""
     name = "%s_%s" % (corner, mode)
     log = os.path.join(out, name + ".log")
-    environment = dict(os.environ, LIB_CORNER=corner, SDC_MODE=mode, FLAT_OUT=out, **inputs)
+    environment = {key: value for key, value in os.environ.items() if key != "KIT_UPDATE"}
+    environment.update(LIB_CORNER=corner, SDC_MODE=mode, FLAT_OUT=out, **inputs)
     started = time.time()
     try:
         with open(log, "w") as handle:
@@ -121,6 +122,8 @@ def main():
     parser.add_argument("--slice-spef", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--kit-update", help="folder of the kit update, whose Liberty (without the banned cells) "
+                        "replaces the kit's, for the ECO netlists")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--fault", choices=("missing", "truncated"),
                         help="run on a bad slice SPEF: a missing file or the real one cut before a net halfway")
@@ -131,6 +134,9 @@ def main():
     inputs = {"SLICE_NETLIST": args.slice_netlist, "SLICE_SPEF": args.slice_spef,
               "TOP_NETLIST": args.top_netlist, "TOP_SPEF": args.top_spef}
     inputs = {key: os.path.abspath(value) for key, value in inputs.items()}
+    extra = {}
+    if args.kit_update is not None:
+        extra["KIT_UPDATE"] = os.path.abspath(args.kit_update)
     out = os.path.abspath(args.out)
     os.chdir(root)
     shutil.rmtree(out, ignore_errors=True)
@@ -153,6 +159,10 @@ def main():
         for key, path in inputs.items():
             if not os.path.isfile(path):
                 raise Failed("%s %s not found" % (key.lower().replace("_", " "), path))
+        for key, path in extra.items():
+            if not os.path.isdir(path):
+                raise Failed("%s %s not found" % (key.lower().replace("_", " "), path))
+        inputs.update(extra)
         with open("signoff/lfnst_top.toml", "rb") as handle:
             modes = [mode["vars"]["SDC_MODE"] for mode in tomllib.load(handle).get("mode", [])]
         if not modes:

@@ -14,15 +14,29 @@ if {$lib_corner ni {SS TT FF}} {
 # TIMING LIBRARIES
 # The memories have a typical view only, which stands at every corner. The
 # kit's own suppression file is written for openroad, so its one warning (a
-# timing group on an output pin) is suppressed here by number.
+# timing group on an output pin) is suppressed here by number. With
+# KIT_UPDATE set, the cells come from the kit update's Liberty (without the
+# banned cells), which may be stored with or without the .gz.
 suppress_msg 1212
 set lib_dir $platform/lib/NLDM
+proc cell_liberty {name} {
+  global lib_dir
+  if {![info exists ::env(KIT_UPDATE)]} {
+    return $lib_dir/$name
+  }
+  foreach candidate [list $name [file rootname $name]] {
+    if {[file isfile $::env(KIT_UPDATE)/lib/$candidate]} {
+      return $::env(KIT_UPDATE)/lib/$candidate
+    }
+  }
+  error "the kit update $::env(KIT_UPDATE) has no $name"
+}
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  read_liberty [cell_liberty asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz]
+  read_liberty [cell_liberty asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz]
+  read_liberty [cell_liberty asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz]
+  read_liberty [cell_liberty asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz]
+  read_liberty [cell_liberty asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib]
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib

@@ -175,3 +175,24 @@ eco-images: $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_changes.csv $(ECO_TOP)/final
 	  $(ECO_SLICE)/reports/slice_eco_changes.png
 	openroad -python -exit flow/eco/change_image.py $(ECO_TOP)/final.odb $(ECO_TOP)/eco_changes.csv \
 	  $(ECO_TOP)/reports/top_eco_changes.png
+
+# FLAT TIMING AND SCAN SHIFT AFTER THE ECO
+# As flat-timing and scan-shift, on both levels' ECO netlists: flat timing
+# with the ECO's SPEFs and the kit update's Liberty, and the scan shift on the
+# final netlists, whose chains carry the ECO's hold buffers. The kit update's
+# Liberty is first given as an empty folder, where flat timing must fail.
+FLAT_ECO_BUILD := $(BUILD)/checks/flat_timing_eco
+FLAT_ECO_INPUTS := --slice-netlist $(ECO_SLICE)/final.v --slice-spef $(ECO_SLICE)/final.spef \
+  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef
+
+.PHONY: flat-timing-eco scan-shift-eco
+flat-timing-eco: $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(KIT_UPDATE_FILES)
+	@mkdir -p $(FLAT_ECO_BUILD)/empty_kit
+	{ python3 scripts/flat_timing.py $(FLAT_ECO_INPUTS) --kit-update $(FLAT_ECO_BUILD)/empty_kit \
+	  --out $(FLAT_ECO_BUILD)/no_kit || true; } | grep "FLAT TIMING FAIL"
+	python3 scripts/flat_timing.py $(FLAT_ECO_INPUTS) --kit-update $(KIT_UPDATE) --out $(FLAT_ECO_BUILD)/run
+
+scan-shift-eco: $(ECO_SLICE)/final.v $(ECO_TOP)/final.v
+	python3 scripts/scan_shift.py --slice $(ECO_SLICE)/final.v --build $(BUILD)/checks/scan_shift_eco/slice
+	python3 scripts/scan_shift.py --slice $(ECO_SLICE)/final.v --top $(ECO_TOP)/final.v \
+	  --build $(BUILD)/checks/scan_shift_eco/top
