@@ -164,7 +164,8 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed levels |
 | `make scan-shift` | scan shift simulation through every chain of both levels, and the broken-chain cases |
 | `make flat-timing` | the top with every slice from its own netlist and SPEF in sta, at SS, TT and FF in both modes, and the bad-SPEF cases |
-| `make signoff` | every level from its sources to GDS, the ECO of each level on its routed database, `signoff run` on the base and ECO configuration of each level, and the project's own checks (hours, outside CI) |
+| `make flat-timing-eco`, `make scan-shift-eco` | flat timing (with the kit update's Liberty, and a run on an empty kit update that must fail) and the scan shift on both levels' ECO netlists |
+| `make signoff` | every level from its sources to GDS, the ECO of each level on its routed database, `signoff run` on the base and ECO configuration of each level, and the project's own checks, flat timing and scan shift before and after the ECO (hours, outside CI) |
 | `make kit-update` | the late kit update derived from the installed kit: the banned cells, Liberty without them, M1 to M7 capacitance raised 10% in the layer RC and the extraction rules |
 | `make eco-cost`, `make eco-cost-top` | each routed level timed before and after the kit update, without repair |
 | `make eco-slice`, `make eco-top`, `make eco` | the ECO on each level's routed database, its GDS, the slice's ECO views, the ECO check and the synthesized netlist on the updated cells that the ECO's sign-off reads |
