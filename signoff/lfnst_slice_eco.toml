@@ -56,8 +56,8 @@ rcx = "$kit_update/rcx_patterns.rules"
 start = "$slice/final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["*_ASAP7_75t_*"]
-reason = "standard cells and fill change place and size in the ECO, while the memories may not move"
+except = ["*_ASAP7_75t_*", "skew_*", "clkbuf_leaf_*"]
+reason = "standard cells and fill change place and size in the ECO, while the memories may not move; the ECO adds useful-skew stages (skew_N) ahead of some leaf buffers of the clock tree (clkbuf_leaf_*), which then hang on the stage's net"
 
 [[mode]]
 name = "func"
