@@ -13,6 +13,20 @@ lfnst_slice,setup_slack_ns,0.000538
 lfnst_slice,synth_cells,88129
 lfnst_slice,timed_endpoints,36616
 lfnst_slice,wire_length_um,637049
+lfnst_slice_eco,bench_latency_cycles,171
+lfnst_slice_eco,bench_strips_per_kcycle,27.778
+lfnst_slice_eco,cell_area_um2,12416.2
+lfnst_slice_eco,core_area_um2,28184.3
+lfnst_slice_eco,die_area_um2,29666.8
+lfnst_slice_eco,excepted_endpoints,0
+lfnst_slice_eco,exceptions,2
+lfnst_slice_eco,hold_slack_ns,-0.006681
+lfnst_slice_eco,period_ns,1.122
+lfnst_slice_eco,power_mw,39.0259
+lfnst_slice_eco,setup_slack_ns,-0.085263
+lfnst_slice_eco,synth_cells,88129
+lfnst_slice_eco,timed_endpoints,36616
+lfnst_slice_eco,wire_length_um,637998
 lfnst_top,bench_latency_cycles,171
 lfnst_top,bench_strips_per_kcycle,27.778
 lfnst_top,cell_area_um2,9501.95
