@@ -31,16 +31,18 @@ Clocks and resets
   functional clock). Either may be pulsed alone.
 
 The insertion delays below are the clock-tree paths of the timing views
-(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge). The SoC
-balances its clock tree to the macro's clock pins with the top's figures. The
-slice's figures are what the top's tree was balanced against.
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge). They
+count from the clock port to the earliest and the latest register clock pin,
+the slices' own registers included, so the SoC balances its clock tree to the
+macro's clock pins with the top's figures. The slice's figures are what the
+top's tree was balanced against.
 
 ============  ==========  ======  ========  ========  ================================
 view          clock       corner  min (ps)  max (ps)  run
 ============  ==========  ======  ========  ========  ================================
-lfnst_top     clk_core    SS      334.7     858.2     seventh top run, slice run 12
-lfnst_top     clk_core    TT      247.1     624.7     seventh top run, slice run 12
-lfnst_top     clk_core    FF      197.0     489.9     seventh top run, slice run 12
+lfnst_top     clk_core    SS      636.4     858.2     seventh top run, slice run 12
+lfnst_top     clk_core    TT      466.6     624.7     seventh top run, slice run 12
+lfnst_top     clk_core    FF      367.6     489.9     seventh top run, slice run 12
 lfnst_top     clk_fabric  SS      283.0     346.8     seventh top run, slice run 12
 lfnst_top     clk_fabric  TT      211.1     260.3     seventh top run, slice run 12
 lfnst_top     clk_fabric  FF      169.1     209.2     seventh top run, slice run 12
@@ -49,18 +51,18 @@ lfnst_slice   clk_core    TT      219.4     279.7     slice run 12
 lfnst_slice   clk_core    FF      170.6     222.4     slice run 12
 ============  ==========  ======  ========  ========  ================================
 
-The figures are the rising-edge values of the views' clock-tree path arcs,
-written from the final database and SPEF by the hand-off target (see Timing
-views and corners). The table of the second run mixed timing groups of
-neighbouring pins, which gave an FF minimum above the FF maximum. On the
-third run the top's SS maximum (845.1 ps) stood far above its TT maximum
-(346.2 ps). On the seventh run the maximums scale as the corners do, and
-each lies 54 to 61 ps after the mean clock arrival at the top's registers
-at its corner (797.7, 566.8 and 435.4 ps at SS, TT and FF, the means from
-which flat timing counted the port budgets on that run). Which sink sets
-each maximum has not been looked into. The port budgets below count from
-the mean arrival at the port registers, so that is the figure for the SoC
-to balance to.
+The views are written by the hand-off target from the final database and
+SPEF, one corner a session (see Timing views and corners). The top's arcs are
+then set from ``report_clock_latency -include_internal_latency`` in the same
+session, without derates as ``write_timing_model`` writes them. The model
+alone picks each clock's earliest and latest sink by the top's latency plus
+the slice view's own clock-tree path, but writes only the top's part. In the
+seventh run's views that had put a slice clock pin's latency (334.7 ps at SS)
+in the minimum in place of the slices' earliest registers (636.4 ps). At SS
+the earliest ``clk_core`` sink lies inside ``u_slice1`` and the latest is a
+register of the top itself. The port budgets below
+count from the mean arrival at the port registers, so that is the figure for
+the SoC to balance to.
 
 Start-up
 --------

@@ -479,12 +479,19 @@ output, not merely to fail, so a patch that no longer applies stops CI.
 
 ``scripts/eco_check.py`` holds an ECO's change list against the base and ECO
 DEFs: no banned instance left, fewer than 5% of instances changed beyond the
-banned swaps, at most 35% SLVT, and every changed instance listed. CI runs it
-on a good case and on six bad ones in ``tests/faults/`` (a banned instance
-left, too many changes, a truncated list, a truncated DEF, an unlisted change
-and an empty list), each of which must fail. ``flow/eco/synth_update.py``,
+banned swaps, at most 35% SLVT, and every changed instance listed with the
+step that changed it (banned, slew, setup or hold). CI runs it on a good case
+and on seven bad ones in ``tests/faults/`` (a banned instance left, too many
+changes, a truncated list, a truncated DEF, an unlisted change, an empty list
+and a row with the old reason ``added``), each of which must fail. ``flow/eco/synth_update.py``,
 which puts the banned cells of a synthesized netlist on their twins for the
 ECO's sign-off, runs in CI on a small netlist, whose banned flop must come out
 RVT and banned logic LVT, and on a class list that names a cell outside the
 banned list, which must fail. On the routed ECOs of run 12 and the seventh top
-run, ``eco_check.py`` passed both levels (runs record Kit update ECO, routed).
+run, ``eco_check.py`` passed both levels (runs records Kit update ECO, routed,
+and Kit update ECO, second run).
+
+Flat timing and the scan shift also run on the ECO netlists
+(``make flat-timing-eco``, ``make scan-shift-eco``, both part of
+``make signoff``). Flat timing then reads the kit update's Liberty, and is
+first given an empty kit update folder, where it must fail.

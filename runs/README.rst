@@ -377,3 +377,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - no congestion reported by the incremental global route
      - routing check passes; 1,213 kept router markers; drc passes
      - 0.12% of instances beyond the swaps, no banned instance, 0.6% SLVT
+   * - `eco_second <eco_second.rst>`_, slice ECO on run 12, second run
+     - slice
+     - ECO database, GDS, views and sign-off (SIGNOFF OPEN: slack)
+     - -85.3 (ECO and sign-off)
+     - -4,791.3
+     - -6.7 (FF, ECO and sign-off)
+     - no congestion reported by the incremental global route
+     - router ends with 0 violations; routing check and drc pass
+     - 3.55% of instances beyond the swaps, no banned instance, 11.6% SLVT
