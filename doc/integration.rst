@@ -333,47 +333,43 @@ instance, fewer than 5% of the instances changed beyond the swaps and at
 most 35% SLVT cells. The SoC must take the ECO's netlist, SPEF, timing views
 and GDS.
 
-Figures of the ECOs on slice run 12 and the seventh top run (the run record
-Kit update ECO, routed):
+Figures of the ECOs on slice run 12 (second run, the run record Kit update
+ECO, second run) and on the seventh top run (first run, on the first slice
+ECO's views, the run record Kit update ECO, routed):
 
 =======================================  =============================================
 figure                                   measured
 =======================================  =============================================
-setup at SS, slice                       -68.9 ps (ECO and sign-off), 698 endpoints
-hold at FF, slice                        -6.5 ps, 12 scan-in pins behind skew stages
+setup at SS, slice                       -85.3 ps (ECO and sign-off), 429 endpoints;
+                                         -68.9 ps on the first run
+hold at FF, slice                        -6.7 ps, 11 endpoints on scan-in paths
+                                         behind skew stages
 setup at SS, top                         +2.8 ps (ECO and sign-off)
 hold at FF, top                          +10.0 ps (ECO and sign-off)
-changed beyond the swaps                 slice 3.43%, top 0.12%
+changed beyond the swaps                 slice 3.55%, top 0.12%
 banned instances left                    0 at both levels
-SLVT share                               slice 11.4%, top 0.6%
-sign-off                                 both SIGNOFF FAIL (the top: slew, levels)
+SLVT share                               slice 11.6%, top 0.6%
+sign-off                                 slice SIGNOFF OPEN (slack), top SIGNOFF FAIL
+                                         (slew, levels)
 =======================================  =============================================
 
-The clock-tree paths of the ECO views (``make handoff``), against the base
+The clock-tree paths of the slice's ECO views (second run), against the base
 views above:
 
 ============  ==========  ======  ========  ========
 view          clock       corner  min (ps)  max (ps)
 ============  ==========  ======  ========  ========
-lfnst_slice   clk_core    SS      309.0     471.9
-lfnst_slice   clk_core    TT      225.0     339.4
-lfnst_slice   clk_core    FF      175.0     262.9
-lfnst_top     clk_core    SS      351.4     441.4
-lfnst_top     clk_core    TT      259.6     341.5
-lfnst_top     clk_core    FF      206.7     280.7
-lfnst_top     clk_fabric  SS      294.5     361.7
-lfnst_top     clk_fabric  TT      219.7     271.6
-lfnst_top     clk_fabric  FF      176.1     218.5
+lfnst_slice   clk_core    SS      308.4     472.5
+lfnst_slice   clk_core    TT      224.6     340.3
+lfnst_slice   clk_core    FF      174.9     264.0
 ============  ==========  ======  ========  ========
 
-The slice's maximum rose by 94 ps at SS, from the skew stages. The top's
-ECO view is wrong: its maximum at SS fell from 858.2 to 441.4 ps, yet a
-session set up as the views' session, on each top's final database at SS,
-found the clock at all 13,145 of the top's register clock pins later in the
-ECO than in the base (mean 874.6 against 848.1 ps, latest 968.3 against
-935.3 ps). Why ``write_timing_model`` gives the ECO top these arcs was not
-found, so the top's ECO insertion delays must not be used to balance an SoC
-tree.
+The slice's maximum rose by 94 ps at SS, from the skew stages. The top's ECO
+views of the first run had their clock-tree arcs from ``write_timing_model``
+alone, which wrote a slice pin's latency (441.4 ps at SS) for the latest sink
+(913.3 ps, a register inside ``u_slice2``). The top's views now take their
+arcs from the latency report (see Clocks and resets); the top's ECO views
+with that fix come from ``make handoff`` on the second top ECO.
 
 Before any ECO, the run record Cost of the late kit update timed the swap
 alone on slice run 10 and the top run on its views. Setup at SS went from
@@ -389,15 +385,9 @@ pass their base sign-off: the slice on run 12 and the top on its seventh run
 on slice run 12's views (the run record Top routing at 891 MHz, section
 Seventh run on slice run 12's views). The items that touch integration:
 
-- Which sink sets the top's maximum insertion delay has not been looked
-  into (see Clocks and resets).
 - The top's abstract has no M9 supply pins.
-- The slice's ECO fails its sign-off: setup -68.9 ps at SS on the carry
-  chains, hold -6.5 ps at FF behind the skew stages, and failures from the
-  ECO script (stage names, stage supplies, port skew) whose fixes are
-  committed but not yet run. The slice's ECO views, and so the top's ECO,
-  come from that database.
-- The top's ECO view gives clock-tree paths far below its registers' clock
-  arrival (see Late kit update ECO).
+- The slice's ECO is not signed off: setup -85.3 ps at SS on the carry
+  chains and hold -6.7 ps at FF on scan-in paths behind the skew stages.
+  The slice's ECO views, and so the top's ECO, come from that database.
 - The top's ECO leaves five pins over the 320 ps slew limit at SS (327.1 ps
   at most); the fix is committed but not yet run.
