@@ -301,11 +301,11 @@ VDD and VSS only as edge pins on M8 and on the M1 and M2 rail ends, and
 obstructs M1 to M9 over the die, so the bump map is drawn against the M9
 straps of the DEF or GDS.
 
-``make handoff`` was run on slice run 12, the seventh top run on its views
-and the ECOs of both (the run record Kit update ECO, routed): 56 files, 26
-of the base and 30 of the ECO, with the top's views and both levels' SDCs
-written in the run. The slice's ECO files come from an ECO that fails its
-sign-off (see Late kit update ECO).
+``make handoff`` was run at a236848 on slice run 12, the seventh top run on
+its views and the second run of both ECOs (the run record Kit update ECO,
+second run): 56 files, 26 of the base and 30 of the ECO. The top's views and
+both levels' SDCs were written in that run. Neither level's ECO files are
+signed off (see Late kit update ECO).
 
 Late kit update ECO
 -------------------
@@ -333,9 +333,8 @@ instance, fewer than 5% of the instances changed beyond the swaps and at
 most 35% SLVT cells. The SoC must take the ECO's netlist, SPEF, timing views
 and GDS.
 
-Figures of the ECOs on slice run 12 (second run, the run record Kit update
-ECO, second run) and on the seventh top run (first run, on the first slice
-ECO's views, the run record Kit update ECO, routed):
+Figures of the second run of both ECOs, on slice run 12 and the seventh top
+run (the run record Kit update ECO, second run):
 
 =======================================  =============================================
 figure                                   measured
@@ -344,32 +343,40 @@ setup at SS, slice                       -85.3 ps (ECO and sign-off), 429 endpoi
                                          -68.9 ps on the first run
 hold at FF, slice                        -6.7 ps, 11 endpoints on scan-in paths
                                          behind skew stages
-setup at SS, top                         +2.8 ps (ECO and sign-off)
-hold at FF, top                          +10.0 ps (ECO and sign-off)
-changed beyond the swaps                 slice 3.55%, top 0.12%
+setup at SS, top                         -0.8 ps (ECO), one endpoint; +2.8 ps on the
+                                         first run
+hold at FF, top                          +8.0 ps (ECO)
+slew at SS, top                          376.1 ps on place13990/A (ECO), 5 pins over
+                                         320 ps
+changed beyond the swaps                 slice 3.55%, top 0.47%
 banned instances left                    0 at both levels
 SLVT share                               slice 11.6%, top 0.6%
-sign-off                                 slice SIGNOFF OPEN (slack), top SIGNOFF FAIL
-                                         (slew, levels)
+sign-off                                 slice SIGNOFF OPEN (slack), top TOPSIGNOFF
 =======================================  =============================================
 
-The clock-tree paths of the slice's ECO views (second run), against the base
-views above:
+The clock-tree paths of the ECO views (``make handoff`` on the second run of
+both ECOs), against the base views above:
 
 ============  ==========  ======  ========  ========
 view          clock       corner  min (ps)  max (ps)
 ============  ==========  ======  ========  ========
+lfnst_top     clk_core    SS      653.7     908.3
+lfnst_top     clk_core    TT      479.2     677.0
+lfnst_top     clk_core    FF      377.2     540.4
+lfnst_top     clk_fabric  SS      295.8     363.0
+lfnst_top     clk_fabric  TT      220.7     272.8
+lfnst_top     clk_fabric  FF      176.9     219.5
 lfnst_slice   clk_core    SS      308.4     472.5
 lfnst_slice   clk_core    TT      224.6     340.3
 lfnst_slice   clk_core    FF      174.9     264.0
 ============  ==========  ======  ========  ========
 
-The slice's maximum rose by 94 ps at SS, from the skew stages. The top's ECO
-views of the first run had their clock-tree arcs from ``write_timing_model``
-alone, which wrote a slice pin's latency (441.4 ps at SS) for the latest sink
-(913.3 ps, a register inside ``u_slice2``). The top's views now take their
-arcs from the latency report (see Clocks and resets); the top's ECO views
-with that fix come from ``make handoff`` on the second top ECO.
+The slice's maximum rose by 94 ps at SS, from the skew stages, and the top's
+by 50 ps. The top's ECO views of the first run had their clock-tree arcs from
+``write_timing_model`` alone, which wrote a slice pin's latency (441.4 ps at
+SS) for the latest sink (913.3 ps, a register inside ``u_slice2``). The
+top's views now take their arcs from the latency report (see Clocks and
+resets).
 
 Before any ECO, the run record Cost of the late kit update timed the swap
 alone on slice run 10 and the top run on its views. Setup at SS went from
@@ -389,5 +396,7 @@ Seventh run on slice run 12's views). The items that touch integration:
 - The slice's ECO is not signed off: setup -85.3 ps at SS on the carry
   chains and hold -6.7 ps at FF on scan-in paths behind the skew stages.
   The slice's ECO views, and so the top's ECO, come from that database.
-- The top's ECO leaves five pins over the 320 ps slew limit at SS (327.1 ps
-  at most); the fix is committed but not yet run.
+- The top's ECO leaves five pins over the 320 ps slew limit at SS (376.1 ps
+  at most) and misses setup by 0.8 ps. The repair's margin on the estimate
+  did not cover the routed wires, and no post-route round follows the ECO
+  yet.

@@ -136,3 +136,79 @@ What the slice's ECO still needs:
   unskewed leaf is the base tree's own.
 
 Neither was tried in this run.
+
+Top
+---
+
+``make eco-top`` on the seventh top run, with the second slice ECO's views.
+The slew repair now keeps the post-route stage's 10% margin. The first
+attempt ran beside the slice's sign-off and was killed by the kernel's OOM
+killer in its detailed route. There, the twelfth pass (the first on stubborn
+tiles, at 52 violations) took the router from 14 to 32.6 GB. The second
+attempt shared the machine with CI only in its first passes, and peaked at
+39.3 GB in the same pass. So the top's ECO route needs the machine alone,
+as the slice's does::
+
+    banned cells: 1922 instances swapped, none left
+    eco_start: wns -38.0 ps, tns -428.7 ps, hold 14.5 ps at SS and 8.3 ps at FF
+    next SLVT drive: 43 swapped cells resized
+    [INFO RSZ-0034] Found 198 slew violations.
+    [INFO RSZ-0038] Inserted 282 buffers in 195 nets.
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco_repaired: wns 4.0 ps, tns 0.0 ps, hold 14.5 ps at SS and 10.0 ps at FF
+    eco: wires of 353 of 1087 changed nets destroyed
+    eco_final: wns -0.8 ps, tns -0.8 ps, hold 12.7 ps at SS and 8.0 ps at FF
+
+The route had no DRT-1231 and ended with 0 violations after 1 h 11 min. With
+the margin, the slew repair found 198 violations on the estimate and
+inserted 282 buffers, where the first run added 49.
+
+==========================================  =========
+class                                       instances
+==========================================  =========
+banned, swapped in place                    1,911
+banned, resized and moved by legalization   11
+slew, added buffers (``BUFx4f`` to          282
+``BUFx16f``)
+slew, resized in place                      2
+hold, added ``BUFx2``                       25
+setup, removed                              1
+==========================================  =========
+
+``scripts/eco_check.py``::
+
+    ok   banned instances left: 0
+    ok   changed beyond the banned swaps: 321 of 68229 instances, 0.47% (limit under 5%), banned swaps 1911
+    ok   SLVT share 0.6% of 68528 cells (limit 35%)
+    ECO-CHECK PASS
+
+.. image:: top_eco2_changes.png
+
+In the picture, grey marks the swaps, green the slew buffers and magenta
+the hold buffers, all in the band between the slices.
+
+The routed result misses two targets that the estimate had met:
+
+- Setup -0.8 ps at SS on ``u_rate.draining[2]`` into the clock gate of
+  ``u_rate.g_slice[2].u_return``. The first run had +2.8 ps.
+- Slew at SS on five pins, in the ECO's own final report::
+
+    place13990/A                          320.00  376.06  -56.06 (VIOLATED)
+    place10388/A                          320.00  352.14  -32.14 (VIOLATED)
+    _59353_/Y                             320.00  346.14  -26.14 (VIOLATED)
+    _33728_/Y                             320.00  332.98  -12.98 (VIOLATED)
+    _33652_/Y                             320.00  320.49   -0.49 (VIOLATED)
+
+  ``eco_repaired`` had none. So the margin on the estimate does not cover
+  the routed wires. The first run, without the margin, had five pins up to
+  327.1 ps.
+
+Both misses come from the difference between the estimate and the routed
+wires. Hold at the slice's scan-in pins has the same cause. The fix that
+follows for both levels is the base flows' own: a post-route round on the
+ECO's extracted database (repair_design and repair_timing, then an
+incremental route and fill), as a stage of its own after the ECO.
+
+Sign-off of the top ECO and the checks after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+

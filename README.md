@@ -16,9 +16,9 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 ![routed top level](runs/top_routed.png)
 
 **Status: both levels are signed off on the base kit. The late kit
-update's ECO is routed at both levels. The slice's ECO misses setup and
-hold in its sign-off, so the design with the update is not signed off and
-there is no release 1.0.** The slice of run 12
+update's ECO is routed at both levels, and both miss targets after routing
+(the slice setup and hold, the top setup by 0.8 ps and slew on five pins), so
+the design with the update is not signed off and there is no release 1.0.** The slice of run 12
 (RTL of 95a1b58, outline held at its freeze size) gives SIGNOFF PASS on
 `signoff/lfnst_slice.toml`: 29 checks, setup +0.54 ps at SS and hold
 +9.8 ps at FF. The seventh top run on run 12's views (flow of faa28ee) gives
@@ -42,11 +42,13 @@ sign-off gives SIGNOFF OPEN with 28 checks passed, among them equiv, rtl,
 gatesim, frozen, clocks, grid, ir, drc and lvs. The one open check is slack:
 setup -85.3 ps at SS on the carry chains (the first run's -68.9 ps stays the
 best figure) and hold -6.7 ps at FF on 11 scan-in paths behind stacked
-useful-skew stages. The top's ECO on the first slice ECO's views closed at
-+2.8 ps, and its sign-off failed on slew at five pins (327.1 ps against
-320 ps) and on levels. The slew repair now keeps the post-route margin. The
-top's ECO was run again on the second slice ECO's views, but that run was
-not signed off (runs/eco_second.rst). Run 12 keeps +0.5 ps of setup on carry
+useful-skew stages. The top's ECO, run again on the second slice ECO's
+views with the slew repair's margin, changes 0.47% beyond the swaps but
+misses setup by 0.8 ps and leaves five pins over the 320 ps slew limit
+(376.1 ps at most), where its estimate had met both (TOPSIGNOFFTEXT). Both
+levels' remaining misses come from the difference between the repair's
+estimate and the routed wires, which a post-route round after each ECO
+would address; it has not been written yet. Run 12 keeps +0.5 ps of setup on carry
 chains of `MAJx2` SLVT cells that the update bans. Three kinds of repair have
 not bought back the loss (runs/eco_trials.rst), so the slice's setup miss
 stands in `signoff/pending` with its figure.
@@ -54,26 +56,26 @@ stands in `signoff/pending` with its figure.
 ## Late kit update: before and after the ECO
 
 Base: slice run 12 and the seventh top run (SIGNOFF PASS on the base kit).
-ECO: `make eco-slice` (second run, ECO scripts of 503678a, runs/eco_second.rst)
-and `make eco-top` (first run, flow of 453fcef, on the first slice ECO's
-views, runs/eco_route.rst), timed with the updated Liberty and the scaled
-extraction rules.
+ECO: the second run of `make eco-slice` and `make eco-top` on them (ECO
+scripts of 503678a, runs/eco_second.rst), timed with the updated Liberty and
+the scaled extraction rules.
 
 | target | requirement | slice before | slice after ECO | top before | top after ECO |
 |---|---|---|---|---|---|
-| setup at SS | 0 ps or more | +0.54 ps | -85.3 ps (429 endpoints; first run -68.9 ps) | +5.1 ps | +2.8 ps |
-| hold at FF | 0 ps or more | +9.8 ps | -6.7 ps (11 endpoints) | +10.4 ps | +10.0 ps |
+| setup at SS | 0 ps or more | +0.54 ps | -85.3 ps (429 endpoints; first run -68.9 ps) | +5.1 ps | -0.8 ps (1 endpoint; first run +2.8 ps) |
+| hold at FF | 0 ps or more | +9.8 ps | -6.7 ps (11 endpoints) | +10.4 ps | +8.0 ps |
+| slew at SS | at most 320 ps | passes | passes | passes | 376.1 ps, 5 pins over |
 | banned instances | none | 8,034 | 0 | 1,922 | 0 |
-| changed beyond the banned swaps | under 5% | - | 3.55% (3,377 of 95,117) | - | 0.12% (80 of 68,229) |
+| changed beyond the banned swaps | under 5% | - | 3.55% (3,377 of 95,117) | - | 0.47% (321 of 68,229) |
 | SLVT share | at most 35% | 15.6% | 11.6% | 3.4% | 0.6% |
 | macros, pins, outline | unchanged | - | unchanged (frozen check passes, with the skew stages and their leaf buffers excepted) | - | unchanged (frozen check passes) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | SIGNOFF FAIL: slew on 5 pins (327.1 ps), levels |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | TOPSIGNOFFCELL |
 
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
 configurations of both levels from one `make signoff` on an empty build, or
 the best routed databases with the remaining misses in `signoff/pending`.
 Neither exists yet: `make signoff` has not been run from an empty build, and
-the top's ECO has not been signed off on the slice ECO of record.
+neither level's ECO is at its best, since the post-route round is missing.
 
 ## RTL freeze
 
@@ -119,7 +121,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice, second run: SIGNOFF OPEN on slack; top, first run: slew on five pins and levels; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: TOPSIGNOFFSHORT; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
