@@ -351,7 +351,7 @@ slew at SS, top                          376.1 ps on place13990/A (ECO), 5 pins 
 changed beyond the swaps                 slice 3.55%, top 0.47%
 banned instances left                    0 at both levels
 SLVT share                               slice 11.6%, top 0.6%
-sign-off                                 slice SIGNOFF OPEN (slack), top TOPSIGNOFF
+sign-off                                 slice SIGNOFF OPEN (slack), top not signed off (slew, setup; sign-off unfinished)
 =======================================  =============================================
 
 The clock-tree paths of the ECO views (``make handoff`` on the second run of

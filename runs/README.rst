@@ -386,3 +386,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - no congestion reported by the incremental global route
      - router ends with 0 violations; routing check and drc pass
      - 3.55% of instances beyond the swaps, no banned instance, 11.6% SLVT
+   * - `eco_second <eco_second.rst>`_, top ECO on the seventh run and the second slice ECO's views
+     - top
+     - ECO database, GDS and sign-off (sign-off unfinished: slew, setup)
+     - -0.8 (ECO and sign-off)
+     - -0.8
+     - +8.0 (FF, ECO)
+     - no congestion reported by the incremental global route
+     - router ends with 0 violations; drc and lvs pass in sign-off; routing check did not report
+     - 0.47% of instances beyond the swaps, no banned instance, 0.6% SLVT

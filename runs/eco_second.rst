@@ -212,3 +212,44 @@ incremental route and fill), as a stage of its own after the ECO.
 Sign-off of the top ECO and the checks after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``signoff run signoff/lfnst_top_eco.toml --record`` (``-j 10``) was started
+on the second top ECO with the pending rows of the first run. When this
+record was written, 58 minutes in, it had reported these checks. Passed:
+lock, size, design, structure, equiv, bench, crossings, placement, coverage,
+frozen, rtl, gatesim, mutants, parasitics, corners, grid, lvs, drc,
+constrained, clocks, exceptions, sdc and power. Two missed::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst place13990/A 0.3761 ns (at most 0.32), place10388/A 0.3521 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst place13990/A 0.3493 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst place13990/A 0.335 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000844 ns (at least 0), u_rate.draining[2]$_SDFFE_PN0P_/QN to u_rate.g_slice[2].u_return.u_second_gate.u_icg/ENA; 1 of 28721 endpoints miss
+
+ir, macros, routing, levels and the record had not reported. The run was
+ended with the session, so ``runs/signoff.csv`` still holds the first top
+ECO's figures under ``lfnst_top_eco``. The pending rows now give the second
+run's slew and setup figures. levels will fail while the slice's ECO is not
+signed off.
+
+The scan shift on the ECO netlists (``make scan-shift-eco``) passed on all
+13 slice chains and on all 73 chains of the top with the slices filled in.
+Every one of the 47,602 scan flops was on a chain that shifted, so the ECOs'
+hold buffers on the scan-in paths broke no chain.
+
+Flat timing on the ECO netlists and SPEFs with the kit update's Liberty
+(``make flat-timing-eco``) first failed on an empty kit update, as it must,
+and then failed on the misses above::
+
+    SS func: setup wns -85.3 ps, tns -18541.5 ps, 1673 failing, hold wns 13.3 ps, 0 failing, boundary setup 11.7 ps (top to u_slice1), boundary hold 13.3 ps (u_slice2 to top)
+    SS shift: setup wns 58.8 ps, tns 0.0 ps, 0 failing, hold wns 19.9 ps, 0 failing
+    TT func: setup wns 145.0 ps, tns 0.0 ps, 0 failing, hold wns 3.8 ps, 0 failing
+    TT shift: setup wns 182.9 ps, tns 0.0 ps, 0 failing, hold wns 11.7 ps, 0 failing
+    FF func: hold wns -6.7 ps, 44 failing, boundary hold 9.2 ps (u_slice3 to top)
+    FF shift: hold wns 2.3 ps, 0 failing, boundary hold 14.8 ps (u_slice3 to top)
+    FLAT TIMING FAIL: SS func setup -85.3 ps; FF func hold -6.7 ps
+
+The misses are the slice's own, in each of its four copies (44 hold
+endpoints, 11 in each). The boundary paths pass setup at SS and TT and hold
+at every corner and mode.
+

@@ -45,7 +45,7 @@ best figure) and hold -6.7 ps at FF on 11 scan-in paths behind stacked
 useful-skew stages. The top's ECO, run again on the second slice ECO's
 views with the slew repair's margin, changes 0.47% beyond the swaps but
 misses setup by 0.8 ps and leaves five pins over the 320 ps slew limit
-(376.1 ps at most), where its estimate had met both (TOPSIGNOFFTEXT). Both
+(376.1 ps at most), where its estimate had met both (its sign-off had passed 23 checks, drc and lvs among them, and missed only slew and setup when the session ended, with ir, routing and levels not yet reported). Both
 levels' remaining misses come from the difference between the repair's
 estimate and the routed wires, which a post-route round after each ECO
 would address; it has not been written yet. Run 12 keeps +0.5 ps of setup on carry
@@ -69,7 +69,7 @@ the scaled extraction rules.
 | changed beyond the banned swaps | under 5% | - | 3.55% (3,377 of 95,117) | - | 0.47% (321 of 68,229) |
 | SLVT share | at most 35% | 15.6% | 11.6% | 3.4% | 0.6% |
 | macros, pins, outline | unchanged | - | unchanged (frozen check passes, with the skew stages and their leaf buffers excepted) | - | unchanged (frozen check passes) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | TOPSIGNOFFCELL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | not signed off: slew on 5 pins (376.1 ps) and setup (-0.8 ps) fail in sign-off; ir, routing and levels did not report before the session ended |
 
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
 configurations of both levels from one `make signoff` on an empty build, or
@@ -121,7 +121,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share) | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: TOPSIGNOFFSHORT; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
