@@ -147,14 +147,15 @@ signoff-top: top-gds
 	  { echo "signoff/lfnst_top.bumps.toml does not match the grid of $(TOP): make top-bumps"; exit 1; }
 	signoff run signoff/lfnst_top.toml -D slice_views=$(SLICE_VIEWS) -D top_build=$(TOP) --out $(SIGNOFF_OUT)/lfnst_top
 
-# The ECO of each level on its signed-off database, against the same limits
-# with the updated kit's Liberty and extraction rules.
+# The ECO of each level on its signed-off database, after its post-route
+# round, against the same limits with the updated kit's Liberty and
+# extraction rules.
 signoff-eco-slice: eco-slice
-	signoff run signoff/lfnst_slice_eco.toml -D slice=$(SLICE) -D eco=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE) \
+	signoff run signoff/lfnst_slice_eco.toml -D slice=$(SLICE) -D eco=$(ECO_SLICE_POST) -D kit_update=$(KIT_UPDATE) \
 	  --out $(SIGNOFF_OUT)/lfnst_slice_eco
 
 signoff-eco-top: eco-top
-	signoff run signoff/lfnst_top_eco.toml -D top_build=$(TOP) -D eco=$(ECO_TOP) -D eco_views=$(ECO_VIEWS) \
+	signoff run signoff/lfnst_top_eco.toml -D top_build=$(TOP) -D eco=$(ECO_TOP_POST) -D eco_views=$(ECO_POST_VIEWS) \
 	  -D kit_update=$(KIT_UPDATE) --out $(SIGNOFF_OUT)/lfnst_top_eco
 
 clean: $(CLEAN_TARGETS)

@@ -115,25 +115,26 @@ HANDOFF_INPUTS += $(HANDOFF_SLICE_VIEWS)
 HANDOFF_BASE_FILES := $(base_lfnst_slice_FILES) $(base_lfnst_top_FILES)
 
 # ECO
-# The slice's views come from its ECO and feed the top's. Every session of an
+# The ECO of record is each level's post-route round. The slice's views come
+# from its round and feed the top's. Every session of an
 # ECO build reads the cells of the kit update.
-HANDOFF_ECO_VIEWS := $(addprefix $(ECO_VIEWS)/lfnst_slice,.lef _slow.lib _typ.lib _fast.lib)
+HANDOFF_ECO_VIEWS := $(addprefix $(ECO_POST_VIEWS)/lfnst_slice,.lef _slow.lib _typ.lib _fast.lib)
 
-$(eval $(call handoff_level,eco,lfnst_slice,$(ECO_SLICE),$(ECO_VIEWS),,flow/slice/settings.tcl,\
+$(eval $(call handoff_level,eco,lfnst_slice,$(ECO_SLICE_POST),$(ECO_POST_VIEWS),,flow/slice/settings.tcl,\
   KIT_UPDATE=$(KIT_UPDATE),$(HANDOFF_ECO_SETUP)))
-$(eval $(call handoff_level,eco,lfnst_top,$(ECO_TOP),$(HANDOFF_WORK)/eco/lfnst_top/views,$(HANDOFF_ECO_VIEWS),\
-  flow/top/settings.tcl,SLICE_VIEWS=$(ECO_VIEWS) KIT_UPDATE=$(KIT_UPDATE),$(HANDOFF_ECO_SETUP)))
-$(eval $(call handoff_top_views,eco,$(ECO_VIEWS),KIT_UPDATE=$(KIT_UPDATE),$(HANDOFF_ECO_SETUP)))
+$(eval $(call handoff_level,eco,lfnst_top,$(ECO_TOP_POST),$(HANDOFF_WORK)/eco/lfnst_top/views,$(HANDOFF_ECO_VIEWS),\
+  flow/top/settings.tcl,SLICE_VIEWS=$(ECO_POST_VIEWS) KIT_UPDATE=$(KIT_UPDATE),$(HANDOFF_ECO_SETUP)))
+$(eval $(call handoff_top_views,eco,$(ECO_POST_VIEWS),KIT_UPDATE=$(KIT_UPDATE),$(HANDOFF_ECO_SETUP)))
 HANDOFF_INPUTS += $(HANDOFF_ECO_VIEWS)
 
 # The change list goes out with the ECO check that passed on it.
-$(HANDOFF)/eco/lfnst_slice/eco_changes.csv: $(ECO_SLICE)/eco_changes.csv $(ECO_SLICE)/reports/eco_check.txt ; $(handoff_copy)
-$(HANDOFF)/eco/lfnst_top/eco_changes.csv: $(ECO_TOP)/eco_changes.csv $(ECO_TOP)/reports/eco_check.txt ; $(handoff_copy)
-$(HANDOFF)/eco/lfnst_slice/eco_check.txt: $(ECO_SLICE)/reports/eco_check.txt ; $(handoff_copy)
-$(HANDOFF)/eco/lfnst_top/eco_check.txt: $(ECO_TOP)/reports/eco_check.txt ; $(handoff_copy)
+$(HANDOFF)/eco/lfnst_slice/eco_changes.csv: $(ECO_SLICE_POST)/eco_changes.csv $(ECO_SLICE_POST)/reports/eco_check.txt ; $(handoff_copy)
+$(HANDOFF)/eco/lfnst_top/eco_changes.csv: $(ECO_TOP_POST)/eco_changes.csv $(ECO_TOP_POST)/reports/eco_check.txt ; $(handoff_copy)
+$(HANDOFF)/eco/lfnst_slice/eco_check.txt: $(ECO_SLICE_POST)/reports/eco_check.txt ; $(handoff_copy)
+$(HANDOFF)/eco/lfnst_top/eco_check.txt: $(ECO_TOP_POST)/reports/eco_check.txt ; $(handoff_copy)
 HANDOFF_ECO_FILES := $(eco_lfnst_slice_FILES) $(eco_lfnst_top_FILES) \
   $(addprefix $(HANDOFF)/eco/,$(foreach level,lfnst_slice lfnst_top,$(level)/eco_changes.csv $(level)/eco_check.txt))
-HANDOFF_INPUTS += $(foreach folder,$(ECO_SLICE) $(ECO_TOP),$(folder)/eco_changes.csv $(folder)/reports/eco_check.txt)
+HANDOFF_INPUTS += $(foreach folder,$(ECO_SLICE_POST) $(ECO_TOP_POST),$(folder)/eco_changes.csv $(folder)/reports/eco_check.txt)
 
 # MANIFEST
 # Size, md5 and path of every file that the target assembled, the builds it
@@ -142,7 +143,7 @@ define handoff_manifest
 	@{ echo "Macrame-LFNST hand-off, make $@"; \
 	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	  $(if $(filter base,$(2)),echo "base slice: $(SLICE) with views $(SLICE_VIEWS)"; echo "base top: $(TOP)";) \
-	  $(if $(filter eco,$(2)),echo "eco slice: $(ECO_SLICE)"; echo "eco top: $(ECO_TOP)"; echo "kit update: $(KIT_UPDATE)";) \
+	  $(if $(filter eco,$(2)),echo "eco slice: $(ECO_SLICE_POST)"; echo "eco top: $(ECO_TOP_POST)"; echo "kit update: $(KIT_UPDATE)";) \
 	  echo "corners: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; the memories have a typical view only"; \
 	  echo "parasitics: one extraction a level serves SS, TT and FF (the ECO's with the kit update's rules)"; \
 	  echo "constraints: func and shift, written by the timer from the final database and SPEF; times in ps"; \

@@ -5,7 +5,7 @@ design = "designs/lfnst_slice.json"
 # takes -D slice=FOLDER, -D eco=FOLDER or -D kit_update=FOLDER.
 [vars]
 slice = "build/flow-slice"
-eco = "build/eco-slice"
+eco = "build/eco-slice-post"
 kit_update = "build/kit_update"
 
 # The synthesized netlist is the base's with each banned cell on its twin

@@ -6,8 +6,8 @@ design = "design.json"
 # or -D kit_update=FOLDER.
 [vars]
 top_build = "build/flow-top"
-eco = "build/eco-top"
-eco_views = "build/eco-slice/views"
+eco = "build/eco-top-post"
+eco_views = "build/eco-slice-post/views"
 kit_update = "build/kit_update"
 
 # The synthesized netlist is the base's with each banned cell on its twin

@@ -168,31 +168,116 @@ $(ECO_TOP)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDAT
 $(ECO_TOP)/final.gds: $(call stamps,$(ECO_TOP)/final.def $(ECO_VIEWS)/lfnst_slice.gds)
 	$(call eco_gds,lfnst_top,$(ECO_TOP),$(ECO_TOP_LEFS),$(SLICE_CELL_GDS) $(ECO_VIEWS)/lfnst_slice.gds)
 
+# POST-ROUTE ROUND
+# Each level's ECO is followed by a post-route round on its routed and
+# extracted database (flow/eco/slice_post.tcl, flow/eco/top_post.tcl), in a
+# build folder of its own, whose database is the ECO of record: sign-off,
+# flat timing, scan shift and the hand-off read it. The top's ECO is repaired
+# on the slice ECO's views, and the top's round on the views of the slice's
+# round. The round's detailed route takes up the whole level, at the base
+# routes' thread count, so it should not run beside another route.
+ECO_SLICE_POST := $(BUILD)/eco-slice-post
+ECO_TOP_POST := $(BUILD)/eco-top-post
+ECO_POST_VIEWS := $(ECO_SLICE_POST)/views
+ECO_POST_ROUTE_THREADS := 8
+ECO_POST_COMMON := flow/eco/post.tcl $(ECO_COMMON)
+
+.PHONY: eco-slice-post eco-top-post
+eco-slice: eco-slice-post
+eco-top: eco-top-post
+eco-slice-post: $(ECO_SLICE_POST)/final.gds $(ECO_POST_VIEWS)/lfnst_slice.lef $(ECO_POST_VIEWS)/lfnst_slice.gds \
+  $(ECO_SLICE_POST)/reports/eco_check.txt $(ECO_SLICE_POST)/synth.v
+eco-top-post: $(ECO_TOP_POST)/final.gds $(ECO_TOP_POST)/reports/eco_check.txt $(ECO_TOP_POST)/synth.v
+
+# Runs a round: $(1) script, $(2) its folder, $(3) base folder, $(4) ECO folder.
+post_line = ROUTE_THREADS=$(ECO_POST_ROUTE_THREADS) POST_BASE=$(3)/final.odb POST_START=$(4)/final.odb \
+  POST_SPEF=$(4)/final.spef POST_CHANGES=$(4)/eco_changes.csv KIT_UPDATE=$(KIT_UPDATE) \
+  $(call openroad_stage_line,$(1),$(2),eco_post)
+
+$(ECO_SLICE_POST)/final.odb $(ECO_SLICE_POST)/final.def $(ECO_SLICE_POST)/final.v $(ECO_SLICE_POST)/final.spef \
+  $(ECO_SLICE_POST)/eco_changes.csv &: $(call stamps,flow/eco/slice_post.tcl $(ECO_POST_COMMON) flow/slice/settings.tcl \
+  flow/slice/clocking.tcl $(SLICE_TIMING) $(SLICE)/final.odb $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef \
+  $(ECO_SLICE)/eco_changes.csv)
+	@mkdir -p $(ECO_SLICE_POST)/logs $(ECO_SLICE_POST)/reports
+	$(call post_line,flow/eco/slice_post.tcl,$(ECO_SLICE_POST),$(SLICE),$(ECO_SLICE))
+	@grep -E '^(post_start|eco_slice_post):|DRT-0199' $(ECO_SLICE_POST)/logs/eco_post.log | tail -3
+
+# The round changes no cell of the synthesized netlist's.
+$(ECO_SLICE_POST)/synth.v: $(ECO_SLICE)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_SLICE_POST)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDATE)/banned_cells.txt $(SLICE)/final.def \
+  $(ECO_SLICE_POST)/final.def $(ECO_SLICE_POST)/eco_changes.csv)
+	$(call eco_check,$(SLICE),$(ECO_SLICE_POST))
+	@tail -1 $@
+
+$(ECO_SLICE_POST)/final.gds: $(call stamps,$(ECO_SLICE_POST)/final.def)
+	$(call eco_gds,lfnst_slice,$(ECO_SLICE_POST),$(SLICE_LEFS),$(SLICE_CELL_GDS))
+
+POST_VIEW_LINE = $(1) KIT_UPDATE=$(KIT_UPDATE) $(call openroad_stage_line,flow/eco/views.tcl,$(ECO_SLICE_POST),$(2))
+
+$(ECO_POST_VIEWS)/lfnst_slice.lef $(ECO_POST_VIEWS)/lfnst_slice_slow.lib $(ECO_POST_VIEWS)/lfnst_slice_typ.lib \
+  $(ECO_POST_VIEWS)/lfnst_slice_fast.lib &: $(call stamps,flow/eco/views.tcl scripts/cut_supply_pins.py flow/top/pdn.tcl \
+  $(ECO_COMMON) flow/slice/settings.tcl $(SLICE_TIMING) $(ECO_SLICE_POST)/final.odb $(ECO_SLICE_POST)/final.spef)
+	$(call POST_VIEW_LINE,,eco_views_slow)
+	$(call POST_VIEW_LINE,LIB_CORNER=TT,eco_views_typ)
+	$(call POST_VIEW_LINE,LIB_CORNER=FF,eco_views_fast)
+	$(call SLICE_CUT_LINE,$(ECO_POST_VIEWS)/lfnst_slice.lef,$(ECO_SLICE_POST)/logs/eco_views_cut.log)
+
+$(ECO_POST_VIEWS)/lfnst_slice.gds: $(ECO_SLICE_POST)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_POST_TOP_VIEWS := $(addprefix $(ECO_POST_VIEWS)/lfnst_slice,.lef _slow.lib _fast.lib)
+ECO_POST_TOP_LEFS := $(filter-out %/lfnst_slice.lef,$(TOP_LEFS)) $(ECO_POST_VIEWS)/lfnst_slice.lef
+
+$(ECO_TOP_POST)/final.odb $(ECO_TOP_POST)/final.def $(ECO_TOP_POST)/final.v $(ECO_TOP_POST)/final.spef \
+  $(ECO_TOP_POST)/eco_changes.csv &: $(call stamps,flow/eco/top_post.tcl $(ECO_POST_COMMON) flow/top/settings.tcl \
+  flow/top/stage.tcl $(TOP_TIMING) $(ECO_POST_TOP_VIEWS) $(TOP)/final.odb $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef \
+  $(ECO_TOP)/eco_changes.csv)
+	@mkdir -p $(ECO_TOP_POST)/logs $(ECO_TOP_POST)/reports
+	SLICE_VIEWS=$(ECO_POST_VIEWS) $(call post_line,flow/eco/top_post.tcl,$(ECO_TOP_POST),$(TOP),$(ECO_TOP))
+	@grep -E '^(post_start|eco_top_post):|DRT-0199' $(ECO_TOP_POST)/logs/eco_post.log | tail -3
+
+$(ECO_TOP_POST)/synth.v: $(ECO_TOP)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_POST)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDATE)/banned_cells.txt $(TOP)/final.def \
+  $(ECO_TOP_POST)/final.def $(ECO_TOP_POST)/eco_changes.csv)
+	$(call eco_check,$(TOP),$(ECO_TOP_POST))
+	@tail -1 $@
+
+$(ECO_TOP_POST)/final.gds: $(call stamps,$(ECO_TOP_POST)/final.def $(ECO_POST_VIEWS)/lfnst_slice.gds)
+	$(call eco_gds,lfnst_top,$(ECO_TOP_POST),$(ECO_POST_TOP_LEFS),$(SLICE_CELL_GDS) $(ECO_POST_VIEWS)/lfnst_slice.gds)
+
 # Pictures of each level's ECO changes, for the run records.
 .PHONY: eco-images
-eco-images: $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_changes.csv $(ECO_TOP)/final.odb $(ECO_TOP)/eco_changes.csv
-	openroad -python -exit flow/eco/change_image.py $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_changes.csv \
-	  $(ECO_SLICE)/reports/slice_eco_changes.png
-	openroad -python -exit flow/eco/change_image.py $(ECO_TOP)/final.odb $(ECO_TOP)/eco_changes.csv \
-	  $(ECO_TOP)/reports/top_eco_changes.png
+eco-images: $(ECO_SLICE_POST)/final.odb $(ECO_SLICE_POST)/eco_changes.csv $(ECO_TOP_POST)/final.odb $(ECO_TOP_POST)/eco_changes.csv
+	openroad -python -exit flow/eco/change_image.py $(ECO_SLICE_POST)/final.odb $(ECO_SLICE_POST)/eco_changes.csv \
+	  $(ECO_SLICE_POST)/reports/slice_eco_changes.png
+	openroad -python -exit flow/eco/change_image.py $(ECO_TOP_POST)/final.odb $(ECO_TOP_POST)/eco_changes.csv \
+	  $(ECO_TOP_POST)/reports/top_eco_changes.png
 
 # FLAT TIMING AND SCAN SHIFT AFTER THE ECO
-# As flat-timing and scan-shift, on both levels' ECO netlists: flat timing
+# As flat-timing and scan-shift, on both levels' ECO netlists after their
+# post-route rounds: flat timing
 # with the ECO's SPEFs and the kit update's Liberty, and the scan shift on the
 # final netlists, whose chains carry the ECO's hold buffers. The kit update's
 # Liberty is first given as an empty folder, where flat timing must fail.
 FLAT_ECO_BUILD := $(BUILD)/checks/flat_timing_eco
-FLAT_ECO_INPUTS := --slice-netlist $(ECO_SLICE)/final.v --slice-spef $(ECO_SLICE)/final.spef \
-  --top-netlist $(ECO_TOP)/final.v --top-spef $(ECO_TOP)/final.spef
+FLAT_ECO_INPUTS := --slice-netlist $(ECO_SLICE_POST)/final.v --slice-spef $(ECO_SLICE_POST)/final.spef \
+  --top-netlist $(ECO_TOP_POST)/final.v --top-spef $(ECO_TOP_POST)/final.spef
 
 .PHONY: flat-timing-eco scan-shift-eco
-flat-timing-eco: $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(KIT_UPDATE_FILES)
+flat-timing-eco: $(ECO_SLICE_POST)/final.v $(ECO_SLICE_POST)/final.spef $(ECO_TOP_POST)/final.v $(ECO_TOP_POST)/final.spef $(KIT_UPDATE_FILES)
 	@mkdir -p $(FLAT_ECO_BUILD)/empty_kit
 	{ python3 scripts/flat_timing.py $(FLAT_ECO_INPUTS) --kit-update $(FLAT_ECO_BUILD)/empty_kit \
 	  --out $(FLAT_ECO_BUILD)/no_kit || true; } | grep "FLAT TIMING FAIL"
 	python3 scripts/flat_timing.py $(FLAT_ECO_INPUTS) --kit-update $(KIT_UPDATE) --out $(FLAT_ECO_BUILD)/run
 
-scan-shift-eco: $(ECO_SLICE)/final.v $(ECO_TOP)/final.v
-	python3 scripts/scan_shift.py --slice $(ECO_SLICE)/final.v --build $(BUILD)/checks/scan_shift_eco/slice
-	python3 scripts/scan_shift.py --slice $(ECO_SLICE)/final.v --top $(ECO_TOP)/final.v \
+scan-shift-eco: $(ECO_SLICE_POST)/final.v $(ECO_TOP_POST)/final.v
+	python3 scripts/scan_shift.py --slice $(ECO_SLICE_POST)/final.v --build $(BUILD)/checks/scan_shift_eco/slice
+	python3 scripts/scan_shift.py --slice $(ECO_SLICE_POST)/final.v --top $(ECO_TOP_POST)/final.v \
 	  --build $(BUILD)/checks/scan_shift_eco/top
