@@ -30,6 +30,12 @@ FORCE:
 # One command line of an openroad stage, for an environment prefix.
 openroad_stage_line = BUILD_DIR=$(2) $(OPENROAD) $(1) > $(2)/logs/$(3).log 2>&1 || { tail -20 $(2)/logs/$(3).log; exit 1; }
 
+# A session that routes in detail takes 30 to 40 GB, so two of them cannot run
+# side by side. Each waits for the build's route lock, which lets make -j run
+# the levels and their ECOs beside each other.
+ROUTE_LOCK = flock $(BUILD)/route.lock
+openroad_route_line = BUILD_DIR=$(2) $(ROUTE_LOCK) $(OPENROAD) $(1) > $(2)/logs/$(3).log 2>&1 || { tail -20 $(2)/logs/$(3).log; exit 1; }
+
 # Runs an openroad stage: $(1) script, $(2) build folder, $(3) log name.
 define openroad_stage
 	@mkdir -p $(2)/logs $(2)/reports

@@ -63,12 +63,15 @@ eco-cost-top: $(KIT_UPDATE_FILES)
 # reads the base databases and writes a new build folder. Each level's base
 # wires are first extracted with the updated rules, in a session apart, and
 # the slice's views from its ECO feed the top's. The ECO's detailed route takes
-# about as much memory as the level's own route (the slice's reached 31.8 GB
-# at four threads in a trial on run 10), so it should not run beside another.
+# about as much memory as the level's own route (34.3 GB for the slice, 39.3 GB
+# for the top at four threads), so it waits for the route lock. The slice's
+# route runs at the base routes' eight threads, and the top's at four, whose
+# peak leaves no room for more.
 ECO_SLICE := $(BUILD)/eco-slice
 ECO_TOP := $(BUILD)/eco-top
 ECO_VIEWS := $(ECO_SLICE)/views
-ECO_ROUTE_THREADS := 4
+ECO_SLICE_ROUTE_THREADS := 8
+ECO_TOP_ROUTE_THREADS := 4
 ECO_COMMON := flow/eco/eco.tcl flow/common/query.tcl $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-top
@@ -93,8 +96,8 @@ $(ECO_TOP)/synth.v: $(call stamps,$(ECO_SYNTH_INPUTS) $(TOP)/1_synth.v)
 	$(call eco_synth,$(TOP)/1_synth.v,$@)
 
 # Runs an ECO session: $(1) script, $(2) build folder, $(3) base database, $(4) log name.
-eco_line = ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_START=$(3) ECO_SPEF=$(2)/start.spef KIT_UPDATE=$(KIT_UPDATE) \
-  $(call openroad_stage_line,$(1),$(2),$(4))
+eco_line = ECO_START=$(3) ECO_SPEF=$(2)/start.spef KIT_UPDATE=$(KIT_UPDATE) \
+  $(call openroad_route_line,$(1),$(2),$(4))
 
 # Checks an ECO's change list against the DEFs: $(1) base folder, $(2) ECO folder. It is a
 # target of its own, so that a failed check leaves the ECO's database in place.
@@ -120,7 +123,7 @@ $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/
   $(call stamps,flow/eco/slice_eco.tcl $(ECO_COMMON) flow/slice/settings.tcl flow/slice/clocking.tcl $(SLICE_TIMING) \
   $(SLICE)/final.odb $(ECO_SLICE)/start.spef)
 	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
-	$(call eco_line,flow/eco/slice_eco.tcl,$(ECO_SLICE),$(SLICE)/final.odb,eco)
+	ROUTE_THREADS=$(ECO_SLICE_ROUTE_THREADS) $(call eco_line,flow/eco/slice_eco.tcl,$(ECO_SLICE),$(SLICE)/final.odb,eco)
 	@grep -E '^eco_(start|slice):|DRT-0199' $(ECO_SLICE)/logs/eco.log | tail -3
 
 $(ECO_SLICE)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDATE)/banned_cells.txt $(SLICE)/final.def \
@@ -157,7 +160,7 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.sp
   $(call stamps,flow/eco/top_eco.tcl $(ECO_COMMON) flow/top/settings.tcl flow/top/stage.tcl $(TOP_TIMING) \
   $(ECO_TOP_VIEWS) $(TOP)/final.odb $(ECO_TOP)/start.spef)
 	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
-	SLICE_VIEWS=$(ECO_VIEWS) $(call eco_line,flow/eco/top_eco.tcl,$(ECO_TOP),$(TOP)/final.odb,eco)
+	ROUTE_THREADS=$(ECO_TOP_ROUTE_THREADS) SLICE_VIEWS=$(ECO_VIEWS) $(call eco_line,flow/eco/top_eco.tcl,$(ECO_TOP),$(TOP)/final.odb,eco)
 	@grep -E '^eco_(start|top):|DRT-0199' $(ECO_TOP)/logs/eco.log | tail -3
 
 $(ECO_TOP)/reports/eco_check.txt: $(call stamps,scripts/eco_check.py $(KIT_UPDATE)/banned_cells.txt $(TOP)/final.def \
@@ -192,7 +195,7 @@ eco-top-post: $(ECO_TOP_POST)/final.gds $(ECO_TOP_POST)/reports/eco_check.txt $(
 # Runs a round: $(1) script, $(2) its folder, $(3) base folder, $(4) ECO folder.
 post_line = ROUTE_THREADS=$(ECO_POST_ROUTE_THREADS) POST_BASE=$(3)/final.odb POST_START=$(4)/final.odb \
   POST_SPEF=$(4)/final.spef POST_CHANGES=$(4)/eco_changes.csv KIT_UPDATE=$(KIT_UPDATE) \
-  $(call openroad_stage_line,$(1),$(2),eco_post)
+  $(call openroad_route_line,$(1),$(2),eco_post)
 
 $(ECO_SLICE_POST)/final.odb $(ECO_SLICE_POST)/final.def $(ECO_SLICE_POST)/final.v $(ECO_SLICE_POST)/final.spef \
   $(ECO_SLICE_POST)/eco_changes.csv &: $(call stamps,flow/eco/slice_post.tcl $(ECO_POST_COMMON) flow/slice/settings.tcl \

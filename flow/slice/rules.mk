@@ -92,7 +92,7 @@ $(SLICE)/5_1_grt.odb: $(call stamps,flow/slice/global_route.tcl $(SLICE_CORNERS)
 # to route the changed nets (5_3_post_route).
 $(SLICE)/5_2_route.odb $(SLICE)/5_3_post_route.odb &: $(call stamps,flow/slice/detail_route.tcl flow/common/post_route.tcl $(SLICE_CORNERS) $(SLICE_CLOCKING) $(SLICE_TIMING) $(SLICE)/5_1_grt.odb)
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
-	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) $(call openroad_stage_line,flow/slice/detail_route.tcl,$(SLICE),5_2_route)
+	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) $(call openroad_route_line,flow/slice/detail_route.tcl,$(SLICE),5_2_route)
 	@grep -E 'DRT-0199|^5_2_route|^5_3_post_route' $(SLICE)/logs/5_2_route.log | tail -6
 
 $(SLICE)/6_1_fill.odb: $(call stamps,flow/slice/fill.tcl $(SLICE_SETUP) $(SLICE)/5_3_post_route.odb)

@@ -72,7 +72,7 @@ $(TOP)/5_1_grt.odb: $(call stamps,flow/top/global_route.tcl $(TOP_CORNERS) $(TOP
 $(TOP)/5_2_route.odb $(TOP)/5_3_post_route.odb &: $(call stamps,flow/top/detail_route.tcl flow/common/post_route.tcl $(TOP_CORNERS) $(TOP_TIMING) $(TOP)/5_1_grt.odb)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@echo "openroad flow/top/detail_route.tcl > $(TOP)/logs/5_2_route.log"
-	@ROUTE_THREADS=$(TOP_ROUTE_THREADS) BUILD_DIR=$(TOP) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+	@ROUTE_THREADS=$(TOP_ROUTE_THREADS) BUILD_DIR=$(TOP) $(ROUTE_LOCK) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 	  flow/top/detail_route.tcl > $(TOP)/logs/5_2_route.log 2>&1 || { tail -20 $(TOP)/logs/5_2_route.log; exit 1; }
 	@grep -E 'DRT-0199|DRT-0198|^5_3_post_route' $(TOP)/logs/5_2_route.log | tail -6
 
