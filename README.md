@@ -172,9 +172,13 @@ Other targets:
 | `make signoff` | every level from its sources to GDS, the ECO of each level on its routed database, `signoff run` on the base and ECO configuration of each level, and the project's own checks, flat timing and scan shift before and after the ECO (hours, outside CI) |
 | `make kit-update` | the late kit update derived from the installed kit: the banned cells, Liberty without them, M1 to M7 capacitance raised 10% in the layer RC and the extraction rules |
 | `make eco-cost`, `make eco-cost-top` | each routed level timed before and after the kit update, without repair |
-| `make eco-slice`, `make eco-top`, `make eco` | the ECO on each level's routed database, its GDS, the slice's ECO views, the ECO check and the synthesized netlist on the updated cells that the ECO's sign-off reads |
+| `make eco-slice`, `make eco-top`, `make eco` | the ECO on each level's routed database, then its post-route round (slew, setup and hold repaired again on the ECO's extracted wires, the changes rerouted) in `build/eco-slice-post` and `build/eco-top-post`, whose database is the ECO of record: its GDS, the slice's ECO views, the ECO check and the synthesized netlist on the updated cells that the ECO's sign-off reads |
 | `make eco-images` | a picture of each level's ECO changes by reason, from its change list |
 | `make handoff` | GDS, database, DEF, netlist, SPEF, SDC, LEF and Liberty of each level before and after the ECO, with the ECO's change list, under `build/handoff/` |
+
+Every session that routes in detail (both levels, both ECOs and their rounds)
+takes 30 to 40 GB and waits for a lock on `build/route.lock`, so `make -j`
+runs no two of them at once.
 
 `build/` holds every generated file and can be deleted at any time. A
 build elsewhere (`BUILD=...`) must be reached through a link under the
