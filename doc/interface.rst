@@ -66,20 +66,31 @@ be the same on every beat of a strip.
 
 Rules for the sender:
 
+- Every CU is an ISP CU as the plan defines it in section Split pick and
+  records, with each split sent as its ``n`` strips of the shapes given there.
+  Other CUs are not allowed.
 - Every CU sends both splits, each as its strips in index order. The strips of
   the two splits may be interleaved in any way.
 - At most four CUs are open at once. A CU is open from its first beat until
   both of its last strips (``coef_last_strip`` high) have been sent.
 - A CU tag may be used again only after the last ``rate_`` beat of its previous
-  use (``rate_last`` with that tag).
+  use (``rate_last`` with that tag). A core reset ends every CU, and every tag
+  may be used again after it.
 - ``coef_mode`` must be 0 to 66 and the size codes 0 to 5.
 
-``coef_ready`` is low while ``CTRL.enable`` is 0, while the core is in reset,
-and while the strip cannot be taken. A strip cannot be taken when its CU is new
-and no slice is free for a new CU, or when the strip slot of its slice and split
-still holds the previous strip of that split. ``coef_ready`` never depends on
-``coef_valid`` in the same cycle. Once the first beat of a strip is accepted,
-``coef_ready`` stays high for the rest of that strip unless a reset occurs.
+``coef_ready`` is low while the core is in reset, while the strip cannot be
+taken, and while ``CTRL.enable`` is 0 except for the rest of a strip whose
+first beat has been accepted. A strip cannot be taken when its CU is new and no
+slice is free for a new CU, or when the strip slot of its slice and split still
+holds the previous strip of that split. A new CU goes to the lowest-numbered
+slice that has taken both last strips of its previous CU. A slot is free again
+at the latest when the last ``recon_`` beat of its strip has been taken. The
+rate in the plan, section Rates and latency, assumes a sender that presents
+each strip only after the previous strip sent to the same slice and split has
+left ``recon_``, with the slice known from the allocation rule. ``coef_ready``
+never depends on ``coef_valid`` in the same cycle. Once the first beat of a
+strip is accepted, ``coef_ready`` stays high for the rest of that strip unless
+a reset occurs.
 
 Reconstruction output (``recon_``, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +112,9 @@ recon_last         out  1      last beat of the strip
 Each strip produces exactly as many beats as it was sent with, in beat order.
 Beats of strips from different slices can interleave beat by beat (round robin
 over the four slices). Two strips from one slice never interleave, and a slice
-outputs its strips in the order that it received them.
+outputs its strips in the order that it received them. Beats of a CU's last
+strips can still wait at ``recon_`` after its ``rate_last``, so they can meet
+the next use of its tag.
 
 Rate output (``rate_``, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,9 +190,10 @@ address        name         acc.  description
 =============  ===========  ====  =============================================
 0x0000         ID           RO    0x4C464E31; answered in the fabric domain
 0x0004         CTRL         RW    bit 0 ``enable``; other bits read 0
-0x0008         STATUS       RO    bit 0 ``busy`` (any strip or drain in flight),
-                                  bits [7:4] busy per slice, bit 8 ``ready``
-                                  (same as ``coef_ready``)
+0x0008         STATUS       RO    bit 0 ``busy`` (a CU has been taken and its
+                                  last ``rate_`` beat has not), bits [7:4]
+                                  busy per slice (bit 4+s for slice ``s``),
+                                  bit 8 ``ready`` (same as ``coef_ready``)
 0x000C         STRIPS       RO    strips completed since core reset, 32 bits,
                                   wrapping
 0x1000-0x17FC  DECLOG       RO    decision record of CU tag ``t``: low word at
@@ -189,8 +203,9 @@ address        name         acc.  description
                                   address, bits [3:2] the 32-bit lane
 =============  ===========  ====  =============================================
 
-CTRL resets to 0 on a core reset. While ``enable`` is 0 the engine accepts no
-beat on ``coef_``. Clearing ``enable`` does not stop strips already accepted.
+CTRL resets to 0 on a core reset. While ``enable`` is 0 the engine starts no
+strip on ``coef_``. Clearing ``enable`` does not stop strips already accepted,
+and a strip whose first beat has been accepted is taken to its end.
 
 Kernel window. Lane ``k`` holds bits ``[32k+31:32k]`` of the 128-bit word. A
 write to lanes 0 to 2 goes into an assembly register. A write to lane 3 writes
@@ -216,7 +231,7 @@ bits        field
 [50:49]     number of strips in the split, minus one
 [58:51]     LFNST index of each strip, strip ``k`` in ``[52+2k:51+2k]``
 [59]        1
-[63:60]     slice that took the CU (one-hot)
+[63:60]     slice that took the CU, one-hot (bit 60+s for slice ``s``)
 ==========  ==================================================================
 
 Resets
@@ -232,10 +247,12 @@ Core reset alone. Every strip and drain in flight is dropped. ``coef_ready``,
 that ``coef_`` accepts inside that three-edge window is dropped. The SRAMs keep
 their contents (kernels and decision log). CTRL.enable returns to 0. AHB
 accesses to core registers answer ERROR while the core is in reset, and one that
-is pending when the core reset starts is completed with ERROR. The fabric side
-reads the core's reset state through a synchronizer, so a core-domain access
-that starts within three ``clk_fabric`` edges of ``rst_core_n`` rising can also
-answer ERROR. The first core-domain access that starts later completes.
+is pending when the core reset starts is completed with ERROR. Such a write may
+already have taken effect. A kernel word then holds its old or its new value,
+the same in all four slices. The fabric side reads the core's reset state
+through a synchronizer, so a core-domain access that starts within three
+``clk_fabric`` edges of ``rst_core_n`` rising can also answer ERROR. The first
+core-domain access that starts later completes.
 
 Fabric reset alone. The engine keeps running and its outputs are unaffected. A
 pending AHB response is discarded, and a kernel-word or register write that has

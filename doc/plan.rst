@@ -46,7 +46,10 @@ The number of secondary outputs is ``N = 8`` for 4x4 and 8x8 strips and
 these two shapes, so the search and the inverse use only outputs 0 to 7 there.
 
 Output ``i`` of a secondary transform sits at position ``(i/4, i%4)`` of the
-strip, or ``(i%4, i/4)`` when transposed.
+strip, or ``(i%4, i/4)`` when transposed. These positions are this block's
+own. H.266 puts output ``i`` at position ``i`` of the 4x4 diagonal scan and
+does not transpose it, so a rate stage that codes H.266 positions reorders the
+levels.
 
 LFNST set by mode:
 
@@ -83,7 +86,9 @@ With ``per = qp / 6``, ``rem = qp % 6`` and the standard's scale pairs
   ``m = min(32767, (a*Q[rem] + (85 << (b-8))) >> b)``, level ``-m`` for
   negative ``v`` and ``m`` otherwise.
 - ``dequant(l)``: ``m = min(32767, ((((|l| * D[rem]) << per) + 32) >> 6))``,
-  negative for negative ``l``. The clip applies after the shift.
+  negative for negative ``l``. The clip applies after the shift. Negative
+  levels are rounded on their magnitude, which differs from H.266's arithmetic
+  shift where the product is exactly half a step.
 - ``rate(l)``: 1 for ``l = 0``, else ``2*bitlen(|l|) + 1`` with ``bitlen`` the
   position of the top set bit plus one (``bitlen(1) = 1``).
 - ``lambda``: ``max(1, (D[rem]^2 << (2*per)) >> 13)``, at most 415,872 (QP 63).
