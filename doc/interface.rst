@@ -242,17 +242,19 @@ synchronizer. ``rst_fabric_n`` is the bus's HRESETn and resets the fabric
 domain directly; the core sees it through its own synchronizer.
 
 Core reset alone. Every strip and drain in flight is dropped. ``coef_ready``,
-``recon_valid`` and ``rate_valid`` fall within three ``clk_core`` edges of
-``rst_core_n`` falling and stay low until three edges after it rises. A beat
-that ``coef_`` accepts inside that three-edge window is dropped. The SRAMs keep
-their contents (kernels and decision log). CTRL.enable returns to 0. AHB
-accesses to core registers answer ERROR while the core is in reset, and one that
-is pending when the core reset starts is completed with ERROR. Such a write may
-already have taken effect. A kernel word then holds its old or its new value,
-the same in all four slices. The fabric side reads the core's reset state
-through a synchronizer, so a core-domain access that starts within three
-``clk_fabric`` edges of ``rst_core_n`` rising can also answer ERROR. The first
-core-domain access that starts later completes.
+``recon_valid`` and ``rate_valid`` fall within four ``clk_core`` edges of
+``rst_core_n`` falling and stay low until three edges after it rises. They fall
+on the third edge when the synchronizer's first stage takes the fall on the
+first edge, and on the fourth when it misses it. A beat that ``coef_`` accepts
+inside that four-edge window is dropped. The SRAMs keep their contents
+(kernels and decision log). CTRL.enable returns to 0. AHB accesses to core
+registers answer ERROR while the core is in reset, and one that is pending when
+the core reset starts is completed with ERROR. Such a write may already have
+taken effect. A kernel word then holds its old or its new value, the same in
+all four slices. The fabric side reads the core's reset state through a
+synchronizer, so a core-domain access that starts within three ``clk_fabric``
+edges of ``rst_core_n`` rising can also answer ERROR. The first core-domain
+access that starts later completes.
 
 Fabric reset alone. The engine keeps running and its outputs are unaffected. A
 pending AHB response is discarded, and a kernel-word or register write that has

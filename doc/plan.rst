@@ -299,8 +299,8 @@ shift      both        10 ns     300 ps              8 ps
 
 The two functional clocks are asynchronous. Each reset must be held low for at
 least 16 cycles of the slower clock, 40 ns. That covers the two-stage
-synchronizers (three edges of the receiving clock) and one full return to idle
-of the four-phase handshake.
+synchronizers, behind which a register takes the reset within four edges of
+its clock, and one full return to idle of the four-phase handshake.
 
 Floorplan
 ---------
