@@ -103,7 +103,7 @@ First round
      - case set ``review`` (all-zero LF levels with Ey <= Ex), bench run
        ``review``
    * - L7
-     - ``coef_ready`` stays high for up to three edges after ``rst_core_n``
+     - ``coef_ready`` stays high for up to four edges after ``rst_core_n``
        falls.
      - minor
      - The interface note gives the window and says that beats taken in it

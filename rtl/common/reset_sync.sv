@@ -1,4 +1,4 @@
-// Reset synchronizer: assertion is taken on the next edge, release after two edges.
+// Reset synchronizer: assertion and release both pass two flops.
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -7,11 +7,12 @@ module reset_sync (
 
   logic meta;
 
-  // ASAP7 scan flops have no asynchronous reset, so assertion is sampled too.
-  // The output falls on the first edge after async_rst_n falls.
+  // ASAP7 scan flops have no asynchronous reset, so assertion is sampled as
+  // well. Only the first flop sees the asynchronous pin, so every flop behind
+  // the output sees a resolved assertion, two or three edges after the fall.
   always_ff @(posedge clk) begin
     meta <= async_rst_n;
-    sync_rst_n <= meta & async_rst_n;
+    sync_rst_n <= meta;
   end
 
 endmodule

@@ -229,10 +229,18 @@ module cost_unit
   assign best = (pass_win[1] || pass_win[0]) ? winner_running : context_best[active_split];
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && decide && tag[4].final_word)
+    if (checking && rst_n && decide && tag[4].final_word)
       assert (base_known && context_cost_done[active_split]);
-    if (rst_n && valid[2] && tag[2].final_word)
+    if (checking && rst_n && valid[2] && tag[2].final_word)
       assert (context_cost_done[active_split]);
   end
 

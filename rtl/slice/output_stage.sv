@@ -603,9 +603,17 @@ module output_stage
   end
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   // Replay beats come only for pulses sent, and always find a free hold.
   always_ff @(posedge clk) begin
-    if (rst_n && replay_valid) begin
+    if (checking && rst_n && replay_valid) begin
       assert (arrived != requested);
       assert (hold_state[hold_write] == HOLD_EMPTY);
     end
@@ -614,7 +622,7 @@ module output_stage
   // The lanes take the registered values of the issuing quarter. A full hold
   // takes no replay beat, so stay_data is that hold here.
   always_ff @(posedge clk) begin
-    if (rst_n && quarter_issue)
+    if (checking && rst_n && quarter_issue)
       assert (lanes_value == stay_data[64 * quarter +: 64]);
   end
 

@@ -358,8 +358,16 @@ module strip_loader
   end
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && load_end && load_has_lf)
+    if (checking && rst_n && load_end && load_has_lf)
       assert (!(job_queued && !job_end));
   end
 

@@ -230,14 +230,22 @@ module winner_store (
   end
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   // A level write never lands on a held word that the drain has not yet taken.
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid)
+    if (checking && rst_n && write_valid)
       assert (!held_valid[write_split] || {1'b0, write_address} >= held_words[write_split] ||
               (held_draining[write_split] && {1'b0, write_address} < beat_word));
-    if (rst_n && pick_valid)
+    if (checking && rst_n && pick_valid)
       assert (held_valid == 2'b11 && !drain_active);
-    if (rst_n && complete_valid)
+    if (checking && rst_n && complete_valid)
       assert (!held_valid[complete_split]);
   end
 

@@ -234,8 +234,16 @@ module coef_ingress
   assign load_header = header;
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checking && rst_n)
       assert (!first_unchecked || ((hit | free_found) & slot_free));
   end
 

@@ -218,26 +218,23 @@ module core_regs
   end
 
   // KERNEL PORT STAGES
-  // Slices 0 and 2 are far from the east strip and get a band stage.
+  // Slices 0 and 2 are far from the east strip and need the band stage.
+  // Slices 1 and 3 get the same stage, so that a write reaches all four
+  // memories in one cycle and a core reset drops it in all four or in none.
   for (genvar s = 0; s < SLICES; s++) begin : g_kernel
     logic               stage_valid;
     logic [KW_BITS-1:0] stage_word;
     logic [KW_BITS-1:0] port_word;
 
-    if (s % 2 == 0) begin : g_far
-      pipeline_stage #(.FLAGS(1), .WIDTH(KW_BITS)) u_band (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_flags  (kw_issue[s]),
-        .in_data   (kw_word),
-        .out_flags (stage_valid),
-        .out_data  (stage_word)
-      );
-    end else begin : g_near
-      assign stage_valid = kw_issue[s];
-      assign stage_word = kw_word;
-    end
+    pipeline_stage #(.FLAGS(1), .WIDTH(KW_BITS)) u_band (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_flags  (kw_issue[s]),
+      .in_data   (kw_word),
+      .out_flags (stage_valid),
+      .out_data  (stage_word)
+    );
 
     pipeline_stage #(.FLAGS(1), .WIDTH(KW_BITS)) u_port (
       .clk       (clk),

@@ -49,8 +49,16 @@ module cu_buffer (
   );
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checking && rst_n)
       assert ((read_valid & write_here) == 2'b00);
   end
 

@@ -144,10 +144,18 @@ module decision_ctrl
   end
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   // A slice reports a split of its next CU only after the pick of the
   // previous one, because its winner store holds one CU a split.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int s = 0; s < SLICES; s++)
         assert (!arrive_valid[s] || !report_valid[s][arrive_data[s][ARRIVAL-1]]);
     end

@@ -125,8 +125,16 @@ module slice_return #(
   assign head_data = first_data;
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checking && rst_n)
       assert (!(arrive_valid & first_valid & second_valid & ~pop));
   end
 

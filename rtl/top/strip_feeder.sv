@@ -243,8 +243,16 @@ module strip_feeder
   end
 
   // CHECKS
+  // Registers hold anything until the first reset reaches them, so the
+  // checks wait for it. The flag only feeds the checks.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int s = 0; s < SLICES; s++)
         assert (bus_flags[s] != 2'b11);
     end
