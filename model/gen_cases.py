@@ -881,10 +881,183 @@ def check_idle(cus, memory):
         raise RuntimeError("idle set misses pass length and index %s" % sorted(missing))
 
 
+# KERNEL WRITE MET BY A CORE RESET
+
+KERNEL_RESET_WORD = 256 + 240     # kernel 2, row 0 of set 3's 16-entry matrix
+KERNEL_RESET_MODE = 31
+KERNEL_RESET_QP = 30
+
+
+def changed_memory(memory):
+    """The kernel image with the swept word's entries rotated down by one, as the
+    bench writes it. An inverted word would only flip the sign of row 0, which the
+    inverse largely undoes."""
+    words = list(memory.words)
+    word = words[KERNEL_RESET_WORD]
+    words[KERNEL_RESET_WORD] = (word >> 8) | ((word & 0xFF) << 120)
+    return lm.KernelMemory(words)
+
+
+def kernel_reset_set(memory):
+    """One 16x16 CU whose first horizontal strip wins with kernel 2 of set 3, so
+    its recon and levels follow the swept word."""
+    rng = SplitMix64(0x4B524553)
+    changed = changed_memory(memory)
+    mode, qp = KERNEL_RESET_MODE, KERNEL_RESET_QP
+    for _ in range(50):
+        cu = Cu(0, 16, 16, mode, qp)
+        cu.fill(lambda split, k, w, h: kernel2_strip(rng, memory, w, h, mode, qp) if (split, k) == (0, 0)
+                else styled_strip(rng, memory, w, h, mode, qp, rng.choice(STYLES)))
+        old, new = (lm.run_cu(cu.splits, image) for image in (memory, changed))
+        changes = sum(1 for a, b in zip(old.strips[0][0].recon, new.strips[0][0].recon) if a != b)
+        if old.split == 0 and new.split == 0 and changes >= 8:
+            break
+    check_kernel_reset([cu], memory)
+    return [cu], sequential_order([cu])
+
+
+def check_kernel_reset(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    cu = cus[0]
+    old, new = (lm.run_cu(cu.splits, image) for image in (memory, changed_memory(memory)))
+    if lm.lfnst_set(cu.mode) != 3 or (cu.width, cu.height) != (16, 16):
+        raise RuntimeError("kernel reset set: the CU is not a 16x16 CU of set 3")
+    if old.strips[0][0].index != 2 or not old.strips[0][0].full_run:
+        raise RuntimeError("kernel reset set: the first strip does not win with kernel 2")
+    if old.strips[0][0].recon == new.strips[0][0].recon or old.rate == new.rate:
+        raise RuntimeError("kernel reset set: the swept word does not change the results")
+
+
+# LEVEL HAND-OVER SET
+
+def index_zero_strip(rng, memory, width, height, mode, qp):
+    """Searched, with quiet HF, but no kernel beats index 0."""
+    length = lm.lf_length(width, height)
+    for _ in range(2000):
+        vector = [round(rng.gaussian() * 2.0 * step(qp)) for _ in range(length)]
+        coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        if result.allowed and result.index == 0 and sum(1 for level in result.levels if level) >= 8:
+            return strip
+    raise RuntimeError("no index 0 strip for %dx%d mode %d qp %d" % (width, height, mode, qp))
+
+
+def first_kernel_level(memory, strip):
+    """Kernel 1's level at output 0 of a strip that searches."""
+    result = lm.search_strip(strip, memory)
+    return lm.quant(result.outputs[1][0], strip.qp)
+
+
+def handover_set(memory):
+    """CU A ends with a searched 8x32 strip of index 0 (W), after strips that abort
+    early to keep the run short. CU B follows on the same
+    slice with X, a 16x4 strip won by kernel 1 after a full kernel 2, and then Y, a
+    searched 4x16 strip whose kernel 1 level 0 differs from that of X."""
+    rng = SplitMix64(0x48414E44)
+    mode, qp = 22, 30
+    first = Cu(0, 32, 32, mode, qp)
+    first.fill(lambda split, k, w, h: index_zero_strip(rng, memory, w, h, mode, qp) if (split, k) == (1, 3)
+               else early_abort_strip(rng, memory, w, h, mode, qp))
+    for _ in range(200):
+        second = Cu(1, 16, 16, mode, qp)
+        second.fill(lambda split, k, w, h:
+                    kernel1_full_strip(rng, memory, w, h, mode, qp) if (split, k) == (0, 0)
+                    else styled_strip(rng, memory, w, h, mode, qp, "kernel2") if (split, k) == (1, 0)
+                    else styled_strip(rng, memory, w, h, mode, qp, "decaying" if split else "kernel1"))
+        result = lm.run_cu(second.splits, memory)
+        levels = result.strips[0][0].levels
+        if (result.split == 0 and result.strips[1][0].allowed and levels[0]
+                and first_kernel_level(memory, second.splits[1][0]) not in (0, levels[0])):
+            break
+    cus = [first, second]
+    check_handover(cus, memory)
+    order = sequential_order(cus[:1]) + [(1, 0, 0), (1, 1, 0)]
+    order += [(1, split, k) for k in range(1, 4) for split in (0, 1)]
+    return cus, order
+
+
+def check_handover(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    first, second = (lm.run_cu(cu.splits, memory) for cu in cus)
+    last = first.strips[1][3]
+    strip_x, strip_y = second.strips[0][0], second.strips[1][0]
+    if cus[0].splits[1][3].width != 8 or not last.allowed or last.index != 0:
+        raise RuntimeError("hand-over set: the last strip of CU A is not a searched 8x32 strip of index 0")
+    if strip_x.index != 1 or abort_outputs(strip_x, cus[1].splits[0][0]) != (None, None):
+        raise RuntimeError("hand-over set: X is not won by kernel 1 after a full kernel 2")
+    if not strip_y.allowed or lm.lf_length(4, 16) != 16:
+        raise RuntimeError("hand-over set: Y does not search")
+    if second.split != 0:
+        raise RuntimeError("hand-over set: CU B picks its vertical split")
+    if first_kernel_level(memory, cus[1].splits[1][0]) == strip_x.levels[0]:
+        raise RuntimeError("hand-over set: X and Y have the same kernel 1 level 0")
+
+
+# LOADED DRAIN SET
+
+def drain_latency_set(memory):
+    """Four 32x32 CUs sent together, one a slice, so that their drains share rate_.
+    CU A on slice 0 picks its vertical split. An 8x4 CU B follows A on slice 0, and
+    a 32x32 CU C follows B, vertical strip first."""
+    rng = SplitMix64(0x4C4F4144)
+    mode, qp = 28, 30
+    for _ in range(50):
+        first = Cu(0, 32, 32, mode, qp)
+        first.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, decaying_strip(rng, w, h, mode, qp, 4.0))
+                   if split == 0 else kernel2_strip(rng, memory, w, h, mode, qp))
+        if lm.run_cu(first.splits, memory).split == 1:
+            break
+    cus = [first]
+    for tag in (1, 2, 3):
+        cu = Cu(tag, 32, 32, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: kernel2_strip(rng, memory, w, h, mode, qp)))
+    small = Cu(4, 8, 4, mode, qp)
+    cus.append(small.fill(lambda split, k, w, h: styled_strip(rng, memory, w, h, mode, qp, "kernel1")))
+    last = Cu(5, 32, 32, mode, qp)
+    cus.append(last.fill(lambda split, k, w, h: kernel1_full_strip(rng, memory, w, h, mode, qp)))
+    check_drain_latency(cus, memory)
+
+    order = []
+    for k in range(4):
+        for split in (0, 1):
+            for position in range(4):
+                order.append((position, split, k))
+                if (position, split, k) == (0, 1, 3):
+                    order += [(4, s, j) for j in range(2) for s in (0, 1)]
+    order += [(5, split, k) for k in range(4) for split in (1, 0)]
+    return cus, order
+
+
+def check_drain_latency(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    if lm.run_cu(cus[0].splits, memory).split != 1:
+        raise RuntimeError("loaded drain set: CU A picks its horizontal split")
+    if any(r.index != 1 for r in lm.run_cu(cus[5].splits, memory).strips[0]):
+        raise RuntimeError("loaded drain set: CU C has a horizontal strip not won by kernel 1")
+
+
+# RESET EDGE SET
+
+def reset_edges_set(memory):
+    """A small CU whose levels can be held on rate_ and a 16x16 CU with four-beat strips."""
+    rng = SplitMix64(0x45444745)
+    mode, qp = 40, 30
+    small = Cu(0, 8, 4, mode, qp)
+    small.fill(lambda split, k, w, h: styled_strip(rng, memory, w, h, mode, qp, rng.choice(STYLES)))
+    large = Cu(1, 16, 16, mode, qp)
+    large.fill(lambda split, k, w, h: styled_strip(rng, memory, w, h, mode, qp, rng.choice(STYLES)))
+    return [small, large], sequential_order([small, large])
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
-        ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set))
+        ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set), ("kernel_reset", kernel_reset_set),
+        ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set))
+
+# Sets whose results are worked out on another kernel image than kernels.hex.
+CHANGED_SETS = (("kernel_reset_new", kernel_reset_set, changed_memory),)
 
 
 def generate(directory):
@@ -894,6 +1067,9 @@ def generate(directory):
     for name, builder in SETS:
         cus, order = builder(memory)
         summary[name] = write_set(directory, name, cus, order, memory)
+    for name, builder, change in CHANGED_SETS:
+        cus, order = builder(memory)
+        summary[name] = write_set(directory, name, cus, order, change(memory))
     return summary
 
 
@@ -920,7 +1096,7 @@ def main():
     if not arguments.check:
         os.makedirs(arguments.cases, exist_ok=True)
         for name, counts in generate(arguments.cases).items():
-            print("%-9s strips %4d  CUs %3d  coef beats %4d  rate beats %4d  "
+            print("%-16s strips %4d  CUs %3d  coef beats %4d  rate beats %4d  "
                   "index 0/1/2 %d/%d/%d  not allowed %d  full runs %d" % ((name,) + tuple(counts)))
         return 0
 
