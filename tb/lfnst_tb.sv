@@ -494,7 +494,7 @@ module lfnst_tb;
     active_launches--;
   endfunction
 
-  // Called on the third core edge of a core reset, after the last beat that may still
+  // Called on the fourth core edge of a core reset, after the last beat that may still
   // be taken. Every launch not finished by then is gone, and its tag is never reused.
   function automatic void drop_in_flight();
     for (int launch = 0; launch < launch_total; launch++) begin
@@ -528,10 +528,12 @@ module lfnst_tb;
     end
   end
 
+  // The ports fall on the third or fourth edge of a core reset, depending on whether the
+  // synchronizer's first stage takes the fall on the first edge, so only the fourth is held.
   function automatic bit core_outputs_must_be_low();
     if (!rst_core_n)
-      return edges_high == 0 && edges_low >= 3;
-    return edges_low >= 3 && edges_high <= 2;
+      return edges_high == 0 && edges_low >= 4;
+    return edges_low >= 4 && edges_high <= 2;
   endfunction
 
   function automatic bit core_reset_near();
@@ -571,7 +573,7 @@ module lfnst_tb;
       assert (!coef_ready && !recon_valid && !rate_valid)
         rule(2, 1'b1, "");
       else
-        rule(2, 1'b0, $sformatf("core reset: coef_ready %b recon_valid %b rate_valid %b not low three edges after the fall",
+        rule(2, 1'b0, $sformatf("core reset: coef_ready %b recon_valid %b rate_valid %b not low four edges after the fall",
                                 coef_ready, recon_valid, rate_valid));
 
     if (checks_on) begin
@@ -756,6 +758,7 @@ module lfnst_tb;
   int            queue_strip [$];
   int            queue_launch [$];
   bit            driver_flush = 1'b0;
+  bit            sender_through_reset = 1'b0;  // keep offering beats until the fourth edge of a core reset
   int            coef_gap_percent = 0;
 
   always @(posedge clk_core) begin
@@ -778,12 +781,13 @@ module lfnst_tb;
         end
       end
       if (!coef_valid || coef_fire) begin
-        if (driver_strip < 0 && queue_strip.size() > 0 && rst_core_n) begin
+        if (driver_strip < 0 && queue_strip.size() > 0 && (rst_core_n || sender_through_reset)) begin
           driver_strip = queue_strip.pop_front();
           driver_launch = queue_launch.pop_front();
           driver_beat = 0;
         end
-        if (driver_strip >= 0 && rst_core_n && !(coef_gap_percent > 0 && random_between(0, 99) < coef_gap_percent))
+        if (driver_strip >= 0 && (rst_core_n || sender_through_reset)
+            && !(coef_gap_percent > 0 && random_between(0, 99) < coef_gap_percent))
           offer_beat();
         else
           coef_valid <= 1'b0;
@@ -1651,12 +1655,15 @@ module lfnst_tb;
     core_fall_ns = $realtime;
     core_rise_ns = 1.0e18;
     core_drop_done = 1'b0;
-    driver_flush = 1'b1;
+    if (!sender_through_reset)
+      driver_flush = 1'b1;
     enable_on = 1'b0;
     enable_change_cycle = cycle;
     fork
       begin
-        repeat (3) @(posedge clk_core);
+        repeat (4) @(posedge clk_core);
+        if (sender_through_reset)
+          driver_flush = 1'b1;
         drop_in_flight();
         core_drop_done = 1'b1;
       end
@@ -2595,6 +2602,108 @@ module lfnst_tb;
     check_idle_registers("reset_both");
   endtask
 
+  // RESET EDGES
+  // rst_core_n falls between two core edges, at a different point of the period in each
+  // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
+  // In simulation the synchronizer takes the fall on the first edge, so the ports fall on
+  // the third.
+  localparam int EDGE_TRIES = 8;
+  localparam int EDGE_FALL = 3;
+  localparam real EDGE_MARGIN_NS = 0.05;       // ports are read this long either side of an edge
+
+  task automatic test_reset_edges();
+    string port_name [3] = '{"rate_valid", "recon_valid", "coef_ready"};
+    watchdog_ns = 100000.0;
+    for (int attempt = 0; attempt < EDGE_TRIES; attempt++) begin
+      real offset = (attempt + 0.5) * core_period_ns / EDGE_TRIES;
+      string what = $sformatf("core reset %0.3f ns after a core edge", offset);
+      int held_launch;
+      int stalled_launch;
+      int cut_launch;
+      int cut_strip = cu_strip_list[1][0];
+      int stalled_strip = cu_slot_strip[1][4 * (1 - int'(cu_record(0)[48]))];
+      logic [7:0] tag;
+      logic [2:0] at_fall;
+      logic [2:0] ports [1:4];
+      int taken = 0;
+      real fall_ns;
+      real edge_ns;
+
+      // a rate_ beat and a recon_ beat held, then a strip on another slice
+      set_enable(1'b1);
+      rate_ready_percent = 0;
+      send_cu(0, -1, 1'b1, held_launch);
+      last_progress_cycle = cycle;
+      while (!(launch_recon_left[held_launch] == 0 && rate_valid) && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+      recon_ready_percent = 0;
+      take_tag(-1, 1'b1, tag);
+      stalled_launch = new_launch(1, tag);
+      queue_launch_strip(stalled_strip, stalled_launch);
+      while (!recon_valid && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+      take_tag(-1, 1'b1, tag);
+      cut_launch = new_launch(1, tag);
+      queue_launch_strip(cut_strip, cut_launch);
+      while (!(coef_valid && coef_ready && driver_launch == cut_launch && driver_beat == 0)
+             && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+
+      // the fall after the edge that takes the first beat
+      @(posedge clk_core);
+      edge_ns = $realtime;
+      #(offset);
+      at_fall = {coef_ready, recon_valid, rate_valid};
+      if (at_fall != 3'b111)
+        fail($sformatf("%s: coef_ready %b recon_valid %b rate_valid %b were not all high before the fall", what,
+                       at_fall[2], at_fall[1], at_fall[0]));
+      sender_through_reset = 1'b1;
+      fall_ns = $realtime;
+      core_reset_down();
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        #(edge_ns + edge_count * core_period_ns - EDGE_MARGIN_NS - $realtime);
+        taken += int'(coef_valid && coef_ready);
+        #(2.0 * EDGE_MARGIN_NS);
+        ports[edge_count] = {coef_ready, recon_valid, rate_valid};
+      end
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        int fell = 0;
+        for (int edge_count = 4; edge_count >= 1; edge_count--)
+          if (!ports[edge_count][bit_index])
+            fell = edge_count;
+        if (fell == 0)
+          fail($sformatf("%s: %s still high four edges after the fall", what, port_name[bit_index]));
+        else if (fell != EDGE_FALL)
+          fail($sformatf("%s: %s fell on edge %0d after the fall, it must fall on edge %0d", what, port_name[bit_index],
+                         fell, EDGE_FALL));
+        for (int edge_count = fell + 1; fell > 0 && edge_count <= 4; edge_count++)
+          if (ports[edge_count][bit_index])
+            fail($sformatf("%s: %s high again on edge %0d", what, port_name[bit_index], edge_count));
+      end
+      wait (core_drop_done);
+      sender_through_reset = 1'b0;
+      #(fall_ns + RESET_NS - $realtime);
+      core_reset_up();
+      recon_ready_percent = 100;
+      rate_ready_percent = 100;
+      note($sformatf("%s: coef_ took %0d beats after the fall", what, taken));
+      if (taken < EDGE_FALL - 1)
+        fail($sformatf("%s: coef_ took only %0d beats on the edges before the ports fell", what, taken));
+
+      // nothing of the cut strip may come out, and the engine must start clean
+      first_accesses_after_reset(what, 1'b0);
+      read_expect(ADDR_STRIPS, 32'h0, {what, ": STRIPS after the core reset"});
+      read_expect(ADDR_STATUS, 32'h0, {what, ": STATUS after the core reset"});
+      set_enable(1'b1);
+      send_set(0, cu_total, 1'b1);
+      wait_idle({what, ": CUs after the reset"});
+      set_enable(1'b0);
+      check_all_records();
+    end
+    finish_traffic("reset edges");
+    check_idle_registers("reset edges");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -2645,11 +2754,12 @@ module lfnst_tb;
       "drain": start_run("drain", 1'b0);
       "idle": start_run("idle", 1'b0);
       "ahb": start_run("review", 1'b1);
+      "reset_edges": start_run("reset_edges", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle": begin
+      "reset_both", "fifth_cu", "drain", "idle", "reset_edges": begin
         ->test_start;
         @(test_done);
       end
@@ -2762,6 +2872,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "reset_both") begin
       test_reset_both();
+      ->test_done;
+    end
+  end
+
+  initial begin : reset_edges_run
+    @(test_start);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
       ->test_done;
     end
   end
