@@ -142,14 +142,14 @@ stage = "layout"
 reason = "the top's scan flops are swapped in and its chains stitched after synthesis, on the RTL's tied scan ports; the slice chains pass through"
 
 # BENCH
-# The design files hold twelve runs, so the held-drain, idle-latency and
-# reset-edge runs are listed here.
+# The design files hold twelve runs, so the held-drain, idle-latency,
+# reset-edge and kernel write runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drain", "+test=idle", "+test=reset_edges"]
+plusargs = ["+test=drain", "+test=idle", "+test=reset_edges", "+test=kernel_reset"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -467,6 +467,7 @@ module lfnst_tb;
     launch_record_checked[launch] = 1'b0;
     launch_first_seq[launch] = -1;
     launch_expected_slice[launch] = -1;
+    launch_version[launch] = -1;
     for (int k = 0; k < 8; k++) begin
       sent_next_beat[launch][k] = 0;
       sent_accept_first[launch][k] = -1;
@@ -669,6 +670,44 @@ module lfnst_tb;
       sent_recon_valid[launch][slot] = cycle;
   endfunction
 
+  // CHANGED KERNEL WORD
+  // With a second case set loaded, a launch may match either set, but one of them
+  // throughout. Beats on which the two sets agree leave the choice open.
+  localparam int CHANGED_MAX_BEATS = 256;
+  localparam int CHANGED_MAX_CUS = 16;
+  localparam int CHANGED_MAX_RATE = 256;
+  bit            changed_allowed = 1'b0;
+  logic [255:0]  changed_recon_word [CHANGED_MAX_BEATS];
+  logic [191:0]  changed_rate_word [CHANGED_MAX_RATE];
+  logic [95:0]   changed_cu_word [CHANGED_MAX_CUS];
+  int            launch_version [MAX_LAUNCHES];   // -1 open, 0 case set, 1 changed set
+
+  task automatic load_changed_set(input string name);
+    string base = {"tests/cases/", name};
+    logic [31:0] counts [4];
+    counts[0] = '0;
+    $readmemh({base, "_count.hex"}, counts);
+    if (counts[0] != strip_total || counts[1] != cu_total || counts[2] != beat_total || counts[3] != rate_total
+        || beat_total > CHANGED_MAX_BEATS || cu_total > CHANGED_MAX_CUS || rate_total > CHANGED_MAX_RATE) begin
+      fail($sformatf("case set %s does not match the layout of %s", name, set_name));
+      return;
+    end
+    $readmemh({base, "_recon.hex"}, changed_recon_word, 0, beat_total - 1);
+    $readmemh({base, "_rate.hex"}, changed_rate_word, 0, rate_total - 1);
+    $readmemh({base, "_cu.hex"}, changed_cu_word, 0, cu_total - 1);
+    changed_allowed = 1'b1;
+  endtask
+
+  function automatic bit version_holds(int launch, bit as_case, bit as_changed);
+    if (!changed_allowed || launch_version[launch] == 0)
+      return as_case;
+    if (launch_version[launch] == 1)
+      return as_changed;
+    if (as_case != as_changed)
+      launch_version[launch] = as_changed ? 1 : 0;
+    return as_case || as_changed;
+  endfunction
+
   function automatic void check_recon_beat();
     int launch = tag_launch[recon_cu];
     int slot = int'(recon_split) * 4 + int'(recon_strip);
@@ -695,7 +734,10 @@ module lfnst_tb;
       return;
     end
     expected = recon_word[strip_first_beat(s) + int'(recon_beat)];
-    if (recon_data != expected)
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_recon_word[strip_first_beat(s) + int'(recon_beat)];
+    if (!version_holds(launch, recon_data == recon_word[strip_first_beat(s) + int'(recon_beat)],
+                       changed_allowed && recon_data == changed_recon_word[strip_first_beat(s) + int'(recon_beat)]))
       fail($sformatf("recon_ CU %0d split %0d strip %0d beat %0d (%s strip %0d): data %h, expected %h",
                      recon_cu, recon_split, recon_strip, recon_beat, set_name, s, recon_data, expected));
     if (recon_last != (int'(recon_beat) == beats - 1))
@@ -741,7 +783,10 @@ module lfnst_tb;
       return;
     end
     expected = rate_word[cu_rate_first(c) + n];
-    if (rate_data != expected)
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_rate_word[cu_rate_first(c) + n];
+    if (!version_holds(launch, rate_data == rate_word[cu_rate_first(c) + n],
+                       changed_allowed && rate_data == changed_rate_word[cu_rate_first(c) + n]))
       fail($sformatf("rate_ CU %0d beat %0d (%s CU %0d): data %h, expected %h", rate_cu, n, set_name, c, rate_data, expected));
     if (rate_first != (n == 0) || rate_last != (n == cu_rate_beats(c) - 1))
       fail($sformatf("rate_ CU %0d beat %0d of %0d: rate_first %b rate_last %b", rate_cu, n, cu_rate_beats(c), rate_first, rate_last));
@@ -1289,6 +1334,8 @@ module lfnst_tb;
     if (launch < 0)
       return;
     expected = cu_record(launch_cu[launch]);
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_cu_word[launch_cu[launch]][91:28];
     read_record(launch_tag[launch], record, response);
     launch_record_checked[launch] = 1'b1;
     if (response != RESP_OKAY) begin
@@ -2602,6 +2649,142 @@ module lfnst_tb;
     check_idle_registers("reset_both");
   endtask
 
+  // CORE PHASE
+  real           core_edge_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  // Returns just after a rising edge of clk_fabric that came low_ns to high_ns after a
+  // rising edge of clk_core. The two clocks move 0.256 ns apart each fabric cycle, so a
+  // window wider than that is met within five fabric cycles.
+  task automatic fabric_edge_at_core_phase(input real low_ns, input real high_ns);
+    real phase;
+    for (int tries = 0; tries < 16; tries++) begin
+      fabric_edge();
+      phase = $realtime - DRIVE_DELAY_NS - core_edge_ns;
+      if (phase < 0.0)
+        phase += core_period_ns;
+      if (phase >= low_ns && phase < high_ns)
+        return;
+    end
+    fail($sformatf("no fabric edge %0.3f to %0.3f ns after a core edge", low_ns, high_ns));
+  endtask
+
+  // KERNEL WRITE MET BY A CORE RESET
+  // The swept word is row 0 of set 3's 16-entry kernel 2, which the first strip of the
+  // case set needs. Its new value rotates the entries down by one, as the generator does.
+  localparam int SWEPT_WORD = 256 + 240;
+  localparam real SWEEP_START_NS = 2.0;
+  localparam real SWEEP_STEP_NS = 0.75;
+
+  function automatic string version_name(int version);
+    return version == 1 ? "new" : version == 0 ? "old" : "unknown";
+  endfunction
+
+  task automatic test_kernel_reset();
+    logic [127:0] old_word = kernel_word[SWEPT_WORD];
+    logic [127:0] new_word = {old_word[7:0], old_word[127:8]};
+    logic [127:0] read_word;
+    logic [31:0] unused;
+    int response;
+    real address_ns;
+    real access_ns;
+    int tries = 0;
+    int new_tries = 0;
+    int error_tries = 0;
+    watchdog_ns = 150000.0;
+    load_changed_set("kernel_reset_new");
+
+    // length of an undisturbed lane 3 write
+    for (int lane = 0; lane < 3; lane++)
+      write_expect(kernel_address(SWEPT_WORD, lane), new_word[32 * lane +: 32], "kernel reset, first word");
+    fabric_edge();
+    address_ns = $realtime;
+    ahb_single(kernel_address(SWEPT_WORD, 3), 1'b1, new_word[127:96], 3'd2, 1'b1, unused, response);
+    access_ns = last_end_ns - address_ns;
+    if (response != RESP_OKAY)
+      fail($sformatf("kernel reset: lane 3 write without a reset answered %s", response_name(response)));
+    note($sformatf("a lane 3 kernel write takes %0.1f ns from its address phase", access_ns));
+
+    // The address phase starts in a fixed 0.3 ns part of the core period, so a step of
+    // 0.75 ns moves the reset by at most one core edge against the write's own edges.
+    for (real offset = SWEEP_START_NS; offset < access_ns; offset += SWEEP_STEP_NS) begin
+      string what = $sformatf("core reset %0.2f ns after the lane 3 address phase", offset);
+      int launches [4];
+      int read_version;
+      int versions [4];
+      bit agree = 1'b1;
+
+      write_kernel_words('{SWEPT_WORD}, {what, ", restore"});
+      for (int lane = 0; lane < 3; lane++)
+        write_expect(kernel_address(SWEPT_WORD, lane), new_word[32 * lane +: 32], what);
+      fabric_edge_at_core_phase(0.3, 0.6);
+      fork
+        begin
+          ahb_single(kernel_address(SWEPT_WORD, 3), 1'b1, new_word[127:96], 3'd2, 1'b1, unused, response);
+          check_core_access(last_start_ns, last_end_ns, response, what);
+          error_tries += int'(response == RESP_ERROR);
+        end
+        begin
+          #(offset);
+          pulse_core_reset(RESET_NS);
+        end
+      join
+      first_accesses_after_reset(what, 1'b0);
+
+      for (int lane = 0; lane < 4; lane++) begin
+        ahb_read(kernel_address(SWEPT_WORD, lane), read_word[32 * lane +: 32], response);
+        if (response != RESP_OKAY)
+          fail($sformatf("%s: kernel read answered %s", what, response_name(response)));
+      end
+      read_version = read_word == new_word ? 1 : read_word == old_word ? 0 : -1;
+      if (read_version < 0)
+        fail($sformatf("%s: kernel word reads %h, neither the old nor the new word", what, read_word));
+
+      // one CU on each slice
+      set_enable(1'b1);
+      for (int copy = 0; copy < 4; copy++) begin
+        logic [7:0] tag;
+        take_tag(-1, 1'b1, tag);
+        launches[copy] = new_launch(0, tag);
+      end
+      for (int k = 0; k < cu_strip_count[0]; k++)
+        for (int copy = 0; copy < 4; copy++)
+          queue_launch_strip(cu_strip_list[0][k], launches[copy]);
+      wait_idle(what);
+      set_enable(1'b0);
+
+      for (int copy = 0; copy < 4; copy++) begin
+        check_record(launches[copy]);
+        if (launch_slice[launches[copy]] >= 0)
+          versions[launch_slice[launches[copy]]] = launch_version[launches[copy]];
+      end
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < i; j++)
+          if (launch_slice[launches[i]] == launch_slice[launches[j]])
+            agree = 1'b0;
+      if (!agree) begin
+        fail($sformatf("%s: the four CUs did not take four slices", what));
+      end else if (versions[0] != versions[1] || versions[0] != versions[2] || versions[0] != versions[3]
+                   || versions[0] != read_version || versions[0] < 0) begin
+        fail($sformatf("%s (answered %s): slices 0 to 3 reconstruct with the %s, %s, %s and %s word, the window reads the %s word",
+                       what, response_name(response), version_name(versions[0]), version_name(versions[1]),
+                       version_name(versions[2]), version_name(versions[3]), version_name(read_version)));
+      end
+      tries++;
+      new_tries += int'(read_version == 1);
+    end
+
+    write_kernel_words('{SWEPT_WORD}, "kernel reset, restore");
+    read_back_kernels('{SWEPT_WORD}, "kernel reset, restored word");
+    note($sformatf("kernel reset: %0d reset starts, %0d writes answered ERROR, %0d left the new word", tries, error_tries,
+                   new_tries));
+    if (new_tries == 0 || new_tries == tries)
+      fail("kernel reset: the sweep did not reach both outcomes of the write");
+    check_idle_registers("kernel reset");
+  endtask
+
   // RESET EDGES
   // rst_core_n falls between two core edges, at a different point of the period in each
   // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
@@ -2754,12 +2937,13 @@ module lfnst_tb;
       "drain": start_run("drain", 1'b0);
       "idle": start_run("idle", 1'b0);
       "ahb": start_run("review", 1'b1);
+      "kernel_reset": start_run("kernel_reset", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle", "reset_edges": begin
+      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "reset_edges": begin
         ->test_start;
         @(test_done);
       end
@@ -2872,6 +3056,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "reset_both") begin
       test_reset_both();
+      ->test_done;
+    end
+  end
+
+  initial begin : kernel_reset_run
+    @(test_start);
+    if (test_name == "kernel_reset") begin
+      test_kernel_reset();
       ->test_done;
     end
   end
