@@ -143,13 +143,13 @@ reason = "the top's scan flops are swapped in and its chains stitched after synt
 
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency,
-# reset-edge and kernel write runs are listed here.
+# reset-edge, kernel write and level hand-over runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drain", "+test=idle", "+test=reset_edges", "+test=kernel_reset"]
+plusargs = ["+test=drain", "+test=idle", "+test=reset_edges", "+test=kernel_reset", "+test=level_handover"]
 
 # COVERAGE
 [[coverage.exclude]]

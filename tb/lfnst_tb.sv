@@ -2785,6 +2785,76 @@ module lfnst_tb;
     check_idle_registers("kernel reset");
   endtask
 
+  // LEVEL HAND-OVER
+  // CU A ends with W, whose output runs long. CU B's first horizontal strip X then waits
+  // for the output stage, and its first vertical strip Y is sent later and later, so
+  // that one try starts Y in the cycle in which X's record is handed over.
+  localparam int HANDOVER_BEFORE = 1;          // cycles before the earliest take of Y
+  localparam int HANDOVER_AFTER = 1;           // cycles after the first recon_ beat of X
+
+  task automatic send_handover(input int delay, output longint x_last, output longint y_first,
+                               output longint y_last, output longint x_recon);
+    int first_launch;
+    int second_launch;
+    logic [7:0] tag;
+    int strip_x = cu_strip_list[1][0];
+    int strip_y = cu_strip_list[1][1];
+    send_cu(0, -1, 1'b1, first_launch);
+    take_tag(-1, 1'b1, tag);
+    second_launch = new_launch(1, tag);
+    queue_launch_strip(strip_x, second_launch);
+
+    last_progress_cycle = cycle;
+    while (sent_accept_last[second_launch][strip_slot(strip_x)] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    x_last = sent_accept_last[second_launch][strip_slot(strip_x)];
+    while (delay >= 0 && cycle < x_last + delay)
+      @(negedge clk_core);
+    for (int k = 1; k < cu_strip_count[1]; k++)
+      queue_launch_strip(cu_strip_list[1][k], second_launch);
+    wait_idle("level hand-over");
+    y_first = sent_accept_first[second_launch][strip_slot(strip_y)] - x_last;
+    y_last = sent_accept_last[second_launch][strip_slot(strip_y)] - x_last;
+    x_recon = sent_recon_valid[second_launch][strip_slot(strip_x)] - x_last;
+  endtask
+
+  task automatic test_level_handover();
+    longint x_last;
+    longint y_first;
+    longint y_last;
+    longint x_recon;
+    longint earliest;
+    longint first_delay;
+    longint last_delay;
+    int early = 0;
+    int late = 0;
+    watchdog_ns = 150000.0;
+    set_enable(1'b1);
+
+    // Y offered at once waits for W's slot
+    send_handover(-1, x_last, y_first, y_last, x_recon);
+    earliest = y_first;
+    note($sformatf("level hand-over: Y taken %0d to %0d cycles after X, first recon_ beat of X after %0d", y_first,
+                   y_last, x_recon));
+    first_delay = earliest - HANDOVER_BEFORE;
+    last_delay = x_recon + HANDOVER_AFTER;
+
+    for (longint delay = first_delay; delay <= last_delay; delay++) begin
+      send_handover(int'(delay), x_last, y_first, y_last, x_recon);
+      if (y_last < x_recon)
+        early++;
+      else
+        late++;
+    end
+    note($sformatf("level hand-over: Y offered %0d to %0d cycles after X, taken before X's output in %0d tries and after it in %0d",
+                   first_delay, last_delay, early, late));
+    if (early == 0 || late == 0)
+      fail("level hand-over: the sweep of Y did not straddle the start of X's output");
+    set_enable(1'b0);
+    finish_traffic("level hand-over");
+    check_idle_registers("level hand-over");
+  endtask
+
   // RESET EDGES
   // rst_core_n falls between two core edges, at a different point of the period in each
   // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
@@ -2938,12 +3008,13 @@ module lfnst_tb;
       "idle": start_run("idle", 1'b0);
       "ahb": start_run("review", 1'b1);
       "kernel_reset": start_run("kernel_reset", 1'b0);
+      "level_handover": start_run("handover", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "reset_edges": begin
+      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "reset_edges": begin
         ->test_start;
         @(test_done);
       end
@@ -3064,6 +3135,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "kernel_reset") begin
       test_kernel_reset();
+      ->test_done;
+    end
+  end
+
+  initial begin : level_handover_run
+    @(test_start);
+    if (test_name == "level_handover") begin
+      test_level_handover();
       ->test_done;
     end
   end
