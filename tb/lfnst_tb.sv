@@ -1562,6 +1562,7 @@ module lfnst_tb;
   int            abort_margin = 1000000;
   int            latency_loaded_worst = -1;
   string         latency_worst_text = "";
+  string         latency_loaded_text = "";
 
   // The plan's worst case of 175 cycles is ingress 5, both kernels 96, decision drain
   // 12, inverse 48, inverse drain and output beat 8, and bus back 6. A strip of index 0
@@ -1628,8 +1629,11 @@ module lfnst_tb;
       latency = sent_recon_valid[launch][slot] - sent_accept_last[launch][slot];
       idle = busy_until[slice] < sent_accept_first[launch][slot];
       shape_seen[strip_word[s][14:12]][strip_word[s][17:15]] = 1'b1;
-      if (latency > latency_loaded_worst)
+      if (latency > latency_loaded_worst) begin
         latency_loaded_worst = int'(latency);
+        latency_loaded_text = $sformatf("%0dx%0d strip %0d of split %0d of CU %0d on slice %0d", strip_width(s),
+                                        strip_height(s), strip_index(s), strip_split(s), launch_tag[launch], slice);
+      end
       if (idle && lf_length(s) == 48 && strip_word[s][49:48] == 2'd0 && strip_abort(s, 0) >= 0
           && strip_abort(s, 1) >= 0) begin
         int bound = abort_latency_bound(s);
@@ -1688,7 +1692,8 @@ module lfnst_tb;
     if (latency_loaded_worst < 0)
       fail("latency: no strip with a known slice was measured");
     else if (latency_loaded_worst > LOADED_LATENCY_BOUND)
-      fail($sformatf("loaded latency %0d cycles is above the bound of %0d", latency_loaded_worst, LOADED_LATENCY_BOUND));
+      fail($sformatf("loaded latency %0d cycles is above the bound of %0d (%s)", latency_loaded_worst,
+                     LOADED_LATENCY_BOUND, latency_loaded_text));
     note($sformatf("loaded latency %0d core cycles, bound %0d", latency_loaded_worst, LOADED_LATENCY_BOUND));
   endtask
 
@@ -2855,6 +2860,62 @@ module lfnst_tb;
     check_idle_registers("level hand-over");
   endtask
 
+  // LOADED DRAIN
+  // Four 32x32 CUs take the four slices and drain together on rate_. On slice 0 an 8x4
+  // CU and a 32x32 CU follow, so that their strips meet the shared drains. Then the four
+  // are sent again, and the last CU follows once their strips have left recon_, so that
+  // its first strip finds slice 0 with nothing to do but drain.
+  task automatic test_drain_latency();
+    int slice_zero_tags [3] = '{0, 4, 5};
+    int copies [4];
+    int last_launch;
+    int last_strip = strip_slot(cu_strip_list[cu_total - 1][0]);
+    longint latency;
+    watchdog_ns = 60000.0;
+    set_enable(1'b1);
+    send_set(0, cu_total, 1'b0);
+    finish_traffic("loaded drain");
+    foreach (slice_zero_tags[i])
+      if (launch_slice[tag_last_launch[slice_zero_tags[i]]] != 0)
+        fail($sformatf("loaded drain: CU %0d took slice %0d, not slice 0", slice_zero_tags[i],
+                       launch_slice[tag_last_launch[slice_zero_tags[i]]]));
+
+    // a strip behind nothing but a drain
+    for (int copy = 0; copy < 4; copy++) begin
+      logic [7:0] tag;
+      take_tag(-1, 1'b1, tag);
+      copies[copy] = new_launch(copy, tag);
+    end
+    for (int k = 0; k < 8; k++)
+      for (int copy = 0; copy < 4; copy++)
+        queue_launch_strip(cu_strip_list[copy][k], copies[copy]);
+    last_progress_cycle = cycle;
+    while (launch_recon_left[copies[0]] + launch_recon_left[copies[1]] + launch_recon_left[copies[2]]
+           + launch_recon_left[copies[3]] > 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    send_cu(cu_total - 1, -1, 1'b0, last_launch);
+    while (sent_accept_last[last_launch][last_strip] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    if (launch_rate_next[copies[0]] >= cu_rate_beats(0))
+      fail("drain only: the first CU had finished its drain before the next strip came in");
+    finish_traffic("drain only");
+    if (launch_slice[last_launch] != 0 || launch_slice[copies[0]] != 0)
+      fail("drain only: the last CU did not follow the first one on slice 0");
+    latency = sent_recon_valid[last_launch][last_strip] - sent_accept_last[last_launch][last_strip];
+    note($sformatf("drain only: first strip of CU %0d, latency %0d cycles, bound %0d", launch_tag[last_launch], latency,
+                   LATENCY_BOUND));
+    if (sent_recon_valid[last_launch][last_strip] < 0 || latency > LATENCY_BOUND)
+      fail($sformatf("drain only: a strip on a slice that only drains took %0d cycles, above the bound of %0d", latency,
+                     LATENCY_BOUND));
+
+    measure_latency(1'b0);
+    note($sformatf("latency at idle slices, worst %0d cycles on a %s", latency_idle_worst, latency_worst_text));
+    if (latency_idle_worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles at an idle slice is above the bound of %0d", latency_idle_worst, LATENCY_BOUND));
+    check_loaded_latency();
+    check_idle_registers("loaded drain");
+  endtask
+
   // RESET EDGES
   // rst_core_n falls between two core edges, at a different point of the period in each
   // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
@@ -3009,12 +3070,13 @@ module lfnst_tb;
       "ahb": start_run("review", 1'b1);
       "kernel_reset": start_run("kernel_reset", 1'b0);
       "level_handover": start_run("handover", 1'b0);
+      "drain_latency": start_run("drain_latency", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "reset_edges": begin
+      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges": begin
         ->test_start;
         @(test_done);
       end
@@ -3143,6 +3205,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "level_handover") begin
       test_level_handover();
+      ->test_done;
+    end
+  end
+
+  initial begin : drain_latency_run
+    @(test_start);
+    if (test_name == "drain_latency") begin
+      test_drain_latency();
       ->test_done;
     end
   end
