@@ -11,7 +11,10 @@ Case files
 ----------
 
 Each case set ``NAME`` is a group of ``$readmemh`` files, one hexadecimal word a
-line, with no comments or addresses. All sets share one kernel file.
+line, with no comments or addresses. All sets share one kernel file, except that
+``kernel_reset_new`` holds the CU of ``kernel_reset`` with its results on a
+kernel image in which word 240 of ``u_kern2`` has its entries rotated down by
+one. The testbench reads only its recon, rate and CU files.
 
 ``kernels.hex``
   512 words of 128 bits. Words 0 to 255 are ``u_kern1``, words 256 to 511 are
@@ -93,38 +96,48 @@ that ``coef_`` takes. A new CU must go to the lowest-numbered slice that has
 taken both last strips of its previous CU, and the slice field of each
 decision record must name that slice.
 
-=====================  ==========================================================
-run                    what it shows
-=====================  ==========================================================
-workload               four slices saturated with no-abort strips;
-                       FIGURE strips_per_kcycle over a steady-state window,
-                       which must reach 27.5 (the plan's 27.78 less 1% for
-                       the edges of the window)
-latency                every strip shape at idle slices with the others busy;
-                       FIGURE latency_cycles (worst) and the loaded latency
-shapes                 every ISP CU shape, both splits, 1xN and 2xN strips
-review                 null-space, HF-heavy, tie, N = 8, clip and split-tie cases,
-                       and a CU whose winners have an output below -32768
-                       before the clip
-aborts                 strips whose kernels both abort within their first three
-                       outputs, each at an idle slice and held to the bound
-                       below; then four CUs at once whose split totals lie
-                       between 2^37 and 2^38, one on each slice, with
-                       recon_ready high 20% and rate_ready 30% of the time
-fifth_cu               four CUs opened by their first strips, then a fifth CU
-                       that must wait at ``coef_`` for 1,500 cycles
-stalls (seeds 1, 2)    random back-pressure and gaps, rate_ready low across a CU
-ahb                    register map, kernel load and readback, refusals, ERROR
-                       cases, BUSY and IDLE, decision-log snapshot rule
-reset_core             core reset alone in mid-traffic and in each cycle of a
-                       handshake, first access after the reset
-reset_fabric           the same for the fabric reset
-reset_both             both resets at 40 ns from a random start state
-drain (extra)          held ``rate_`` drain, see Mutants below
-idle (extra)           one strip at a time on an idle engine; every full search
-                       at pass length 48, 24 or 16 must take exactly the plan's
-                       idle latency, see Idle latency below
-=====================  ==========================================================
+======================  ==========================================================
+run                     what it shows
+======================  ==========================================================
+workload                four slices saturated with no-abort strips;
+                        FIGURE strips_per_kcycle over a steady-state window,
+                        which must reach 27.5 (the plan's 27.78 less 1% for
+                        the edges of the window)
+latency                 every strip shape at idle slices with the others busy;
+                        FIGURE latency_cycles (worst) and the loaded latency
+shapes                  every ISP CU shape, both splits, 1xN and 2xN strips
+review                  null-space, HF-heavy, tie, N = 8, clip and split-tie cases,
+                        and a CU whose winners have an output below -32768
+                        before the clip
+aborts                  strips whose kernels both abort within their first three
+                        outputs, each at an idle slice and held to the bound
+                        below; then four CUs at once whose split totals lie
+                        between 2^37 and 2^38, one on each slice, with
+                        recon_ready high 20% and rate_ready 30% of the time
+fifth_cu                four CUs opened by their first strips, then a fifth CU
+                        that must wait at ``coef_`` for 1,500 cycles
+stalls (seeds 1, 2)     random back-pressure and gaps, rate_ready low across a CU
+ahb                     register map, kernel load and readback, refusals, ERROR
+                        cases, BUSY and IDLE, decision-log snapshot rule
+reset_core              core reset alone in mid-traffic and in each cycle of a
+                        handshake, first access after the reset
+reset_fabric            the same for the fabric reset
+reset_both              both resets at 40 ns from a random start state
+drain (extra)           held ``rate_`` drain, see Mutants below
+idle (extra)            one strip at a time on an idle engine; every full search
+                        at pass length 48, 24 or 16 must take exactly the plan's
+                        idle latency, see Idle latency below
+kernel_reset (extra)    a lane-3 kernel write met by a core reset in every core
+                        cycle of its way to the slices, see Kernel write met by
+                        a core reset below
+level_handover (extra)  an index-1 strip waiting for the output stage while the
+                        next strip starts, see Level hand-over below
+drain_latency (extra)   strips behind four drains that share ``rate_``, see
+                        Loaded drain below
+reset_edges (extra)     the edge on which ``coef_ready``, ``recon_valid`` and
+                        ``rate_valid`` fall after ``rst_core_n``, see Reset edges
+                        below
+======================  ==========================================================
 
 Abort timing
 ~~~~~~~~~~~~
@@ -195,6 +208,100 @@ the column sequencer's fault of a first word issued a cycle late, applied by
 hand, moved every checked strip one cycle late (169 to 170 on slice 0 at
 ``P = 48``), so the run catches it. Note that the fixed path is thus taken
 from the design, not derived from the plan's steps.
+
+Kernel write met by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane-3 write that meets a core reset may take effect or not, but it must
+reach the kernel memories of all four slices or of none. The run
+``+test=kernel_reset`` writes lanes 0 to 2 of word 240 of ``u_kern2`` (row 0 of
+set 3's 16-entry kernel 2) with a new value, which rotates the entries down by
+one, and then starts the lane-3 write. The core reset starts 2.0 ns after the
+lane-3 address phase, and 0.75 ns later in each try, up to the 25 ns that an
+undisturbed write takes. Every address phase starts 0.3 to 0.6 ns after a core
+edge, so two tries in a row move the reset by at most one core edge against the
+write's own edges, and no core cycle of its way to the slices is skipped.
+
+After each reset the word is read back through the window, which reads slice 0.
+Four copies of a 16x16 CU of mode 31 and QP 30, whose first horizontal strip
+wins with kernel 2, then go one to each slice. Each copy must match
+``kernel_reset`` or ``kernel_reset_new`` in all of its ``recon_`` and ``rate_``
+beats and its record, and the four slices and the read-back must agree. The old
+word is written back before the next try. The run also fails unless some tries
+leave the old word and some the new.
+
+On 554f32c, 31 tries ran, 15 left the new word, and one failed::
+
+    ERROR at 27688.680 ns: core reset 13.25 ns after the lane 3 address phase (answered OKAY): slices 0 to 3 reconstruct with the old, new, old and new word, the window reads the old word
+
+Level hand-over
+~~~~~~~~~~~~~~~
+
+The run ``+test=level_handover`` sends a 32x32 CU A that ends with W, a
+searched 8x32 strip that keeps index 0, and then a 16x16 CU B, which takes the
+same slice. B's first horizontal strip X is won by kernel 1 after kernel 2 ran
+to its end, and it waits while W's 256 coefficients are put out. B's first
+vertical strip Y searches 16 entries, and its kernel-1 level 0 differs from
+that of X. B picks its horizontal split, so the levels of X reach ``rate_``.
+
+Y cannot be taken before W's slot is free. A first try offers Y at once, which
+gives its earliest take and the cycle of the first ``recon_`` beat of X. Each
+later try offers Y one cycle later, from one cycle before that earliest take to
+one cycle after that beat, so one of them starts Y in the cycle in which the
+record of X is handed to the output stage. Every beat is checked against the
+model. The run fails if no try took Y before the output of X started, or none
+after it.
+
+On 554f32c, Y was taken at the earliest 206 cycles after the last beat of X,
+whose first ``recon_`` beat came 221 cycles after it. The first try and the try
+at the earliest take failed, with level 0 of X put out as -3 instead of -1::
+
+    ERROR at 13563.858 ns: rate_ CU 1 beat 1 (handover CU 1): data 000000000000000000000000000000000001fffffffffffd, expected 000000000000000000000000000000000001ffffffffffff
+
+Loaded drain
+~~~~~~~~~~~~
+
+The run ``+test=drain_latency`` sends four 32x32 CUs that take one slice each
+and drain together, 87 ``rate_`` beats each, beat by beat. CU A on slice 0
+picks its vertical split. An 8x4 CU follows A on slice 0 as soon as that slice
+is free, and a 32x32 CU follows the 8x4 one, vertical strip first. Then the
+four 32x32 CUs are sent again, and the last CU once all their strips have left
+``recon_``, so that its first strip finds slice 0 with nothing left but the
+drain of A's copy. The run checks that this drain was still going when that
+strip came in.
+
+Every strip is held to the plan's bounds, 180 cycles at a slice with no strip
+left to put out and 324 cycles behind another strip, and the strip behind the
+drain alone to 180 by name. On 554f32c that strip took 169 cycles, and the
+horizontal strip 0 of the last 32x32 CU of the first part took 338::
+
+    ERROR at 18843.680 ns: loaded latency 338 cycles is above the bound of 324 (32x8 strip 0 of split 0 of CU 5 on slice 0)
+
+Reset edges
+~~~~~~~~~~~
+
+``rst_core_n`` reaches the core through a two-stage synchronizer, so in
+simulation the ports fall on the third ``clk_core`` edge after ``rst_core_n``
+falls between two edges. A synchronizer that misses the first edge moves this
+to the fourth. The bench's monitor therefore holds ``coef_ready``,
+``recon_valid`` and ``rate_valid`` low from the fourth edge of a core reset and
+drops every CU in flight on that edge, after the last beat that ``coef_`` may
+take.
+
+The run ``+test=reset_edges`` holds a ``rate_`` header and a ``recon_`` beat on
+their sinks and starts a four-beat strip on another slice. After the edge that
+takes its first beat, ``rst_core_n`` falls at one of eight points spread over
+the core period, and the sender keeps offering beats until the fourth edge.
+The three ports must still be high after the second edge and low from the
+third on. Nothing of the cut strip may come out. After the release, STRIPS and
+STATUS must read 0 and both CUs of the set must run clean under new tags. How
+long the ports stay low after the release cannot be seen here, since the core
+reset clears ``CTRL.enable`` and nothing is left in flight. The monitor still
+holds them low for two edges after it.
+
+On 554f32c all eight tries failed on all three ports, for example::
+
+    ERROR at 8707.331 ns: core reset 0.631 ns after a core edge: coef_ready fell on edge 2 after the fall, it must fall on edge 3
 
 Results
 -------
