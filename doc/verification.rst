@@ -263,8 +263,9 @@ Loaded drain
 
 The run ``+test=drain_latency`` sends four 32x32 CUs that take one slice each
 and drain together, 87 ``rate_`` beats each, beat by beat. CU A on slice 0
-picks its vertical split. An 8x4 CU follows A on slice 0 as soon as that slice
-is free, and a 32x32 CU follows the 8x4 one, vertical strip first. Then the
+picks its vertical split. An 8x4 CU follows the four and takes slice 0, and a
+32x32 CU follows it there, each strip as soon as its slot is free and the
+vertical one first. Then the
 four 32x32 CUs are sent again, and the last CU once all their strips have left
 ``recon_``, so that its first strip finds slice 0 with nothing left but the
 drain of A's copy. The run checks that this drain was still going when that
@@ -273,9 +274,9 @@ strip came in.
 Every strip is held to the plan's bounds, 180 cycles at a slice with no strip
 left to put out and 324 cycles behind another strip, and the strip behind the
 drain alone to 180 by name. On 554f32c that strip took 169 cycles, and the
-horizontal strip 0 of the last 32x32 CU of the first part took 338::
+horizontal strip 0 of the last 32x32 CU of the first part took 383::
 
-    ERROR at 18843.680 ns: loaded latency 338 cycles is above the bound of 324 (32x8 strip 0 of split 0 of CU 5 on slice 0)
+    ERROR at 18891.180 ns: loaded latency 383 cycles is above the bound of 324 (32x8 strip 0 of split 0 of CU 5 on slice 0)
 
 Reset edges
 ~~~~~~~~~~~

@@ -998,8 +998,8 @@ def check_handover(cus, memory):
 
 def drain_latency_set(memory):
     """Four 32x32 CUs sent together, one a slice, so that their drains share rate_.
-    CU A on slice 0 picks its vertical split. An 8x4 CU B follows A on slice 0, and
-    a 32x32 CU C follows B, vertical strip first."""
+    CU A on slice 0 picks its vertical split. An 8x4 CU B follows the four and takes
+    slice 0, and a 32x32 CU C follows B there, vertical strip first."""
     rng = SplitMix64(0x4C4F4144)
     mode, qp = 28, 30
     for _ in range(50):
@@ -1018,13 +1018,8 @@ def drain_latency_set(memory):
     cus.append(last.fill(lambda split, k, w, h: kernel1_full_strip(rng, memory, w, h, mode, qp)))
     check_drain_latency(cus, memory)
 
-    order = []
-    for k in range(4):
-        for split in (0, 1):
-            for position in range(4):
-                order.append((position, split, k))
-                if (position, split, k) == (0, 1, 3):
-                    order += [(4, s, j) for j in range(2) for s in (0, 1)]
+    order = grouped_order(cus[:4])
+    order += [(4, split, k) for k in range(2) for split in (0, 1)]
     order += [(5, split, k) for k in range(4) for split in (1, 0)]
     return cus, order
 
