@@ -467,6 +467,7 @@ module lfnst_tb;
     launch_record_checked[launch] = 1'b0;
     launch_first_seq[launch] = -1;
     launch_expected_slice[launch] = -1;
+    launch_version[launch] = -1;
     for (int k = 0; k < 8; k++) begin
       sent_next_beat[launch][k] = 0;
       sent_accept_first[launch][k] = -1;
@@ -494,7 +495,7 @@ module lfnst_tb;
     active_launches--;
   endfunction
 
-  // Called on the third core edge of a core reset, after the last beat that may still
+  // Called on the fourth core edge of a core reset, after the last beat that may still
   // be taken. Every launch not finished by then is gone, and its tag is never reused.
   function automatic void drop_in_flight();
     for (int launch = 0; launch < launch_total; launch++) begin
@@ -528,10 +529,12 @@ module lfnst_tb;
     end
   end
 
+  // The ports fall on the third or fourth edge of a core reset, depending on whether the
+  // synchronizer's first stage takes the fall on the first edge, so only the fourth is held.
   function automatic bit core_outputs_must_be_low();
     if (!rst_core_n)
-      return edges_high == 0 && edges_low >= 3;
-    return edges_low >= 3 && edges_high <= 2;
+      return edges_high == 0 && edges_low >= 4;
+    return edges_low >= 4 && edges_high <= 2;
   endfunction
 
   function automatic bit core_reset_near();
@@ -571,7 +574,7 @@ module lfnst_tb;
       assert (!coef_ready && !recon_valid && !rate_valid)
         rule(2, 1'b1, "");
       else
-        rule(2, 1'b0, $sformatf("core reset: coef_ready %b recon_valid %b rate_valid %b not low three edges after the fall",
+        rule(2, 1'b0, $sformatf("core reset: coef_ready %b recon_valid %b rate_valid %b not low four edges after the fall",
                                 coef_ready, recon_valid, rate_valid));
 
     if (checks_on) begin
@@ -667,6 +670,44 @@ module lfnst_tb;
       sent_recon_valid[launch][slot] = cycle;
   endfunction
 
+  // CHANGED KERNEL WORD
+  // With a second case set loaded, a launch may match either set, but one of them
+  // throughout. Beats on which the two sets agree leave the choice open.
+  localparam int CHANGED_MAX_BEATS = 256;
+  localparam int CHANGED_MAX_CUS = 16;
+  localparam int CHANGED_MAX_RATE = 256;
+  bit            changed_allowed = 1'b0;
+  logic [255:0]  changed_recon_word [CHANGED_MAX_BEATS];
+  logic [191:0]  changed_rate_word [CHANGED_MAX_RATE];
+  logic [95:0]   changed_cu_word [CHANGED_MAX_CUS];
+  int            launch_version [MAX_LAUNCHES];   // -1 open, 0 case set, 1 changed set
+
+  task automatic load_changed_set(input string name);
+    string base = {"tests/cases/", name};
+    logic [31:0] counts [4];
+    counts[0] = '0;
+    $readmemh({base, "_count.hex"}, counts);
+    if (counts[0] != strip_total || counts[1] != cu_total || counts[2] != beat_total || counts[3] != rate_total
+        || beat_total > CHANGED_MAX_BEATS || cu_total > CHANGED_MAX_CUS || rate_total > CHANGED_MAX_RATE) begin
+      fail($sformatf("case set %s does not match the layout of %s", name, set_name));
+      return;
+    end
+    $readmemh({base, "_recon.hex"}, changed_recon_word, 0, beat_total - 1);
+    $readmemh({base, "_rate.hex"}, changed_rate_word, 0, rate_total - 1);
+    $readmemh({base, "_cu.hex"}, changed_cu_word, 0, cu_total - 1);
+    changed_allowed = 1'b1;
+  endtask
+
+  function automatic bit version_holds(int launch, bit as_case, bit as_changed);
+    if (!changed_allowed || launch_version[launch] == 0)
+      return as_case;
+    if (launch_version[launch] == 1)
+      return as_changed;
+    if (as_case != as_changed)
+      launch_version[launch] = as_changed ? 1 : 0;
+    return as_case || as_changed;
+  endfunction
+
   function automatic void check_recon_beat();
     int launch = tag_launch[recon_cu];
     int slot = int'(recon_split) * 4 + int'(recon_strip);
@@ -693,7 +734,10 @@ module lfnst_tb;
       return;
     end
     expected = recon_word[strip_first_beat(s) + int'(recon_beat)];
-    if (recon_data != expected)
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_recon_word[strip_first_beat(s) + int'(recon_beat)];
+    if (!version_holds(launch, recon_data == recon_word[strip_first_beat(s) + int'(recon_beat)],
+                       changed_allowed && recon_data == changed_recon_word[strip_first_beat(s) + int'(recon_beat)]))
       fail($sformatf("recon_ CU %0d split %0d strip %0d beat %0d (%s strip %0d): data %h, expected %h",
                      recon_cu, recon_split, recon_strip, recon_beat, set_name, s, recon_data, expected));
     if (recon_last != (int'(recon_beat) == beats - 1))
@@ -739,7 +783,10 @@ module lfnst_tb;
       return;
     end
     expected = rate_word[cu_rate_first(c) + n];
-    if (rate_data != expected)
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_rate_word[cu_rate_first(c) + n];
+    if (!version_holds(launch, rate_data == rate_word[cu_rate_first(c) + n],
+                       changed_allowed && rate_data == changed_rate_word[cu_rate_first(c) + n]))
       fail($sformatf("rate_ CU %0d beat %0d (%s CU %0d): data %h, expected %h", rate_cu, n, set_name, c, rate_data, expected));
     if (rate_first != (n == 0) || rate_last != (n == cu_rate_beats(c) - 1))
       fail($sformatf("rate_ CU %0d beat %0d of %0d: rate_first %b rate_last %b", rate_cu, n, cu_rate_beats(c), rate_first, rate_last));
@@ -756,6 +803,7 @@ module lfnst_tb;
   int            queue_strip [$];
   int            queue_launch [$];
   bit            driver_flush = 1'b0;
+  bit            sender_through_reset = 1'b0;  // keep offering beats until the fourth edge of a core reset
   int            coef_gap_percent = 0;
 
   always @(posedge clk_core) begin
@@ -778,12 +826,13 @@ module lfnst_tb;
         end
       end
       if (!coef_valid || coef_fire) begin
-        if (driver_strip < 0 && queue_strip.size() > 0 && rst_core_n) begin
+        if (driver_strip < 0 && queue_strip.size() > 0 && (rst_core_n || sender_through_reset)) begin
           driver_strip = queue_strip.pop_front();
           driver_launch = queue_launch.pop_front();
           driver_beat = 0;
         end
-        if (driver_strip >= 0 && rst_core_n && !(coef_gap_percent > 0 && random_between(0, 99) < coef_gap_percent))
+        if (driver_strip >= 0 && (rst_core_n || sender_through_reset)
+            && !(coef_gap_percent > 0 && random_between(0, 99) < coef_gap_percent))
           offer_beat();
         else
           coef_valid <= 1'b0;
@@ -1285,6 +1334,8 @@ module lfnst_tb;
     if (launch < 0)
       return;
     expected = cu_record(launch_cu[launch]);
+    if (changed_allowed && launch_version[launch] == 1)
+      expected = changed_cu_word[launch_cu[launch]][91:28];
     read_record(launch_tag[launch], record, response);
     launch_record_checked[launch] = 1'b1;
     if (response != RESP_OKAY) begin
@@ -1511,6 +1562,7 @@ module lfnst_tb;
   int            abort_margin = 1000000;
   int            latency_loaded_worst = -1;
   string         latency_worst_text = "";
+  string         latency_loaded_text = "";
 
   // The plan's worst case of 175 cycles is ingress 5, both kernels 96, decision drain
   // 12, inverse 48, inverse drain and output beat 8, and bus back 6. A strip of index 0
@@ -1577,8 +1629,11 @@ module lfnst_tb;
       latency = sent_recon_valid[launch][slot] - sent_accept_last[launch][slot];
       idle = busy_until[slice] < sent_accept_first[launch][slot];
       shape_seen[strip_word[s][14:12]][strip_word[s][17:15]] = 1'b1;
-      if (latency > latency_loaded_worst)
+      if (latency > latency_loaded_worst) begin
         latency_loaded_worst = int'(latency);
+        latency_loaded_text = $sformatf("%0dx%0d strip %0d of split %0d of CU %0d on slice %0d", strip_width(s),
+                                        strip_height(s), strip_index(s), strip_split(s), launch_tag[launch], slice);
+      end
       if (idle && lf_length(s) == 48 && strip_word[s][49:48] == 2'd0 && strip_abort(s, 0) >= 0
           && strip_abort(s, 1) >= 0) begin
         int bound = abort_latency_bound(s);
@@ -1637,7 +1692,8 @@ module lfnst_tb;
     if (latency_loaded_worst < 0)
       fail("latency: no strip with a known slice was measured");
     else if (latency_loaded_worst > LOADED_LATENCY_BOUND)
-      fail($sformatf("loaded latency %0d cycles is above the bound of %0d", latency_loaded_worst, LOADED_LATENCY_BOUND));
+      fail($sformatf("loaded latency %0d cycles is above the bound of %0d (%s)", latency_loaded_worst,
+                     LOADED_LATENCY_BOUND, latency_loaded_text));
     note($sformatf("loaded latency %0d core cycles, bound %0d", latency_loaded_worst, LOADED_LATENCY_BOUND));
   endtask
 
@@ -1651,12 +1707,15 @@ module lfnst_tb;
     core_fall_ns = $realtime;
     core_rise_ns = 1.0e18;
     core_drop_done = 1'b0;
-    driver_flush = 1'b1;
+    if (!sender_through_reset)
+      driver_flush = 1'b1;
     enable_on = 1'b0;
     enable_change_cycle = cycle;
     fork
       begin
-        repeat (3) @(posedge clk_core);
+        repeat (4) @(posedge clk_core);
+        if (sender_through_reset)
+          driver_flush = 1'b1;
         drop_in_flight();
         core_drop_done = 1'b1;
       end
@@ -2595,6 +2654,370 @@ module lfnst_tb;
     check_idle_registers("reset_both");
   endtask
 
+  // CORE PHASE
+  real           core_edge_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  // Returns just after a rising edge of clk_fabric that came low_ns to high_ns after a
+  // rising edge of clk_core. The two clocks move 0.256 ns apart each fabric cycle, so a
+  // window wider than that is met within five fabric cycles.
+  task automatic fabric_edge_at_core_phase(input real low_ns, input real high_ns);
+    real phase;
+    for (int tries = 0; tries < 16; tries++) begin
+      fabric_edge();
+      phase = $realtime - DRIVE_DELAY_NS - core_edge_ns;
+      if (phase < 0.0)
+        phase += core_period_ns;
+      if (phase >= low_ns && phase < high_ns)
+        return;
+    end
+    fail($sformatf("no fabric edge %0.3f to %0.3f ns after a core edge", low_ns, high_ns));
+  endtask
+
+  // KERNEL WRITE MET BY A CORE RESET
+  // The swept word is row 0 of set 3's 16-entry kernel 2, which the first strip of the
+  // case set needs. Its new value rotates the entries down by one, as the generator does.
+  localparam int SWEPT_WORD = 256 + 240;
+  localparam real SWEEP_START_NS = 2.0;
+  localparam real SWEEP_STEP_NS = 0.75;
+
+  function automatic string version_name(int version);
+    return version == 1 ? "new" : version == 0 ? "old" : "unknown";
+  endfunction
+
+  task automatic test_kernel_reset();
+    logic [127:0] old_word = kernel_word[SWEPT_WORD];
+    logic [127:0] new_word = {old_word[7:0], old_word[127:8]};
+    logic [127:0] read_word;
+    logic [31:0] unused;
+    int response;
+    real address_ns;
+    real access_ns;
+    int tries = 0;
+    int new_tries = 0;
+    int error_tries = 0;
+    watchdog_ns = 150000.0;
+    load_changed_set("kernel_reset_new");
+
+    // length of an undisturbed lane 3 write
+    for (int lane = 0; lane < 3; lane++)
+      write_expect(kernel_address(SWEPT_WORD, lane), new_word[32 * lane +: 32], "kernel reset, first word");
+    fabric_edge();
+    address_ns = $realtime;
+    ahb_single(kernel_address(SWEPT_WORD, 3), 1'b1, new_word[127:96], 3'd2, 1'b1, unused, response);
+    access_ns = last_end_ns - address_ns;
+    if (response != RESP_OKAY)
+      fail($sformatf("kernel reset: lane 3 write without a reset answered %s", response_name(response)));
+    note($sformatf("a lane 3 kernel write takes %0.1f ns from its address phase", access_ns));
+
+    // The address phase starts in a fixed 0.3 ns part of the core period, so a step of
+    // 0.75 ns moves the reset by at most one core edge against the write's own edges.
+    for (real offset = SWEEP_START_NS; offset < access_ns; offset += SWEEP_STEP_NS) begin
+      string what = $sformatf("core reset %0.2f ns after the lane 3 address phase", offset);
+      int launches [4];
+      int read_version;
+      int versions [4];
+      bit agree = 1'b1;
+
+      write_kernel_words('{SWEPT_WORD}, {what, ", restore"});
+      for (int lane = 0; lane < 3; lane++)
+        write_expect(kernel_address(SWEPT_WORD, lane), new_word[32 * lane +: 32], what);
+      fabric_edge_at_core_phase(0.3, 0.6);
+      fork
+        begin
+          ahb_single(kernel_address(SWEPT_WORD, 3), 1'b1, new_word[127:96], 3'd2, 1'b1, unused, response);
+          check_core_access(last_start_ns, last_end_ns, response, what);
+          error_tries += int'(response == RESP_ERROR);
+        end
+        begin
+          #(offset);
+          pulse_core_reset(RESET_NS);
+        end
+      join
+      first_accesses_after_reset(what, 1'b0);
+
+      for (int lane = 0; lane < 4; lane++) begin
+        ahb_read(kernel_address(SWEPT_WORD, lane), read_word[32 * lane +: 32], response);
+        if (response != RESP_OKAY)
+          fail($sformatf("%s: kernel read answered %s", what, response_name(response)));
+      end
+      read_version = read_word == new_word ? 1 : read_word == old_word ? 0 : -1;
+      if (read_version < 0)
+        fail($sformatf("%s: kernel word reads %h, neither the old nor the new word", what, read_word));
+
+      // one CU on each slice
+      set_enable(1'b1);
+      for (int copy = 0; copy < 4; copy++) begin
+        logic [7:0] tag;
+        take_tag(-1, 1'b1, tag);
+        launches[copy] = new_launch(0, tag);
+      end
+      for (int k = 0; k < cu_strip_count[0]; k++)
+        for (int copy = 0; copy < 4; copy++)
+          queue_launch_strip(cu_strip_list[0][k], launches[copy]);
+      wait_idle(what);
+      set_enable(1'b0);
+
+      for (int copy = 0; copy < 4; copy++) begin
+        check_record(launches[copy]);
+        if (launch_slice[launches[copy]] >= 0)
+          versions[launch_slice[launches[copy]]] = launch_version[launches[copy]];
+      end
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < i; j++)
+          if (launch_slice[launches[i]] == launch_slice[launches[j]])
+            agree = 1'b0;
+      if (!agree) begin
+        fail($sformatf("%s: the four CUs did not take four slices", what));
+      end else if (versions[0] != versions[1] || versions[0] != versions[2] || versions[0] != versions[3]
+                   || versions[0] != read_version || versions[0] < 0) begin
+        fail($sformatf("%s (answered %s): slices 0 to 3 reconstruct with the %s, %s, %s and %s word, the window reads the %s word",
+                       what, response_name(response), version_name(versions[0]), version_name(versions[1]),
+                       version_name(versions[2]), version_name(versions[3]), version_name(read_version)));
+      end
+      tries++;
+      new_tries += int'(read_version == 1);
+    end
+
+    write_kernel_words('{SWEPT_WORD}, "kernel reset, restore");
+    read_back_kernels('{SWEPT_WORD}, "kernel reset, restored word");
+    note($sformatf("kernel reset: %0d reset starts, %0d writes answered ERROR, %0d left the new word", tries, error_tries,
+                   new_tries));
+    if (new_tries == 0 || new_tries == tries)
+      fail("kernel reset: the sweep did not reach both outcomes of the write");
+    check_idle_registers("kernel reset");
+  endtask
+
+  // LEVEL HAND-OVER
+  // CU A ends with W, whose output runs long. CU B's first horizontal strip X then waits
+  // for the output stage, and its first vertical strip Y is sent later and later, so
+  // that one try starts Y in the cycle in which X's record is handed over.
+  localparam int HANDOVER_BEFORE = 1;          // cycles before the earliest take of Y
+  localparam int HANDOVER_AFTER = 1;           // cycles after the first recon_ beat of X
+
+  task automatic send_handover(input int delay, output longint x_last, output longint y_first,
+                               output longint y_last, output longint x_recon);
+    int first_launch;
+    int second_launch;
+    logic [7:0] tag;
+    int strip_x = cu_strip_list[1][0];
+    int strip_y = cu_strip_list[1][1];
+    send_cu(0, -1, 1'b1, first_launch);
+    take_tag(-1, 1'b1, tag);
+    second_launch = new_launch(1, tag);
+    queue_launch_strip(strip_x, second_launch);
+
+    last_progress_cycle = cycle;
+    while (sent_accept_last[second_launch][strip_slot(strip_x)] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    x_last = sent_accept_last[second_launch][strip_slot(strip_x)];
+    while (delay >= 0 && cycle < x_last + delay)
+      @(negedge clk_core);
+    for (int k = 1; k < cu_strip_count[1]; k++)
+      queue_launch_strip(cu_strip_list[1][k], second_launch);
+    wait_idle("level hand-over");
+    y_first = sent_accept_first[second_launch][strip_slot(strip_y)] - x_last;
+    y_last = sent_accept_last[second_launch][strip_slot(strip_y)] - x_last;
+    x_recon = sent_recon_valid[second_launch][strip_slot(strip_x)] - x_last;
+  endtask
+
+  task automatic test_level_handover();
+    longint x_last;
+    longint y_first;
+    longint y_last;
+    longint x_recon;
+    longint earliest;
+    longint first_delay;
+    longint last_delay;
+    int early = 0;
+    int late = 0;
+    watchdog_ns = 150000.0;
+    set_enable(1'b1);
+
+    // Y offered at once waits for W's slot
+    send_handover(-1, x_last, y_first, y_last, x_recon);
+    earliest = y_first;
+    note($sformatf("level hand-over: Y taken %0d to %0d cycles after X, first recon_ beat of X after %0d", y_first,
+                   y_last, x_recon));
+    first_delay = earliest - HANDOVER_BEFORE;
+    last_delay = x_recon + HANDOVER_AFTER;
+
+    for (longint delay = first_delay; delay <= last_delay; delay++) begin
+      send_handover(int'(delay), x_last, y_first, y_last, x_recon);
+      if (y_last < x_recon)
+        early++;
+      else
+        late++;
+    end
+    note($sformatf("level hand-over: Y offered %0d to %0d cycles after X, taken before X's output in %0d tries and after it in %0d",
+                   first_delay, last_delay, early, late));
+    if (early == 0 || late == 0)
+      fail("level hand-over: the sweep of Y did not straddle the start of X's output");
+    set_enable(1'b0);
+    finish_traffic("level hand-over");
+    check_idle_registers("level hand-over");
+  endtask
+
+  // LOADED DRAIN
+  // Four 32x32 CUs take the four slices and drain together on rate_. On slice 0 an 8x4
+  // CU and a 32x32 CU follow, so that their strips meet the shared drains. Then the four
+  // are sent again, and the last CU follows once their strips have left recon_, so that
+  // its first strip finds slice 0 with nothing to do but drain.
+  task automatic test_drain_latency();
+    int slice_zero_tags [3] = '{0, 4, 5};
+    int copies [4];
+    int last_launch;
+    int last_strip = strip_slot(cu_strip_list[cu_total - 1][0]);
+    longint latency;
+    watchdog_ns = 60000.0;
+    set_enable(1'b1);
+    send_set(0, cu_total, 1'b0);
+    finish_traffic("loaded drain");
+    foreach (slice_zero_tags[i])
+      if (launch_slice[tag_last_launch[slice_zero_tags[i]]] != 0)
+        fail($sformatf("loaded drain: CU %0d took slice %0d, not slice 0", slice_zero_tags[i],
+                       launch_slice[tag_last_launch[slice_zero_tags[i]]]));
+
+    // a strip behind nothing but a drain
+    for (int copy = 0; copy < 4; copy++) begin
+      logic [7:0] tag;
+      take_tag(-1, 1'b1, tag);
+      copies[copy] = new_launch(copy, tag);
+    end
+    for (int k = 0; k < 8; k++)
+      for (int copy = 0; copy < 4; copy++)
+        queue_launch_strip(cu_strip_list[copy][k], copies[copy]);
+    last_progress_cycle = cycle;
+    while (launch_recon_left[copies[0]] + launch_recon_left[copies[1]] + launch_recon_left[copies[2]]
+           + launch_recon_left[copies[3]] > 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    send_cu(cu_total - 1, -1, 1'b0, last_launch);
+    while (sent_accept_last[last_launch][last_strip] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    if (launch_rate_next[copies[0]] >= cu_rate_beats(0))
+      fail("drain only: the first CU had finished its drain before the next strip came in");
+    finish_traffic("drain only");
+    if (launch_slice[last_launch] != 0 || launch_slice[copies[0]] != 0)
+      fail("drain only: the last CU did not follow the first one on slice 0");
+    latency = sent_recon_valid[last_launch][last_strip] - sent_accept_last[last_launch][last_strip];
+    note($sformatf("drain only: first strip of CU %0d, latency %0d cycles, bound %0d", launch_tag[last_launch], latency,
+                   LATENCY_BOUND));
+    if (sent_recon_valid[last_launch][last_strip] < 0 || latency > LATENCY_BOUND)
+      fail($sformatf("drain only: a strip on a slice that only drains took %0d cycles, above the bound of %0d", latency,
+                     LATENCY_BOUND));
+
+    measure_latency(1'b0);
+    note($sformatf("latency at idle slices, worst %0d cycles on a %s", latency_idle_worst, latency_worst_text));
+    if (latency_idle_worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles at an idle slice is above the bound of %0d", latency_idle_worst, LATENCY_BOUND));
+    check_loaded_latency();
+    check_idle_registers("loaded drain");
+  endtask
+
+  // RESET EDGES
+  // rst_core_n falls between two core edges, at a different point of the period in each
+  // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
+  // In simulation the synchronizer takes the fall on the first edge, so the ports fall on
+  // the third.
+  localparam int EDGE_TRIES = 8;
+  localparam int EDGE_FALL = 3;
+  localparam real EDGE_MARGIN_NS = 0.05;       // ports are read this long either side of an edge
+
+  task automatic test_reset_edges();
+    string port_name [3] = '{"rate_valid", "recon_valid", "coef_ready"};
+    watchdog_ns = 100000.0;
+    for (int attempt = 0; attempt < EDGE_TRIES; attempt++) begin
+      real offset = (attempt + 0.5) * core_period_ns / EDGE_TRIES;
+      string what = $sformatf("core reset %0.3f ns after a core edge", offset);
+      int held_launch;
+      int stalled_launch;
+      int cut_launch;
+      int cut_strip = cu_strip_list[1][0];
+      int stalled_strip = cu_slot_strip[1][4 * (1 - int'(cu_record(0)[48]))];
+      logic [7:0] tag;
+      logic [2:0] at_fall;
+      logic [2:0] ports [1:4];
+      int taken = 0;
+      real fall_ns;
+      real edge_ns;
+
+      // a rate_ beat and a recon_ beat held, then a strip on another slice
+      set_enable(1'b1);
+      rate_ready_percent = 0;
+      send_cu(0, -1, 1'b1, held_launch);
+      last_progress_cycle = cycle;
+      while (!(launch_recon_left[held_launch] == 0 && rate_valid) && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+      recon_ready_percent = 0;
+      take_tag(-1, 1'b1, tag);
+      stalled_launch = new_launch(1, tag);
+      queue_launch_strip(stalled_strip, stalled_launch);
+      while (!recon_valid && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+      take_tag(-1, 1'b1, tag);
+      cut_launch = new_launch(1, tag);
+      queue_launch_strip(cut_strip, cut_launch);
+      while (!(coef_valid && coef_ready && driver_launch == cut_launch && driver_beat == 0)
+             && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+
+      // the fall after the edge that takes the first beat
+      @(posedge clk_core);
+      edge_ns = $realtime;
+      #(offset);
+      at_fall = {coef_ready, recon_valid, rate_valid};
+      if (at_fall != 3'b111)
+        fail($sformatf("%s: coef_ready %b recon_valid %b rate_valid %b were not all high before the fall", what,
+                       at_fall[2], at_fall[1], at_fall[0]));
+      sender_through_reset = 1'b1;
+      fall_ns = $realtime;
+      core_reset_down();
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        #(edge_ns + edge_count * core_period_ns - EDGE_MARGIN_NS - $realtime);
+        taken += int'(coef_valid && coef_ready);
+        #(2.0 * EDGE_MARGIN_NS);
+        ports[edge_count] = {coef_ready, recon_valid, rate_valid};
+      end
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        int fell = 0;
+        for (int edge_count = 4; edge_count >= 1; edge_count--)
+          if (!ports[edge_count][bit_index])
+            fell = edge_count;
+        if (fell == 0)
+          fail($sformatf("%s: %s still high four edges after the fall", what, port_name[bit_index]));
+        else if (fell != EDGE_FALL)
+          fail($sformatf("%s: %s fell on edge %0d after the fall, it must fall on edge %0d", what, port_name[bit_index],
+                         fell, EDGE_FALL));
+        for (int edge_count = fell + 1; fell > 0 && edge_count <= 4; edge_count++)
+          if (ports[edge_count][bit_index])
+            fail($sformatf("%s: %s high again on edge %0d", what, port_name[bit_index], edge_count));
+      end
+      wait (core_drop_done);
+      sender_through_reset = 1'b0;
+      #(fall_ns + RESET_NS - $realtime);
+      core_reset_up();
+      recon_ready_percent = 100;
+      rate_ready_percent = 100;
+      note($sformatf("%s: coef_ took %0d beats after the fall", what, taken));
+      if (taken < EDGE_FALL - 1)
+        fail($sformatf("%s: coef_ took only %0d beats on the edges before the ports fell", what, taken));
+
+      // nothing of the cut strip may come out, and the engine must start clean
+      first_accesses_after_reset(what, 1'b0);
+      read_expect(ADDR_STRIPS, 32'h0, {what, ": STRIPS after the core reset"});
+      read_expect(ADDR_STATUS, 32'h0, {what, ": STATUS after the core reset"});
+      set_enable(1'b1);
+      send_set(0, cu_total, 1'b1);
+      wait_idle({what, ": CUs after the reset"});
+      set_enable(1'b0);
+      check_all_records();
+    end
+    finish_traffic("reset edges");
+    check_idle_registers("reset edges");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -2645,11 +3068,15 @@ module lfnst_tb;
       "drain": start_run("drain", 1'b0);
       "idle": start_run("idle", 1'b0);
       "ahb": start_run("review", 1'b1);
+      "kernel_reset": start_run("kernel_reset", 1'b0);
+      "level_handover": start_run("handover", 1'b0);
+      "drain_latency": start_run("drain_latency", 1'b0);
+      "reset_edges": start_run("reset_edges", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle": begin
+      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges": begin
         ->test_start;
         @(test_done);
       end
@@ -2762,6 +3189,38 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "reset_both") begin
       test_reset_both();
+      ->test_done;
+    end
+  end
+
+  initial begin : kernel_reset_run
+    @(test_start);
+    if (test_name == "kernel_reset") begin
+      test_kernel_reset();
+      ->test_done;
+    end
+  end
+
+  initial begin : level_handover_run
+    @(test_start);
+    if (test_name == "level_handover") begin
+      test_level_handover();
+      ->test_done;
+    end
+  end
+
+  initial begin : drain_latency_run
+    @(test_start);
+    if (test_name == "drain_latency") begin
+      test_drain_latency();
+      ->test_done;
+    end
+  end
+
+  initial begin : reset_edges_run
+    @(test_start);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
       ->test_done;
     end
   end
