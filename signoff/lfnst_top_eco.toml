@@ -194,13 +194,15 @@ stage = "layout"
 reason = "the top's scan flops are swapped in and its chains stitched after synthesis, on the RTL's tied scan ports; the slice chains pass through"
 
 # BENCH
-# The design files hold twelve runs, so the held-drain run is listed here.
+# The design files hold twelve runs, so the held-drain, idle-latency, kernel
+# write, level hand-over, loaded-drain and reset-edge runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drain", "+test=idle"]
+plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
+            "+test=reset_edges"]
 
 # COVERAGE
 [[coverage.exclude]]
