@@ -366,12 +366,16 @@ module lfnst_slice
   logic [7:0]  write_address;
   logic [63:0] write_data;
   logic        check_split;
-  logic [7:0]  check_address;
+  logic [6:0]  check_offset;
   logic        check_free;
+  logic        claim_valid;
+  logic        claim_split;
+  logic [6:0]  claim_words;
   logic        complete_valid;
   logic        complete_split;
   logic [7:0]  complete_cu;
   logic [8:0]  complete_words;
+  logic [7:0]  complete_base;
   logic [1:0]  held_free;
 
   output_stage u_output (
@@ -416,12 +420,16 @@ module lfnst_slice
     .write_address   (write_address),
     .write_data      (write_data),
     .check_split     (check_split),
-    .check_address   (check_address),
+    .check_offset    (check_offset),
     .check_free      (check_free),
+    .claim_valid     (claim_valid),
+    .claim_split     (claim_split),
+    .claim_words     (claim_words),
     .complete_valid  (complete_valid),
     .complete_split  (complete_split),
     .complete_cu     (complete_cu),
     .complete_words  (complete_words),
+    .complete_base   (complete_base),
     .held_free       (held_free),
     .dec_valid       (dec_valid),
     .dec_split       (dec_split),
@@ -439,12 +447,16 @@ module lfnst_slice
     .write_address  (write_address),
     .write_data     (write_data),
     .check_split    (check_split),
-    .check_address  (check_address),
+    .check_offset   (check_offset),
     .check_free     (check_free),
+    .claim_valid    (claim_valid),
+    .claim_split    (claim_split),
+    .claim_words    (claim_words),
     .complete_valid (complete_valid),
     .complete_split (complete_split),
     .complete_cu    (complete_cu),
     .complete_words (complete_words),
+    .complete_base  (complete_base),
     .held_free      (held_free),
     .pick_valid     (pick_valid),
     .pick_split     (pick_split),

@@ -55,12 +55,16 @@ module output_stage
   output logic [7:0]                 write_address,
   output logic [63:0]                write_data,
   output logic                       check_split,
-  output logic [7:0]                 check_address,
+  output logic [6:0]                 check_offset,   // word within the strip
   input  logic                       check_free,
+  output logic                       claim_valid,
+  output logic                       claim_split,
+  output logic [6:0]                 claim_words,
   output logic                       complete_valid,
   output logic                       complete_split,
   output logic [7:0]                 complete_cu,
   output logic [8:0]                 complete_words,
+  output logic [7:0]                 complete_base,
   input  logic [1:0]                 held_free,
 
   // SPLIT TOTALS
@@ -89,7 +93,7 @@ module output_stage
   logic [19:0] slot_lambda;      // lambda of slot_info.qp
   logic        slot_kernel;
   logic        strip_end;
-  logic [1:0]  finish_valid;
+  logic [1:0]  split_done;
 
   assign record_ready = !slot_valid;
   assign slot_kernel = (slot_index == 2'd2);
@@ -174,15 +178,14 @@ module output_stage
   logic        quarter_issue;
   logic [7:0]  quarter_address;
   logic [3:0]  quarter_hf;
-  logic [8:0]  split_offset_words;
   logic [1:0][8:0] split_offset;
+  logic [1:0][7:0] split_pointer;    // next free word of the ring
 
-  assign split_offset_words = split_offset[slot_split];
-  assign quarter_address = 8'(split_offset_words + {process_beat, quarter});
+  assign quarter_address = split_pointer[slot_split] + 8'({process_beat, quarter});
   assign check_split = slot_split;
-  assign check_address = quarter_address;
+  assign check_offset = {process_beat, quarter};
   assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free &&
-                         !finish_valid[slot_split];
+                         !split_done[slot_split];
   assign lanes_qp = slot_info.qp;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_quarter
@@ -520,14 +523,25 @@ module output_stage
   // STRIP END AND SPLIT TOTALS
   logic [1:0][SUM_BITS-1:0] split_total;
   logic [1:0][7:0]          split_index;
+  logic [1:0][7:0]          split_base;
+  logic [1:0][7:0]          split_cu;
+  logic [1:0][1:0]          split_strips;
   logic [SUM_BITS-1:0]      total_next;
   logic [7:0]       index_next;
   logic [8:0]       words_next;
+  logic [7:0]       pointer_next;
 
   assign total_next = split_total[slot_split] + strip_total;
   assign strip_end = lane_done && rec_done && !write_valid;
   assign index_next = split_index[slot_split] | (8'(slot_index) << (2 * slot_info.strip));
-  assign words_next = split_offset_words + {2'b0, slot_info.beats, 2'b0};
+  assign words_next = split_offset[slot_split] + {2'b0, slot_info.beats, 2'b0};
+  assign pointer_next = split_pointer[slot_split] + {1'b0, slot_info.beats, 2'b0};
+
+  // Every strip claims its level words in the ring at its end, so the
+  // winner store's free count always starts at the split's pointer.
+  assign claim_valid = strip_end;
+  assign claim_split = slot_split;
+  assign claim_words = {slot_info.beats, 2'b0};
 
   // The kernel's level store is needed until the last beat that holds a
   // secondary output (row 3) has read it.
@@ -542,47 +556,98 @@ module output_stage
   assign level_lock[1] = level_reading && slot_index == 2'd2;
 
   // FINISHED SPLITS
-  // A split whose last strip is out waits here until the winner store has
-  // released the previous CU of that split, so the slot is free for the next
-  // strip at once. Its totals stay in the split registers meanwhile, and the
-  // split's next CU writes no level before the report.
-  logic [1:0][7:0]  finish_cu;
-  logic [1:0][1:0]  finish_strips;
-  logic [1:0]       finish_ready;
+  // A finished split goes straight into its side's finish register, where it
+  // waits for the winner store to take the report. If that register is still
+  // full, the split stays in the split registers and moves up once it
+  // empties, and the next CU of that side issues no quarter until then.
+  logic [1:0]                finish_valid;
+  logic [1:0]                finish_load;
+  logic [1:0]                move;
+  logic [1:0][SUM_BITS-1:0]  finish_total;
+  logic [1:0][7:0]           finish_index;
+  logic [1:0][7:0]           finish_cu;
+  logic [1:0][1:0]           finish_strips;
+  logic [1:0][8:0]           finish_words;
+  logic [1:0][7:0]           finish_base;
+  logic [1:0]                finish_ready;
 
+  assign move = split_done & ~finish_valid;
+
+  for (genvar split = 0; split < 2; split++) begin : g_finish_load
+    assign finish_load[split] = strip_end && slot_split == split && slot_info.last_strip && !finish_valid[split];
+  end
   assign finish_ready = finish_valid & held_free;
   assign complete_valid = |finish_ready;
   assign complete_split = !finish_ready[0];
   assign complete_cu = finish_cu[complete_split];
-  assign complete_words = split_offset[complete_split];
+  assign complete_words = finish_words[complete_split];
+  assign complete_base = finish_base[complete_split];
 
   for (genvar split = 0; split < 2; split++) begin : g_split
+    // A side's strips never end while its split is done, so a strip end and
+    // a move never meet.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        split_done[split] <= 1'b0;
+        split_offset[split] <= 9'd0;
+        split_total[split] <= '0;
+        split_index[split] <= 8'd0;
+        split_pointer[split] <= 8'd0;
+        split_base[split] <= 8'd0;
+      end else if (finish_load[split]) begin
+        split_offset[split] <= 9'd0;
+        split_total[split] <= '0;
+        split_index[split] <= 8'd0;
+        split_pointer[split] <= pointer_next;
+        split_base[split] <= pointer_next;
+      end else if (strip_end && slot_split == split) begin
+        split_done[split] <= slot_info.last_strip;
+        split_offset[split] <= words_next;
+        split_total[split] <= total_next;
+        split_index[split] <= index_next;
+        split_pointer[split] <= pointer_next;
+      end else if (move[split]) begin
+        split_done[split] <= 1'b0;
+        split_offset[split] <= 9'd0;
+        split_total[split] <= '0;
+        split_index[split] <= 8'd0;
+        split_base[split] <= split_pointer[split];
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (strip_end && slot_split == split && slot_info.last_strip) begin
+        split_cu[split] <= slot_info.cu;
+        split_strips[split] <= slot_info.strip;
+      end
+
+    // A load or a move needs an empty register and a report a full one, so
+    // they never meet.
     always_ff @(posedge clk) begin
       if (!rst_n)
         finish_valid[split] <= 1'b0;
-      else if (strip_end && slot_split == split && slot_info.last_strip)
+      else if (finish_load[split] || move[split])
         finish_valid[split] <= 1'b1;
       else if (complete_valid && complete_split == split)
         finish_valid[split] <= 1'b0;
     end
 
     always_ff @(posedge clk)
-      if (strip_end && slot_split == split && slot_info.last_strip) begin
+      if (finish_load[split]) begin
+        finish_total[split] <= total_next;
+        finish_index[split] <= index_next;
         finish_cu[split] <= slot_info.cu;
         finish_strips[split] <= slot_info.strip;
+        finish_words[split] <= words_next;
+        finish_base[split] <= split_base[split];
+      end else if (move[split]) begin
+        finish_total[split] <= split_total[split];
+        finish_index[split] <= split_index[split];
+        finish_cu[split] <= split_cu[split];
+        finish_strips[split] <= split_strips[split];
+        finish_words[split] <= split_offset[split];
+        finish_base[split] <= split_base[split];
       end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || (complete_valid && complete_split == split)) begin
-        split_offset[split] <= 9'd0;
-        split_total[split] <= '0;
-        split_index[split] <= 8'd0;
-      end else if (strip_end && slot_split == split) begin
-        split_offset[split] <= words_next;
-        split_total[split] <= total_next;
-        split_index[split] <= index_next;
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -596,9 +661,9 @@ module output_stage
     if (complete_valid) begin
       dec_split <= complete_split;
       dec_cu <= finish_cu[complete_split];
-      dec_total <= 48'(split_total[complete_split]);
+      dec_total <= 48'(finish_total[complete_split]);
       dec_strips <= finish_strips[complete_split];
-      dec_index <= split_index[complete_split];
+      dec_index <= finish_index[complete_split];
     end
   end
 
@@ -624,6 +689,13 @@ module output_stage
   always_ff @(posedge clk) begin
     if (checking && rst_n && quarter_issue)
       assert (lanes_value == stay_data[64 * quarter +: 64]);
+  end
+
+  // Quarters of a side wait while its split is done, so none of its strips
+  // can end then.
+  always_ff @(posedge clk) begin
+    if (checking && rst_n && strip_end)
+      assert (!split_done[slot_split]);
   end
 
 endmodule
