@@ -346,7 +346,10 @@ taken. The top answers every pulse with exactly one beat, in beat order, in a
 cycle without a load beat for that slice, and frees the slot after the strip's
 last beat has been replayed. A slice can stall its output stage on
 ``rec_ready`` and then simply stops asking. ``dec_`` reports each split's total once its last
-strip has been output; when both splits of a CU have reported, the top answers
-with ``dec_pick_valid``, and the slice then drains the picked split's levels on
-``lvl_`` (the other split's levels are discarded). The top adds the header beat
-on ``rate_``.
+strip has been output and the top has picked the slice's previous CU; when both
+splits of a CU have reported, the top answers with ``dec_pick_valid``, and the
+slice then drains the picked split's levels on ``lvl_`` (the other split's
+levels are discarded). A pick can arrive while the slice still drains the
+previous CU. The slice then drains it right after that CU's last beat, and the
+top sends no further pick to that slice until the queued CU's header has left
+on ``rate_``. The top adds the header beat on ``rate_``.

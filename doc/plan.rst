@@ -220,9 +220,30 @@ The pair goes straight into the cost unit's running sum, the loader's cost0
 sum and the output stage's HF sum, each of which adds it to its own
 registered total.
 
-``winner_store`` keeps one CU's levels per split, four 16-bit levels a word.
-A level write to a word that still holds an undrained level of the previous CU
-waits until the drain has read it.
+``winner_store`` keeps the levels of each split in its memory as a ring,
+four 16-bit levels a word. A CU's words start where the previous CU of that
+split ended, so a memory can hold the words of several CUs. A strip claims its
+words when it ends, and the drain gives back each beat's words as it reads
+them. A level write waits while its word still holds an undrained level of an
+older CU. The slice keeps a free count for each ring, so the check is a compare
+of the word's offset in its strip against a register.
+
+A finished split goes into a finish register of its side and is reported on
+``dec_`` once the top has picked the slice's previous CU. Because the pick frees
+both splits of that CU, the next CU's strips go on at once and its report can
+reach the top while the previous CU still drains:
+
+- A pick that arrives during a drain waits in a one-entry queue and starts when
+  that drain ends. The top picks a slice again only after the previous
+  header has left on ``rate_``, so the queue never overflows.
+- The discarded split gives its words back at the pick, unless the running
+  drain is on the same split. Those words then lie behind the drain in the ring
+  and are given back when the drain ends.
+- If the finish register is still full when the next split of that side
+  finishes, the split stays in the split registers, and that side's next strip
+  issues no quarter until it has moved up.
+- A pick in the cycle in which a drain ends starts at once. A core reset clears
+  the queue, the finish registers and both free counts.
 
 Top
 ~~~
@@ -282,9 +303,35 @@ idle and ``recon_ready`` high) both totals are exact. A 4x4 strip has no exact
 figure, because its eight-word passes are shorter than the 12 cycles in which an
 outcome is seen, and the waits for cost0 and for its levels are not fixed here.
 
-The bound is 180 cycles. A strip that arrives while its slice runs another waits
-at most for that strip's column time, so the loaded bound is 180 + 144 = 324
-cycles.
+The bound is 180 cycles.
+
+A strip that arrives while its slice is busy has a loaded bound of 324 cycles,
+with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
+
+- Columns (W1). The strip ahead of it holds the columns for at most
+  2P + 12 + P = 156 cycles, when its kernel 2 runs to the end and loses. Its
+  last beat was accepted at least beats + 1 cycles earlier, because ingress
+  leaves two cycles between strips, so the wait is at most 155 - beats. The
+  worst case is an 8-beat strip with P = 48 (8x16 or 16x8) on slice 1 or 3:
+  171 + 147 = 318 cycles.
+- Output of the strip ahead (W2). The strip's record waits for that strip's
+  last recon beat. At P = 48 its own decision comes later anyway, and at
+  P = 16 the wait adds about 30 cycles to a total near 75.
+- Level writes behind a drain (W3). A 32x32 CU fills its split's ring, so the
+  first strip of that split in the next CU writes each word only after the
+  drain has read it. With four drains sharing ``rate_`` (one beat in four
+  cycles) and writes taking the memory port first, that strip ends about 140
+  cycles after the pick, and the strip behind it sees about 240 cycles.
+- A full finish register (W4). Behind one running drain a slice holds a queued
+  pick, a report at the top, a full finish register and the split registers
+  of a finished CU, all of one side. Only a fifth CU that finishes that side
+  before the drain ends stalls the output stage, for at most the rest of the
+  drain. Small CUs take about 90 cycles each on a slice, so the stall is
+  short or absent, and it stays under 270 cycles even at 40 cycles a CU.
+
+W1 is the binding case. The W2 to W4 figures are our estimates from the cycle
+counts of the RTL, not measured cases. With ``rate_ready`` low a drain has no
+upper length, and W3 and W4 grow with it.
 
 Clocks and resets
 -----------------
