@@ -86,8 +86,6 @@ module winner_store (
   logic [7:0]  queued_cu;
   logic [8:0]  queued_words;
   logic [7:0]  queued_base;
-  logic        queued_final;
-  logic [3:0]  queued_exists;
   logic        deferred_valid;
   logic [8:0]  deferred_words;
 
@@ -101,11 +99,6 @@ module winner_store (
   logic [7:0]  start_cu;
   logic [8:0]  start_words;
   logic [7:0]  start_base;
-  logic        start_final;
-  logic [3:0]  start_exists;
-  logic [8:0]  pick_words;
-  logic        pick_final;
-  logic [3:0]  pick_exists;
 
   // A discarded CU lies behind the running drain's CU when both are on the
   // same side. Its words are given back only at the drain's end, because
@@ -120,29 +113,17 @@ module winner_store (
   assign queue_pick = pick_valid && drain_active && !drain_end;
   assign start = start_queued || start_pick;
 
-  // The first beat's flags of a queued pick are formed when it is queued,
-  // so lvl_ready only selects them.
-  assign pick_words = held_words[pick_split];
-  assign pick_final = pick_words <= 9'd3;
-  for (genvar k = 0; k < 4; k++) begin : g_pick_exists
-    assign pick_exists[k] = 9'(k) < pick_words;
-  end
-
   always_comb begin
     if (start_queued) begin
       start_split = queued_split;
       start_cu = queued_cu;
       start_words = queued_words;
       start_base = queued_base;
-      start_final = queued_final;
-      start_exists = queued_exists;
     end else begin
       start_split = pick_split;
       start_cu = held_cu[pick_split];
-      start_words = pick_words;
+      start_words = held_words[pick_split];
       start_base = held_base[pick_split];
-      start_final = pick_final;
-      start_exists = pick_exists;
     end
   end
 
@@ -167,10 +148,8 @@ module winner_store (
     if (queue_pick) begin
       queued_split <= pick_split;
       queued_cu <= held_cu[pick_split];
-      queued_words <= pick_words;
+      queued_words <= held_words[pick_split];
       queued_base <= held_base[pick_split];
-      queued_final <= pick_final;
-      queued_exists <= pick_exists;
     end
     if (defer)
       deferred_words <= held_words[discard_split];
@@ -179,14 +158,15 @@ module winner_store (
   // Whether each word of the current beat and the first of the next one is
   // inside the CU is registered, so the memory enable sees only a part
   // select. The flags after a step are formed from registers, and lvl_ready
-  // only chooses between holding and stepping.
+  // only chooses between holding and stepping. The smallest CU (4x8) has
+  // eight words, so the first beat of a drain is whole and never the last.
   logic [3:0]      word_exists;
 
   always_ff @(posedge clk) begin
     if (start) begin
       drain_left <= start_words;
-      beat_final <= start_final;
-      word_exists <= start_exists;
+      beat_final <= 1'b0;
+      word_exists <= 4'b1111;
     end else if (complete) begin
       drain_left <= drain_left - 9'd3;
       beat_final <= drain_left <= 9'd6;
@@ -381,6 +361,8 @@ module winner_store (
       assert (!held_valid[complete_split]);
     if (checking && rst_n && queued_valid)
       assert (drain_active);
+    if (checking && rst_n && start)
+      assert (start_words >= 9'd8);
     if (checking && rst_n && complete)
       assert (drain_active && !drain_end && freed[drain_split] == 9'd0);
     for (int split = 0; split < 2; split++)

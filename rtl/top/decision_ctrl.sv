@@ -153,7 +153,7 @@ module decision_ctrl
       checking <= 1'b1;
 
   // A slice reports a split of its next CU only after the pick of the
-  // previous one, because its winner store holds one CU a split.
+  // previous one, because its winner store holds one reported CU a split.
   always_ff @(posedge clk) begin
     if (checking && rst_n) begin
       for (int s = 0; s < SLICES; s++)
