@@ -222,11 +222,11 @@ registered total.
 
 ``winner_store`` keeps the levels of each split in its memory as a ring,
 four 16-bit levels a word. A CU's words start where the previous CU of that
-split ended, so a memory can hold the words of several CUs. A strip claims its
+split ended, and a memory can hold the words of several CUs. A strip claims its
 words when it ends, and the drain gives back each beat's words as it reads
 them. A level write waits while its word still holds an undrained level of an
-older CU. The slice keeps a free count for each ring, so the check is a compare
-of the word's offset in its strip against a register.
+older CU. The slice keeps a free count for each ring, and the check compares
+the word's offset in its strip against that register.
 
 A finished split goes into a finish register of its side and is reported on
 ``dec_`` once the top has picked the slice's previous CU. Because the pick frees
@@ -234,8 +234,8 @@ both splits of that CU, the next CU's strips go on at once and its report can
 reach the top while the previous CU still drains:
 
 - A pick that arrives during a drain waits in a one-entry queue and starts when
-  that drain ends. The top picks a slice again only after the previous
-  header has left on ``rate_``, so the queue never overflows.
+  that drain ends. One entry is enough because the top picks a slice again
+  only after the previous header has left on ``rate_``.
 - The discarded split gives its words back at the pick, unless the running
   drain is on the same split. Those words then lie behind the drain in the ring
   and are given back when the drain ends.
@@ -309,16 +309,16 @@ A strip that arrives while its slice is busy has a loaded bound of 324 cycles,
 with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
 
 - Columns (W1). The strip ahead of it holds the columns for at most
-  2P + 12 + P = 156 cycles, when its kernel 2 runs to the end and loses. Its
-  last beat was accepted at least beats + 1 cycles earlier, because ingress
-  leaves two cycles between strips, so the wait is at most 155 - beats. The
-  worst case is an 8-beat strip with P = 48 (8x16 or 16x8) on slice 1 or 3:
-  171 + 147 = 318 cycles.
+  2P + 12 + P = 156 cycles, when its kernel 2 runs to the end and loses.
+  Ingress leaves two cycles between strips, and the strip ahead had its last
+  beat accepted at least beats + 1 cycles before this strip's last beat. The
+  wait is therefore at most 155 - beats. The worst case is an 8-beat strip
+  with P = 48 (8x16 or 16x8) on slice 1 or 3, at 171 + 147 = 318 cycles.
 - Output of the strip ahead (W2). The strip's record waits for that strip's
   last recon beat. At P = 48 its own decision comes later anyway, and at
   P = 16 the wait adds about 30 cycles to a total near 75.
-- Level writes behind a drain (W3). A 32x32 CU fills its split's ring, so the
-  first strip of that split in the next CU writes each word only after the
+- Level writes behind a drain (W3). A 32x32 CU fills its split's ring, and
+  the first strip of that split in the next CU writes each word only after the
   drain has read it. With four drains sharing ``rate_`` (one beat in four
   cycles) and writes taking the memory port first, that strip ends about 140
   cycles after the pick, and the strip behind it sees about 240 cycles.
@@ -326,8 +326,9 @@ with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
   pick, a report at the top, a full finish register and the split registers
   of a finished CU, all of one side. Only a fifth CU that finishes that side
   before the drain ends stalls the output stage, for at most the rest of the
-  drain. Small CUs take about 90 cycles each on a slice, so the stall is
-  short or absent, and it stays under 270 cycles even at 40 cycles a CU.
+  drain. Small CUs take about 90 cycles each on a slice, which leaves the
+  stall short or absent, and it stays under 270 cycles even at 40 cycles a
+  CU.
 
 W1 is the binding case. The W2 to W4 figures are our estimates from the cycle
 counts of the RTL, not measured cases. With ``rate_ready`` low a drain has no
