@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-round of cases came later from a reading of the plan and the requirements. The
-table keeps each fault that held, with the fix now in the plan or the interface
+round of cases came later from a reading of the plan and the requirements, and
+a third round reviewed the winner rings, which replaced one CU a split in the
+winner memories. The table keeps each fault that held, with the fix now in the plan or the interface
 note and the test or run that covers it. Severity is *serious* where the case
 breaks a requirement and *minor* otherwise. Where a covering test is not yet
 passing, the status column says so, and the item is also listed as pending.
@@ -206,3 +207,61 @@ Second round
        own sign-off run (the default for a hardened block), including its 13
        mW of SRAM power at its M6 supply pins.
      - signoff ``ir`` at the top (not yet run)
+
+Third round: winner rings
+-------------------------
+
+A strip behind a CU whose split waited for the previous CU's whole drain took
+up to 412 cycles against the loaded bound of 324 (bench run
+``drain_latency``). The winner memories became rings with a finish register a
+side and a queued pick (plan, section Rates and latency). The reviewers had
+the requirements, the plan and the proposed change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A split's finish (+16 words) and a drained beat (-3 words) on the same
+       ring in one cycle. Dropping either update lets a write land on an
+       undrained word or leaks words until a 32x32 CU can no longer be
+       written and the slice hangs.
+     - serious
+     - The free count takes every term in one sum each cycle (claims at strip
+       end, drained beats, discarded words). A drained beat and a returned
+       discard on one ring never meet, which an assertion holds.
+     - simulation-only map of undrained words in ``winner_store``, checked
+       on every write and read in every bench run
+   * - W2
+     - A pick in the cycle of the drain's last ``lvl_`` handshake is queued
+       behind a drain that has just ended, so it never starts, and its
+       deferred discard is never given back.
+     - serious
+     - A pick in the drain's end cycle starts at once, and the queued pick
+       comes first.
+     - bench runs ``latency`` and ``shapes`` reach that cycle
+   * - W3
+     - The loaded bound's W4 case left out the other side's strip that waits
+       for the released strip's output, about 47 cycles behind a 32x32 CU.
+     - minor
+     - The plan names that wait and the CU spacing that it needs.
+     - not measured; an estimate in the plan
+   * - W4
+     - The W1 worst case of 318 cycles assumed idle neighbours; three other
+       slices with a ``recon_`` beat waiting add 3 cycles.
+     - minor
+     - The plan gives 321 cycles.
+     - not measured; bench run ``drain_latency`` measures 307 on its case
+   * - W5
+     - A slice bench written from the slice's port text could send a second
+       pick during a drain, which the one-entry queue cannot hold.
+     - minor
+     - The interface note states that the top sends no further pick to a
+       slice until the queued CU's header has left on ``rate_``.
+     - assertion in ``winner_store`` on every pick
+

@@ -313,7 +313,9 @@ with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
   Ingress leaves two cycles between strips, and the strip ahead had its last
   beat accepted at least beats + 1 cycles before this strip's last beat. The
   wait is therefore at most 155 - beats. The worst case is an 8-beat strip
-  with P = 48 (8x16 or 16x8) on slice 1 or 3, at 171 + 147 = 318 cycles.
+  with P = 48 (8x16 or 16x8) on slice 1 or 3, at 171 + 147 = 318 cycles,
+  and 321 when each of the other three slices has a ``recon_`` beat waiting
+  in the cycle of its first beat.
 - Output of the strip ahead (W2). The strip's record waits for that strip's
   last recon beat. At P = 48 its own decision comes later anyway, and at
   P = 16 the wait adds about 30 cycles to a total near 75.
@@ -328,7 +330,9 @@ with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
   before the drain ends stalls the output stage, for at most the rest of the
   drain. Small CUs take about 90 cycles each on a slice, which leaves the
   stall short or absent, and it stays under 270 cycles even at 40 cycles a
-  CU.
+  CU. When the stall ends, the other side's next strip also waits for the
+  released strip's output, about 47 cycles more behind a 32x32 CU, so the
+  bound needs small CUs to finish at least about 38 cycles apart.
 
 W1 is the binding case. The W2 to W4 figures are our estimates from the cycle
 counts of the RTL, not measured cases. With ``rate_ready`` low a drain has no
