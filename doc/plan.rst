@@ -381,8 +381,9 @@ by unit).
   buffers dropped 0.64% against the slice's 0.4% share. The memories' own
   grid stops 1 um inside the 2 um placement halo, so that core straps reach
   the first row's rail beside each memory.
-- The slice has thirteen scan chains (``SLICE_CHAINS``), since its 8,434 flops
-  would make twelve chains of 703.
+- The slice has thirteen scan chains (``SLICE_CHAINS``), fixed at the RTL
+  freeze, when 8,434 flops would have made twelve chains of 703. The netlist
+  with the winner rings has 8,886 flops, at most 684 a chain.
 - Scan flops are swapped in after the grid and stitched by location after
   global placement, into chains of at most 700 flops.
 

@@ -86,6 +86,10 @@ report, a review or a failing test, named in its commit. Changes since:
 |---|---|---|---|
 | 95a1b58 | slice | the slot's lambda is registered with the slot record; the HF zero check compares both bounds instead of negating the coefficient | run 10's sign-off setup report: -31.1 ps on `lanes_qp` into `strip_total` through `lagrange()`, -27.4 ps on `beat_data` into `context_allowed` through the negation |
 | 6161701 | top | the ingress beat registers are sampled every cycle, without the beat clock gate | the top's sign-off on slice run 10's views: port skew 127.2 ps against 56.1 ps, all 256 `load_data` registers clocked behind the gate at 944 ps against a mean of 817 ps |
+| df4b505 | top | the kernel write has the same two port stages to every slice | bench run `kernel_reset`: a core reset between the stages wrote a lane-3 kernel word into slices 1 and 3 only |
+| df4b505 | slice | `column_seq` locks a level store in the cycle in which the output stage takes a record of that index | bench run `level_handover`: the next strip's first kernel-1 word overwrote a waiting index-1 strip's level 0 |
+| df4b505 | top | `reset_sync` takes assertion through both flops | bench run `reset_edges`: the output flop sampled the asynchronous pin, a one-stage synchronizer on assertion |
+| 5008d83, 7685a52 | slice | the winner memories hold each split's CUs as a ring, with a finish register a side and a queued pick | bench run `drain_latency`: 383 cycles of loaded latency against the plan's 324, a strip waiting for the previous CU's whole drain |
 
 The slice's core is held at its freeze size since, because the netlist of
 95a1b58 would have sized it to 29,887 um2, over the frozen goal.
