@@ -17,6 +17,14 @@ wrote the views whose insertion delays are given below. The memories have a typi
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
+Those layouts are of the RTL before the four repairs listed in the README
+(section RTL freeze): the equal kernel-write stages, the level-store lock, the
+two-flop reset assertion and the winner rings. Slice run 13 (run record Slice
+clock tree, routing and GDS, section Run 13) is the first layout of the
+current slice. The top and both ECOs have not been laid out on the current
+RTL, so the top's figures and every ECO figure below are those of the earlier
+layouts, and a hand-off built from the current sources has not been made.
+
 Clocks and resets
 -----------------
 
@@ -387,16 +395,17 @@ the slice's slow view came out with a clock-tree path of 372.0 ps against
 Open items
 ----------
 
-Every open item of sign-off is listed in ``signoff/pending``. Both levels
-pass their base sign-off: the slice on run 12 and the top on its seventh run
-on slice run 12's views (the run record Top routing at 891 MHz, section
-Seventh run on slice run 12's views). The items that touch integration:
+Every open item of sign-off is listed in ``signoff/pending``. The items that
+touch integration:
 
+- The top, both ECOs and the hand-off have not been built on the current RTL.
+  The top's base sign-off passed on the earlier RTL (seventh top run on slice
+  run 12's views), and neither level's ECO was signed off there.
 - The top's abstract has no M9 supply pins.
-- The slice's ECO is not signed off: setup -85.3 ps at SS on the carry
-  chains and hold -6.7 ps at FF on scan-in paths behind the skew stages.
-  The slice's ECO views, and so the top's ECO, come from that database.
-- The top's ECO leaves five pins over the 320 ps slew limit at SS (376.1 ps
-  at most) and misses setup by 0.8 ps. The repair's margin on the estimate
-  did not cover the routed wires, and no post-route round follows the ECO
-  yet.
+- Each ECO is now followed by a post-route round (slew, setup and hold
+  repaired again on the ECO's extracted wires, the changes rerouted), whose
+  database is the one that sign-off, flat timing, scan shift and hand-off
+  read. The round has no recorded run yet. On the earlier RTL without it, the
+  slice's ECO missed setup by 85.3 ps at SS and hold by 6.7 ps at FF, and the
+  top's ECO left five pins over the 320 ps slew limit (376.1 ps) and missed
+  setup by 0.8 ps.

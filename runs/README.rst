@@ -287,6 +287,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 and 0 (both routes), drc passes
      - 196.560 x 150.930 um, 95,113 cells without fill and taps
+   * - `slice_route <slice_route.rst>`_, run 13 (winner rings)
+     - slice
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +10.6 (flow); -54.6 before the post-route repair
+     - 0
+     - +10.3 (FF, flow)
+     - 0 (global route)
+     - 0 and 0 (both routes), no antenna violation
+     - 196.560 x 150.930 um, 95,772 cells without fill and taps
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair

@@ -598,3 +598,70 @@ the work of a full route (9,296 violations at 90% of its first pass against
 extraction is +0.5 ps at SS, so the margin of 25 ps that the repair aimed at
 was not kept through the second route. ``scripts/vt_share.py`` on the final
 netlist: SLVT 15.6%, every flop and every one of the 1,816 clock cells RVT.
+
+Run 13: the slice with the RTL repairs and the winner rings
+-----------------------------------------------------------
+
+Run 13 is the first slice on the RTL of 7e186eb, which has two repairs of
+the slice since run 12: the hand-over lock in ``column_seq`` and the winner
+rings in ``output_stage`` and ``winner_store`` (the other two repairs are in
+the top). It was built by ``make slice-final`` from an empty build, with the
+flow of run 12 unchanged and the core held at its freeze size. A run on the
+RTL with the first three repairs only was stopped in its first detailed
+route, since its netlist was not the one to sign off.
+
+=========================  ============  ============
+stage                      run 12        run 13
+=========================  ============  ============
+synthesized cells          88,129        89,879
+flops                      8,616         8,886
+starting utilization       53.4%         53.4%
+placement                  -3.2 ps       +0.1 ps
+clock tree                 -6.3 ps       +0.1 ps
+global route               -35.8 ps      -42.3 ps (TNS -4.06 ns)
+routed, extracted          -31.0 ps      -54.6 ps (TNS -9.10 ns)
+final, after the repair    +0.5 ps       +10.6 ps, TNS 0
+hold at FF, final          +9.8 ps       +10.3 ps
+hold at SS, final          +29.1 ps      +34.6 ps
+router violations          0 and 0       0 and 0, no antenna violation
+detailed route             64 min        55 min, then about 30 min
+=========================  ============  ============
+
+The winner rings add 270 flops, and the thirteen chains hold at most 684
+each. The routed slice before the repair missed on the beat port registers
+into the loader, the paths of run 12::
+
+    -54.6  beat_width[2] -> u_loader.context_x[706]
+    -53.1  beat_data[0] -> u_loader.context_allowed[0]
+    -52.3  beat_width[2] -> u_loader.context_x[1474]
+
+The repair on the extracted wires ended at +3.2 ps on its own estimate, 52
+endpoints short of its 25 ps margin, after 994 resized cells (883 to a
+faster threshold voltage) and 168 buffers, and 85 hold buffers::
+
+    final |  0 |  994 |  168 |  8 |  57 |  +0.1% |  3.222 |  -882.5 |  0.0 |  52 | u_loader.context_best[37]
+
+Its change list holds 1,182 instances: 263 added, 890 resized in place and
+29 resized and moved. The router's second run ended clean, and the final
+slack on the router's extraction is +10.6 ps at SS, on
+``u_loader.cost_first`` into ``u_loader.context_best[37]``, higher than the
+repair's estimate. ``scripts/vt_share.py`` on the final netlist: SLVT
+15.1%, every flop and every one of the 1,879 clock cells RVT. The final
+netlist holds 95,772 instances without fill and taps (run 12: 95,113).
+
+.. image:: slice_run13_routed.png
+   :width: 400
+
+The first sign-off run (``make signoff-slice``) passed 28 checks and failed
+only record, since the design now times more endpoints than the run of record
+(37,696 against 36,616)::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail timed_endpoints: 37696, recorded as 36616 (within 732)
+
+``runs/signoff.csv`` then took run 13's figures, and the second run gave
+SIGNOFF PASS: setup +10.6 ps at SS and hold +10.3 ps at FF in the functional
+mode, the drop 0.285% against the slice's share of 0.4% (an estimate on the
+typical-only SRAM views), power 39.3 mW on the workload at TT, lines 100%,
+branches 99.6%, mutants 29 of 30 and 18 of 20. The scan shift simulation,
+flat timing and the top were not run on this slice.

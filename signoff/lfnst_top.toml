@@ -165,8 +165,8 @@ reason = "the register slave takes NONSEQ and SEQ transfers alike and needs neit
 
 # SLICE POWER
 # The slices' own sign-off power is not drawn into the top's analysis (0 mW
-# each in its instance list on slice run 12's views), so the IR drop at the
+# each in its instance list on the slice's views), so the IR drop at the
 # top would leave out most of its load. Each copy is given the slice's power
-# on the workload at TT from the slice's sign-off of run 12.
+# on the workload at TT from the slice's sign-off of run 13.
 [power]
-macro_mw = { lfnst_slice = 38.8 }
+macro_mw = { lfnst_slice = 39.3 }

@@ -13,50 +13,40 @@ The top level `lfnst_top` holds four copies of the hardened slice
 two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 891 MHz (`clk_core`) with a 400 MHz fabric clock.
 
-![routed top level](runs/top_routed.png)
+![routed top level, seventh top run](runs/top_routed.png)
 
-**Status: both levels are signed off on the base kit. The late kit
-update's ECO is routed at both levels, and both miss targets after routing
-(the slice setup and hold, the top setup by 0.8 ps and slew on five pins), so
-the design with the update is not signed off and there is no release 1.0.** The slice of run 12
-(RTL of 95a1b58, outline held at its freeze size) gives SIGNOFF PASS on
-`signoff/lfnst_slice.toml`: 29 checks, setup +0.54 ps at SS and hold
-+9.8 ps at FF. The seventh top run on run 12's views (flow of faa28ee) gives
-SIGNOFF PASS on `signoff/lfnst_top.toml`: 29 checks, setup +5.1 ps at SS,
-hold +10.4 ps, both drops (VDD 1.12%, VSS 0.82%, estimates), drc, lvs and
-levels. Flat timing with the slices' own netlists and SPEF passes setup
-(+5.1 ps) and hold at every corner and mode. The sixth run's three misses
-(setup on `recon_ready`, port skew on `u_recon.recon_valid`, slew on the
-`coef_ready` port buffer) were fixed by two changes to the tree stage: a
-far-sink clock buffer now sits at the level of the sinks that it leaves,
-so `recon_valid` is no longer late, and a port buffer far from its output
-pin is moved to the pin (runs/top_route.rst). These are single runs of the
-flow and of the sign-off on the build of earlier sessions; `make signoff`
-from an empty build has not been run on this commit.
+**Status: the RTL has four repairs since the last sign-off of both levels
+(see RTL freeze), and only the slice has been laid out on it. Neither level
+is signed off on the current RTL with the late kit update, and there is no
+release 1.0.** Slice run 13 (RTL of 7e186eb, the first with the winner
+rings) is routed with +10.6 ps of setup at SS and +10.3 ps of hold at FF in the flow, and gives SIGNOFF PASS on `signoff/lfnst_slice.toml` (29 checks, setup +10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate; runs/slice_route.rst, run 13). The top, both ECOs and their post-route rounds have
+not run on the current RTL; a full `make signoff` rebuilds them in about
+8.5 hours, longer than one working session, and has not been run from an
+empty build.
 
-The late kit update was taken by ECO on both signed-off databases, and the
-slice's ECO has now run twice (runs/eco_route.rst, runs/eco_second.rst). On
-its second run (ECO scripts of 503678a) the slice's ECO changes 3.55% of its
-instances beyond the banned swaps and leaves no banned instance. Its
-sign-off gives SIGNOFF OPEN with 28 checks passed, among them equiv, rtl,
-gatesim, frozen, clocks, grid, ir, drc and lvs. The one open check is slack:
-setup -85.3 ps at SS on the carry chains (the first run's -68.9 ps stays the
-best figure) and hold -6.7 ps at FF on 11 scan-in paths behind stacked
-useful-skew stages. The top's ECO, run again on the second slice ECO's
-views with the slew repair's margin, changes 0.47% beyond the swaps but
-misses setup by 0.8 ps and leaves five pins over the 320 ps slew limit
-(376.1 ps at most), where its estimate had met both (its sign-off had passed 23 checks, drc and lvs among them, and missed only slew and setup when the session ended, with ir, routing and levels not yet reported). Both
-levels' remaining misses come from the difference between the repair's
-estimate and the routed wires, which a post-route round after each ECO
-would address; it has not been written yet. Run 12 keeps +0.5 ps of setup on carry
-chains of `MAJx2` SLVT cells that the update bans. Three kinds of repair have
-not bought back the loss (runs/eco_trials.rst), so the slice's setup miss
-stands in `signoff/pending` with its figure.
+On the RTL before the repairs (slice 95a1b58, top 6161701) both levels were
+signed off on the base kit: the slice of run 12 with SIGNOFF PASS on
+`signoff/lfnst_slice.toml` (29 checks, setup +0.54 ps at SS, hold +9.8 ps at
+FF), and the seventh top run on run 12's views with SIGNOFF PASS on
+`signoff/lfnst_top.toml` (29 checks, setup +5.1 ps, hold +10.4 ps, drops of
+1.12% and 0.82%, estimates), with flat timing passing at every corner and
+mode (runs/slice_route.rst, runs/top_route.rst). The late kit update's ECO
+was routed on those databases twice (runs/eco_route.rst,
+runs/eco_second.rst). The slice's second ECO changed 3.55% of its
+instances beyond the banned swaps, left no banned instance, and gave
+SIGNOFF OPEN on slack alone: setup -85.3 ps at SS on the carry chains and
+hold -6.7 ps at FF on 11 scan-in paths. The top's ECO changed 0.47% beyond
+the swaps and missed setup by 0.8 ps and slew on five pins (376.1 ps). Each
+ECO is now followed by a post-route round in `make eco-slice` and
+`make eco-top` (slew, setup and hold repaired again on the ECO's extracted
+wires), whose database is the one that the ECO sign-off, flat timing, scan
+shift and hand-off read. The round has no recorded run: the figures above
+are of the ECO databases without it.
 
 ## Late kit update: before and after the ECO
 
-Base: slice run 12 and the seventh top run (SIGNOFF PASS on the base kit).
-ECO: the second run of `make eco-slice` and `make eco-top` on them (ECO
+These figures are of the RTL before the four repairs. Base: slice run 12
+and the seventh top run (SIGNOFF PASS on the base kit). ECO: the second run of `make eco-slice` and `make eco-top` on them (ECO
 scripts of 503678a, runs/eco_second.rst), timed with the updated Liberty and
 the scaled extraction rules.
 
@@ -72,10 +62,10 @@ the scaled extraction rules.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | not signed off: slew on 5 pins (376.1 ps) and setup (-0.8 ps) fail in sign-off; ir, routing and levels did not report before the session ended |
 
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
-configurations of both levels from one `make signoff` on an empty build, or
-the best routed databases with the remaining misses in `signoff/pending`.
-Neither exists yet: `make signoff` has not been run from an empty build, and
-neither level's ECO is at its best, since the post-route round is missing.
+configurations of both levels on the current RTL from one `make signoff` on
+an empty build, or the best routed databases with the remaining misses in
+`signoff/pending`. Neither exists yet: on the current RTL only the slice's
+base has been laid out.
 
 ## RTL freeze
 
@@ -106,26 +96,26 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 12: routed and extracted -31.0 ps before the post-route repair, +0.5 ps in the flow and +0.54 ps in sign-off after it (run 10: -31.1 ps) | runs/slice_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 13 (current RTL): routed and extracted -54.6 ps before the post-route repair, +10.6 ps in the flow after it, +10.6 ps in sign-off; run 12 (RTL before the repairs): +0.5 ps in the flow and +0.54 ps in sign-off | runs/slice_route.rst |
 | core clock, top | as above | seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice (run 12): +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
-| loaded latency | at most 324 cycles (plan) | 307 | bench run latency |
+| loaded latency | at most 324 cycles (plan) | 307 in run latency and in run drain_latency (four 32x32 drains sharing rate_, 383 before the winner rings) | bench runs latency, drain_latency |
 | columns | 16 planned, 12 to 16 accepted | 16 (12 gives 192 cycles a strip and misses both goals) | runs/trial-synthesis.rst |
-| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 81,224 without buffers and ties, 88,129 in all, 8,616 flops synthesized; 95,113 in the final netlist without fill and taps (run 12) | runs/slice_route.rst run 12 |
-| top cells | 14,000 planned, size check at 42,000 | 38,903 without buffers and ties, 40,935 in all, 13,138 flops (run on the slice of run 12) | runs/top_route.rst |
-| outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 196.560 x 150.930 um, held at the freeze size, 53.4% starting utilization on run 12's netlist; die 459.432 x 382.860 um (175,898 um2), 1.200:1; channels 10.080 um | runs/slice_route.rst, runs/top_route.rst, check-floorplan-top on the routed top |
+| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 82,878 without buffers and ties, 89,879 in all, 8,886 flops synthesized; 95,772 in the final netlist without fill and taps (run 13, current RTL) | runs/slice_route.rst run 13 |
+| top cells | 14,000 planned, size check at 42,000 | 38,903 without buffers and ties, 40,935 in all, 13,138 flops (run on the slice of run 12, RTL before the repairs) | runs/top_route.rst |
+| outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 196.560 x 150.930 um, held at the freeze size, 53.4% starting utilization on the netlists of run 12 and run 13; die 459.432 x 382.860 um (175,898 um2), 1.200:1; channels 10.080 um | runs/slice_route.rst, runs/top_route.rst, check-floorplan-top on the routed top |
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
 | pin edges | coef_, recon_ west, rate_ east, AHB-Lite south | as required; the scan chains of S0 and S2 use the west edge at the band's ends, the other scan pins the south edge | make check-floorplan-top |
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
-| SLVT share | at most 35% of cells | slice 18.1% synthesized and 15.6% in the final netlist of run 12, every flop and clock cell RVT; top 3.4% in the final netlist of the seventh run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
+| SLVT share | at most 35% of cells | slice 15.1% in the final netlist of run 13 (run 12: 15.6%), every flop and all 1,879 clock cells RVT; top 3.4% in the final netlist of the seventh run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, seventh run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% and VSS 0.82%, both worst at u_declog; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 663 (run 12); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share) | make scan-shift, check-floorplan, check-floorplan-top |
-| coverage | 90% of lines and branches | top: lines 100%, branches 99.4%; slice: lines 100%, branches 99.6% (sign-off of run 12) | make ci |
-| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 29 of 30 and 17 of 20; slice draw 29 of 30 and 18 of 20 (sign-off of run 12) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (run 12, 29 checks); top: SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 684 (run 13; run 12: 663); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share; not run on run 13) | make scan-shift, check-floorplan, check-floorplan-top |
+| coverage | 90% of lines and branches | top: lines 100%, branches 99.5% (CI on 7395dc3, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
+| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (CI on 7395dc3: four survivors in the first draw, at the bar); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, runs/slice_route.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: slice SIGNOFF PASS (run 13, 29 checks); top not laid out. RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
