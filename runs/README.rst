@@ -359,6 +359,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0, 0 and 0 (three routes); drc passes
      - die 459.432 x 382.860 um, 175,898 um2
+   * - `top_route <top_route.rst>`_, eighth run, on slice run 13's views
+     - top
+     - clock tree (not finished)
+     - -8.2 (clock tree); +61.9 at placement
+     - -8.2
+     - +11.8 (FF, clock tree)
+     - not routed
+     - not run
+     - die 459.432 x 382.860 um, 41,404 cells synthesized
    * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
      - slice
      - ECO detailed route (stopped)

@@ -19,8 +19,9 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 (see RTL freeze), and only the slice has been laid out on it. Neither level
 is signed off on the current RTL with the late kit update, and there is no
 release 1.0.** Slice run 13 (RTL of 7e186eb, the first with the winner
-rings) is routed with +10.6 ps of setup at SS and +10.3 ps of hold at FF in the flow, and gives SIGNOFF PASS on `signoff/lfnst_slice.toml` (29 checks, setup +10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate; runs/slice_route.rst, run 13). The top, both ECOs and their post-route rounds have
-not run on the current RTL; a full `make signoff` rebuilds them in about
+rings) is routed with +10.6 ps of setup at SS and +10.3 ps of hold at FF in the flow, and gives SIGNOFF PASS on `signoff/lfnst_slice.toml` (29 checks, setup +10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate; runs/slice_route.rst, run 13). A top run on run 13's views (runs/top_route.rst,
+eighth run) reached the clock tree at -8.2 ps and was not finished. The top,
+both ECOs and their post-route rounds have no finished run on the current RTL; a full `make signoff` rebuilds them in about
 8.5 hours, longer than one working session, and has not been run from an
 empty build.
 
