@@ -1045,11 +1045,58 @@ def reset_edges_set(memory):
     return [small, large], sequential_order([small, large])
 
 
+# DEFERRED DISCARD SET
+
+def level_strip(rng, width, height, qp, low, high):
+    """Every coefficient between low and high quantizer steps, so every level is non-zero."""
+    return [rng.sign() * round((low + (high - low) * rng.uniform()) * step(qp)) for _ in range(width * height)]
+
+
+def deferred_discard_set(memory):
+    """Four groups of four CUs, each group one CU a slice. The 32x32 CUs of groups A,
+    C and D pick their vertical split, whose levels are all non-zero. The 8x4 CUs of
+    group B pick their horizontal split, so their vertical words are discarded while
+    A's vertical drain runs on the same slice."""
+    rng = SplitMix64(0x44495343)
+    mode, qp = 28, 30
+
+    def large(tag):
+        cu = Cu(tag, 32, 32, mode, qp)
+        return cu.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, level_strip(
+            rng, w, h, qp, 3.0, 6.0) if split == 0 else level_strip(rng, w, h, qp, 1.0, 2.5)))
+
+    def small(tag):
+        cu = Cu(tag, 8, 4, mode, qp)
+        return cu.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, quiet_strip(
+            rng, w, h, qp) if split == 0 else level_strip(rng, w, h, qp, 1.0, 2.5)))
+
+    cus = [large(tag) for tag in range(4)] + [small(tag) for tag in range(4, 8)]
+    cus += [large(tag) for tag in range(8, 16)]
+    check_deferred_discard(cus, memory)
+
+    order = []
+    for start in range(0, 16, 4):
+        order += [(start + p, split, k) for p, split, k in grouped_order(cus[start:start + 4])]
+    return cus, order
+
+
+def check_deferred_discard(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    for cu in cus:
+        result = lm.run_cu(cu.splits, memory)
+        if result.split != (0 if cu.width == 8 else 1):
+            raise RuntimeError("deferred discard set: CU %d picks the wrong split" % cu.tag)
+        levels = [level for strip in result.strips[result.split] for level in strip.levels]
+        if cu.width == 32 and not all(any(levels[i:i + 4]) for i in range(0, len(levels), 4)):
+            raise RuntimeError("deferred discard set: CU %d has a level word of zeros" % cu.tag)
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
         ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set), ("kernel_reset", kernel_reset_set),
-        ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set))
+        ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set),
+        ("deferred_discard", deferred_discard_set))
 
 # Sets whose results are worked out on another kernel image than kernels.hex.
 CHANGED_SETS = (("kernel_reset_new", kernel_reset_set, changed_memory),)
