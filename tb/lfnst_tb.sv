@@ -401,6 +401,7 @@ module lfnst_tb;
   bit            launch_record_checked [MAX_LAUNCHES];
   int            launch_first_seq [MAX_LAUNCHES];
   int            launch_expected_slice [MAX_LAUNCHES];
+  longint        launch_rate_last [MAX_LAUNCHES];  // cycle of the CU's rate_last beat
 
   int            sent_next_beat [MAX_LAUNCHES][8];
   longint        sent_accept_first [MAX_LAUNCHES][8];
@@ -468,6 +469,7 @@ module lfnst_tb;
     launch_first_seq[launch] = -1;
     launch_expected_slice[launch] = -1;
     launch_version[launch] = -1;
+    launch_rate_last[launch] = -1;
     for (int k = 0; k < 8; k++) begin
       sent_next_beat[launch][k] = 0;
       sent_accept_first[launch][k] = -1;
@@ -791,6 +793,8 @@ module lfnst_tb;
     if (rate_first != (n == 0) || rate_last != (n == cu_rate_beats(c) - 1))
       fail($sformatf("rate_ CU %0d beat %0d of %0d: rate_first %b rate_last %b", rate_cu, n, cu_rate_beats(c), rate_first, rate_last));
     launch_rate_next[launch]++;
+    if (n == cu_rate_beats(c) - 1)
+      launch_rate_last[launch] = cycle;
     if (rate_log_total < MAX_LOG) begin
       rate_log_launch[rate_log_total] = launch;
       rate_log_last[rate_log_total] = n == cu_rate_beats(c) - 1;
@@ -2916,6 +2920,42 @@ module lfnst_tb;
     check_idle_registers("loaded drain");
   endtask
 
+  // DEFERRED DISCARD
+  // Four groups of four CUs, one CU of each group on each slice. On every slice the 8x4
+  // CU B picks its horizontal split while the 32x32 CU A before it drains its vertical
+  // one, so B's vertical words come back only at the end of that drain. C and D then
+  // fill the vertical ring, and D's level words follow C's drain word by word. With
+  // rate_ready low three cycles in four, all four drains are slower than the writes.
+  task automatic test_deferred_discard();
+    int launch_of [16];
+    watchdog_ns = 60000.0;
+    set_enable(1'b1);
+    rate_ready_percent = 25;
+    send_set(0, cu_total, 1'b0);
+    finish_traffic("deferred discard");
+
+    for (int c = 0; c < 16; c++) begin
+      launch_of[c] = tag_last_launch[int'(cu_word[c][7:0])];
+      if (launch_slice[launch_of[c]] != c % 4)
+        fail($sformatf("deferred discard: CU %0d took slice %0d, not %0d", c, launch_slice[launch_of[c]], c % 4));
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      int a = launch_of[slice];
+      int b = launch_of[4 + slice];
+      int c = launch_of[8 + slice];
+      int d = launch_of[12 + slice];
+      longint b_done = sent_recon_last[b][1] > sent_recon_last[b][5] ? sent_recon_last[b][1] : sent_recon_last[b][5];
+      note($sformatf("deferred discard: slice %0d, B out %0d cycles and D's first vertical strip %0d cycles before the drain ahead ends",
+                     slice, launch_rate_last[a] - b_done, launch_rate_last[c] - sent_recon_valid[d][4]));
+      if (b_done < 0 || b_done >= launch_rate_last[a])
+        fail($sformatf("deferred discard: on slice %0d the 8x4 CU was not picked during the drain before it", slice));
+      if (sent_recon_valid[d][4] < 0 || sent_recon_valid[d][4] >= launch_rate_last[c])
+        fail($sformatf("deferred discard: on slice %0d the last CU wrote no level behind the drain before it", slice));
+    end
+    check_idle_registers("deferred discard");
+  endtask
+
   // RESET EDGES
   // rst_core_n falls between two core edges, at a different point of the period in each
   // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
@@ -3072,11 +3112,13 @@ module lfnst_tb;
       "level_handover": start_run("handover", 1'b0);
       "drain_latency": start_run("drain_latency", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
+      "deferred_discard": start_run("deferred_discard", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
-      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges": begin
+      "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
+      "deferred_discard": begin
         ->test_start;
         @(test_done);
       end
@@ -3221,6 +3263,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "reset_edges") begin
       test_reset_edges();
+      ->test_done;
+    end
+  end
+
+  initial begin : deferred_discard_run
+    @(test_start);
+    if (test_name == "deferred_discard") begin
+      test_deferred_discard();
       ->test_done;
     end
   end
