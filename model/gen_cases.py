@@ -1053,38 +1053,44 @@ def level_strip(rng, width, height, qp, low, high):
 
 
 def deferred_discard_set(memory):
-    """Four groups of four CUs, each group one CU a slice. The 32x32 CUs of groups A,
-    C and D pick their vertical split, whose levels are all non-zero. The 8x4 CUs of
-    group B pick their horizontal split, so their vertical words are discarded while
-    A's vertical drain runs on the same slice."""
+    """Two rounds of four groups of four CUs, each group one CU a slice. In the first
+    round the 32x32 CUs of groups A, C and D pick their vertical split, whose levels
+    are all non-zero, and the 8x4 CUs of group B pick their horizontal split, so their
+    vertical words are discarded while A's vertical drain runs on the same slice. The
+    second round does the same with the splits swapped."""
     rng = SplitMix64(0x44495343)
     mode, qp = 28, 30
 
-    def large(tag):
+    def large(tag, picked):
         cu = Cu(tag, 32, 32, mode, qp)
         return cu.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, level_strip(
-            rng, w, h, qp, 3.0, 6.0) if split == 0 else level_strip(rng, w, h, qp, 1.0, 2.5)))
+            rng, w, h, qp, 1.0, 2.5) if split == picked else level_strip(rng, w, h, qp, 3.0, 6.0)))
 
-    def small(tag):
+    def small(tag, picked):
         cu = Cu(tag, 8, 4, mode, qp)
         return cu.fill(lambda split, k, w, h: lm.Strip(w, h, mode, qp, quiet_strip(
-            rng, w, h, qp) if split == 0 else level_strip(rng, w, h, qp, 1.0, 2.5)))
+            rng, w, h, qp) if split == picked else level_strip(rng, w, h, qp, 1.0, 2.5)))
 
-    cus = [large(tag) for tag in range(4)] + [small(tag) for tag in range(4, 8)]
-    cus += [large(tag) for tag in range(8, 16)]
+    cus = []
+    for side in (1, 0):
+        base = len(cus)
+        cus += [large(base + n, side) for n in range(4)]
+        cus += [small(base + 4 + n, 1 - side) for n in range(4)]
+        cus += [large(base + 8 + n, side) for n in range(8)]
     check_deferred_discard(cus, memory)
 
     order = []
-    for start in range(0, 16, 4):
+    for start in range(0, len(cus), 4):
         order += [(start + p, split, k) for p, split, k in grouped_order(cus[start:start + 4])]
     return cus, order
 
 
 def check_deferred_discard(cus, memory):
     """Fails when the set no longer shows what it was built for."""
-    for cu in cus:
+    for position, cu in enumerate(cus):
+        side = 1 if position < 16 else 0
         result = lm.run_cu(cu.splits, memory)
-        if result.split != (0 if cu.width == 8 else 1):
+        if result.split != (1 - side if cu.width == 8 else side):
             raise RuntimeError("deferred discard set: CU %d picks the wrong split" % cu.tag)
         levels = [level for strip in result.strips[result.split] for level in strip.levels]
         if cu.width == 32 and not all(any(levels[i:i + 4]) for i in range(0, len(levels), 4)):

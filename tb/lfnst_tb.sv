@@ -2921,37 +2921,42 @@ module lfnst_tb;
   endtask
 
   // DEFERRED DISCARD
-  // Four groups of four CUs, one CU of each group on each slice. On every slice the 8x4
-  // CU B picks its horizontal split while the 32x32 CU A before it drains its vertical
-  // one, so B's vertical words come back only at the end of that drain. C and D then
-  // fill the vertical ring, and D's level words follow C's drain word by word. With
-  // rate_ready low three cycles in four, all four drains are slower than the writes.
+  // Two rounds of four groups of four CUs, one CU of each group on each slice. On every
+  // slice the 8x4 CU B discards the side that the 32x32 CU A before it still drains, so
+  // B's words on that side come back only at the end of that drain. C and D then fill
+  // that side's ring, and D's level words follow C's drain word by word. The first round
+  // uses the vertical side and the second the horizontal one. With rate_ready low three
+  // cycles in four, every drain is slower than the writes behind it.
   task automatic test_deferred_discard();
-    int launch_of [16];
-    watchdog_ns = 60000.0;
+    int launch_of [32];
+    watchdog_ns = 80000.0;
     set_enable(1'b1);
     rate_ready_percent = 25;
     send_set(0, cu_total, 1'b0);
     finish_traffic("deferred discard");
 
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < 32; c++) begin
       launch_of[c] = tag_last_launch[int'(cu_word[c][7:0])];
       if (launch_slice[launch_of[c]] != c % 4)
         fail($sformatf("deferred discard: CU %0d took slice %0d, not %0d", c, launch_slice[launch_of[c]], c % 4));
     end
 
-    for (int slice = 0; slice < 4; slice++) begin
-      int a = launch_of[slice];
-      int b = launch_of[4 + slice];
-      int c = launch_of[8 + slice];
-      int d = launch_of[12 + slice];
-      longint b_done = sent_recon_last[b][1] > sent_recon_last[b][5] ? sent_recon_last[b][1] : sent_recon_last[b][5];
-      note($sformatf("deferred discard: slice %0d, B out %0d cycles and D's first vertical strip %0d cycles before the drain ahead ends",
-                     slice, launch_rate_last[a] - b_done, launch_rate_last[c] - sent_recon_valid[d][4]));
-      if (b_done < 0 || b_done >= launch_rate_last[a])
-        fail($sformatf("deferred discard: on slice %0d the 8x4 CU was not picked during the drain before it", slice));
-      if (sent_recon_valid[d][4] < 0 || sent_recon_valid[d][4] >= launch_rate_last[c])
-        fail($sformatf("deferred discard: on slice %0d the last CU wrote no level behind the drain before it", slice));
+    for (int round = 0; round < 2; round++) begin
+      int side = 1 - round;
+      for (int slice = 0; slice < 4; slice++) begin
+        int a = launch_of[16 * round + slice];
+        int b = launch_of[16 * round + 4 + slice];
+        int c = launch_of[16 * round + 8 + slice];
+        int d = launch_of[16 * round + 12 + slice];
+        longint b_done = sent_recon_last[b][1] > sent_recon_last[b][5] ? sent_recon_last[b][1] : sent_recon_last[b][5];
+        longint d_first = sent_recon_valid[d][4 * side];
+        note($sformatf("deferred discard: side %0d, slice %0d, B out %0d cycles and D's first strip %0d cycles before the drain ahead ends",
+                       side, slice, launch_rate_last[a] - b_done, launch_rate_last[c] - d_first));
+        if (b_done < 0 || b_done >= launch_rate_last[a])
+          fail($sformatf("deferred discard: on slice %0d the 8x4 CU was not picked during the drain of side %0d", slice, side));
+        if (d_first < 0 || d_first >= launch_rate_last[c])
+          fail($sformatf("deferred discard: on slice %0d the last CU wrote no level behind the drain of side %0d", slice, side));
+      end
     end
     check_idle_registers("deferred discard");
   endtask
