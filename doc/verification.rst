@@ -96,48 +96,51 @@ that ``coef_`` takes. A new CU must go to the lowest-numbered slice that has
 taken both last strips of its previous CU, and the slice field of each
 decision record must name that slice.
 
-======================  ==========================================================
-run                     what it shows
-======================  ==========================================================
-workload                four slices saturated with no-abort strips;
-                        FIGURE strips_per_kcycle over a steady-state window,
-                        which must reach 27.5 (the plan's 27.78 less 1% for
-                        the edges of the window)
-latency                 every strip shape at idle slices with the others busy;
-                        FIGURE latency_cycles (worst) and the loaded latency
-shapes                  every ISP CU shape, both splits, 1xN and 2xN strips
-review                  null-space, HF-heavy, tie, N = 8, clip and split-tie cases,
-                        and a CU whose winners have an output below -32768
-                        before the clip
-aborts                  strips whose kernels both abort within their first three
-                        outputs, each at an idle slice and held to the bound
-                        below; then four CUs at once whose split totals lie
-                        between 2^37 and 2^38, one on each slice, with
-                        recon_ready high 20% and rate_ready 30% of the time
-fifth_cu                four CUs opened by their first strips, then a fifth CU
-                        that must wait at ``coef_`` for 1,500 cycles
-stalls (seeds 1, 2)     random back-pressure and gaps, rate_ready low across a CU
-ahb                     register map, kernel load and readback, refusals, ERROR
-                        cases, BUSY and IDLE, decision-log snapshot rule
-reset_core              core reset alone in mid-traffic and in each cycle of a
-                        handshake, first access after the reset
-reset_fabric            the same for the fabric reset
-reset_both              both resets at 40 ns from a random start state
-drain (extra)           held ``rate_`` drain, see Mutants below
-idle (extra)            one strip at a time on an idle engine; every full search
-                        at pass length 48, 24 or 16 must take exactly the plan's
-                        idle latency, see Idle latency below
-kernel_reset (extra)    a lane-3 kernel write met by a core reset in every core
-                        cycle of its way to the slices, see Kernel write met by
-                        a core reset below
-level_handover (extra)  an index-1 strip waiting for the output stage while the
-                        next strip starts, see Level hand-over below
-drain_latency (extra)   strips behind four drains that share ``rate_``, see
-                        Loaded drain below
-reset_edges (extra)     the edge on which ``coef_ready``, ``recon_valid`` and
-                        ``rate_valid`` fall after ``rst_core_n``, see Reset edges
-                        below
-======================  ==========================================================
+========================  ==========================================================
+run                       what it shows
+========================  ==========================================================
+workload                  four slices saturated with no-abort strips;
+                          FIGURE strips_per_kcycle over a steady-state window,
+                          which must reach 27.5 (the plan's 27.78 less 1% for
+                          the edges of the window)
+latency                   every strip shape at idle slices with the others busy;
+                          FIGURE latency_cycles (worst) and the loaded latency
+shapes                    every ISP CU shape, both splits, 1xN and 2xN strips
+review                    null-space, HF-heavy, tie, N = 8, clip and split-tie cases,
+                          and a CU whose winners have an output below -32768
+                          before the clip
+aborts                    strips whose kernels both abort within their first three
+                          outputs, each at an idle slice and held to the bound
+                          below; then four CUs at once whose split totals lie
+                          between 2^37 and 2^38, one on each slice, with
+                          recon_ready high 20% and rate_ready 30% of the time
+fifth_cu                  four CUs opened by their first strips, then a fifth CU
+                          that must wait at ``coef_`` for 1,500 cycles
+stalls (seeds 1, 2)       random back-pressure and gaps, rate_ready low across a CU
+ahb                       register map, kernel load and readback, refusals, ERROR
+                          cases, BUSY and IDLE, decision-log snapshot rule
+reset_core                core reset alone in mid-traffic and in each cycle of a
+                          handshake, first access after the reset
+reset_fabric              the same for the fabric reset
+reset_both                both resets at 40 ns from a random start state
+drain (extra)             held ``rate_`` drain, see Mutants below
+idle (extra)              one strip at a time on an idle engine; every full search
+                          at pass length 48, 24 or 16 must take exactly the plan's
+                          idle latency, see Idle latency below
+kernel_reset (extra)      a lane-3 kernel write met by a core reset in every core
+                          cycle of its way to the slices, see Kernel write met by
+                          a core reset below
+level_handover (extra)    an index-1 strip waiting for the output stage while the
+                          next strip starts, see Level hand-over below
+drain_latency (extra)     strips behind four drains that share ``rate_``, see
+                          Loaded drain below
+reset_edges (extra)       the edge on which ``coef_ready``, ``recon_valid`` and
+                          ``rate_valid`` fall after ``rst_core_n``, see Reset edges
+                          below
+deferred_discard (extra)  a discarded split behind a drain on its side, then that
+                          ring refilled behind the next drain, on every slice, see
+                          Deferred discard below
+========================  ==========================================================
 
 Abort timing
 ~~~~~~~~~~~~
@@ -303,6 +306,44 @@ holds them low for two edges after it.
 On 554f32c all eight tries failed on all three ports, for example::
 
     ERROR at 8707.331 ns: core reset 0.631 ns after a core edge: coef_ready fell on edge 2 after the fall, it must fall on edge 3
+
+Deferred discard
+~~~~~~~~~~~~~~~~
+
+When a CU is picked while the previous CU still drains the split that it
+discards, the plan keeps the discarded words behind the drain and gives them
+back to the ring only when that drain ends. The run
+``+test=deferred_discard`` sends two rounds of four groups of four CUs, each
+group one CU a slice. In the first round:
+
+- A, 32x32, picks its vertical split.
+- B, 8x4, picks its horizontal split, so its vertical words are discarded
+  while A still drains.
+- C and D, 32x32, pick their vertical split, and every level word of it holds a
+  non-zero level.
+
+The second round is the same with the splits swapped. C's words fill the ring
+once A's drain has passed, and D's level words are written right behind C's
+drain. ``rate_ready`` is high one cycle in four, so each drain is slower than
+the writes behind it. A ring that gives back one word too many lets D
+overwrite a level of C before the drain reads it. Every ``rate_`` beat is
+checked against the model. The run also fails unless, on every slice and in
+both rounds, B's last strips left ``recon_`` before A's ``rate_last`` and D's
+first strip of the drained side reached ``recon_`` before C's ``rate_last``.
+
+On b2d77d2 the run passes in 1.2 s on its own and in 1.9 s inside the sign-off
+run. B left ``recon_`` 1,021 to 1,275
+cycles before the end of A's drain, and D's first strip came out 1,246 to
+1,379 cycles before the end of C's.
+
+The first version had the vertical round alone. It caught the deferred word
+count forced odd in slice 1's winner store when we applied that to both sides
+on a copy of the RTL, but it passed the same fault as the sign-off tool draws
+it (mutant 9 on 8dfbb70), which acts only when the horizontal split is the
+discarded one. With the second round, that mutant gets 35 ``rate_`` beats of
+CU 25 wrong, the first of them::
+
+    ERROR at 19746.078 ns: rate_ CU 25 beat 4 (deferred_discard CU 25): data 00020001fffe0002fffeffffffff00010002fffeffff0001, expected 00020001fffe0002fffeffffffff000100020002ffffffff
 
 Results
 -------
@@ -512,6 +553,56 @@ it listed no mutant can be judged:
   check on the memory's enable pin would have to reach inside the design,
   which the sign-off tool forbids in a bench, and a check in the RTL would
   change the frozen RTL. It stays a survivor.
+
+The draw on 8dfbb70 caught 26 of 30 over all modules, exactly the bar, and 18
+of 20 in control logic. We took up its six survivors. One is now caught, and
+for the other five we found no rule of the plan or the interface note that a
+port could break:
+
+- ``winner_store``, bit 0 of the word count of a deferred discard stuck at 1
+  on slice 1 (mutant 9). The ring gets back a word that was never used, so a
+  later CU can overwrite a level that the drain has not yet read. The run
+  ``+test=deferred_discard`` catches it (see Deferred discard above).
+- ``strip_feeder``, a replay request served only once it is counted as owed,
+  a cycle late (mutant 19). This is the first draw's survivor in another form.
+  On a copy of the RTL it delayed the first ``recon_`` beat of a strip that
+  keeps index 0 at an idle slice by one cycle, since its recon values come
+  from the replayed coefficients. The 48 searched strips of the idle run kept their
+  exact figure, and its 16 strips without an LF region took 23 cycles instead
+  of 22 on slices 0 and 2 and 26 instead of 25 on slices 1 and 3. The plan
+  gives no idle latency for a strip that keeps index 0, so these are held only
+  to the bound of 180. The workload went from 27.778 to 27.736 strips per 1000
+  cycles, and each slice still put out one strip every 144 cycles inside the
+  measured window.
+- ``winner_store``, the ``!lvl_valid`` term of the drain's read-ahead inverted
+  on slice 2 (mutant 97). The port register holds a beat only while no part of
+  the next beat has been taken in, so the inverted condition never holds and
+  the read-ahead is simply off, as in the first draw. A lone drain then takes
+  four cycles a beat instead of three. The plan gives a drain rate only for
+  four drains sharing ``rate_`` (a beat in four cycles each), which is still
+  met. On a copy of the RTL the held-drain and loaded-drain runs passed with
+  the same latencies, and the workload went from 27.778 to 27.762.
+- ``rate_egress``, the clock gate of slice 0's second buffer entry left open
+  (mutant 24). The entry then loads the arriving beat in every cycle. Whenever
+  the entry is valid it holds the last beat that arrived, which the register
+  in front still holds, so the entry never changes value. On a copy of the RTL
+  the workload, stalls, held-drain and loaded-drain runs passed.
+- ``reset_sync`` of ``rst_fabric_n`` into the core stuck at 1 (mutant 29).
+  From the RTL, the core then also takes a request that the fabric raised on
+  the last ``clk_fabric`` edge before ``rst_fabric_n`` fell, when no
+  ``clk_core`` edge came between the two, which the design otherwise drops.
+  The interface note says that a write that has already reached the core
+  takes effect and nothing of one that has not, and the run ``reset_fabric``
+  accepts the old or the new kernel word at every step of its sweep. Both
+  outcomes are allowed, so no port check can tell the two apart.
+- ``strip_loader``, the one-entry case of a last beat meeting a pop
+  (mutant 104). This is the arm excluded from coverage above, which no input
+  reaches.
+
+With the new run, ``signoff run --only lock,design,bench,mutants`` on
+b2d77d2 catches 27 of 30 over all modules and 18 of 20 in control logic, with
+mutant 9 caught by ``test=deferred_discard``. Extra benches do not count at a
+release, where the design's own runs still catch 26 of 30 (86.7%).
 
 Scan shift simulation
 ---------------------
