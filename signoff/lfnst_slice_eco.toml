@@ -110,7 +110,7 @@ files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sy
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges"]
+            "+test=reset_edges", "+test=deferred_discard"]
 
 # COVERAGE
 [[coverage.exclude]]

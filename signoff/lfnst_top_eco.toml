@@ -202,7 +202,7 @@ files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges"]
+            "+test=reset_edges", "+test=deferred_discard"]
 
 # COVERAGE
 [[coverage.exclude]]
