@@ -21,7 +21,10 @@ set ver_pin_layers {M5 M7}
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The tree is routed on M5 to M7, the layers that its stage estimates it
+# on. M4 is blocked over the CU buffers and overflows at the west end of the
+# band, where detours made the tree up to 180 ps later than its estimate.
+set clock_layers M5-M7
 set top_layer M7
 
 # HOLD
