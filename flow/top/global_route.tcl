@@ -17,7 +17,7 @@ constrain_on_tree -global_routing
 report_stage 5_0_grt
 
 # REPAIR
-# Repairs move cells, so each is followed by an incremental route. Hold is
+# Repairs move cells, so the design is routed again after them. Hold is
 # repaired after the tree only: here, on global-route parasitics with the
 # routed slice views, the hold pass had not finished a single report line
 # after 33 minutes.
@@ -27,9 +27,13 @@ report_stage 5_0_grt
 # buffers of the tree stage instead.
 repair_design
 repair_timing -setup -repair_tns 100
-global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# The second route is a whole one. An incremental route of the repaired nets
+# met the full south lane at the west end of the band, where slice 2's strip
+# and kernel ports are, and gave some of them detours of several hundred um
+# (125 fF on one flag net, -2,231 ps at 5_1_grt on the eighth run).
+global_route -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 
 global_connect
 estimate_parasitics -global_routing
