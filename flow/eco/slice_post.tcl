@@ -47,16 +47,19 @@ report_eco post_start ss ff
 
 # REPAIR
 # Slew and capacitance with the post-route margin, then setup: sizing,
-# threshold and pin swaps and buffer removal on every failing endpoint, and
-# buffering on the worst path alone, as in the ECO, with a 5 ps margin for
-# the nets that this round routes again. Hold follows with both modes timed
-# (scan_en free), first keeping setup, and slew once more for the hold
-# buffers.
+# threshold and pin swaps on every failing endpoint, and buffering on the
+# worst path alone, as in the ECO, with a 5 ps margin for the nets that this
+# round routes again. Hold follows with both modes timed (scan_en free),
+# first keeping setup, and slew once more for the hold buffers.
+# No buffer is removed. A removal merges two nets' global routes, and on the
+# ECO of run 13 it stopped the round on a net of a slew buffer that had no
+# route (GRT-0013), also with the parasitics annotated again in between.
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
 set after_slew [instance_record]
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_last_gasp -max_utilization 75
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -max_utilization 75
 report_eco post_sized ss ff
-repair_timing -setup -setup_margin 5 -repair_tns 0 -max_utilization 75
+repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_buffer_removal -max_utilization 75
 set after_setup [instance_record]
 unset_case_analysis [get_ports scan_en]
 repair_hold_guarded {ss ff} -hold_margin $hold_margin

@@ -62,10 +62,11 @@ report_eco post_start slow fast
 # REPAIR
 # Slew with the post-route margin, setup with a 5 ps margin for the nets
 # that this round routes again, hold first keeping setup, and slew once more
-# for the hold buffers.
+# for the hold buffers. No buffer is removed, as in the slice's round
+# (GRT-0013 on merging a slew buffer's net).
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
 set after_slew [instance_record]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 set after_setup [instance_record]
 repair_hold_guarded {slow fast} -hold_margin 10 -max_buffer_percent 40
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
