@@ -502,21 +502,18 @@ survivors:
   lets its record into the output stage. The twelve runs reach a late
   completion after a squash to index 0 235 times.
 
-A draw with ``--seed 2`` on d87e2d7 caught only 26 of 30 over all modules,
-exactly the bar. One of its survivors, ``column_seq`` issuing kernel 1
-while the output stage still reads kernel 1's levels (``level_lock[0]``
-ignored), is a real fault that no run reached. The run ``+test=drain``
-now catches it. Its case set holds two 32x32 CUs for slice 0. The first
-picks its horizontal split, and the second sends its strips split by
+The run ``+test=drain`` covers a strip whose levels must survive the next
+strip's kernel 1 pass. Its case set holds two 32x32 CUs for slice 0. The
+first picks its horizontal split, and the second sends its strips split by
 split, opening with a kernel 1 winner on the horizontal split.
 ``rate_ready`` stays low until 400 cycles after the second CU's first two
 strips are taken, so that strip's level words wait for the first CU's
-drain while its vertical strip is ready on the column array. With the
-fault, the levels of the first strip come out as the next strip's kernel
-1 levels on ``rate_``. The design files already hold twelve runs, so the
-run is listed as an extra bench in both sign-off files. Extra benches
-count for coverage and mutants but not at a release. With it the second
-draw catches 27 of 30 and 18 of 20, and the default draw is unchanged.
+drain while its vertical strip runs on the column array. Levels taken from
+the next strip's kernel 1 would show on ``rate_``. The output stage copies
+the winning kernel's levels when it takes a strip's record, so this is now a
+check of that copy. The design files already hold twelve runs, so the run is
+listed as an extra bench in every sign-off file. Extra benches count for
+coverage and mutants but not at a release.
 
 The other five survivors of that draw were taken up next. The slice draw
 with ``--seed 2`` caught 27 of 30 and 18 of 20 on df0cff8, and 28 of 30 and

@@ -244,7 +244,6 @@ module lfnst_slice
   logic [SUM_BITS-1:0] record_best;
   logic             record_parity;
   strip_info_t      record_info;
-  logic [1:0]       level_lock;
 
   column_seq u_seq (
     .clk                 (clk_core),
@@ -277,8 +276,7 @@ module lfnst_slice
     .record_index        (record_index),
     .record_best         (record_best),
     .record_parity     (record_parity),
-    .record_info         (record_info),
-    .level_lock          (level_lock)
+    .record_info         (record_info)
   );
 
   // COLUMN PIPELINE
@@ -389,7 +387,6 @@ module lfnst_slice
     .record_best     (record_best),
     .record_parity (record_parity),
     .record_info     (record_info),
-    .level_lock      (level_lock),
     .levels          (levels),
     .z               (z),
     .z_complete      (z_complete),

@@ -43,8 +43,7 @@ module column_seq
   output logic [1:0]               record_index,
   output logic [SUM_BITS-1:0]      record_best,
   output logic                     record_parity,
-  output strip_info_t              record_info,
-  input  logic [1:0]               level_lock
+  output strip_info_t              record_info
 );
 
   typedef enum logic [2:0] {
@@ -99,16 +98,6 @@ module column_seq
   assign index = !allowed ? 2'd0 : (pass_win[1] ? 2'd2 : (pass_win[0] ? 2'd1 : 2'd0));
   assign squash = pass_final[1] && !pass_win[1];
 
-  // LEVEL STORE LOCKS
-  // The output stage forms its locks from its slot register, so they rise in
-  // the cycle after it takes a record. The hand-over cycle is locked here, or
-  // the next strip's first word could overwrite a level that the waiting
-  // record has still to read.
-  logic [1:0] store_lock;
-
-  assign store_lock[0] = level_lock[0] || (record_valid && index == 2'd1);
-  assign store_lock[1] = level_lock[1] || (record_valid && index == 2'd2);
-
   // INVERSE OWNERSHIP
   logic accumulators_busy;
   logic accumulators_mine;
@@ -133,13 +122,13 @@ module column_seq
         // The last output waits for cost0 and Ex, so the budget and the
         // energy term are known by the time its term is formed.
         if (pass_abort[0]) begin
-          issue = !store_lock[1];
+          issue = 1'b1;
           issue_kernel = 1'b1;
         end else
-          issue = !store_lock[0] && (row != last_row || context_cost_done[active_split]);
+          issue = row != last_row || context_cost_done[active_split];
       end
       FORWARD_TWO: begin
-        issue = !pass_abort[1] && !store_lock[1];
+        issue = !pass_abort[1];
         issue_kernel = 1'b1;
       end
       INVERSE_TWO: begin
@@ -223,7 +212,7 @@ module column_seq
   end
 
   assign start = finishing && ready_valid;
-  assign start_issue = start && !issue && context_allowed[ready_split] && !store_lock[0];
+  assign start_issue = start && !issue && context_allowed[ready_split];
   assign ready_pop = start;
   assign strip_start = start;
 

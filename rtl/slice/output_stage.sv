@@ -14,7 +14,6 @@ module output_stage
   input  logic [SUM_BITS-1:0]        record_best,
   input  logic                       record_parity,
   input  strip_info_t                record_info,
-  output logic [1:0]                 level_lock,
 
   // LEVELS AND INVERSE RESULTS
   input  logic [31:0][15:0]          levels,
@@ -308,11 +307,16 @@ module output_stage
   end
 
   // LEVEL WORDS
+  // The winning kernel's levels are copied out of the level store when the
+  // record is taken, so the next strip's passes can overwrite the store at
+  // once instead of waiting until this strip's output has read it.
   logic [63:0]       level_word;
   logic [15:0][15:0] kernel_levels;
 
   for (genvar output_index = 0; output_index < 16; output_index++) begin : g_kernel_level
-    assign kernel_levels[output_index] = levels[{slot_kernel, 4'(output_index)}];
+    always_ff @(posedge clk)
+      if (record_valid)
+        kernel_levels[output_index] <= levels[{record_index == 2'd2, 4'(output_index)}];
   end
 
   // The output position of each lane is found a stage before its level.
@@ -542,18 +546,6 @@ module output_stage
   assign claim_valid = strip_end;
   assign claim_split = slot_split;
   assign claim_words = {slot_info.beats, 2'b0};
-
-  // The kernel's level store is needed until the last beat that holds a
-  // secondary output (row 3) has read it.
-  logic [4:0] level_beats;
-  logic       level_reading;
-
-  assign level_beats = 5'(((9'd3 << slot_info.width) >> 4) + 9'd1);
-  assign level_reading = slot_valid && (process_beat < level_beats ||
-                                        (flight_valid[0] && flight_beat[0] < level_beats) ||
-                                        (flight_valid[1] && flight_beat[1] < level_beats));
-  assign level_lock[0] = level_reading && slot_index == 2'd1;
-  assign level_lock[1] = level_reading && slot_index == 2'd2;
 
   // FINISHED SPLITS
   // A finished split goes straight into its side's finish register, where it
