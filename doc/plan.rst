@@ -181,7 +181,9 @@ its column array, in arrival order. For each strip:
 4. Output. ``output_stage`` requests the replay of the strip's slot from the
    top, produces the recon beats and levels four coefficients a cycle through
    ``quant_lanes``, adds the HF cost, and writes the levels into ``u_win_h`` or
-   ``u_win_v``.
+   ``u_win_v``. It copies the winning kernel's 16 levels out of the cost
+   unit's level store when it takes the strip's record, so the next strip's
+   forward passes can write the store at once.
 
 Where a select would sit in front of a wide load, we register its decode a
 cycle ahead instead, which adds no cycle:
@@ -306,7 +308,7 @@ outcome is seen, and the waits for cost0 and for its levels are not fixed here.
 The bound is 180 cycles.
 
 A strip that arrives while its slice is busy has a loaded bound of 324 cycles,
-with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
+with ``recon_ready`` and ``rate_ready`` held high. It can wait for five things:
 
 - Columns (W1). The strip ahead of it holds the columns for at most
   2P + 12 + P = 156 cycles, when its kernel 2 runs to the end and loses.
@@ -334,8 +336,27 @@ with ``recon_ready`` and ``rate_ready`` held high. It can wait for four things:
   released strip's output, about 47 cycles more behind a 32x32 CU, so the
   bound needs small CUs to finish at least about 38 cycles apart.
 
-W1 is the binding case. The W2 to W4 figures are our estimates from the cycle
-counts of the RTL, not measured cases. With ``rate_ready`` low a drain has no
+- Replay of the strip ahead (W5). The output stage reads the strip ahead
+  back from the CU buffer, and a replay read waits while the ingress writes
+  the same memory, since a strip's beats are taken without a gap once it
+  has started. Three strips of the other slices in a row (48 beats in about
+  54 cycles) hold the strip ahead's output that long. The strip behind sees
+  this only through W2 and through the inverse accumulators, which its
+  inverse takes once the strip ahead's output has read them. Its forward
+  passes do not wait, because the output stage works from its own copy of the
+  levels. At P = 48 the passes take 108 cycles and hide the stall. At P = 16
+  the strip behind can wait for the stalled output, which ends at most
+  171 + 64 + 54 = 289 cycles after the last beat of the strip ahead, and its
+  own first beat then comes at most about 317 cycles after its last beat.
+  A longer run of writes needs another slice's slot to be freed and loaded
+  again while the strip ahead is still being read, which is not bounded
+  here.
+
+W1 is the binding case. The W2 to W5 figures are our estimates from the cycle
+counts of the RTL, not measured cases, except for the case of the bench run
+``replay_latency``: an index-1 8x32 strip behind an index-1 32x8 strip, with
+a 32x8 strip for each other slice 87 to 99 cycles after it, took at most 310
+cycles, against 309 without those strips. With ``rate_ready`` low a drain has no
 upper length, and W3 and W4 grow with it.
 
 Clocks and resets
