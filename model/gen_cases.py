@@ -1097,12 +1097,52 @@ def check_deferred_discard(cus, memory):
             raise RuntimeError("deferred discard set: CU %d has a level word of zeros" % cu.tag)
 
 
+# REPLAY LATENCY SET
+
+REPLAY_LONG_STRIPS = ((0, 0), (1, 1))    # horizontal strip 0 and vertical strip 1
+
+
+def replay_latency_set(memory):
+    """Four 32x32 CUs built alike, so that any of them can take any slice's part.
+    Horizontal strip 0 and vertical strip 1 are won by kernel 1 after a full
+    kernel 2, and every other strip aborts early to keep the run short."""
+    rng = SplitMix64(0x5245504C)
+    mode, qp = 26, 30
+    cus = []
+    for tag in range(4):
+        cu = Cu(tag, 32, 32, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: kernel1_full_strip(rng, memory, w, h, mode, qp)
+                           if (split, k) in REPLAY_LONG_STRIPS else early_abort_strip(rng, memory, w, h, mode, qp)))
+    check_replay_latency(cus, memory)
+
+    order = [(p, 1, 0) for p in range(4)]
+    order += [(0, 0, 0), (0, 1, 1)]
+    order += [(p, 0, 0) for p in (1, 2, 3)]
+    order += [(p, split, k) for k in range(1, 4) for split in (0, 1) for p in range(4)
+              if (p, split, k) != (0, 1, 1)]
+    return cus, order
+
+
+def check_replay_latency(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    for cu in cus:
+        result = lm.run_cu(cu.splits, memory)
+        for split, k in REPLAY_LONG_STRIPS:
+            strip = cu.splits[split][k]
+            outcome = result.strips[split][k]
+            if (strip.width, strip.height) != ((32, 8) if split == 0 else (8, 32)):
+                raise RuntimeError("replay latency set: CU %d strip %d of split %d has the wrong shape" % (cu.tag, k, split))
+            if outcome.index != 1 or abort_outputs(outcome, strip) != (None, None):
+                raise RuntimeError("replay latency set: CU %d strip %d of split %d is not won by kernel 1 after a "
+                                   "full kernel 2" % (cu.tag, k, split))
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
         ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set), ("kernel_reset", kernel_reset_set),
         ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set),
-        ("deferred_discard", deferred_discard_set))
+        ("deferred_discard", deferred_discard_set), ("replay_latency", replay_latency_set))
 
 # Sets whose results are worked out on another kernel image than kernels.hex.
 CHANGED_SETS = (("kernel_reset_new", kernel_reset_set, changed_memory),)
