@@ -2961,6 +2961,148 @@ module lfnst_tb;
     check_idle_registers("deferred discard");
   endtask
 
+  // REPLAY LATENCY
+  // Four 32x32 CUs are opened with their vertical strip 0, one a slice, and wait until
+  // all four are out. Slice t then gets horizontal strip 0 (S) and at once vertical
+  // strip 1 (X), both won by kernel 1 after a full kernel 2, so X waits for S on the
+  // columns. While X waits, the other three slices get their horizontal strip 0 back to
+  // back. Every slice takes the part of t, once for each wait and once without the
+  // three strips.
+  localparam int REPLAY_ROUNDS = 4;
+  localparam int REPLAY_WAIT [REPLAY_ROUNDS] = '{83, 89, 95, -1};   // cycles from X to queueing the others, -1 for none
+
+  task automatic wait_strip_out(input int launch, input int slot, input string what);
+    last_progress_cycle = cycle;
+    while (sent_recon_last[launch][slot] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    if (sent_recon_last[launch][slot] < 0)
+      fail($sformatf("%s: CU %0d strip %0d of split %0d never left recon_", what, launch_tag[launch], slot % 4,
+                     slot / 4));
+  endtask
+
+  task automatic test_replay_latency();
+    int worst [4] = '{-1, -1, -1, -1};
+    int worst_start [4];
+    int alone [4];
+    int over = 0;
+    watchdog_ns = 100000.0;
+    set_enable(1'b1);
+
+    for (int round = 0; round < 4 * REPLAY_ROUNDS; round++) begin
+      int target = round / REPLAY_ROUNDS;
+      int delay = REPLAY_WAIT[round % REPLAY_ROUNDS];
+      string what = $sformatf("replay latency, slice %0d", target);
+      int launches [4];
+      int others [$];
+      longint s_latency;
+      longint x_latency;
+      longint x_last;
+      longint x_gap;
+      longint other_start;
+      longint other_end;
+      string other_text = "";
+      string setting = "no other strip";
+
+      // one vertical strip out on every slice
+      for (int c = 0; c < 4; c++) begin
+        logic [7:0] tag;
+        take_tag(-1, 1'b1, tag);
+        launches[c] = new_launch(c, tag);
+        queue_launch_strip(cu_slot_strip[c][4], launches[c]);
+      end
+      for (int c = 0; c < 4; c++)
+        wait_strip_out(launches[c], 4, what);
+      repeat (IDLE_GAP) @(negedge clk_core);
+      for (int c = 0; c < 4; c++)
+        if (launch_expected_slice[launches[c]] != c)
+          fail($sformatf("%s: CU %0d of the round took slice %0d, not %0d", what, c, launch_expected_slice[launches[c]], c));
+
+      // S and X on the target slice
+      queue_launch_strip(cu_slot_strip[target][0], launches[target]);
+      queue_launch_strip(cu_slot_strip[target][5], launches[target]);
+      last_progress_cycle = cycle;
+      while (sent_accept_last[launches[target]][5] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+      x_last = sent_accept_last[launches[target]][5];
+
+      // the other slices' horizontal strips
+      if (delay >= 0) begin
+        while (cycle < x_last + delay)
+          @(negedge clk_core);
+        for (int c = 0; c < 4; c++)
+          if (c != target) begin
+            others.push_back(c);
+            queue_launch_strip(cu_slot_strip[c][0], launches[c]);
+          end
+      end
+      wait_strip_out(launches[target], 5, what);
+      foreach (others[i])
+        wait_strip_out(launches[others[i]], 0, what);
+
+      // The rest goes in waves of one strip a slice, each after the last one is out.
+      // Sent back to back, these early-abort strips meet each other's ingress and can
+      // run past their abort bound, which is not what this run measures.
+      for (int k = 0; k < 4; k++)
+        for (int split = 0; split < 2; split++) begin
+          int wave [$];
+          for (int c = 0; c < 4; c++)
+            if (sent_accept_first[launches[c]][4 * split + k] < 0) begin
+              wave.push_back(c);
+              queue_launch_strip(cu_slot_strip[c][4 * split + k], launches[c]);
+            end
+          foreach (wave[i])
+            wait_strip_out(launches[wave[i]], 4 * split + k, what);
+        end
+      wait_idle(what);
+
+      s_latency = sent_recon_valid[launches[target]][0] - sent_accept_last[launches[target]][0];
+      x_latency = sent_recon_valid[launches[target]][5] - x_last;
+      x_gap = sent_accept_first[launches[target]][5] - sent_accept_last[launches[target]][0];
+      if (others.size() > 0) begin
+        other_start = sent_accept_first[launches[others[0]]][0] - x_last;
+        other_end = sent_accept_last[launches[others[2]]][0] - x_last;
+        foreach (others[i]) begin
+          longint latency = sent_recon_valid[launches[others[i]]][0] - sent_accept_last[launches[others[i]]][0];
+          other_text = {other_text, $sformatf(" %0d", latency)};
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("%s: horizontal strip 0 on slice %0d took %0d cycles, above the bound of %0d", what,
+                           others[i], latency, LATENCY_BOUND));
+        end
+        setting = $sformatf("other strips taken %0d to %0d cycles after X", other_start, other_end);
+        note($sformatf("%s: S %0d, X taken %0d cycles after S, X %0d, %s, latencies%s", what, s_latency, x_gap,
+                       x_latency, setting, other_text));
+      end else begin
+        note($sformatf("%s: S %0d, X taken %0d cycles after S, X %0d, %s", what, s_latency, x_gap, x_latency, setting));
+        alone[target] = int'(x_latency);
+      end
+      if (s_latency > LATENCY_BOUND)
+        fail($sformatf("%s: S took %0d cycles at a slice that could start it at once, above the bound of %0d", what,
+                       s_latency, LATENCY_BOUND));
+      if (sent_recon_valid[launches[target]][5] < 0 || x_latency > LOADED_LATENCY_BOUND) begin
+        over++;
+        fail($sformatf("%s: X (8x32 strip 1 of CU %0d) took %0d cycles behind S, above the loaded bound of %0d (%s)",
+                       what, launch_tag[launches[target]], x_latency, LOADED_LATENCY_BOUND, setting));
+      end
+      if (delay >= 0 && x_latency > worst[target]) begin
+        worst[target] = int'(x_latency);
+        worst_start[target] = int'(other_start);
+      end
+    end
+    set_enable(1'b0);
+    finish_traffic("replay latency");
+
+    for (int slice = 0; slice < 4; slice++)
+      note($sformatf("replay latency: X on slice %0d took at most %0d cycles with the other strips (they came %0d cycles after it), %0d without",
+                     slice, worst[slice], worst_start[slice], alone[slice]));
+    note($sformatf("replay latency: X above the loaded bound in %0d of %0d rounds", over, 4 * REPLAY_ROUNDS));
+    measure_latency(1'b0);
+    note($sformatf("latency at idle slices, worst %0d cycles on a %s", latency_idle_worst, latency_worst_text));
+    if (latency_idle_worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles at an idle slice is above the bound of %0d", latency_idle_worst, LATENCY_BOUND));
+    check_loaded_latency();
+    check_idle_registers("replay latency");
+  endtask
+
   // RESET EDGES
   // rst_core_n falls between two core edges, at a different point of the period in each
   // try, while a recon_ beat and a rate_ beat wait on their sinks and a strip is half in.
@@ -3118,12 +3260,13 @@ module lfnst_tb;
       "drain_latency": start_run("drain_latency", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
       "deferred_discard": start_run("deferred_discard", 1'b0);
+      "replay_latency": start_run("replay_latency", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
       "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
-      "deferred_discard": begin
+      "deferred_discard", "replay_latency": begin
         ->test_start;
         @(test_done);
       end
@@ -3276,6 +3419,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "deferred_discard") begin
       test_deferred_discard();
+      ->test_done;
+    end
+  end
+
+  initial begin : replay_latency_run
+    @(test_start);
+    if (test_name == "replay_latency") begin
+      test_replay_latency();
       ->test_done;
     end
   end
