@@ -140,6 +140,9 @@ reset_edges (extra)       the edge on which ``coef_ready``, ``recon_valid`` and
 deferred_discard (extra)  a discarded split behind a drain on its side, then that
                           ring refilled behind the next drain, on every slice, see
                           Deferred discard below
+replay_latency (extra)    an index-1 strip behind an index-1 strip of the same CU,
+                          with strips for the other three slices coming in while it
+                          waits, see Strip behind a strip below
 ========================  ==========================================================
 
 Abort timing
@@ -344,6 +347,65 @@ discarded one. With the second round, that mutant gets 35 ``rate_`` beats of
 CU 25 wrong, the first of them::
 
     ERROR at 19746.078 ns: rate_ CU 25 beat 4 (deferred_discard CU 25): data 00020001fffe0002fffeffffffff00010002fffeffff0001, expected 00020001fffe0002fffeffffffff000100020002ffffffff
+
+Strip behind a strip
+~~~~~~~~~~~~~~~~~~~~
+
+The plan, section Rates and latency, bounds a strip that arrives while its
+slice is busy by 324 cycles and derives the wait behind the strip ahead (W1)
+from the columns alone. The run ``+test=replay_latency`` checks that bound
+with other slices taking strips during the wait. Its case set holds four
+32x32 CUs built alike. Horizontal strip 0 (32x8) and vertical strip 1 (8x32)
+are won by kernel 1 after kernel 2 ran to its end, so each holds the columns
+for the full 156 cycles, and every other strip aborts early. Each round sends:
+
+- vertical strip 0 of every CU, one CU a slice, and waits until all four are
+  out and 16 cycles more,
+- horizontal strip 0 (S) on slice ``t``, taken in cycles 0 to 15, and at once
+  vertical strip 1 (X) of the same CU, taken 3 cycles later,
+- 87, 93 or 99 cycles after the last beat of X, horizontal strip 0 of each
+  other slice in slice order, back to back (48 beats in 52 cycles), or no
+  such strips in a fourth round,
+- once those strips are out, the rest of the four CUs.
+
+Every slice takes the part of ``t`` in four rounds, 16 in all, with
+``recon_ready`` and ``rate_ready`` high. Every strip is held to 324 cycles and
+every strip that its slice can start at once to 180, which covers S and the
+three other strips. All ``recon_`` and ``rate_`` beats and the records are
+checked against the model.
+
+The rest of each CU goes in waves of one strip a slice, each wave once the
+previous one is out. In a first version they went back to back, and on the
+RTL of 62ce129 the early-abort strips that followed another slice's strip on
+``coef_`` came out 5 or 6 cycles over their abort bound (83 against 78, 81
+against 75) on slices 1 to 3. That bound is the one of Abort timing above,
+not the plan's, so this run now keeps clear of it. We have not traced the
+overrun further.
+
+Without the other strips X takes 307 cycles on slices 0 and 2 and 309 on
+slices 1 and 3. W1 allows a wait of 155 - 16 = 139 cycles behind S, which
+gives at most 308 and 310, so these figures agree with the plan.
+
+With the other strips, on the RTL of 62ce129 (bench 7759732), X is over the
+bound in all 12 rounds, worst when the other strips start 93 cycles after X:
+
+=======  ===  ==========  ==============  ==============  ==============
+slice    S    X alone     X, others at    X, others at    X, others at
+                          87 cycles       93 cycles       99 cycles
+=======  ===  ==========  ==============  ==============  ==============
+0        169  307         326             332             328
+1        171  309         328             334             329
+2        169  307         325             331             327
+3        171  309         328             334             330
+=======  ===  ==========  ==============  ==============  ==============
+
+The three other strips took 169 to 172 cycles, and every other check passed.
+The worst round reports::
+
+    ERROR at 26044.425 ns: replay latency, slice 1: X (8x32 strip 1 of CU 21) took 334 cycles behind S, above the loaded bound of 324 (other strips taken 93 to 144 cycles after X)
+
+The run simulates 59 us and took about 4.4 s on its own on a loaded
+machine.
 
 Results
 -------
