@@ -379,8 +379,10 @@ previous one is out. In a first version they went back to back, and on the
 RTL of 62ce129 the early-abort strips that followed another slice's strip on
 ``coef_`` came out 5 or 6 cycles over their abort bound (83 against 78, 81
 against 75) on slices 1 to 3. That bound is the one of Abort timing above,
-not the plan's, so this run now keeps clear of it. We have not traced the
-overrun further.
+not the plan's, so this run now keeps clear of it. The same version gave the
+same 21 overruns on e319395, so they are not the fault that this run catches.
+Those strips stay far inside the plan's 180 cycles. Note that the abort bound
+keeps only 5 cycles for anything beyond an idle engine.
 
 Without the other strips X takes 307 cycles on slices 0 and 2 and 309 on
 slices 1 and 3. W1 allows a wait of 155 - 16 = 139 cycles behind S, which
@@ -404,8 +406,12 @@ The worst round reports::
 
     ERROR at 26044.425 ns: replay latency, slice 1: X (8x32 strip 1 of CU 21) took 334 cycles behind S, above the loaded bound of 324 (other strips taken 93 to 144 cycles after X)
 
-The run simulates 59 us and took about 4.4 s on its own on a loaded
-machine.
+On e319395, where the output stage copies the winning levels, the run passes.
+X then takes 307 or 308 cycles on slices 0 and 2 and 309 or 310 on slices 1
+and 3 with the other strips at every start, which is the W1 figure, and the
+other strips take 169 to 173 cycles. The other nineteen runs also pass there.
+
+The run simulates 59 us and took about 4 s on its own on a loaded machine.
 
 Results
 -------
