@@ -1,9 +1,10 @@
 Kit update ECO on slice run 13
 ==============================
 
-The late kit update's ECO on slice run 13, the first slice on the current
-RTL (winner rings, the hand-over lock, the equal kernel-write stages and
-the two-flop reset assertion). ``make kit-update`` and ``make eco-slice``
+The late kit update's ECO on slice run 13, the first slice on the RTL
+with the winner rings, the hand-over lock, the equal kernel-write stages and
+the two-flop reset assertion (slice RTL of 7e186eb, unchanged up to
+62ce129). ``make kit-update`` and ``make eco-slice``
 on the committed flow of 2703200, run 13's database and SPEF as the base,
 beside the top's eighth run. The kit update bans 101 SLVT cells (17 flops,
 84 logic) and raises the M1 to M7 capacitance by 10% in the layer RC and
@@ -74,12 +75,25 @@ first setup pass::
 
 The slew repair had just buffered seven nets, and the setup pass removed
 one of those buffers. A removal merges the two nets' global routes, and the
-new net had not been routed yet. The ECO itself re-annotates the parasitics
-between its slew repair and any pass that may remove buffers, so it never
-met this. Both rounds (slice and top) now re-annotate after their slew
-repair in the same way. The round has not run again since, so the ECO of
-record (``build/eco-slice-post``), its views and the slice's ECO sign-off
-have no result on the current RTL.
+new net had none. Annotating the parasitics again after the slew repair,
+and closing and reopening the incremental route there, both stopped on the
+same net. The rounds of both levels now remove no buffer in their setup
+passes, as the ECO's own sizing passes never did. With that, the round's
+repair phase on this ECO runs through, read in a session without its
+route::
 
-Not run: the round, the ECO's sign-off on ``signoff/lfnst_slice_eco.toml``,
+    post_sized: wns -52.4 ps, tns -1076.1 ps, hold 6.1 ps at SS and -9.4 ps at FF
+    [INFO RSZ-0032] Inserted 162 hold buffers.
+    post_repaired: wns -45.2 ps, tns -1166.5 ps, hold 34.6 ps at SS and 12.0 ps at FF
+
+On the global route's estimate for the changed nets the round leaves
+setup at -45.2 ps and closes hold. The full round then ran under
+``make eco-slice`` with the same figures up to its route (``wires of 1041 of
+2168 changed nets destroyed``), whose first pass left 34,677 violations at
+33 GB. It was stopped 57 minutes in, at 80% of the second pass (12,259
+violations), because the slice's RTL had changed again (the output stage's
+copy of the winning levels), so this ECO is no longer the one of record and
+its round has no routed result.
+
+Not finished: the round. Not run: the sign-off on ``signoff/lfnst_slice_eco.toml``,
 flat timing and scan shift on the ECO netlist.
