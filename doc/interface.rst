@@ -26,13 +26,13 @@ rst_core_n         in   1      core reset, active low, asynchronous assertion
 clk_fabric         in   1      AHB clock, 400 MHz (10 ns in shift mode)
 rst_fabric_n       in   1      HRESETn, active low, released on a clk_fabric edge
 scan_en            in   1      scan shift enable; 0 in functional mode
-scan_in            in   73     chain inputs (see below)
-scan_out           out  73     chain outputs
+scan_in            in   77     chain inputs (see below)
+scan_out           out  77     chain outputs
 =================  ===  =====  ================================================
 
-Chains 0 to 51 are the slice chains, thirteen for each slice (slice ``s`` owns
-chains ``13*s`` to ``13*s+12``). Chains 52 to 71 are the top's ``clk_core``
-chains and chain 72 is the ``clk_fabric`` chain. Every chain holds at most 700
+Chains 0 to 55 are the slice chains, fourteen for each slice (slice ``s`` owns
+chains ``14*s`` to ``14*s+13``). Chains 56 to 75 are the top's ``clk_core``
+chains and chain 76 is the ``clk_fabric`` chain. Every chain holds at most 700
 flops. No chain mixes the two clocks. In
 functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 

@@ -402,9 +402,11 @@ by unit).
   buffers dropped 0.64% against the slice's 0.4% share. The memories' own
   grid stops 1 um inside the 2 um placement halo, so that core straps reach
   the first row's rail beside each memory.
-- The slice has thirteen scan chains (``SLICE_CHAINS``), fixed at the RTL
-  freeze, when 8,434 flops would have made twelve chains of 703. The netlist
-  with the winner rings has 8,886 flops, at most 684 a chain.
+- The slice has fourteen scan chains (``SLICE_CHAINS``). Thirteen were fixed
+  at the RTL freeze, when 8,434 flops would have made twelve chains of 703.
+  The output stage's copy of the winning levels took the netlist to 9,136
+  flops, 703 a chain on thirteen, so a fourteenth chain was added, at most
+  653 flops a chain.
 - Scan flops are swapped in after the grid and stitched by location after
   global placement, into chains of at most 700 flops.
 

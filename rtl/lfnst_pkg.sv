@@ -11,7 +11,7 @@ package lfnst_pkg;
   localparam int LEVELS_PER_RATE_BEAT = 12;
 
   // SCAN
-  localparam int SLICE_CHAINS = 13;
+  localparam int SLICE_CHAINS = 14;
   localparam int TOP_CORE_CHAINS = 20;
   localparam int TOP_FABRIC_CHAINS = 1;
   localparam int TOP_CHAINS = SLICES * SLICE_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
