@@ -669,6 +669,14 @@ b2d77d2 catches 27 of 30 over all modules and 18 of 20 in control logic, with
 mutant 9 caught by ``test=deferred_discard``. Extra benches do not count at a
 release, where the design's own runs still catch 26 of 30 (86.7%).
 
+On the RTL of e319395 (the output stage's copy of the winning levels) the same
+command with coverage catches 28 of 30 over all modules and 18 of 20 in
+control logic, 27 of 30 (90.0%) with the design's own runs alone. One mutant
+was proved equivalent, and mutant 24 (the clock gate above) was set aside by
+the tool's rule and redrawn. The survivors are mutants 19, 29, 97 and 104,
+for the reasons above. CI on 6d851f3 (the fourteenth slice chain) drew the
+same mutants with the same verdicts.
+
 Scan shift simulation
 ---------------------
 
