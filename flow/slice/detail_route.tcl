@@ -50,9 +50,11 @@ report_corners 5_3_post_route_first
 # REPAIR
 # Routed wires are longer than the global routes that the earlier repairs
 # saw, so slew, setup and hold are repaired again on the extracted wires.
-# The tree cells stay as built, held by the clock-tree stage.
+# The tree cells stay as built, held by the clock-tree stage. The setup pass
+# removes no buffer: on run 14 it removed one beside a net that the slew
+# repair had just buffered, and the incremental global route then crashed.
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
-repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp -max_utilization 80
+repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp -skip_buffer_removal -max_utilization 80
 repair_hold_both_modes $hold_margin
 repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
 place_changed_only $record

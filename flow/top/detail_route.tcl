@@ -46,10 +46,12 @@ proc post_route_round {round} {
   # REPAIR
   # The long-wire buffers of global route drive routed wires longer than their
   # estimates, and routing adds hold delay differences of up to 40 ps at FF,
-  # so slew, setup and hold are repaired again on the extracted wires.
+  # so slew, setup and hold are repaired again on the extracted wires. No
+  # setup pass removes a buffer, because a removal next to a net that the
+  # slew repair has just buffered stopped the incremental global route.
   hold_across_slices
   repair_design -slew_margin $post_route_slew_margin -cap_margin $post_route_slew_margin
-  repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $post_route_setup_margin -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
   # SETUP AFTER HOLD
   # The hold pass may break setup where a port's trunk feeds both port
