@@ -17,13 +17,15 @@ wrote the views whose insertion delays are given below. The memories have a typi
 view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
-Those layouts are of the RTL before the four repairs listed in the README
-(section RTL freeze): the equal kernel-write stages, the level-store lock, the
-two-flop reset assertion and the winner rings. Slice run 13 (run record Slice
-clock tree, routing and GDS, section Run 13) is the first layout of the
-current slice. The top and both ECOs have not been laid out on the current
-RTL, so the top's figures and every ECO figure below are those of the earlier
-layouts, and a hand-off built from the current sources has not been made.
+Those layouts are of the RTL before the repairs listed in the README
+(section RTL freeze): the equal kernel-write stages, the two-flop reset
+assertion, the winner rings, the output stage's copy of the winning levels
+and the fourteenth slice chain. Slice run 14 (run record Slice clock tree,
+routing and GDS, section Run 14) is the first layout of the current slice,
+and it stopped after its detailed route.
+The top and both ECOs have not been laid out on the current RTL, so the
+top's figures and every ECO figure below are those of the earlier layouts,
+and a hand-off built from the current sources has not been made.
 
 Clocks and resets
 -----------------
@@ -110,7 +112,7 @@ period (1.122 ns) without clock latency and has no hold check.
 Scan
 ----
 
-The macro has 73 scan chains, each with its own ``scan_in`` and ``scan_out``
+The macro has 77 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. In shift mode ``scan_en`` is high and both clocks run at 100 MHz (10 ns,
 300 ps setup uncertainty). The tester gets 2.0 ns on each side of every scan
 pin, a fifth of the shift period.
@@ -118,15 +120,15 @@ pin, a fifth of the shift period.
 ==========  ================  ==========  ==============  ================================
 chains      owner             clock       flops a chain   run
 ==========  ================  ==========  ==============  ================================
-0 to 51     slices, 13 each   clk_core    at most 663     slice run 12
-52 to 71    top core logic    clk_core    at most 650     top runs on slice run 12's views
-72          top fabric logic  clk_fabric  at most 650     top runs on slice run 12's views
+0 to 55     slices, 14 each   clk_core    at most 653     slice run 14
+56 to 75    top core logic    clk_core    at most 650     top runs on slice run 12's views
+76          top fabric logic  clk_fabric  at most 650     top runs on slice run 12's views
 ==========  ================  ==========  ==============  ================================
 
 The top's 21 chains hold its 13,138 flops. Slice ``s`` owns chains
-``13*s`` to ``13*s+12``. No chain mixes the two clocks. The scan shift
-simulation passes on all 73 chains of the placed top on slice run 12's
-views with run 12's placed slices filled in (the verification note, section Scan shift
+``14*s`` to ``14*s+13``. No chain mixes the two clocks. The scan shift
+simulation passed on all 73 chains of the placed top on slice run 12's
+views with run 12's placed slices filled in, when a slice had 13 chains (the verification note, section Scan shift
 simulation). Every clock gate opens when ``scan_en`` is
 high, so shift reaches the gated flops.
 
@@ -398,14 +400,18 @@ Open items
 Every open item of sign-off is listed in ``signoff/pending``. The items that
 touch integration:
 
-- The top, both ECOs and the hand-off have not been built on the current RTL.
-  The top's base sign-off passed on the earlier RTL (seventh top run on slice
-  run 12's views), and neither level's ECO was signed off there.
+- No level has a finished layout on the current RTL, so the top, both ECOs
+  and the hand-off have not been built on it. Slice run 14 stopped after its
+  detailed route, 51.6 ps short of setup at SS. The top's base sign-off
+  passed on the earlier RTL (seventh top run on slice run 12's views), and
+  neither level's ECO was signed off there.
 - The top's abstract has no M9 supply pins.
 - Each ECO is now followed by a post-route round (slew, setup and hold
   repaired again on the ECO's extracted wires, the changes rerouted), whose
   database is the one that sign-off, flat timing, scan shift and hand-off
-  read. The round has no recorded run yet. On the earlier RTL without it, the
+  read. The round has no finished run. Its repair phase on the slice ECO of
+  run 13 read -45.2 ps at SS and +12.0 ps of hold at FF on its own estimate
+  before its route was stopped. On the earlier RTL without it, the
   slice's ECO missed setup by 85.3 ps at SS and hold by 6.7 ps at FF, and the
   top's ECO left five pins over the 320 ps slew limit (376.1 ps) and missed
   setup by 0.8 ps.

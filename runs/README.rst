@@ -296,6 +296,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 and 0 (both routes), no antenna violation
      - 196.560 x 150.930 um, 95,772 cells without fill and taps
+   * - `slice_route <slice_route.rst>`_, run 14 (copy of the winning levels, 14 chains)
+     - slice
+     - detailed route; the post-route stage crashed (signal 11)
+     - -51.6 (routed, extracted); -47.9 on the post-route repair's estimate
+     - -5,987.3 (routed, extracted)
+     - +1.8 (FF, routed, before the hold repair)
+     - 0 (global route)
+     - 0 (detailed route), no antenna violation
+     - 196.560 x 150.930 um, 88,482 cells synthesized, 9,136 flops
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair
@@ -361,12 +370,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - die 459.432 x 382.860 um, 175,898 um2
    * - `top_route <top_route.rst>`_, eighth run, on slice run 13's views
      - top
-     - clock tree (not finished)
-     - -8.2 (clock tree); +61.9 at placement
-     - -8.2
-     - +11.8 (FF, clock tree)
-     - not routed
-     - not run
+     - detailed route, stopped by the out-of-memory killer at 47 violations
+     - -41.0 (global route); -8.2 at the clock tree
+     - -505.8 (global route)
+     - -84.5 (FF, global route)
+     - 0 after the whole reroute (first pass 13,810 with the tree on M4)
+     - 47 when stopped
      - die 459.432 x 382.860 um, 41,404 cells synthesized
    * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
      - slice
@@ -413,3 +422,12 @@ placer's least RUDY congestion, since nothing is routed yet.
      - no congestion reported by the incremental global route
      - router ends with 0 violations; drc and lvs pass in sign-off; routing check did not report
      - 0.47% of instances beyond the swaps, no banned instance, 0.6% SLVT
+   * - `eco_rings <eco_rings.rst>`_, slice ECO on run 13
+     - slice
+     - ECO database, GDS, views and ECO check; post-route round stopped in its route
+     - -47.6 (ECO); -45.2 on the round's estimate
+     - -1,142.0
+     - -9.4 (FF, ECO); +12.0 on the round's estimate
+     - no congestion reported by the incremental global route
+     - router ends with 0 violations
+     - 2.63% of instances beyond the swaps, no banned instance, 10.9% SLVT

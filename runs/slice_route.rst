@@ -665,3 +665,77 @@ mode, the drop 0.285% against the slice's share of 0.4% (an estimate on the
 typical-only SRAM views), power 39.3 mW on the workload at TT, lines 100%,
 branches 99.6%, mutants 29 of 30 and 18 of 20. The scan shift simulation,
 flat timing and the top were not run on this slice.
+
+Run 14: the output stage's copy of the winning levels
+------------------------------------------------------
+
+Run 14 is the first slice on the RTL of 6d851f3, which adds two changes to
+run 13's slice: the output stage copies the winning kernel's 16 levels when
+it takes a strip's record (e319395, for the loaded bound), and the slice has
+fourteen scan chains. It was built by ``make slice-final`` from an empty
+build (``BUILD=build16``), with the flow of run 13 unchanged and the core
+held at its freeze size.
+
+A first try on e319395 still had thirteen chains. CI's floorplan check on
+the same netlist failed on them (``FAIL chain 0: 703 flops (at most 700)``),
+so that try was stopped in global route, and 6d851f3 added the fourteenth
+chain. Its placement read -96.1 ps after global placement and -68.7 ps after
+the tree.
+
+=========================  ============================  ============================
+stage                      run 13                        run 14
+=========================  ============================  ============================
+synthesized cells          89,879                        88,482
+flops                      8,886                         9,136
+scan chains                13, at most 684               14, at most 653
+starting utilization       53.4%                         53.8%
+global placement           -1.9 ps                       -60.1 ps
+placement                  +0.1 ps                       -13.9 ps
+clock tree                 +0.1 ps                       -52.9 ps (TNS -3.42 ns)
+global route, first        -110.6 ps                     -90.7 ps, no overflow
+global route               -42.3 ps (TNS -4.06 ns)       -62.5 ps (TNS -20.70 ns)
+router violations          0                             0 (34,165 after the first pass)
+routed, extracted          -54.6 ps (TNS -9.10 ns)       -51.6 ps (TNS -5.99 ns)
+post-route repair          +3.2 ps, 52 endpoints short   -47.9 ps, 709 endpoints, TNS -2.24 ns
+final                      +10.6 ps, hold +10.3 ps FF    not reached
+=========================  ============================  ============================
+
+The copy adds 256 flops beside the level store. Both sit in the southwest
+corner after placement (the store's 512 flops at y 2 to 43 um, against 21
+to 49 um on run 13), and the cost unit's level and dequantizer registers
+moved east of it (``u_cost.u_lane.dequant_3`` from x 13 to x 41 um, the
+level registers spread over x 44 to 179 um). The misses are on the known
+loops of the plan: the running cost into ``u_cost.winner_running``
+(through ``u_seq.active_split``, whose 30 loads take 130 ps of buffering
+at global placement), the tree's final add into ``u_tree.output_value``, and
+the beat port into ``u_loader.context_best``. On the worst paths the launch
+clock is 70 to 80 ps later than the capture clock (494.0 ps against
+421.2 ps at global route), as on run 13, whose margin was larger.
+
+The detailed route converged in 70 minutes at eight threads, 30.4 GB at
+its peak. In the same session, the post-route repair's setup pass ended at
+-47.9 ps on its own estimate and the hold pass added 216 buffers, and then
+the incremental global route of the changed nets crashed::
+
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0059] Removed 1 buffers.
+    [INFO RSZ-0049] Cloned 30 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    5_3_post_route: 0 of 4501 changed nets unrouted
+    Signal 11 received
+
+This is the pattern that stopped the slice ECO's round with GRT-0013 (a
+buffer removed next to a net that the slew repair had just buffered), so
+the first setup pass of both base levels' post-route repair now removes no
+buffer, as the ECO rounds already do. Make deleted ``5_2_route.odb`` with
+the failed stage, and the run was not repeated in the time left, so it has
+no final database, no views, no sign-off and no flat timing. A repeat must
+also recover about 48 ps of setup, which the flow's repairs did not.
+
+The scan shift simulation passes on run 14's placement (14 chains of at
+most 653 flops, all 9,136 scan flops on chains), and both broken-chain cases
+fail on their chain as required. ``slice_run14_placed.png`` is the global
+route database drawn by ``flow/common/layout_image.py``.
+
+.. image:: slice_run14_placed.png
+   :width: 400

@@ -15,15 +15,23 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level, seventh top run](runs/top_routed.png)
 
-**Status: the RTL has four repairs since the last sign-off of both levels
-(see RTL freeze), and only the slice has been laid out on it. Neither level
-is signed off on the current RTL with the late kit update, and there is no
-release 1.0.** Slice run 13 (RTL of 7e186eb, the first with the winner
-rings) is routed with +10.6 ps of setup at SS and +10.3 ps of hold at FF in the flow, and gives SIGNOFF PASS on `signoff/lfnst_slice.toml` (29 checks, setup +10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate; runs/slice_route.rst, run 13). A top run on run 13's views (runs/top_route.rst,
-eighth run) reached the clock tree at -8.2 ps and was not finished. The top,
-both ECOs and their post-route rounds have no finished run on the current RTL; a full `make signoff` rebuilds them in about
-8.5 hours, longer than one working session, and has not been run from an
-empty build.
+**Status: not signed off, and there is no release 1.0.** The RTL has five
+repairs since the last sign-off of both levels (see RTL freeze), and no
+level has a finished layout on the current RTL (6d851f3 and later). Slice
+run 14, the first on it, was routed with no router violation, read -51.6 ps
+at SS on its extracted wires, and stopped when the post-route stage crashed
+after a repair that ended at -47.9 ps on its own estimate; it has no final
+database, views or sign-off (runs/slice_route.rst, run 14). Slice run 13,
+on the RTL before the output stage's level copy, gave SIGNOFF PASS on
+`signoff/lfnst_slice.toml` (setup +10.6 ps at SS, hold +10.3 ps at FF, drop
+0.285%, an estimate), and the slice ECO on it ended at -47.6 ps at SS and
+-9.4 ps at FF with 2.63% of instances changed beyond the banned swaps; its
+post-route round was stopped in its route (runs/eco_rings.rst). A top run
+on run 13's views reached global route at -41.0 ps with no overflow, and
+its detailed route was stopped by the out-of-memory killer at 47
+violations (runs/top_route.rst, eighth run). The top, both ECOs and their
+post-route rounds have no run on the current RTL, and a full
+`make signoff`, about 8.5 hours, has not been run from an empty build.
 
 On the RTL before the repairs (slice 95a1b58, top 6161701) both levels were
 signed off on the base kit: the slice of run 12 with SIGNOFF PASS on
@@ -41,12 +49,12 @@ the swaps and missed setup by 0.8 ps and slew on five pins (376.1 ps). Each
 ECO is now followed by a post-route round in `make eco-slice` and
 `make eco-top` (slew, setup and hold repaired again on the ECO's extracted
 wires), whose database is the one that the ECO sign-off, flat timing, scan
-shift and hand-off read. The round has no recorded run: the figures above
+shift and hand-off read. The round has no finished run: the figures above
 are of the ECO databases without it.
 
 ## Late kit update: before and after the ECO
 
-These figures are of the RTL before the four repairs. Base: slice run 12
+These figures are of the RTL before the repairs. Base: slice run 12
 and the seventh top run (SIGNOFF PASS on the base kit). ECO: the second run of `make eco-slice` and `make eco-top` on them (ECO
 scripts of 503678a, runs/eco_second.rst), timed with the updated Liberty and
 the scaled extraction rules.
@@ -65,8 +73,8 @@ the scaled extraction rules.
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
 configurations of both levels on the current RTL from one `make signoff` on
 an empty build, or the best routed databases with the remaining misses in
-`signoff/pending`. Neither exists yet: on the current RTL only the slice's
-base has been laid out.
+`signoff/pending`. Neither exists yet: on the current RTL no level has a
+finished layout.
 
 ## RTL freeze
 
@@ -78,9 +86,11 @@ report, a review or a failing test, named in its commit. Changes since:
 | 95a1b58 | slice | the slot's lambda is registered with the slot record; the HF zero check compares both bounds instead of negating the coefficient | run 10's sign-off setup report: -31.1 ps on `lanes_qp` into `strip_total` through `lagrange()`, -27.4 ps on `beat_data` into `context_allowed` through the negation |
 | 6161701 | top | the ingress beat registers are sampled every cycle, without the beat clock gate | the top's sign-off on slice run 10's views: port skew 127.2 ps against 56.1 ps, all 256 `load_data` registers clocked behind the gate at 944 ps against a mean of 817 ps |
 | df4b505 | top | the kernel write has the same two port stages to every slice | bench run `kernel_reset`: a core reset between the stages wrote a lane-3 kernel word into slices 1 and 3 only |
-| df4b505 | slice | `column_seq` locks a level store in the cycle in which the output stage takes a record of that index | bench run `level_handover`: the next strip's first kernel-1 word overwrote a waiting index-1 strip's level 0 |
+| df4b505 | slice | `column_seq` locks a level store in the cycle in which the output stage takes a record of that index (the locks are gone since e319395) | bench run `level_handover`: the next strip's first kernel-1 word overwrote a waiting index-1 strip's level 0 |
 | df4b505 | top | `reset_sync` takes assertion through both flops | bench run `reset_edges`: the output flop sampled the asynchronous pin, a one-stage synchronizer on assertion |
 | 5008d83, 7685a52 | slice | the winner memories hold each split's CUs as a ring, with a finish register a side and a queued pick | bench run `drain_latency`: 383 cycles of loaded latency against the plan's 324, a strip waiting for the previous CU's whole drain |
+| e319395 | slice | the output stage copies the winning kernel's 16 levels when it takes a strip's record, and the level-store locks are gone | bench run `replay_latency`: 325 to 334 cycles of loaded latency against 324, the next strip's kernel 1 waiting until an output slowed by replay reads had read the levels |
+| 6d851f3 | slice | 14 scan chains a slice instead of 13 (77 at the top) | the floorplan check: the copy took the slice to 9,136 flops, 703 a chain on 13 chains against 700 |
 
 The slice's core is held at its freeze size since, because the netlist of
 95a1b58 would have sized it to 29,887 um2, over the frozen goal.
@@ -97,15 +107,15 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 13 (current RTL): routed and extracted -54.6 ps before the post-route repair, +10.6 ps in the flow after it, +10.6 ps in sign-off; run 12 (RTL before the repairs): +0.5 ps in the flow and +0.54 ps in sign-off | runs/slice_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 14 (current RTL, not finished): routed and extracted -51.6 ps, -47.9 ps on the post-route repair's estimate; run 13 (RTL before the level copy): routed and extracted -54.6 ps before the post-route repair, +10.6 ps in the flow after it, +10.6 ps in sign-off; run 12 (RTL before the repairs): +0.5 ps in the flow and +0.54 ps in sign-off | runs/slice_route.rst |
 | core clock, top | as above | seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
 | hold | 8 ps uncertainty, SS and FF | slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
-| loaded latency | at most 324 cycles (plan) | 307 in run latency and in run drain_latency (four 32x32 drains sharing rate_, 383 before the winner rings) | bench runs latency, drain_latency |
+| loaded latency | at most 324 cycles (plan) | 307 in run latency and in run drain_latency (four 32x32 drains sharing rate_, 383 before the winner rings); 310 in run replay_latency (an index-1 strip behind an index-1 strip with three other slices' strips coming in, 334 before the level copy) | bench runs latency, drain_latency, replay_latency |
 | columns | 16 planned, 12 to 16 accepted | 16 (12 gives 192 cycles a strip and misses both goals) | runs/trial-synthesis.rst |
-| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 82,878 without buffers and ties, 89,879 in all, 8,886 flops synthesized; 95,772 in the final netlist without fill and taps (run 13, current RTL) | runs/slice_route.rst run 13 |
+| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 81,530 without buffers and ties, 88,482 in all, 9,136 flops synthesized (run 14, current RTL); 95,772 in the final netlist of run 13 without fill and taps | runs/slice_route.rst runs 13 and 14 |
 | top cells | 14,000 planned, size check at 42,000 | 38,903 without buffers and ties, 40,935 in all, 13,138 flops (run on the slice of run 12, RTL before the repairs) | runs/top_route.rst |
 | outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 196.560 x 150.930 um, held at the freeze size, 53.4% starting utilization on the netlists of run 12 and run 13; die 459.432 x 382.860 um (175,898 um2), 1.200:1; channels 10.080 um | runs/slice_route.rst, runs/top_route.rst, check-floorplan-top on the routed top |
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
@@ -113,10 +123,10 @@ Figures that rest on the typical-only SRAM views are estimates.
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
 | SLVT share | at most 35% of cells | slice 15.1% in the final netlist of run 13 (run 12: 15.6%), every flop and all 1,879 clock cells RVT; top 3.4% in the final netlist of the seventh run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, seventh run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% and VSS 0.82%, both worst at u_declog; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 13 chains of at most 684 (run 13; run 12: 663); top 20 core chains and 1 fabric chain; scan shift passes on all 73 chains (run 12 and the third top run on its views, whose placement the fourth to seventh runs share; not run on run 13) | make scan-shift, check-floorplan, check-floorplan-top |
-| coverage | 90% of lines and branches | top: lines 100%, branches 99.5% (CI on 7395dc3, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
-| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (CI on 7395dc3: four survivors in the first draw, at the bar); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | current RTL: slice SIGNOFF PASS (run 13, 29 checks); top not laid out. RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 653 (run 14; run 13 had 13 of at most 684); top 20 core chains and 1 fabric chain; scan shift passes on run 14's placed slice, and passed on all 73 chains of the eighth top run's placement with run 13's slices; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
+| coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (CI on 6d851f3, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
+| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 28 of 30 and 18 of 20, 27 of 30 by the design's own runs (CI on 6d851f3); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, runs/slice_route.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: no sign-off (slice run 14 stopped after its detailed route; top not laid out); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
