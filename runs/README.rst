@@ -298,7 +298,7 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 196.560 x 150.930 um, 95,772 cells without fill and taps
    * - `slice_route <slice_route.rst>`_, run 14 (copy of the winning levels, 14 chains)
      - slice
-     - detailed route; the post-route stage crashed (signal 11)
+     - second detailed route of the post-route stage (stopped); the first try crashed (signal 11)
      - -51.6 (routed, extracted); -47.9 on the post-route repair's estimate
      - -5,987.3 (routed, extracted)
      - +1.8 (FF, routed, before the hold repair)

@@ -728,8 +728,13 @@ This is the pattern that stopped the slice ECO's round with GRT-0013 (a
 buffer removed next to a net that the slew repair had just buffered), so
 the first setup pass of both base levels' post-route repair now removes no
 buffer, as the ECO rounds already do. Make deleted ``5_2_route.odb`` with
-the failed stage, and the run was not repeated in the time left, so it has
-no final database, no views, no sign-off and no flat timing. A repeat must
+the failed stage. The stage was run again with that change (d1bbf5a): the
+route repeated exactly (0 violations, -51.6 ps extracted), the setup pass
+removed no buffer and again ended at -47.9 ps (710 endpoints), and the
+incremental global route of the 4,502 changed nets went through into the
+second detailed route. That route was stopped unfinished when the work was
+landed, so run 14 has no final database, no views, no sign-off and no flat
+timing. A repeat must
 also recover about 48 ps of setup, which the flow's repairs did not.
 
 The scan shift simulation passes on run 14's placement (14 chains of at
