@@ -252,11 +252,9 @@ module strip_loader
   // The squares come back in flight stage 1 and the terms in stage 4, both in
   // carry-save form, and each group is added into a running register. The rows are as wide as the sums, so no pair wraps.
   logic [SUM_BITS-1:0]    cost_start;
-  logic [SUM_BITS-1:0]    cost_base;
   logic [19:0]            job_lambda;
   logic [SUM_BITS-1:0]    cost_next;
   logic [ENERGY_BITS-1:0] energy_next;
-  logic                   cost_first;
   logic                   energy_first;
 
   strip_info_t result_info;
@@ -274,9 +272,6 @@ module strip_loader
       default: cost_start = -SUM_BITS'(1);
     endcase
   end
-
-  always_ff @(posedge clk)
-    cost_base <= cost_start;
 
   // Energy: square pair of flight stage 1.
   logic [ENERGY_BITS-1:0] energy_sum;
@@ -302,7 +297,7 @@ module strip_loader
     assign cost_rows[2 * lane] = lanes_sum[lane];
     assign cost_rows[2 * lane + 1] = lanes_carry[lane];
   end
-  assign cost_rows[8] = cost_first ? cost_base : cost_running;
+  assign cost_rows[8] = cost_running;
 
   carry_save #(.WIDTH(SUM_BITS), .ROWS(9)) u_cost (
     .rows  (cost_rows),
@@ -316,23 +311,21 @@ module strip_loader
   // split's result registers, which nobody reads before the job is done.
   // Jobs never overlap in flight, so the running registers need no split select.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       energy_first <= 1'b1;
-      cost_first <= 1'b1;
-    end else begin
-      if (flight_valid[1])
-        energy_first <= flight_last[1];
-      if (flight_valid[4])
-        cost_first <= flight_last[4];
-    end
+    else if (flight_valid[1])
+      energy_first <= flight_last[1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (flight_valid[1])
       energy_running <= energy_next;
-    if (flight_valid[4])
-      cost_running <= cost_next;
-  end
+
+  // Outside a job the cost register holds the start value of the next one,
+  // so no start select sits inside the loop. A job's groups are one a cycle,
+  // so a group that is not the last is always followed by the next.
+  always_ff @(posedge clk)
+    cost_running <= (flight_valid[4] && !flight_last[4]) ? cost_next : cost_start;
 
   for (genvar split = 0; split < 2; split++) begin : g_result
     always_ff @(posedge clk) begin
