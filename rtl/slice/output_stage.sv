@@ -358,12 +358,15 @@ module output_stage
   end
 
   // HF COST
-  // The four masked term pairs and the start offset are reduced with the
-  // strip total in carry-save form and added once.
-  logic [10:0][SUM_BITS-1:0] hf_rows;
+  // The strip total is kept as a carry-save pair, and the four masked term
+  // pairs and the start offset are reduced into it. It is only read at the
+  // strip end, a cycle after its last term at the earliest, where the split
+  // total takes both rows in its own add.
+  logic [11:0][SUM_BITS-1:0] hf_rows;
   logic [SUM_BITS-1:0]      hf_sum;
   logic [SUM_BITS-1:0]      hf_carry;
-  logic [SUM_BITS-1:0]      strip_total;
+  logic [SUM_BITS-1:0]      strip_sum;
+  logic [SUM_BITS-1:0]      strip_carry;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_hf_row
     logic taken;
@@ -373,19 +376,23 @@ module output_stage
   end
   assign hf_rows[8] = offset_pending[1] ? offset_rows[0] : '0;
   assign hf_rows[9] = offset_pending[1] ? offset_rows[1] : '0;
-  assign hf_rows[10] = strip_total;
+  assign hf_rows[10] = strip_sum;
+  assign hf_rows[11] = strip_carry;
 
-  carry_save #(.WIDTH(SUM_BITS), .ROWS(11)) u_hf (
+  carry_save #(.WIDTH(SUM_BITS), .ROWS(12)) u_hf (
     .rows  (hf_rows),
     .sum   (hf_sum),
     .carry (hf_carry)
   );
 
   always_ff @(posedge clk) begin
-    if (record_valid)
-      strip_total <= record_best;
-    else if (flight_valid[3] || offset_pending[1])
-      strip_total <= hf_sum + hf_carry;
+    if (record_valid) begin
+      strip_sum <= record_best;
+      strip_carry <= '0;
+    end else if (flight_valid[3] || offset_pending[1]) begin
+      strip_sum <= hf_sum;
+      strip_carry <= hf_carry;
+    end
   end
 
   // RECON BEATS
@@ -535,7 +542,7 @@ module output_stage
   logic [8:0]       words_next;
   logic [7:0]       pointer_next;
 
-  assign total_next = split_total[slot_split] + strip_total;
+  assign total_next = split_total[slot_split] + strip_sum + strip_carry;
   assign strip_end = lane_done && rec_done && !write_valid;
   assign index_next = split_index[slot_split] | (8'(slot_index) << (2 * slot_info.strip));
   assign words_next = split_offset[slot_split] + {2'b0, slot_info.beats, 2'b0};
