@@ -224,6 +224,7 @@ module lfnst_slice
   logic [1:0]       issue_set;
   logic             strip_start;
   logic             active_split;
+  logic             cost_split;
   logic             active_parity;
   logic [1:0]       pass_abort;
   logic [1:0]       pass_final;
@@ -258,6 +259,7 @@ module lfnst_slice
     .issue_set           (issue_set),
     .strip_start         (strip_start),
     .active_split        (active_split),
+    .cost_split          (cost_split),
     .active_parity       (active_parity),
     .pass_abort          (pass_abort),
     .pass_final          (pass_final),
@@ -346,6 +348,7 @@ module lfnst_slice
     .output_tag        (output_tag),
     .strip_start       (strip_start),
     .active_split      (active_split),
+    .cost_split        (cost_split),
     .active_parity     (active_parity),
     .context_cost_done (context_cost_done),
     .context_best      (context_best),

@@ -21,6 +21,7 @@ module column_seq
   // COST UNIT
   output logic                     strip_start,
   output logic                     active_split,
+  output logic                     cost_split,       // copy of active_split for the cost unit
   output logic                     active_parity,
   input  logic [1:0]               pass_abort,
   input  logic [1:0]               pass_final,
@@ -215,6 +216,15 @@ module column_seq
   assign start_issue = start && !issue && context_allowed[ready_split];
   assign ready_pop = start;
   assign strip_start = start;
+
+  // The cost unit selects the context's cost0 with its own copy of the
+  // split, kept apart in synthesis, because that select starts the budget test.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n)
+      cost_split <= 1'b0;
+    else if (start)
+      cost_split <= ready_split;
+  end
 
   // PHASES
   logic [3:0] row_next;

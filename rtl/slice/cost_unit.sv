@@ -12,6 +12,7 @@ module cost_unit
   // STRIP
   input  logic                       strip_start,
   input  logic                       active_split,
+  input  logic                       cost_split,     // copy of active_split
   input  logic                       active_parity,
   input  logic [1:0]                 context_cost_done,
   input  logic [1:0][SUM_BITS-1:0]    context_best,
@@ -182,8 +183,8 @@ module cost_unit
   // base - (start + sum + carry + extra) - 1 is base plus the four values
   // inverted plus 3, on one more bit. The start and the base are signed,
   // because either can be -1.
-  assign base_known = tag[4].kernel ? base_two_known : context_cost_done[active_split];
-  assign base = (SUM_BITS + 1)'($signed((tag[4].kernel && pass_win[0]) ? winner_running : context_best[active_split]));
+  assign base_known = tag[4].kernel ? base_two_known : context_cost_done[cost_split];
+  assign base = (SUM_BITS + 1)'($signed((tag[4].kernel && pass_win[0]) ? winner_running : context_best[cost_split]));
   assign margin_rows[0] = base;
   assign margin_rows[1] = ~(SUM_BITS + 1)'($signed(running_start));
   assign margin_rows[2] = ~lane_sum[0];
@@ -226,7 +227,7 @@ module cost_unit
     if (decide && !over && tag[4].final_word)
       winner_running <= running_next;
 
-  assign best = (pass_win[1] || pass_win[0]) ? winner_running : context_best[active_split];
+  assign best = (pass_win[1] || pass_win[0]) ? winner_running : context_best[cost_split];
 
   // CHECKS
   // Registers hold anything until the first reset reaches them, so the
