@@ -123,10 +123,20 @@ module cost_unit
   // and Ex are done.
   logic [34:0]                 output_energy;
   logic signed [ENERGY_BITS:0] dropped;
+  logic                        energy_restart;    // tag[1].row is 0
+
+  // The restart is decoded as the tag enters stage 1, so the clear of the
+  // sum starts at its own flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      energy_restart <= 1'b1;
+    else
+      energy_restart <= output_tag.row == 4'd0;
+  end
 
   always_ff @(posedge clk)
     if (valid[1])
-      output_energy <= ((tag[1].row == 4'd0) ? 35'd0 : output_energy) + output_square;
+      output_energy <= (energy_restart ? 35'd0 : output_energy) + output_square;
 
   always_ff @(posedge clk)
     if (valid[2] && tag[2].final_word)
