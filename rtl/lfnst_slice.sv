@@ -163,7 +163,8 @@ module lfnst_slice
   logic                   ready_valid;
   logic                   ready_split;
   logic                   ready_pop;
-  logic [4:0]             loader_lanes;
+  logic                   loader_select;
+  logic                   loader_lanes;
   logic [5:0]             loader_qp;
   logic [3:0][15:0]       loader_value;
 
@@ -184,6 +185,7 @@ module lfnst_slice
     .ready_valid       (ready_valid),
     .ready_split       (ready_split),
     .ready_pop         (ready_pop),
+    .lanes_select      (loader_select),
     .lanes_request     (loader_lanes),
     .lanes_qp          (loader_qp),
     .lanes_value       (loader_value),
@@ -193,13 +195,18 @@ module lfnst_slice
     .lanes_square_carry (lanes_square_carry)
   );
 
+  // LANE INPUTS
+  // The loader or the output stage is chosen ahead of the lane register, so
+  // the select stays off the quantizer rows. A procedural loop, because the
+  // top's synthesis reads this module as a black box and takes a generate
+  // variable here for a parameter.
+  logic [5:0]       lanes_qp;
   logic [3:0][15:0] lanes_value;
 
-  // A procedural loop, because the top's synthesis reads this module as a
-  // black box and takes a generate variable here for a parameter.
-  always_comb begin
+  always_ff @(posedge clk_core) begin
+    lanes_qp <= loader_select ? loader_qp : output_qp;
     for (int lane = 0; lane < 4; lane++)
-      lanes_value[lane] = loader_lanes[lane] ? loader_value[lane] : output_value[lane];
+      lanes_value[lane] <= loader_select ? loader_value[lane] : output_value[lane];
   end
 
   quant_lanes #(
@@ -207,7 +214,7 @@ module lfnst_slice
     .TERM_WIDTH (SUM_BITS)
   ) u_lanes (
     .clk             (clk_core),
-    .qp              (loader_lanes[4] ? loader_qp : output_qp),
+    .qp              (lanes_qp),
     .value           (lanes_value),
     .level_magnitude (),
     .level_negative  (),
@@ -396,7 +403,7 @@ module lfnst_slice
     .z_kernel        (z_kernel),
     .z_owner         (z_owner),
     .z_release       (z_release),
-    .lanes_busy      (loader_lanes[4]),
+    .lanes_busy      (loader_lanes),
     .lanes_qp        (output_qp),
     .lanes_value     (output_value),
     .lanes_level     (lanes_level),

@@ -25,7 +25,7 @@ module output_stage
 
   // SHARED QUANTIZER LANES
   input  logic                       lanes_busy,
-  output logic [5:0]                 lanes_qp,
+  output logic [5:0]                 lanes_qp,       // values for the next cycle
   output logic [3:0][15:0]           lanes_value,
   input  logic [3:0][15:0]           lanes_level,
   input  logic [3:0][15:0]           lanes_recon,
@@ -185,7 +185,7 @@ module output_stage
   assign check_offset = {process_beat, quarter};
   assign quarter_issue = slot_valid && hold_state[hold_process] == HOLD_FULL && !lanes_busy && check_free &&
                          !split_done[slot_split];
-  assign lanes_qp = slot_info.qp;
+  assign lanes_qp = record_valid ? record_info.qp : slot_info.qp;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_quarter
     logic [6:0] slot;
@@ -235,11 +235,11 @@ module output_stage
   end
 
   // QUARTER VALUES
-  // The lane values are registered a cycle ahead, for the quarter that can
-  // issue next, to keep the hold select off the quantizer rows. A replay beat
-  // landing in the same cycle is taken from the port register. A recon write
-  // needs no bypass, because it lands three cycles after its own issue and
-  // never in the quarter that issues next.
+  // The lane values are chosen a cycle ahead, for the quarter that can issue
+  // next, and registered in the slice to keep the hold select off the
+  // quantizer rows. A replay beat landing in the same cycle is taken from the
+  // port register. A recon write needs no bypass, because it lands three
+  // cycles after its own issue and never in the quarter that issues next.
   logic         step_process;
   logic [1:0]   step_quarter;
   logic [255:0] stay_data;
@@ -250,8 +250,7 @@ module output_stage
   assign stay_data = (replay_valid && hold_write == hold_process) ? replay_data : hold[hold_process];
   assign step_data = (replay_valid && hold_write == step_process) ? replay_data : hold[step_process];
 
-  always_ff @(posedge clk)
-    lanes_value <= quarter_issue ? step_data[64 * step_quarter +: 64] : stay_data[64 * quarter +: 64];
+  assign lanes_value = quarter_issue ? step_data[64 * step_quarter +: 64] : stay_data[64 * quarter +: 64];
 
   logic lane_done;
 
@@ -684,11 +683,19 @@ module output_stage
   end
 
   // The lanes take the registered values of the issuing quarter. A full hold
-  // takes no replay beat, so stay_data is that hold here.
+  // takes no replay beat, so stay_data is that hold here. The loader never
+  // holds the lanes in an issue cycle, so the slice's register took these.
+`ifndef SYNTHESIS
+  logic [3:0][15:0] issued_value;
+
+  always_ff @(posedge clk)
+    issued_value <= lanes_value;
+
   always_ff @(posedge clk) begin
     if (checking && rst_n && quarter_issue)
-      assert (lanes_value == stay_data[64 * quarter +: 64]);
+      assert (issued_value == stay_data[64 * quarter +: 64]);
   end
+`endif
 
   // Quarters of a side wait while its split is done, so none of its strips
   // can end then.

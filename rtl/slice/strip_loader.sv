@@ -26,8 +26,9 @@ module strip_loader
   input  logic                        ready_pop,
 
   // SHARED QUANTIZER LANES
-  output logic [4:0]                  lanes_request,  // copies: lanes 0 to 3, then the QP
-  output logic [5:0]                  lanes_qp,
+  output logic                        lanes_select,   // the lane inputs take the job's values next
+  output logic                        lanes_request,  // the lanes hold the job's values
+  output logic [5:0]                  lanes_qp,       // values for the next cycle
   output logic [3:0][15:0]            lanes_value,
   input  logic [3:0][SUM_BITS-1:0]    lanes_sum,      // terms in carry-save form
   input  logic [3:0][SUM_BITS-1:0]    lanes_carry,
@@ -172,21 +173,19 @@ module strip_loader
   assign job_info = context_info[job_split];
   assign job_groups = job_info.lf48 ? 4'd11 : 4'd3;
 
-  // The lane inputs are registered to keep the context select off the
-  // quantizer rows, so the lanes see a job one cycle after its count.
-  // One copy of the request for each lane and one for the QP, kept apart in
-  // synthesis to split the fan-out into the lane select.
-  for (genvar copy = 0; copy < 5; copy++) begin : g_request
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n)
-        lanes_request[copy] <= 1'b0;
-      else
-        lanes_request[copy] <= job_active;
-    end
+  // The lane inputs are registered in the slice, behind the select between
+  // this job and the output stage, so the lanes see a job one cycle after
+  // its count.
+  assign lanes_select = job_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lanes_request <= 1'b0;
+    else
+      lanes_request <= job_active;
   end
 
-  always_ff @(posedge clk)
-    lanes_qp <= job_info.qp;
+  assign lanes_qp = job_info.qp;
 
   // The split is chosen first, on constant indices, then the group.
   for (genvar lane = 0; lane < 4; lane++) begin : g_job_value
@@ -195,8 +194,7 @@ module strip_loader
       assign by_group[group] = job_split ? context_x[48 + 4 * group + lane] : context_x[4 * group + lane];
     end
 
-    always_ff @(posedge clk)
-      lanes_value[lane] <= by_group[job_group];
+    assign lanes_value[lane] = by_group[job_group];
   end
 
   logic load_end;
