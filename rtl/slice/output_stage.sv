@@ -90,12 +90,12 @@ module output_stage
   logic        slot_parity;
   strip_info_t slot_info;
   logic [19:0] slot_lambda;      // lambda of slot_info.qp
-  logic        slot_kernel;
+  logic        slot_recon;       // index 0, for the beat loads
+  logic        slot_kernel;      // index 2
   logic        strip_end;
   logic [1:0]  split_done;
 
   assign record_ready = !slot_valid;
-  assign slot_kernel = (slot_index == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -113,6 +113,8 @@ module output_stage
       slot_parity <= record_parity;
       slot_info <= record_info;
       slot_lambda <= lagrange(record_info.qp);
+      slot_recon <= record_index == 2'd0;
+      slot_kernel <= record_index == 2'd2;
     end
   end
 
@@ -261,7 +263,7 @@ module output_stage
   logic recon_landing;
   logic out_take;
 
-  assign recon_landing = flight_valid[2] && slot_index == 2'd0;
+  assign recon_landing = flight_valid[2] && slot_recon;
 
   always_ff @(posedge clk) begin
     if (!rst_n || record_valid) begin
@@ -407,7 +409,7 @@ module output_stage
   logic [255:0] z_beat;
 
   assign z_ready = z_complete && z_owner == slot_parity && z_kernel == slot_kernel;
-  assign z_take = slot_valid && slot_index != 2'd0 && z_ready && !rec_done && load_free;
+  assign z_take = slot_valid && !slot_recon && z_ready && !rec_done && load_free;
   // A beat can go out in the cycle its last quarter lands, with that
   // quarter taken from the lanes.
   logic last_landing;
@@ -418,7 +420,7 @@ module output_stage
 
   assign held_beat = hold[hold_out];
   assign out_beat = last_landing ? {lanes_recon, held_beat[191:0]} : held_beat;
-  assign out_take = slot_valid && slot_index == 2'd0 && load_free &&
+  assign out_take = slot_valid && slot_recon && load_free &&
                     (hold_state[hold_out] == HOLD_DONE || (hold_state[hold_out] == HOLD_WAIT && last_landing));
   assign load = z_take || out_take;
   assign z_release = z_take && rec_final;
