@@ -190,9 +190,12 @@ cycle ahead instead, which adds no cycle:
 
 - The mode's transpose and set are decoded into the beat port register, ahead
   of the loader's capture enables.
-- The output stage registers the lane values of the quarter that can issue
-  next, and takes a replay beat that lands in the same cycle from the port
-  register.
+- The lane values of the quarter that can issue next are chosen a cycle
+  ahead and registered in the slice, behind the choice between the loader and
+  the output stage. A replay beat that lands in the same cycle is taken from
+  the port register.
+- The output stage registers the slot's recon and kernel decodes with the
+  slot record, ahead of the beat loads and the clock gate enables.
 - The recon beat's LF slots and count compares follow ``rec_count`` one beat
   ahead.
 - The output stage loads the slot's lambda with the slot record, so the two
@@ -219,8 +222,9 @@ the chunk accumulate in carry-save form. The four ``quant_lanes`` stages are:
 4. error square and ``lambda * rate``, left as a carry-save pair.
 
 The pair goes straight into the cost unit's running sum, the loader's cost0
-sum and the output stage's HF sum, each of which adds it to its own
-registered total.
+sum and the output stage's HF sum. The cost unit and the loader add it to
+their own registered totals. The output stage keeps the strip total as a
+carry-save pair, which the split total adds at the strip end.
 
 ``winner_store`` keeps the levels of each split in its memory as a ring,
 four 16-bit levels a word. A CU's words start where the previous CU of that
