@@ -298,13 +298,13 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 196.560 x 150.930 um, 95,772 cells without fill and taps
    * - `slice_route <slice_route.rst>`_, run 14 (copy of the winning levels, 14 chains)
      - slice
-     - second detailed route of the post-route stage (stopped); the first try crashed (signal 11)
-     - -51.6 (routed, extracted); -47.9 on the post-route repair's estimate
-     - -5,987.3 (routed, extracted)
-     - +1.8 (FF, routed, before the hold repair)
+     - final database, views and GDS (not signed off); the first post-route try crashed (signal 11)
+     - -28.9 (final, extracted)
+     - -1,172.5 (final, extracted)
+     - -0.3 (FF, final), +14.5 (SS)
      - 0 (global route)
      - 0 (detailed route), no antenna violation
-     - 196.560 x 150.930 um, 88,482 cells synthesized, 9,136 flops
+     - 196.560 x 150.930 um, 88,482 cells synthesized, 9,136 flops, 17,012 um2 of cells
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair

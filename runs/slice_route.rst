@@ -696,8 +696,8 @@ global route, first        -110.6 ps                     -90.7 ps, no overflow
 global route               -42.3 ps (TNS -4.06 ns)       -62.5 ps (TNS -20.70 ns)
 router violations          0                             0 (34,165 after the first pass)
 routed, extracted          -54.6 ps (TNS -9.10 ns)       -51.6 ps (TNS -5.99 ns)
-post-route repair          +3.2 ps, 52 endpoints short   -47.9 ps, 709 endpoints, TNS -2.24 ns
-final                      +10.6 ps, hold +10.3 ps FF    not reached
+post-route repair          +3.2 ps, 52 endpoints short   -47.9 ps, 710 endpoints, TNS -2.24 ns
+final                      +10.6 ps, hold +10.3 ps FF    -28.9 ps (TNS -1.17 ns), hold -0.3 ps FF
 =========================  ============================  ============================
 
 The copy adds 256 flops beside the level store. Both sit in the southwest
@@ -732,10 +732,24 @@ the failed stage. The stage was run again with that change (d1bbf5a): the
 route repeated exactly (0 violations, -51.6 ps extracted), the setup pass
 removed no buffer and again ended at -47.9 ps (710 endpoints), and the
 incremental global route of the 4,502 changed nets went through into the
-second detailed route. That route was stopped unfinished when the work was
-landed, so run 14 has no final database, no views, no sign-off and no flat
-timing. A repeat must
-also recover about 48 ps of setup, which the flow's repairs did not.
+second detailed route, which was stopped unfinished when the work was
+landed. The stage was then run once more to its end with nothing changed
+(``make slice-final`` on the same build). The second detailed route of the
+4,502 changed nets converged with no violation and no antenna
+violation, and the final database, extracted by OpenRCX, reads::
+
+    final: wns -28.9 ps, tns -1172.5 ps, hold 14.5 ps at SS and -0.3 ps at FF
+
+    u_loader.cost_first -> u_loader.context_best[75]     -28.9
+    u_loader.cost_first -> u_loader.cost_running[37]     -28.7
+    u_output.slot_index[1] -> u_output.u_rec_gate.u_icg  -22.5
+    u_loader.lanes_request[3] -> u_lanes.product_sum_1   -21.3
+
+Cell area grew from 16,947 to 17,012 um2 in the post-route stage (437
+setup and 216 hold buffers, 1,596 cells resized). The views and the GDS were
+written. Run 14 was not signed off, because the RTL of run 15 (below)
+replaced it before a sign-off could start, and sign-off compares the layout
+with the RTL of its checkout.
 
 The scan shift simulation passes on run 14's placement (14 chains of at
 most 653 flops, all 9,136 scan flops on chains), and both broken-chain cases
@@ -744,3 +758,60 @@ route database drawn by ``flow/common/layout_image.py``.
 
 .. image:: slice_run14_placed.png
    :width: 400
+
+Run 15: shorter cost and lane cones
+-----------------------------------
+
+Run 14's misses after every repair sat in a handful of cones, each about
+1,000 ps of logic between flops already in the synthesized netlist: the
+loader's cost0 loop (``cost_first`` selecting the start value inside the
+loop into ``context_best`` and ``cost_running``), the output stage's HF sum
+into ``strip_total``, the cost unit's budget test behind
+``u_seq.active_split``, the restart decode of ``output_energy``, the lane
+select ahead of the quantizer rows, and the slot index decodes into the
+beat loads and clock gate enables. Six changes to the slice RTL shorten
+them without moving any cycle at the slice's ports (6e35294 and the five
+commits before it):
+
+- The loader's cost register takes the next job's start value between jobs,
+  so the start select leaves the cost0 loop. A job's groups follow each
+  other in consecutive cycles, so no job is cut by the reload.
+- The output stage keeps the strip total as a carry-save pair, and the split
+  total adds both rows at the strip end.
+- The cost unit selects the context's cost0 with its own copy of the active
+  split, kept apart in synthesis.
+- The restart of the output energy sum is decoded a stage early into a flop.
+- One lane register in the slice takes the choice between the loader and the
+  output stage, in place of the registers on each side and the select
+  behind them (71 lane input flops in place of 139).
+- The slot's recon and kernel decodes are registered with the slot record.
+
+The top-level bench passes on the changed RTL with the figures of main
+(16 runs, 27.778 strips per 1000 cycles, latency 171), and a trace of every
+slice port transfer in 17 bench runs on all four slices, made in a scratch
+copy of the bench, is identical to main's (about 160,000 transfers). Coverage
+and mutants were not run on it before the layout.
+
+A trial synthesis and placement of the same RTL in a scratch build gave,
+against run 14:
+
+=============================================  ==============  ==============
+figure                                         run 14          trial
+=============================================  ==============  ==============
+cells without buffers and ties                 81,530          83,746
+flops                                          9,136           9,071
+netlist arrival, ``context_best``              984.7 ps        877.6 ps
+netlist arrival, ``strip_total`` (now pair)    1,000.8 ps      724.2 ps
+netlist arrival, ``output_value`` (unchanged)  993.7 ps        912.9 ps
+netlist endpoints within 100 ps of the period  280             1
+global placement                               -60.1 ps        +2.0 ps
+placement                                      -13.9 ps        +1.7 ps
+placement endpoints under 25 ps                910             130
+=============================================  ==============  ==============
+
+Netlist arrivals are without wires at SS. The tree's final add, which the
+RTL did not change, also came out 80 ps shorter, so part of the gain is
+ABC's scatter between netlists rather than the changes themselves. Only the
+strip total's pair gains clearly on its own in the netlist. The worst paths
+of the trial's placement are in the lanes' stages 3 and 4
+(``u_lanes.dequant_3``, ``u_lanes.term_sum``), which were not changed.
