@@ -377,6 +377,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 after the whole reroute (first pass 13,810 with the tree on M4)
      - 47 when stopped
      - die 459.432 x 382.860 um, 41,404 cells synthesized
+   * - `top_route <top_route.rst>`_, ninth run, on slice run 14's views (77 core chains)
+     - top
+     - global route
+     - -41.9 (global route); -14.7 at the clock tree
+     - -248.0 (global route)
+     - -16.7 (FF, global route, before any hold repair of the route)
+     - 0
+     - not routed
+     - die 459.432 x 382.860 um, 41,404 cells synthesized, 13,414 flops
    * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
      - slice
      - ECO detailed route (stopped)
