@@ -3,6 +3,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# A routed database is kept when the post-route part of its session fails,
+# so that its timing can still be read. The stage still runs again in whole.
+.PRECIOUS: $(BUILD)/flow-slice/5_2_route.odb $(BUILD)/flow-top/5_2_route.odb
+
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 4
 OPENROAD := openroad -exit -no_init -threads $(THREADS)

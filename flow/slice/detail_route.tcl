@@ -61,7 +61,10 @@ place_changed_only $record
 check_placement -verbose
 set nets [changed_nets $record]
 puts "5_3_post_route: [remove_changed_wires $nets] of [llength $nets] changed nets unrouted"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_post_route_congestion.rpt
+# Overflow is left to the detailed router, as in the ECO: on run 15 the
+# incremental route of 2,575 changed nets stopped with GRT-0116 after the
+# full route, and make deleted the route with the failed stage.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_post_route_congestion.rpt
 write_changes $record $build/reports/5_3_post_route_changes.csv
 global_connect
 

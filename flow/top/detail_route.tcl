@@ -66,7 +66,9 @@ proc post_route_round {round} {
   check_placement -verbose
   set nets [changed_nets $record]
   puts "5_3_post_route_${round}: [remove_changed_wires $nets] of [llength $nets] changed nets unrouted"
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_post_route_${round}_congestion.rpt
+  # Overflow is left to the detailed router, as in the slice (GRT-0116 on
+  # slice run 15) and the ECO.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_post_route_${round}_congestion.rpt
   write_changes $record $build/reports/5_3_post_route_${round}_changes.csv
   global_connect
 
