@@ -305,6 +305,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 (detailed route), no antenna violation
      - 196.560 x 150.930 um, 88,482 cells synthesized, 9,136 flops, 17,012 um2 of cells
+   * - `slice_route <slice_route.rst>`_, run 15 (six shorter cones)
+     - slice
+     - post-route stage, stopped by GRT-0116 in the incremental global route; make deleted the route
+     - -100.9 (routed, extracted); -10.2 on the post-route repair's estimate; -27.9 at global route
+     - -2,456.9 (routed, extracted)
+     - +4.7 (FF, routed, before the hold repair)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 196.560 x 150.930 um, 91,015 cells synthesized (83,746 logic), 9,071 flops, 16,893 um2 of cells routed
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair

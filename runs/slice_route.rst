@@ -815,3 +815,56 @@ ABC's scatter between netlists rather than the changes themselves. Only the
 strip total's pair gains clearly on its own in the netlist. The worst paths
 of the trial's placement are in the lanes' stages 3 and 4
 (``u_lanes.dequant_3``, ``u_lanes.term_sum``), which were not changed.
+
+Run 15 itself was built by ``make slice-final`` from an empty build on the
+RTL of f74894c with the flow of run 14, and repeated the trial's placement
+exactly:
+
+=========================  ============================  ============================
+stage                      run 14                        run 15
+=========================  ============================  ============================
+synthesized cells          88,482 (81,530 logic)         91,015 (83,746 logic)
+flops                      9,136                         9,071
+scan chains                14, at most 653               14, at most 648
+starting utilization       53.8%                         54.6%
+global placement           -60.1 ps                      +2.0 ps
+placement                  -13.9 ps                      +1.7 ps
+clock tree                 -52.9 ps (TNS -3.42 ns)       -4.7 ps (TNS -0.01 ns)
+global route, first        -90.7 ps                      -80.6 ps
+global route               -62.5 ps (TNS -20.70 ns)      -27.9 ps (TNS -2.38 ns)
+router violations          0 (70 minutes)                0 (64 minutes, peak 31.1 GB)
+routed, extracted          -51.6 ps (TNS -5.99 ns)       -100.9 ps (TNS -2.46 ns)
+post-route repair          -47.9 ps, 710 endpoints       -10.2 ps, 47 endpoints
+final                      -28.9 ps, hold -0.3 ps FF     not reached
+=========================  ============================  ============================
+
+The floorplan check passes on the placement (14 chains of 647 or 648
+flops), the scan shift simulation passes on all 14 chains with both
+broken-chain cases failing on their chain, and ``signoff run --early``
+passes on the placed database.
+
+After the route, the worst paths on the extracted wires were new, from the
+output stage's quarter counter into the slice's shared lane register, which
+change 5 of this run put behind the choice between the loader and the output
+stage::
+
+    5_3_post_route_first: wns -100.9 ps, tns -2456.9 ps, hold 9.9 ps at SS and 4.7 ps at FF
+    u_output.quarter[0] -> lanes_value[35]   -100.9
+    u_output.quarter[0] -> lanes_value[42]    -93.3
+
+These paths were not among the worst at global route, so their routed
+wires came out much longer than their global routes. The repair ended at
+-10.2 ps on its own estimate (217 buffers, 766 cells resized, 144 hold
+buffers, the worst now ``u_lanes.dequant_3``). The incremental global
+route of the 2,575 changed nets then stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    Error: detail_route.tcl, 64 GRT-0116
+
+Make deleted ``5_2_route.odb`` with the failed stage, so run 15 has no
+routed database left, no final database and no sign-off. The post-route
+stage of both base levels now lets the incremental route end with overflow
+for the detailed router, as the ECO's reroute already does, and the routed
+database is kept when the rest of its session fails (73333ce). Run 15 must be
+run again from its global route (``5_1_grt.odb`` is kept), about two hours
+to its views.

@@ -91,6 +91,7 @@ report, a review or a failing test, named in its commit. Changes since:
 | 5008d83, 7685a52 | slice | the winner memories hold each split's CUs as a ring, with a finish register a side and a queued pick | bench run `drain_latency`: 383 cycles of loaded latency against the plan's 324, a strip waiting for the previous CU's whole drain |
 | e319395 | slice | the output stage copies the winning kernel's 16 levels when it takes a strip's record, and the level-store locks are gone | bench run `replay_latency`: 325 to 334 cycles of loaded latency against 324, the next strip's kernel 1 waiting until an output slowed by replay reads had read the levels |
 | 6d851f3 | slice | 14 scan chains a slice instead of 13 (77 at the top) | the floorplan check: the copy took the slice to 9,136 flops, 703 a chain on 13 chains against 700 |
+| 99e38f7 to 6e35294 | slice | the loader's cost register takes the next start value between jobs, the strip's HF total is a carry-save pair, the cost unit has its own copy of the active split, the energy restart and the slot decodes are registered a cycle early, and one lane register takes the loader or output stage values; no cycle at the slice's ports moves | slice run 14: -28.9 ps at SS after every repair, in the cost0 loop into `context_best`, the HF sum, the lane select and the slot decodes, each about 1,000 ps of logic in the netlist |
 
 The slice's core is held at its freeze size since, because the netlist of
 95a1b58 would have sized it to 29,887 um2, over the frozen goal.
