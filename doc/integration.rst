@@ -20,9 +20,9 @@ memory or through the slice views is an estimate.
 Those layouts are of the RTL before the repairs listed in the README
 (section RTL freeze): the equal kernel-write stages, the two-flop reset
 assertion, the winner rings, the output stage's copy of the winning levels
-and the fourteenth slice chain. Slice run 14 (run record Slice clock tree,
-routing and GDS, section Run 14) is the first layout of the current slice,
-and it stopped after its detailed route.
+the fourteenth slice chain and the slice's shorter timing cones. Slice run
+15 (run record Slice clock tree, routing and GDS, section Run 15) is the
+first layout of the current slice, and it stopped in its post-route stage.
 The top and both ECOs have not been laid out on the current RTL, so the
 top's figures and every ECO figure below are those of the earlier layouts,
 and a hand-off built from the current sources has not been made.
@@ -120,7 +120,7 @@ pin, a fifth of the shift period.
 ==========  ================  ==========  ==============  ================================
 chains      owner             clock       flops a chain   run
 ==========  ================  ==========  ==============  ================================
-0 to 55     slices, 14 each   clk_core    at most 653     slice run 14
+0 to 55     slices, 14 each   clk_core    at most 648     slice run 15
 56 to 75    top core logic    clk_core    at most 650     top runs on slice run 12's views
 76          top fabric logic  clk_fabric  at most 650     top runs on slice run 12's views
 ==========  ================  ==========  ==============  ================================
@@ -129,7 +129,9 @@ The top's 21 chains hold its 13,138 flops. Slice ``s`` owns chains
 ``14*s`` to ``14*s+13``. No chain mixes the two clocks. The scan shift
 simulation passed on all 73 chains of the placed top on slice run 12's
 views with run 12's placed slices filled in, when a slice had 13 chains (the verification note, section Scan shift
-simulation). Every clock gate opens when ``scan_en`` is
+simulation). With 14 chains a slice it has passed on the placed slice of run
+15 alone, and the top's floorplan check passes on all 77 chains of the
+ninth top run's placement. Every clock gate opens when ``scan_en`` is
 high, so shift reaches the gated flops.
 
 Outline and placement
@@ -401,10 +403,13 @@ Every open item of sign-off is listed in ``signoff/pending``. The items that
 touch integration:
 
 - No level has a finished layout on the current RTL, so the top, both ECOs
-  and the hand-off have not been built on it. Slice run 14 stopped after its
-  detailed route, 51.6 ps short of setup at SS. The top's base sign-off
-  passed on the earlier RTL (seventh top run on slice run 12's views), and
-  neither level's ECO was signed off there.
+  and the hand-off have not been built on it. Slice run 15 routed with no
+  violation and stopped in its post-route stage after a repair to -10.2 ps at
+  SS on its own estimate. A top on the views of slice run 14 (RTL before
+  the slice's cone changes, which changed no port) reached global route at
+  -41.9 ps with 77 core chains. The top's base sign-off passed on the earlier
+  RTL (seventh top run on slice run 12's views), and neither level's ECO was
+  signed off there.
 - The top's abstract has no M9 supply pins.
 - Each ECO is now followed by a post-route round (slew, setup and hold
   repaired again on the ECO's extracted wires, the changes rerouted), whose

@@ -409,8 +409,8 @@ by unit).
 - The slice has fourteen scan chains (``SLICE_CHAINS``). Thirteen were fixed
   at the RTL freeze, when 8,434 flops would have made twelve chains of 703.
   The output stage's copy of the winning levels took the netlist to 9,136
-  flops, 703 a chain on thirteen, so a fourteenth chain was added, at most
-  653 flops a chain.
+  flops, 703 a chain on thirteen, so a fourteenth chain was added. The
+  current netlist has 9,071 flops, at most 648 a chain.
 - Scan flops are swapped in after the grid and stitched by location after
   global placement, into chains of at most 700 flops.
 

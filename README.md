@@ -16,22 +16,24 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 ![routed top level, seventh top run](runs/top_routed.png)
 
 **Status: not signed off, and there is no release 1.0.** The RTL has five
-repairs since the last sign-off of both levels (see RTL freeze), and no
-level has a finished layout on the current RTL (6d851f3 and later). Slice
-run 14, the first on it, was routed with no router violation, read -51.6 ps
-at SS on its extracted wires, and stopped when the post-route stage crashed
-after a repair that ended at -47.9 ps on its own estimate; it has no final
-database, views or sign-off (runs/slice_route.rst, run 14). Slice run 13,
-on the RTL before the output stage's level copy, gave SIGNOFF PASS on
-`signoff/lfnst_slice.toml` (setup +10.6 ps at SS, hold +10.3 ps at FF, drop
-0.285%, an estimate), and the slice ECO on it ended at -47.6 ps at SS and
--9.4 ps at FF with 2.63% of instances changed beyond the banned swaps; its
-post-route round was stopped in its route (runs/eco_rings.rst). A top run
-on run 13's views reached global route at -41.0 ps with no overflow, and
-its detailed route was stopped by the out-of-memory killer at 47
-violations (runs/top_route.rst, eighth run). The top, both ECOs and their
-post-route rounds have no run on the current RTL, and a full
-`make signoff`, about 8.5 hours, has not been run from an empty build.
+repairs since the last sign-off of both levels and, since slice run 14,
+six slice changes that shorten its worst timing cones without moving a
+cycle at its ports (see RTL freeze). No level has a finished layout on the
+current RTL (f74894c and later). Slice run 15, the first on it, met setup
+at placement (+1.7 ps) and after the clock tree (-4.7 ps), read -27.9 ps at
+global route and routed with no violation, but its extracted wires read
+-100.9 ps on the new shared lane register and the post-route stage stopped
+(GRT-0116) after a repair to -10.2 ps on its own estimate, losing the route;
+the flow now lets that incremental route end with overflow for the
+detailed router (runs/slice_route.rst, run 15). Slice run 14, on the RTL
+before the six changes, finished at -28.9 ps at SS with views and GDS and
+was not signed off. A top run on run 14's views reached global route at
+-41.9 ps with no overflow and passes the floorplan check with 77 core chains
+(runs/top_route.rst, ninth run). Slice run 13, on the RTL before the output
+stage's level copy, gave SIGNOFF PASS on `signoff/lfnst_slice.toml` (setup
++10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate). The top,
+both ECOs and their post-route rounds have no run on the current RTL, and a
+full `make signoff`, about 8.5 hours, has not been run from an empty build.
 
 On the RTL before the repairs (slice 95a1b58, top 6161701) both levels were
 signed off on the base kit: the slice of run 12 with SIGNOFF PASS on
@@ -108,7 +110,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 14 (current RTL, not finished): routed and extracted -51.6 ps, -47.9 ps on the post-route repair's estimate; run 13 (RTL before the level copy): routed and extracted -54.6 ps before the post-route repair, +10.6 ps in the flow after it, +10.6 ps in sign-off; run 12 (RTL before the repairs): +0.5 ps in the flow and +0.54 ps in sign-off | runs/slice_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL, not finished): +1.7 ps at placement, -4.7 ps after the tree, -27.9 ps at global route, routed and extracted -100.9 ps, -10.2 ps on the post-route repair's estimate; run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
 | core clock, top | as above | seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
 | hold | 8 ps uncertainty, SS and FF | slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
@@ -116,7 +118,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 in run latency and in run drain_latency (four 32x32 drains sharing rate_, 383 before the winner rings); 310 in run replay_latency (an index-1 strip behind an index-1 strip with three other slices' strips coming in, 334 before the level copy) | bench runs latency, drain_latency, replay_latency |
 | columns | 16 planned, 12 to 16 accepted | 16 (12 gives 192 cycles a strip and misses both goals) | runs/trial-synthesis.rst |
-| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 81,530 without buffers and ties, 88,482 in all, 9,136 flops synthesized (run 14, current RTL); 95,772 in the final netlist of run 13 without fill and taps | runs/slice_route.rst runs 13 and 14 |
+| slice cells | 29,000 planned, size check at 87,000 without buffers and ties | 83,746 without buffers and ties, 91,015 in all, 9,071 flops synthesized (run 15, current RTL); 95,772 in the final netlist of run 13 without fill and taps | runs/slice_route.rst runs 13 and 15 |
 | top cells | 14,000 planned, size check at 42,000 | 38,903 without buffers and ties, 40,935 in all, 13,138 flops (run on the slice of run 12, RTL before the repairs) | runs/top_route.rst |
 | outline | rectangle 1.2:1, 53% starting utilization in the slice, channels at most 12 um | slice 196.560 x 150.930 um, held at the freeze size, 53.4% starting utilization on the netlists of run 12 and run 13; die 459.432 x 382.860 um (175,898 um2), 1.200:1; channels 10.080 um | runs/slice_route.rst, runs/top_route.rst, check-floorplan-top on the routed top |
 | keep-out | 25 x 25 um at the northeast corner | blockage on M1 to M9, no cell or wire inside | make check-floorplan-top |
@@ -124,10 +126,10 @@ Figures that rest on the typical-only SRAM views are estimates.
 | layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as required; the routed top has no signal wire above M7 and none in the keep-out | check-floorplan, check-route-top |
 | SLVT share | at most 35% of cells | slice 15.1% in the final netlist of run 13 (run 12: 15.6%), every flop and all 1,879 clock cells RVT; top 3.4% in the final netlist of the seventh run on run 12's views, every flop and all 3,515 clock cells RVT | scripts/vt_share.py in make ci and make signoff |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, seventh run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% and VSS 0.82%, both worst at u_declog; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst |
-| scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 653 (run 14; run 13 had 13 of at most 684); top 20 core chains and 1 fabric chain; scan shift passes on run 14's placed slice, and passed on all 73 chains of the eighth top run's placement with run 13's slices; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
-| coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (CI on 6d851f3, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
+| scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 648 (run 15); top 20 core chains and 1 fabric chain of its own, 77 core chains with the slices'; scan shift passes on run 15's placed slice; the top's floorplan check passes with 77 chains on the ninth run (slice run 14's views), and the top's scan shift passed on all 73 chains of the eighth run; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
+| coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (f74894c, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 28 of 30 and 18 of 20, 27 of 30 by the design's own runs (CI on 6d851f3); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, runs/slice_route.rst |
-| sign-off | SIGNOFF PASS at every level | current RTL: no sign-off (slice run 14 stopped after its detailed route; top not laid out); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: no sign-off (slice run 15 stopped in its post-route stage; top laid out only to global route, on run 14's views); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
