@@ -677,6 +677,28 @@ the tool's rule and redrawn. The survivors are mutants 19, 29, 97 and 104,
 for the reasons above. CI on 6d851f3 (the fourteenth slice chain) drew the
 same mutants with the same verdicts.
 
+The slice's shorter timing cones (f74894c) changed the RTL that the draw
+picks from. ``signoff run --only lock,design,bench,coverage,mutants`` on
+f74894c passes with lines at 100% and branches at 99.35%, and catches 26 of
+30 over all modules (86.7%, one other proved equivalent) and 17 of 20 in
+control logic (one set aside by the tool's rule). With the design's own runs
+alone it catches 25 of 30 (83.3%), under the bar of 85% that applies at a
+release. The survivors are mutants 19 and 29 (the feeder's fetch record and
+the fabric reset's synchronizer, as above) and four new ones, for which no
+better test has landed yet:
+
+- the strip's HF total loaded in every cycle in place of on a term or offset
+  (mutant 1, ``output_stage``). With no term the reduction returns the same
+  total in another carry-save form, so we expect no port to see it, but this
+  rests on reasoning, not a proof.
+- the clock gate of slice 0's rate return left open (mutant 24, drawn this
+  time), the case described above.
+- the cost unit's cost0-done test stuck at 1 (mutant 95), which would let a
+  budget test start from an unfinished cost0.
+- the winner store's ``issue_ahead`` with ``!lvl_valid`` inverted (mutant
+  98) and the loader's one-entry order case (mutant 105, the arm excluded from
+  coverage above).
+
 Scan shift simulation
 ---------------------
 
