@@ -1137,12 +1137,74 @@ def check_replay_latency(cus, memory):
                                    "full kernel 2" % (cu.tag, k, split))
 
 
+# LATE COST0 SET
+
+def late_cost_strip(rng, memory, width, height, mode, qp):
+    """Kernel 1 wins a 48-entry strip whose cost0 lies almost all in its last four
+    LF entries. The LF vector runs along one kernel 1 column of those entries, past
+    the quantizer's clip there, so that kernel 1's first term plus (L - N) lambda
+    already exceeds the cost0 of every entry before them."""
+    length = lm.lf_length(width, height)
+    outputs = lm.output_count(width, height)
+    matrix = memory.matrix(1, lm.lfnst_set(mode), length)
+    positions = lm.lf_positions(width, height, lm.is_transposed(mode))
+    for _ in range(4000):
+        column = rng.between(length - 12, length - 1)
+        norm = sum(matrix[i][column] ** 2 for i in range(outputs))
+        peak = rng.between(21000, 32767)
+        weights = [peak * 128.0 * matrix[i][column] / norm for i in range(outputs)] + [0.0] * (16 - outputs)
+        noise = sparse_weights(rng, qp, 2, 1.0, 4.0, outputs)
+        vector = [round(v) for v in synthesize(matrix, [a + b for a, b in zip(weights, noise)])]
+        coefficients = place(width, height, mode, vector, lambda p: quiet_value(rng, qp, 0.3))
+        strip = lm.Strip(width, height, mode, qp, coefficients)
+        result = lm.search_strip(strip, memory)
+        if result.allowed and result.index == 1 and late_cost_margin(strip, result) >= 0:
+            return strip
+    raise RuntimeError("no late-cost strip for %dx%d mode %d qp %d" % (width, height, mode, qp))
+
+
+def late_cost_margin(strip, result):
+    """Kernel 1's first term plus (L - N) lambda, less the cost0 of all LF entries but the last four."""
+    length = lm.lf_length(strip.width, strip.height)
+    outputs = lm.output_count(strip.width, strip.height)
+    x = [strip.at(r, q) for r, q in lm.lf_positions(strip.width, strip.height, lm.is_transposed(strip.mode))]
+    head = sum(lm.term(v, strip.qp) for v in x[:length - 4])
+    first = (length - outputs) * lm.lagrange(strip.qp) + lm.term(result.outputs[1][0], strip.qp)
+    return first - head
+
+
+LATE_COST_CUS = ((20, 0), (50, 1), (60, 0), (30, 0))
+
+
+def late_cost_set(memory):
+    """Four 32x32 CUs, one a slice, every strip a late-cost strip, across three
+    LFNST sets and both transposes."""
+    rng = SplitMix64(0x4C415445)
+    cus = []
+    for mode, qp in LATE_COST_CUS:
+        cu = Cu(len(cus), 32, 32, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: late_cost_strip(rng, memory, w, h, cu.mode, cu.qp)))
+    check_late_cost(cus, memory)
+    return cus, grouped_order(cus)
+
+
+def check_late_cost(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    for cu in cus:
+        result = lm.run_cu(cu.splits, memory)
+        for split in (0, 1):
+            for strip, outcome in zip(cu.splits[split], result.strips[split]):
+                if outcome.index != 1 or late_cost_margin(strip, outcome) < 0:
+                    raise RuntimeError("late cost set: CU %d has a strip that kernel 1 does not win early" % cu.tag)
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
         ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set), ("kernel_reset", kernel_reset_set),
         ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set),
-        ("deferred_discard", deferred_discard_set), ("replay_latency", replay_latency_set))
+        ("deferred_discard", deferred_discard_set), ("replay_latency", replay_latency_set),
+        ("late_cost", late_cost_set))
 
 # Sets whose results are worked out on another kernel image than kernels.hex.
 CHANGED_SETS = (("kernel_reset_new", kernel_reset_set, changed_memory),)

@@ -98,8 +98,8 @@ reason = "scan flops are swapped in and stitched after synthesis, on the RTL's t
 
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
-# write, level hand-over, loaded-drain, reset-edge, deferred-discard and
-# replay-latency runs are listed here.
+# write, level hand-over, loaded-drain, reset-edge, deferred-discard,
+# replay-latency and late-cost0 runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sync_2ff.sv",
@@ -111,7 +111,8 @@ files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sy
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency"]
+            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
+            "+test=late_cost"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -195,15 +195,16 @@ reason = "the top's scan flops are swapped in and its chains stitched after synt
 
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
-# write, level hand-over, loaded-drain, reset-edge, deferred-discard and
-# replay-latency runs are listed here.
+# write, level hand-over, loaded-drain, reset-edge, deferred-discard,
+# replay-latency and late-cost0 runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency"]
+            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
+            "+test=late_cost"]
 
 # COVERAGE
 [[coverage.exclude]]

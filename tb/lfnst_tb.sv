@@ -2191,13 +2191,8 @@ module lfnst_tb;
     return 1'b1;
   endfunction
 
-  task automatic test_idle();
+  task automatic send_one_at_a_time();
     int launch_of_cu [MAX_CUS];
-    int checked = 0;
-    int missed = 0;
-    int unchecked = 0;
-    watchdog_ns = 100000.0;
-    set_enable(1'b1);
     for (int c = 0; c < cu_total; c++)
       launch_of_cu[c] = -1;
 
@@ -2216,6 +2211,15 @@ module lfnst_tb;
         @(posedge clk_core);
       repeat (IDLE_GAP) @(posedge clk_core);
     end
+  endtask
+
+  task automatic test_idle();
+    int checked = 0;
+    int missed = 0;
+    int unchecked = 0;
+    watchdog_ns = 100000.0;
+    set_enable(1'b1);
+    send_one_at_a_time();
     finish_traffic("idle");
 
     for (int i = 0; i < accepted_total && i < MAX_ACCEPTED; i++) begin
@@ -3205,6 +3209,22 @@ module lfnst_tb;
     check_idle_registers("reset edges");
   endtask
 
+  // LATE COST0
+  // Each strip is won by kernel 1 and its cost0 lies almost all in its last LF
+  // entries. At an idle slice the first outputs of kernel 1 are judged while cost0
+  // is still being summed, so any abort against a part of cost0 shows as a wrong
+  // index in the strip's recon_ and rate_ beats.
+  task automatic test_late_cost();
+    watchdog_ns = 60000.0;
+    set_enable(1'b1);
+    send_one_at_a_time();
+    finish_traffic("late cost0");
+    measure_latency(1'b0);
+    if (latency_idle_count != strip_total)
+      fail($sformatf("late cost0: %0d of %0d strips arrived at an idle slice", latency_idle_count, strip_total));
+    check_idle_registers("late cost0");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -3261,12 +3281,13 @@ module lfnst_tb;
       "reset_edges": start_run("reset_edges", 1'b0);
       "deferred_discard": start_run("deferred_discard", 1'b0);
       "replay_latency": start_run("replay_latency", 1'b0);
+      "late_cost": start_run("late_cost", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
       "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
-      "deferred_discard", "replay_latency": begin
+      "deferred_discard", "replay_latency", "late_cost": begin
         ->test_start;
         @(test_done);
       end
@@ -3427,6 +3448,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "replay_latency") begin
       test_replay_latency();
+      ->test_done;
+    end
+  end
+
+  initial begin : late_cost_run
+    @(test_start);
+    if (test_name == "late_cost") begin
+      test_late_cost();
       ->test_done;
     end
   end
