@@ -1198,13 +1198,48 @@ def check_late_cost(cus, memory):
                     raise RuntimeError("late cost set: CU %d has a strip that kernel 1 does not win early" % cu.tag)
 
 
+# SLOT REUSE SET
+
+def slot_reuse_set(memory):
+    """A 32x16 CU whose last vertical strip (8x16) and a 16x32 CU whose last
+    horizontal strip (16x8) are won by kernel 1 after a full kernel 2. Their
+    other strips abort early to keep the run short. An 8x4 CU follows either
+    of them on the same slice, with one-beat strips."""
+    rng = SplitMix64(0x534C4F54)
+    mode, qp = 24, 30
+    cus = []
+    for width, height, long_slot in ((32, 16, (1, 3)), (16, 32, (0, 3))):
+        cu = Cu(len(cus), width, height, mode, qp)
+        cus.append(cu.fill(lambda split, k, w, h: kernel1_full_strip(rng, memory, w, h, mode, qp)
+                           if (split, k) == long_slot else early_abort_strip(rng, memory, w, h, mode, qp)))
+    small = Cu(len(cus), 8, 4, mode, qp)
+    cus.append(small.fill(lambda split, k, w, h: styled_strip(rng, memory, w, h, mode, qp, "kernel1")))
+    check_slot_reuse(cus, memory)
+    return cus, sequential_order(cus)
+
+
+def check_slot_reuse(cus, memory):
+    """Fails when the set no longer shows what it was built for."""
+    for position, split in ((0, 1), (1, 0)):
+        cu = cus[position]
+        strip = cu.splits[split][3]
+        outcome = lm.run_cu(cu.splits, memory).strips[split][3]
+        if (lm.lf_length(strip.width, strip.height), len(strip.coefficients) // 16) != (48, 8):
+            raise RuntimeError("slot reuse set: CU %d strip 3 of split %d is not an 8-beat 48-entry strip" % (cu.tag, split))
+        if outcome.index != 1 or abort_outputs(outcome, strip) != (None, None):
+            raise RuntimeError("slot reuse set: CU %d strip 3 of split %d is not won by kernel 1 after a "
+                               "full kernel 2" % (cu.tag, split))
+    if any(len(strip.coefficients) != 16 for split in (0, 1) for strip in cus[2].splits[split]):
+        raise RuntimeError("slot reuse set: the 8x4 CU has a strip of more than one beat")
+
+
 # MAIN
 
 SETS = (("workload", workload_set), ("shapes", shapes_set), ("review", review_set), ("mixed", mixed_set),
         ("aborts", aborts_set), ("drain", drain_set), ("idle", idle_set), ("kernel_reset", kernel_reset_set),
         ("handover", handover_set), ("drain_latency", drain_latency_set), ("reset_edges", reset_edges_set),
         ("deferred_discard", deferred_discard_set), ("replay_latency", replay_latency_set),
-        ("late_cost", late_cost_set))
+        ("late_cost", late_cost_set), ("slot_reuse", slot_reuse_set))
 
 # Sets whose results are worked out on another kernel image than kernels.hex.
 CHANGED_SETS = (("kernel_reset_new", kernel_reset_set, changed_memory),)

@@ -99,7 +99,7 @@ reason = "scan flops are swapped in and stitched after synthesis, on the RTL's t
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
 # write, level hand-over, loaded-drain, reset-edge, deferred-discard,
-# replay-latency and late-cost0 runs are listed here.
+# replay-latency, late-cost0 and slot-reuse runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sync_2ff.sv",
@@ -112,13 +112,7 @@ files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sy
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
             "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
-            "+test=late_cost"]
-
-# COVERAGE
-[[coverage.exclude]]
-module = "strip_loader"
-text = ["2'b11: begin", "if (order_count == 2'd1)"]
-reason = "a last load beat never meets the pop of the only waiting strip: an idle column array pops a strip in the cycle after its last beat, ingress leaves at least two cycles between strips, and with the column array busy both slots stay taken until after that pop"
+            "+test=late_cost", "+test=slot_reuse"]
 
 [[allow]]
 what = "constant_output"

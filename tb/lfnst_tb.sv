@@ -3225,6 +3225,128 @@ module lfnst_tb;
     check_idle_registers("late cost0");
   endtask
 
+  // SLOT REUSE
+  // C is the last strip of its split in CU P and A the last strip of the other
+  // split, sent right behind C, so A waits while C holds the column array. C's
+  // slot is free once C has been replayed, which can be before C's inverse ends,
+  // so B, a one-beat strip of a new CU for that slot, can be taken in the cycle
+  // in which the column array moves from C to A. A first try offers B at once,
+  // which gives its earliest take. Later tries offer B later by a cycle each,
+  // until B is taken after C's first recon_ beat, and the two splits take turns
+  // at each offer, so the strip that last waited behind another is of either
+  // split.
+  localparam int REUSE_BEFORE = 3;             // cycles before the earliest take of B
+  localparam int REUSE_TRIES = 40;             // offers a slice and split at most
+
+  int            reuse_slice [MAX_LAUNCHES];   // slice that a try's CU must take, -1 for others
+
+  task automatic send_reuse(input int slice, input int split, input int delay, output longint b_last,
+                            output longint c_recon);
+    int p = split == 0 ? 1 : 0;
+    int launch;
+    int reuse_launch;
+    int strip_c = cu_slot_strip[p][split * 4 + 3];
+    int strip_a = cu_slot_strip[p][(1 - split) * 4 + 3];
+    int strip_b = cu_slot_strip[2][split * 4];
+    longint c_last;
+    logic [7:0] tag;
+    take_tag(-1, 1'b1, tag);
+    launch = new_launch(p, tag);
+    reuse_slice[launch] = slice;
+
+    // strips ahead of C
+    for (int k = 0; k < cu_strip_count[p]; k++)
+      if (cu_strip_list[p][k] != strip_c && cu_strip_list[p][k] != strip_a)
+        queue_launch_strip(cu_strip_list[p][k], launch);
+    last_progress_cycle = cycle;
+    while (launch_recon_left[launch] > strip_beats(strip_c) + strip_beats(strip_a) && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    repeat (IDLE_GAP) @(negedge clk_core);
+
+    queue_launch_strip(strip_c, launch);
+    queue_launch_strip(strip_a, launch);
+    last_progress_cycle = cycle;
+    while (sent_accept_last[launch][strip_slot(strip_c)] < 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    c_last = sent_accept_last[launch][strip_slot(strip_c)];
+    while (delay >= 0 && cycle < c_last + delay)
+      @(negedge clk_core);
+
+    take_tag(-1, 1'b1, tag);
+    reuse_launch = new_launch(2, tag);
+    reuse_slice[reuse_launch] = slice;
+    queue_launch_strip(strip_b, reuse_launch);
+    for (int k = 0; k < cu_strip_count[2]; k++)
+      if (cu_strip_list[2][k] != strip_b)
+        queue_launch_strip(cu_strip_list[2][k], reuse_launch);
+
+    // the next try may start while these two CUs drain on rate_
+    last_progress_cycle = cycle;
+    while (launch_recon_left[launch] + launch_recon_left[reuse_launch] > 0 && cycle - last_progress_cycle < STALL_LIMIT)
+      @(negedge clk_core);
+    if (launch_recon_left[launch] + launch_recon_left[reuse_launch] > 0)
+      fail("slot reuse: strips did not come out");
+    b_last = sent_accept_last[reuse_launch][strip_slot(strip_b)] - c_last;
+    c_recon = sent_recon_valid[launch][strip_slot(strip_c)] - c_last;
+  endtask
+
+  task automatic test_slot_reuse();
+    int holder = -1;
+    watchdog_ns = 150000.0;
+    set_enable(1'b1);
+    for (int launch = 0; launch < MAX_LAUNCHES; launch++)
+      reuse_slice[launch] = -1;
+    for (int slice = 0; slice < 2; slice++) begin
+      longint b_last [2];
+      longint c_recon [2];
+      longint first_delay;
+      longint last_delay;
+      int early [2] = '{0, 0};
+      int late [2] = '{0, 0};
+
+      // a CU left open on slice 0 sends the others to slice 1
+      if (slice == 1) begin
+        logic [7:0] tag;
+        take_tag(-1, 1'b1, tag);
+        holder = new_launch(2, tag);
+        queue_launch_strip(cu_strip_list[2][0], holder);
+      end
+
+      for (int split = 0; split < 2; split++)
+        send_reuse(slice, split, -1, b_last[split], c_recon[split]);
+      first_delay = (b_last[0] < b_last[1] ? b_last[0] : b_last[1]) - REUSE_BEFORE;
+      last_delay = first_delay;
+      for (longint delay = first_delay; (late[0] == 0 || late[1] == 0) && delay < first_delay + REUSE_TRIES; delay++) begin
+        last_delay = delay;
+        for (int split = 0; split < 2; split++) begin
+          send_reuse(slice, split, int'(delay), b_last[split], c_recon[split]);
+          if (b_last[split] < c_recon[split])
+            early[split]++;
+          else
+            late[split]++;
+        end
+      end
+      for (int split = 0; split < 2; split++) begin
+        note($sformatf("slot reuse, slice %0d, split %0d: B offered %0d to %0d cycles after C, taken before C's output in %0d tries and after it in %0d",
+                       slice, split, first_delay, last_delay, early[split], late[split]));
+        if (early[split] == 0 || late[split] == 0)
+          fail($sformatf("slot reuse, slice %0d, split %0d: the sweep of B did not straddle the start of C's output",
+                         slice, split));
+      end
+      last_progress_cycle = cycle;
+      while (active_launches > slice && cycle - last_progress_cycle < STALL_LIMIT)
+        @(negedge clk_core);
+    end
+    for (int k = 1; k < cu_strip_count[2]; k++)
+      queue_launch_strip(cu_strip_list[2][k], holder);
+    finish_traffic("slot reuse");
+    for (int launch = 0; launch < launch_total; launch++)
+      if (reuse_slice[launch] >= 0 && launch_slice[launch] != reuse_slice[launch])
+        fail($sformatf("slot reuse: CU %0d took slice %0d, not slice %0d", launch_tag[launch], launch_slice[launch],
+                       reuse_slice[launch]));
+    check_idle_registers("slot reuse");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -3282,12 +3404,13 @@ module lfnst_tb;
       "deferred_discard": start_run("deferred_discard", 1'b0);
       "replay_latency": start_run("replay_latency", 1'b0);
       "late_cost": start_run("late_cost", 1'b0);
+      "slot_reuse": start_run("slot_reuse", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
       "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
-      "deferred_discard", "replay_latency", "late_cost": begin
+      "deferred_discard", "replay_latency", "late_cost", "slot_reuse": begin
         ->test_start;
         @(test_done);
       end
@@ -3456,6 +3579,14 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "late_cost") begin
       test_late_cost();
+      ->test_done;
+    end
+  end
+
+  initial begin : slot_reuse_run
+    @(test_start);
+    if (test_name == "slot_reuse") begin
+      test_slot_reuse();
       ->test_done;
     end
   end
