@@ -143,6 +143,12 @@ deferred_discard (extra)  a discarded split behind a drain on its side, then tha
 replay_latency (extra)    an index-1 strip behind an index-1 strip of the same CU,
                           with strips for the other three slices coming in while it
                           waits, see Strip behind a strip below
+late_cost (extra)         strips won by kernel 1 whose cost0 lies in their last LF
+                          entries, one at a time at idle slices, see Late cost0
+                          below
+slot_reuse (extra)        a strip taken in the cycle in which its slice moves on to
+                          the strip waiting on the other split, see Slot reuse
+                          below
 ========================  ==========================================================
 
 Abort timing
@@ -413,6 +419,102 @@ other strips take 169 to 173 cycles. The other nineteen runs also pass there.
 
 The run simulates 59 us and took about 4 s on its own on a loaded machine.
 
+Late cost0
+~~~~~~~~~~
+
+The loader costs cost0 four coefficients a cycle, so a 48-entry strip's cost0
+is complete 12 cycles plus the four lane stages after its last beat. An idle
+column array issues kernel 1's first word in the cycle after that beat and
+sees each word's outcome 12 cycles after it issued, so kernel 1's outputs 0
+and 1 are judged before cost0 is complete. The budget test must then wait for
+cost0, because the search result is that of the full comparison (plan, section
+Candidate costs). A probe on a scratch copy of the RTL saw outputs 0 and 1 of
+kernel 1 judged before cost0 was done in every 48-entry strip that reached an
+idle slice, 28 of them in the idle run alone.
+
+No other arrival comes closer. A strip that arrives while another holds the
+column array starts its column work only when that strip leaves it, and a
+strip without search leaves it only once its own cost0 is complete, so a
+cost0 job held behind the other split's job has started by then. At an idle
+slice the job and the column work start in the same cycle. A 16-entry strip's
+cost0 takes four cycles and is complete before its first outcome.
+
+The strips of the other runs cannot show an abort against a part of cost0,
+because their cost0 is spread over the whole LF vector and the first output's
+term plus (L - N) lambda stays far below the cost0 of the first 44 entries.
+The run ``+test=late_cost`` sends the 32 strips of its own case set one at a
+time at idle slices, as the idle run does. The set holds four 32x32 CUs at QP
+0 or 1 with modes 20, 50, 60 and 30, so LFNST sets 1 to 3 and both transposes,
+and every strip is won by kernel 1 with kernel 1's first term plus (L - N)
+lambda above the cost0 of all LF entries but the last four. Such strips need
+the quantizer's clip. At QP 0 and 1 a coefficient above about 20,500 has its
+level clipped at 32767 and costs its clip error squared. The LF vector runs
+along the kernel 1 column of one of the last 12 entries, with a peak of 21,000
+to 32,767 there, so that cost0 comes almost all from the clip errors of the
+last entries while kernel 1 takes the energy without a clip.
+
+On the RTL of f74894c the run passes in 2.8 s (36 us simulated). Mutant 95 of
+the draw on f74894c (slice 0's cost0-done term of the budget test stuck at 1),
+applied by hand to a copy of the RTL, lets kernel 1 abort against a part of
+cost0 and fails the run with 87 errors, the first of them::
+
+    ERROR at 26329.974 ns: recon_ CU 0 split 0 strip 0 beat 0 (late_cost strip 0): data 00000000000000000000000000000000f15e048113eb12d41f3b09ad0808e978, expected 00000000000000000000000000000000f269ff3a12af132c1b6f039307eded6a
+
+Slot reuse
+~~~~~~~~~~
+
+The interface note frees a strip slot at the latest when the strip's last
+``recon_`` beat has been taken, and the slice frees it once the strip has been
+replayed. A strip won by kernel 1 after a full kernel 2 hands its record to the
+output stage at kernel 2's decision, and an 8-beat strip is replayed in about
+40 cycles, while kernel 1's inverse takes 48. Its slot can therefore take the
+next strip while the column array still runs that inverse, and the new strip
+can reach the slice in the cycle in which the column array moves on to the
+strip waiting on the other split. The coverage exclusion for this arm of the
+loader's arrival queue assumed that both slots stay taken until after that
+move, which does not hold here.
+
+The run ``+test=slot_reuse`` uses three CUs of mode 24 and QP 30: a 32x16 CU
+whose last vertical strip (8x16) and a 16x32 CU whose last horizontal strip
+(16x8) are won by kernel 1 after a full kernel 2, with every other strip
+aborting early, and an 8x4 CU whose strips are one beat each. Each try runs
+as follows:
+
+- the six other strips of one large CU, and a wait until they are out and
+  16 cycles more,
+- its long strip C and at once the last strip A of the other split, so that A
+  waits while C holds the column array,
+- a set number of cycles after C's last beat, B, the 8x4 CU's first strip of
+  C's split, and the rest of that CU.
+
+A first try offers B at once, which gives its earliest take. The later tries
+offer B one cycle later each, starting three cycles before that take, until B
+has been taken after C's first ``recon_`` beat for both splits. The two splits
+take turns at each offer, so the strip that last waited behind another in the
+queue can be of either split. The sweep runs on slice 0 and again on slice 1,
+whose paths are longer, while a CU held open on slice 0 sends the CUs to slice
+1. Every beat and record is checked against the model, every CU must take the
+slice of its sweep, and each sweep must straddle the start of C's output.
+
+On the RTL of f74894c the run passes in about 5 s on a loaded machine (95 us
+simulated):
+
+=======  ==================  ===================  ==============  =====
+slice    earliest take of B  first recon_ of C    B offered       tries
+=======  ==================  ===================  ==============  =====
+0        151                 169                  148 to 165      38
+1        155                 171                  152 to 167      34
+=======  ==================  ===================  ==============  =====
+
+All figures are cycles after C's last beat, the same for both splits. C's
+first ``recon_`` beat comes at its idle latency. A probe on a scratch copy of
+the RTL saw a last load beat meet the pop of the only waiting strip once in
+each of the four sweeps. A fault in that arm applied by hand to slice 1, the
+one-entry case taking the stale second entry of the queue in place of B's
+split, makes slice 1 put out A a second time::
+
+    ERROR at 63431.148 ns: recon_ CU 101 split 1 strip 3: beat 0 where beat 8 of 8 was due
+
 Results
 -------
 
@@ -459,16 +561,23 @@ shorter, but it no longer judges either.
 Coverage
 ~~~~~~~~
 
-All eleven runs together reach 100% of lines (1353 of 1353) and 99.4% of
-branches (674 of 678), against 90% for each. One exclusion is configured in
-both sign-off files, for the arm of the strip loader's arrival queue in which
-a strip's last load beat meets the pop of the only waiting strip. No input
-reaches it. An idle column array pops a strip in the cycle after its last
-beat, and ingress leaves at least two cycles between strips. While the column
-array is busy, both strip slots of the slice stay taken until after it has
-popped the waiting strip.
+All eleven runs together reached 100% of lines (1353 of 1353) and 99.4% of
+branches (674 of 678) on c997056, against 90% for each. The arm of the strip
+loader's arrival queue in which a strip's last load beat meets the pop of the
+only waiting strip was excluded then as unreachable, because an idle column
+array pops a strip in the cycle after its last beat, ingress leaves at least
+two cycles between strips, and both strip slots of a busy slice were taken to
+stay taken until after the pop. The last point fails for a strip whose slot
+is freed by its replay while its own inverse still runs, and the run
+``slot_reuse`` reaches the arm (see Slot reuse). Only the else arm inside it,
+the same meeting with two strips waiting, is excluded now, in all four
+sign-off files. Two waiting strips hold both strip slots of the slice, and a
+slot is freed only by its strip's replay, after the strip has left the queue,
+so no third strip can be loaded.
 
-Four arms are not covered and not excluded:
+With all 22 runs on the RTL of f74894c, coverage reaches 100% of lines (1532
+of 1532) and 99.4% of branches (769 of 774), and 99.9% and 99.2% with the
+design's own runs alone. Five arms are not covered and not excluded:
 
 - ``cdc_handshake`` line 107, a new request while the acknowledge of the
   previous one is still seen high. At 891 and 400 MHz the acknowledge has
@@ -477,9 +586,12 @@ Four arms are not covered and not excluded:
 - ``cdc_handshake`` line 158, the core leaving reset with the request still
   high. The fabric drops the request within a few of its cycles of the core
   reset, well inside the 40 ns minimum reset length.
-- ``column_seq`` lines 266 and 267, the reset of the row and chunk counters
+- ``column_seq`` lines 275 and 276, the reset of the row and chunk counters
   when a pass ends without issuing. These came with the re-pipelined
   sequencer, and we have not yet worked out whether an input reaches them.
+- ``column_seq`` line 291, kernel 2's pass neither aborted nor issuing. In
+  that pass a word issues whenever ``pass_abort[1]`` is low, so the arm cannot
+  be reached.
 
 Mutants
 ~~~~~~~
@@ -532,7 +644,8 @@ note that could catch them:
   never captured, because every landing word comes from a read issued in the
   cycle before. This is a power enable that the tool's analysis did not settle.
 - ``strip_loader``, the one-entry case of a last beat meeting a pop. This is
-  the arm excluded from coverage above, which no input reaches.
+  the arm that was excluded from coverage as unreachable, which the run
+  ``slot_reuse`` now reaches.
 
 The slice's own sign-off run draws its mutants from the slice alone and
 runs them through the top's bench. On the routed slice of run 7 (RTL of
@@ -603,7 +716,8 @@ it listed no mutant can be judged:
   P = 48 and kernel 1). The run fails without it too, so it catches the
   fault only once the plan and the design agree on the figure.
 - ``strip_loader``, the one-entry case of a last beat meeting a pop. This
-  is the arm excluded from coverage above, which no input reaches.
+  is the arm that was excluded from coverage as unreachable, which the run
+  ``slot_reuse`` now reaches.
 - ``output_stage``, the tag of a finished vertical split taken again from
   a horizontal last strip. While the vertical report waits, the
   horizontal strips of a later CU wait on the winner store, so only the
@@ -661,8 +775,8 @@ port could break:
   accepts the old or the new kernel word at every step of its sweep. Both
   outcomes are allowed, so no port check can tell the two apart.
 - ``strip_loader``, the one-entry case of a last beat meeting a pop
-  (mutant 104). This is the arm excluded from coverage above, which no input
-  reaches.
+  (mutant 104). This is the arm that was excluded from coverage as
+  unreachable, which the run ``slot_reuse`` now reaches.
 
 With the new run, ``signoff run --only lock,design,bench,mutants`` on
 b2d77d2 catches 27 of 30 over all modules and 18 of 20 in control logic, with
@@ -676,6 +790,59 @@ was proved equivalent, and mutant 24 (the clock gate above) was set aside by
 the tool's rule and redrawn. The survivors are mutants 19, 29, 97 and 104,
 for the reasons above. CI on 6d851f3 (the fourteenth slice chain) drew the
 same mutants with the same verdicts.
+
+The draw on f74894c, after the six changes to the slice's timing cones
+(99e38f7 to 6e35294), caught 26 of 30 over all modules (86.7%, but 25 of 30
+or 83.3% with the design's own runs, below the 85% that a release needs) and
+17 of 20 in control logic. Besides mutants 19, 24 and 29 above, four
+survived. One is now caught, and for the other three we found no behaviour
+stated in the plan or the interface note that they change:
+
+- ``cost_unit``, the cost0-done term of kernel 1's budget test stuck at 1 on
+  slice 0 (mutant 95). Kernel 1's first outputs are then tested against the
+  part of cost0 that the loader has summed. The run ``+test=late_cost``
+  catches it (see Late cost0 above).
+- ``output_stage``, ``flight_valid[3]`` stuck at 1 in the load condition of
+  the strip total's carry-save pair on slice 2 (mutant 1). In the tool's
+  netlist that condition enables both rows, so the pair is reduced again in
+  every cycle without a new term. With no term or offset row, the twelve-row
+  reduction takes only the two rows of the pair and gives a new pair with the
+  same sum modulo 2^38, and the split total adds both rows. The value that
+  reaches ``dec_``, ``rate_`` and the decision log is therefore unchanged. The
+  real design already reduces the pair again in quarters without an HF lane.
+  Applied by hand to slice 2 with both rows reloaded, RESULT1. The tool's
+  proof did not settle it.
+- ``winner_store``, ``!lvl_valid`` inverted in the drain's read-ahead on
+  slice 2 (mutant 98). This is the fault of mutant 97 of the draw on 8dfbb70
+  above. The port register holds a beat only while no part of the next beat
+  has been taken in, so the inverted condition never holds and the read-ahead
+  is off, which slows a lone drain from three cycles a beat to four. The plan
+  gives a drain rate only for four drains sharing ``rate_``, one beat in four
+  cycles each, and its W3 and W4 figures already rest on that rate, so no
+  stated figure changes. RESULT98
+- ``strip_loader``, the match of the arrival queue's arm for a last beat
+  meeting a pop stuck at 0 on slice 1 (mutant 105). In the tool's netlist that
+  match feeds only the next value of the queue's second entry. With one strip
+  waiting, the arm leaves that entry as it is, and so does the mutant, so it
+  differs only with two strips waiting. That case cannot occur, because two
+  waiting strips hold both strip slots of the slice and a slot is freed only
+  by its strip's replay, after the strip has left the queue. The sign-off
+  files now exclude that else arm from coverage with this reason. The arm
+  itself was excluded too until now, on the reasoning that both slots of a
+  busy slice stay taken until the waiting strip is popped, which fails for a
+  strip replayed during its own inverse. The run ``+test=slot_reuse`` reaches
+  it (see Slot reuse above).
+
+With the two new runs, ``signoff run --only
+lock,design,bench,coverage,mutants`` on e52ff83 (the RTL of f74894c) catches
+26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90.0%), with
+mutant 95 caught by ``test=late_cost``. One mutant was proved equivalent, and
+mutant 104 (the enable of a ``u_win_v``) was set aside by the tool's rule and
+redrawn. With the design's own runs alone the draw catches 25 of 30 (83.3%)
+and 17 of 20 (85.0%). The all-modules figure stays below the 85% of a release,
+because mutant 9 is caught only by the extra run ``deferred_discard`` and
+mutant 1 cannot be caught at all. The sign-off run took 1159 s for the mutants
+at four cores.
 
 Scan shift simulation
 ---------------------

@@ -154,6 +154,12 @@ plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_hand
             "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
             "+test=late_cost", "+test=slot_reuse"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "strip_loader"
+text = ["if (order_count == 2'd1)"]
+reason = "the else arm, a last load beat meeting a pop with two strips waiting, cannot occur: two waiting strips hold both strip slots of the slice, because a slot is freed only by its strip's replay, which comes after the strip has left the queue, so no third strip can be loaded"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
