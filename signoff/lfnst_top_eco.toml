@@ -195,21 +195,22 @@ reason = "the top's scan flops are swapped in and its chains stitched after synt
 
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
-# write, level hand-over, loaded-drain, reset-edge, deferred-discard and
-# replay-latency runs are listed here.
+# write, level hand-over, loaded-drain, reset-edge, deferred-discard,
+# replay-latency, late-cost0 and slot-reuse runs are listed here.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency"]
+            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
+            "+test=late_cost", "+test=slot_reuse"]
 
 # COVERAGE
 [[coverage.exclude]]
 module = "strip_loader"
-text = ["2'b11: begin", "if (order_count == 2'd1)"]
-reason = "a last load beat never meets the pop of the only waiting strip: an idle column array pops a strip in the cycle after its last beat, ingress leaves at least two cycles between strips, and with the column array busy both slots stay taken until after that pop"
+text = ["if (order_count == 2'd1)"]
+reason = "the else arm, a last load beat meeting a pop with two strips waiting, cannot occur: two waiting strips hold both strip slots of the slice, because a slot is freed only by its strip's replay, which comes after the strip has left the queue, so no third strip can be loaded"
 
 [[allow]]
 what = "unread_input"
