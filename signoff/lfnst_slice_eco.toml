@@ -99,7 +99,8 @@ reason = "scan flops are swapped in and stitched after synthesis, on the RTL's t
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
 # write, level hand-over, loaded-drain, reset-edge, deferred-discard,
-# replay-latency, late-cost0 and slot-reuse runs are listed here.
+# replay-latency and slot-reuse runs are listed here. The late cost0 strips
+# run inside the aborts run.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sync_2ff.sv",
@@ -112,7 +113,7 @@ files = ["rtl/common/reset_sync.sv", "rtl/common/sram_64x256.sv", "rtl/common/sy
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
             "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
-            "+test=late_cost", "+test=slot_reuse"]
+            "+test=slot_reuse"]
 
 # COVERAGE
 [[coverage.exclude]]

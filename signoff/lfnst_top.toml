@@ -144,7 +144,8 @@ reason = "the top's scan flops are swapped in and its chains stitched after synt
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
 # write, level hand-over, loaded-drain, reset-edge, deferred-discard,
-# replay-latency, late-cost0 and slot-reuse runs are listed here.
+# replay-latency and slot-reuse runs are listed here. The late cost0 strips
+# run inside the aborts run.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
@@ -152,7 +153,7 @@ files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
             "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
-            "+test=late_cost", "+test=slot_reuse"]
+            "+test=slot_reuse"]
 
 # COVERAGE
 [[coverage.exclude]]

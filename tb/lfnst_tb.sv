@@ -1932,6 +1932,34 @@ module lfnst_tb;
     load_kernels();
   endtask
 
+  // A second case set in the same run, once every CU of the first is out and its
+  // record checked. Launch and tag tables start again, and STRIPS keeps counting.
+  task automatic switch_set(input string name);
+    bit missing = 1'b0;
+    if (active_launches != 0 || !sender_idle())
+      fail($sformatf("case set %s: loaded while %0d CUs of %s are unfinished", name, active_launches, set_name));
+    load_set(name);
+    launch_total = 0;
+    accepted_total = 0;
+    recon_log_total = 0;
+    rate_log_total = 0;
+    tag_cursor = 0;
+    for (int t = 0; t < 256; t++) begin
+      tag_launch[t] = -1;
+      tag_last_launch[t] = -1;
+      tag_state[t] = TAG_UNUSED;
+    end
+
+    need_kernels_of_set();
+    for (int w = 0; w < 512; w++)
+      missing |= kernel_needed[w] && !kernel_loaded[w];
+    if (missing) begin
+      set_enable(1'b0);
+      load_kernels();
+      set_enable(1'b1);
+    end
+  endtask
+
   string         finish_job_what = "";
   event          finish_job_start;
   event          finish_job_done;
@@ -2044,7 +2072,8 @@ module lfnst_tb;
 
   // Strips whose kernels abort early, each at an idle slice, then four CUs whose split
   // totals reach bit 37, one on each slice. Both sinks stall during the four, so that
-  // every return buffer fills with their saturated values.
+  // every return buffer fills with their saturated values. The late cost0 strips of
+  // the budget test follow on their own case set.
   task automatic test_aborts();
     int copies [4];
     int c = cu_total - 1;
@@ -2075,6 +2104,9 @@ module lfnst_tb;
         if (launch_slice[copies[i]] == launch_slice[copies[j]])
           fail("four CUs sent together did not take four slices");
     check_idle_registers("aborts");
+
+    switch_set("late_cost");
+    late_cost_strips();
   endtask
 
   task automatic test_set(input string name);
@@ -3214,9 +3246,7 @@ module lfnst_tb;
   // entries. At an idle slice the first outputs of kernel 1 are judged while cost0
   // is still being summed, so any abort against a part of cost0 shows as a wrong
   // index in the strip's recon_ and rate_ beats.
-  task automatic test_late_cost();
-    watchdog_ns = 60000.0;
-    set_enable(1'b1);
+  task automatic late_cost_strips();
     send_one_at_a_time();
     finish_traffic("late cost0");
     measure_latency(1'b0);
@@ -3403,14 +3433,13 @@ module lfnst_tb;
       "reset_edges": start_run("reset_edges", 1'b0);
       "deferred_discard": start_run("deferred_discard", 1'b0);
       "replay_latency": start_run("replay_latency", 1'b0);
-      "late_cost": start_run("late_cost", 1'b0);
       "slot_reuse": start_run("slot_reuse", 1'b0);
       default: start_run("mixed", 1'b0);
     endcase
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
       "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
-      "deferred_discard", "replay_latency", "late_cost", "slot_reuse": begin
+      "deferred_discard", "replay_latency", "slot_reuse": begin
         ->test_start;
         @(test_done);
       end
@@ -3571,14 +3600,6 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "replay_latency") begin
       test_replay_latency();
-      ->test_done;
-    end
-  end
-
-  initial begin : late_cost_run
-    @(test_start);
-    if (test_name == "late_cost") begin
-      test_late_cost();
       ->test_done;
     end
   end
