@@ -195,17 +195,16 @@ reason = "the top's scan flops are swapped in and its chains stitched after synt
 
 # BENCH
 # The design files hold twelve runs, so the held-drain, idle-latency, kernel
-# write, level hand-over, loaded-drain, reset-edge, deferred-discard,
-# replay-latency and slot-reuse runs are listed here. The late cost0 strips
-# run inside the aborts run.
+# write, level hand-over, loaded-drain, reset-edge, replay-latency and
+# slot-reuse runs are listed here. The late cost0 strips run inside the aborts
+# run and the deferred discard inside the review run.
 [[extra_bench]]
 top = "lfnst_tb"
 files = ["tb/lfnst_tb.sv", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram7_64x256.v",
          "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drain", "+test=idle", "+test=kernel_reset", "+test=level_handover", "+test=drain_latency",
-            "+test=reset_edges", "+test=deferred_discard", "+test=replay_latency",
-            "+test=slot_reuse"]
+            "+test=reset_edges", "+test=replay_latency", "+test=slot_reuse"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -2172,6 +2172,10 @@ module lfnst_tb;
         if (launch_slice[copies[i]] == launch_slice[copies[j]])
           fail("four CUs sent together did not take four slices");
     check_slice_order();
+
+    // deferred discard behind a drain, on its own case set
+    switch_set("deferred_discard");
+    deferred_discard_rounds();
   endtask
 
   task automatic test_stalls();
@@ -2963,13 +2967,12 @@ module lfnst_tb;
   // that side's ring, and D's level words follow C's drain word by word. The first round
   // uses the vertical side and the second the horizontal one. With rate_ready low three
   // cycles in four, every drain is slower than the writes behind it.
-  task automatic test_deferred_discard();
+  task automatic deferred_discard_rounds();
     int launch_of [32];
-    watchdog_ns = 80000.0;
-    set_enable(1'b1);
     rate_ready_percent = 25;
     send_set(0, cu_total, 1'b0);
     finish_traffic("deferred discard");
+    rate_ready_percent = 100;
 
     for (int c = 0; c < 32; c++) begin
       launch_of[c] = tag_last_launch[int'(cu_word[c][7:0])];
@@ -3431,7 +3434,6 @@ module lfnst_tb;
       "level_handover": start_run("handover", 1'b0);
       "drain_latency": start_run("drain_latency", 1'b0);
       "reset_edges": start_run("reset_edges", 1'b0);
-      "deferred_discard": start_run("deferred_discard", 1'b0);
       "replay_latency": start_run("replay_latency", 1'b0);
       "slot_reuse": start_run("slot_reuse", 1'b0);
       default: start_run("mixed", 1'b0);
@@ -3439,7 +3441,7 @@ module lfnst_tb;
     case (test_name)
       "workload", "latency", "shapes", "review", "aborts", "stalls", "ahb", "reset_core", "reset_fabric",
       "reset_both", "fifth_cu", "drain", "idle", "kernel_reset", "level_handover", "drain_latency", "reset_edges",
-      "deferred_discard", "replay_latency", "slot_reuse": begin
+      "replay_latency", "slot_reuse": begin
         ->test_start;
         @(test_done);
       end
@@ -3584,14 +3586,6 @@ module lfnst_tb;
     @(test_start);
     if (test_name == "reset_edges") begin
       test_reset_edges();
-      ->test_done;
-    end
-  end
-
-  initial begin : deferred_discard_run
-    @(test_start);
-    if (test_name == "deferred_discard") begin
-      test_deferred_discard();
       ->test_done;
     end
   end
