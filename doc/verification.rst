@@ -108,12 +108,17 @@ latency                   every strip shape at idle slices with the others busy;
 shapes                    every ISP CU shape, both splits, 1xN and 2xN strips
 review                    null-space, HF-heavy, tie, N = 8, clip and split-tie cases,
                           and a CU whose winners have an output below -32768
-                          before the clip
+                          before the clip; then a discarded split behind a drain
+                          on its side, and that ring refilled behind the next
+                          drain, on every slice, see Deferred discard below
 aborts                    strips whose kernels both abort within their first three
                           outputs, each at an idle slice and held to the bound
                           below; then four CUs at once whose split totals lie
                           between 2^37 and 2^38, one on each slice, with
-                          recon_ready high 20% and rate_ready 30% of the time
+                          recon_ready high 20% and rate_ready 30% of the time;
+                          then strips won by kernel 1 whose cost0 lies in their
+                          last LF entries, one at a time at idle slices, see Late
+                          cost0 below
 fifth_cu                  four CUs opened by their first strips, then a fifth CU
                           that must wait at ``coef_`` for 1,500 cycles
 stalls (seeds 1, 2)       random back-pressure and gaps, rate_ready low across a CU
@@ -137,19 +142,20 @@ drain_latency (extra)     strips behind four drains that share ``rate_``, see
 reset_edges (extra)       the edge on which ``coef_ready``, ``recon_valid`` and
                           ``rate_valid`` fall after ``rst_core_n``, see Reset edges
                           below
-deferred_discard (extra)  a discarded split behind a drain on its side, then that
-                          ring refilled behind the next drain, on every slice, see
-                          Deferred discard below
 replay_latency (extra)    an index-1 strip behind an index-1 strip of the same CU,
                           with strips for the other three slices coming in while it
                           waits, see Strip behind a strip below
-late_cost (extra)         strips won by kernel 1 whose cost0 lies in their last LF
-                          entries, one at a time at idle slices, see Late cost0
-                          below
 slot_reuse (extra)        a strip taken in the cycle in which its slice moves on to
                           the strip waiting on the other split, see Slot reuse
                           below
 ========================  ==========================================================
+
+The design files hold twelve runs at most, so the review and aborts runs each
+load a second case set once every CU of their own set is out and its record
+has been checked. The launch and tag tables then start again, while STRIPS
+keeps counting from the core reset. Kernel words that the first set did not
+need are written with ``CTRL.enable`` cleared, because the kernel window
+refuses writes while it is set.
 
 Abort timing
 ~~~~~~~~~~~~
@@ -321,9 +327,9 @@ Deferred discard
 
 When a CU is picked while the previous CU still drains the split that it
 discards, the plan keeps the discarded words behind the drain and gives them
-back to the ring only when that drain ends. The run
-``+test=deferred_discard`` sends two rounds of four groups of four CUs, each
-group one CU a slice. In the first round:
+back to the ring only when that drain ends. After its own traffic, the review
+run sends two rounds of four groups of four CUs from the deferred discard case
+set, each group one CU a slice. In the first round:
 
 - A, 32x32, picks its vertical split.
 - B, 8x4, picks its horizontal split, so its vertical words are discarded
@@ -336,14 +342,19 @@ once A's drain has passed, and D's level words are written right behind C's
 drain. ``rate_ready`` is high one cycle in four, so each drain is slower than
 the writes behind it. A ring that gives back one word too many lets D
 overwrite a level of C before the drain reads it. Every ``rate_`` beat is
-checked against the model. The run also fails unless, on every slice and in
-both rounds, B's last strips left ``recon_`` before A's ``rate_last`` and D's
-first strip of the drained side reached ``recon_`` before C's ``rate_last``.
+checked against the model. The run also fails unless each CU took the slice of
+its place in the group and, on every slice and in both rounds, B's last strips
+left ``recon_`` before A's ``rate_last`` and D's first strip of the drained side
+reached ``recon_`` before C's ``rate_last``.
 
-On b2d77d2 the run passes in 1.2 s on its own and in 1.9 s inside the sign-off
-run. B left ``recon_`` 1,021 to 1,275
-cycles before the end of A's drain, and D's first strip came out 1,246 to
-1,379 cycles before the end of C's.
+This sequence was first a run of its own (``+test=deferred_discard``), which
+on b2d77d2 passed in 1.2 s alone and in 1.9 s inside the sign-off run. It
+moved into the review run on c5bec96, since extra runs do not count at a
+release. There the two rounds take 12.8 us of the review run's 89 us. B left
+``recon_`` 915 to 1,270 cycles before the end of A's drain, and D's first strip
+came out 995 to 1,337 cycles before the end of C's. These margins differ from
+those of the run of its own, because the random ``rate_ready`` pattern is drawn
+on from the review traffic.
 
 The first version had the vertical round alone. It caught the deferred word
 count forced odd in slice 1's winner store when we applied that to both sides
@@ -353,6 +364,16 @@ discarded one. With the second round, that mutant gets 35 ``rate_`` beats of
 CU 25 wrong, the first of them::
 
     ERROR at 19746.078 ns: rate_ CU 25 beat 4 (deferred_discard CU 25): data 00020001fffe0002fffeffffffff00010002fffeffff0001, expected 00020001fffe0002fffeffffffff000100020002ffffffff
+
+On c5bec96 we applied the same fault by hand to slice 1 of a scratch copy of
+the RTL, with the horizontal split discarded, and ran the review run. Its own
+traffic passed. In the deferred discard rounds the winner store's ring check
+(``g_undrained``) fired first, at 83,995 ns. With the checks under
+``ifndef SYNTHESIS`` compiled out, as the sign-off tool reads the RTL, the bench
+reported 23 wrong ``rate_`` beats of CU 25 before the winner store's assertion
+on the ring's room stopped the run, the first of them::
+
+    ERROR at 84069.216 ns: rate_ CU 25 beat 7 (deferred_discard CU 25): data fffffffffffe00010002ffff00020001ffff000200020001, expected fffffffffffe00010002ffff0002000100020002fffefffe
 
 Strip behind a strip
 ~~~~~~~~~~~~~~~~~~~~
@@ -442,8 +463,9 @@ cost0 takes four cycles and is complete before its first outcome.
 The strips of the other runs cannot show an abort against a part of cost0,
 because their cost0 is spread over the whole LF vector and the first output's
 term plus (L - N) lambda stays far below the cost0 of the first 44 entries.
-The run ``+test=late_cost`` sends the 32 strips of its own case set one at a
-time at idle slices, as the idle run does. The set holds four 32x32 CUs at QP
+After its own traffic, the aborts run sends the 32 strips of the late cost0
+case set one at a time at idle slices, as the idle run does, and fails unless
+every one of them arrived at an idle slice. The set holds four 32x32 CUs at QP
 0 or 1 with modes 20, 50, 60 and 30, so LFNST sets 1 to 3 and both transposes,
 and every strip is won by kernel 1 with kernel 1's first term plus (L - N)
 lambda above the cost0 of all LF entries but the last four. Such strips need
@@ -453,12 +475,22 @@ along the kernel 1 column of one of the last 12 entries, with a peak of 21,000
 to 32,767 there, so that cost0 comes almost all from the clip errors of the
 last entries while kernel 1 takes the energy without a clip.
 
-On the RTL of f74894c the run passes in 2.8 s (36 us simulated). Mutant 95 of
-the draw on f74894c (slice 0's cost0-done term of the budget test stuck at 1),
-applied by hand to a copy of the RTL, lets kernel 1 abort against a part of
-cost0 and fails the run with 87 errors, the first of them::
+These strips were first a run of their own (``+test=late_cost``), which on the
+RTL of f74894c passed in 2.8 s (36 us simulated). Mutant 95 of the draw on
+f74894c (slice 0's cost0-done term of the budget test stuck at 1), applied by
+hand to a copy of the RTL, let kernel 1 abort against a part of cost0 and
+failed that run with 87 errors, the first of them::
 
     ERROR at 26329.974 ns: recon_ CU 0 split 0 strip 0 beat 0 (late_cost strip 0): data 00000000000000000000000000000000f15e048113eb12d41f3b09ad0808e978, expected 00000000000000000000000000000000f269ff3a12af132c1b6f039307eded6a
+
+On c5bec96 the strips run inside the aborts run, which first writes the 96
+words of set 1's 48-entry kernels that the aborts set does not use (8.7 us).
+The strips then take 10.1 us, and the aborts run simulates 60 us instead of
+41 us. With mutant 95 applied by hand to slice 0 of a scratch copy of the RTL,
+the aborts run's own traffic passes and the late cost0 strips fail it with the
+same 87 errors, the first of them::
+
+    ERROR at 49609.230 ns: recon_ CU 0 split 0 strip 0 beat 0 (late_cost strip 0): data 00000000000000000000000000000000f15e048113eb12d41f3b09ad0808e978, expected 00000000000000000000000000000000f269ff3a12af132c1b6f039307eded6a
 
 Slot reuse
 ~~~~~~~~~~
@@ -499,12 +531,12 @@ slice of its sweep, and each sweep must straddle the start of C's output.
 On the RTL of f74894c the run passes in about 5 s on a loaded machine (95 us
 simulated):
 
-=======  ==================  ===================  ==============  =====
-slice    earliest take of B  first recon_ of C    B offered       tries
-=======  ==================  ===================  ==============  =====
-0        151                 169                  148 to 165      38
-1        155                 171                  152 to 167      34
-=======  ==================  ===================  ==============  =====
+=======  ==================  =======================  ==============  =====
+slice    earliest take of B  first ``recon_`` of C    B offered       tries
+=======  ==================  =======================  ==============  =====
+0        151                 169                      148 to 165      38
+1        155                 171                      152 to 167      34
+=======  ==================  =======================  ==============  =====
 
 All figures are cycles after C's last beat, the same for both splits. C's
 first ``recon_`` beat comes at its idle latency. A probe on a scratch copy of
@@ -577,7 +609,10 @@ so no third strip can be loaded.
 
 With all 22 runs on the RTL of f74894c, coverage reaches 100% of lines (1532
 of 1532) and 99.4% of branches (769 of 774), and 99.9% and 99.2% with the
-design's own runs alone. Five arms are not covered and not excluded:
+design's own runs alone. On c5bec96, where the aborts and review runs hold the
+late cost0 strips and the deferred discard, the 20 runs give the same figures
+(100% and 99.35% with every run, 99.9% and 99.2% with the design's own runs),
+with the same five arms left. They are not covered and not excluded:
 
 - ``cdc_handshake`` line 107, a new request while the acknowledge of the
   previous one is still seen high. At 891 and 400 MHz the acknowledge has
@@ -741,7 +776,8 @@ port could break:
 - ``winner_store``, bit 0 of the word count of a deferred discard stuck at 1
   on slice 1 (mutant 9). The ring gets back a word that was never used, so a
   later CU can overwrite a level that the drain has not yet read. The run
-  ``+test=deferred_discard`` catches it (see Deferred discard above).
+  deferred discard rounds catch it, now inside the review run (see Deferred
+  discard above).
 - ``strip_feeder``, a replay request served only once it is counted as owed,
   a cycle late (mutant 19). This is the first draw's survivor in another form.
   On a copy of the RTL it delayed the first ``recon_`` beat of a strip that
@@ -800,8 +836,8 @@ stated in the plan or the interface note that they change:
 
 - ``cost_unit``, the cost0-done term of kernel 1's budget test stuck at 1 on
   slice 0 (mutant 95). Kernel 1's first outputs are then tested against the
-  part of cost0 that the loader has summed. The run ``+test=late_cost``
-  catches it (see Late cost0 above).
+  part of cost0 that the loader has summed. The late cost0 strips catch it,
+  now inside the aborts run (see Late cost0 above).
 - ``output_stage``, ``flight_valid[3]`` stuck at 1 in the load condition of
   the strip total's carry-save pair on slice 2 (mutant 1). In the tool's
   netlist that condition enables both rows, so the pair is reduced again in
@@ -844,6 +880,28 @@ stays below the 85% of a release, because the extra runs, which catch
 mutants 9 and 95, do not count there, and mutant 1 is, by the reasoning above
 and without a proof, not visible at any port. The sign-off run took 1159 s
 for the mutants at four cores.
+
+On c5bec96 the late cost0 strips run at the end of the aborts run and the
+deferred discard at the end of the review run, and neither is an extra run any
+more. ``signoff run signoff/lfnst_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` there draws the same 30 and 20
+mutants with the same verdicts. It catches 26 of 30 over all modules (86.7%)
+and 18 of 20 in control logic (90.0%), and the design's own runs alone now
+catch as many, with mutant 9 caught by ``test=review`` and mutant 95 by
+``test=aborts``. The tool's note gives 86.7% as the figure that binds at a
+release, which is above its 85%. A run with ``--release`` was not made. The
+survivors are mutants 1, 19, 24 and 29 over all modules and 98 and 105 in
+control logic, for the reasons above. Mutant 15 was proved equivalent, and
+mutant 104 was set aside by the tool's rule and redrawn. The bench took
+193 s, coverage 220 s and the mutants 1080 s at four cores.
+
+The twelve design runs simulate 760 us instead of 728 us, because the aborts
+run grows from 41 to 60 us and the review run from 76 to 89 us. Their wall
+time depends on the load of the machine. The bench step reported 32.1 s in all
+in the run above and 40.5 s in the slice file's run (``--only
+lock,design,bench``) shortly after. Run one after the other on the same
+machine, twice each, the twelve runs of b791c1b took 39.1 s and those of
+c5bec96 40.8 s.
 
 Scan shift simulation
 ---------------------

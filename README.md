@@ -128,7 +128,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice: 0.274% on run 12 in sign-off; top, seventh run on run 12's views, each slice at 38.8 mW with its supply pins cut between the top's straps: VDD 1.12% and VSS 0.82%, both worst at u_declog; estimates on the typical-only SRAM views (fourth run: VDD 1.64% at the west end of the band, over) | runs/slice_route.rst, runs/top_route.rst |
 | scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 648 (run 15); top 20 core chains and 1 fabric chain of its own, 77 core chains with the slices'; scan shift passes on run 15's placed slice; the top's floorplan check passes with 77 chains on the ninth run (slice run 14's views), and the top's scan shift passed on all 73 chains of the eighth run; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (f74894c, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
-| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 17 of 20 (f74894c, current RTL; survivors 1, 19, 24, 29, 95, 98, 105), which passes the check as run by `make ci` and `make signoff`, so `signoff/pending` has no row for it; the release bar (`signoff run --release`, the design's own runs alone) is missed at 25 of 30; slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, doc/verification.rst |
+| mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (current RTL, bench of c5bec96; survivors 1, 19, 24, 29, 98, 105), also 26 of 30 and 18 of 20 by the design's own runs alone, which bind at a release (`signoff run --release` not run); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, doc/verification.rst |
 | sign-off | SIGNOFF PASS at every level | current RTL: no sign-off (slice run 15 stopped in its post-route stage; top laid out only to global route, on run 14's views); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
