@@ -1,6 +1,6 @@
 source flow/slice/settings.tcl
 source flow/common/corners.tcl
-read_db $build/6_1_fill.odb
+read_db $build/6_2_close.odb
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.

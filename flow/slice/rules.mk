@@ -98,7 +98,12 @@ $(SLICE)/5_2_route.odb $(SLICE)/5_3_post_route.odb &: $(call stamps,flow/slice/d
 $(SLICE)/6_1_fill.odb: $(call stamps,flow/slice/fill.tcl $(SLICE_SETUP) $(SLICE)/5_3_post_route.odb)
 	$(call openroad_stage,flow/slice/fill.tcl,$(SLICE),6_1_fill)
 
-$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(call stamps,flow/slice/final.tcl $(SLICE_CORNERS) $(SLICE_TIMING) $(SLICE)/6_1_fill.odb)
+# The last setup misses are closed by threshold swaps on the routed wires.
+$(SLICE)/6_2_close.odb: $(call stamps,flow/slice/close.tcl $(SLICE_CORNERS) $(SLICE_TIMING) $(SLICE)/6_1_fill.odb)
+	$(call openroad_stage,flow/slice/close.tcl,$(SLICE),6_2_close)
+	@grep -E '^close: [0-9]+ cells|^6_2_close(_start)?: wns' $(SLICE)/logs/6_2_close.log
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(call stamps,flow/slice/final.tcl $(SLICE_CORNERS) $(SLICE_TIMING) $(SLICE)/6_2_close.odb)
 	$(call openroad_stage,flow/slice/final.tcl,$(SLICE),6_final)
 	@grep -E '^final: wns' $(SLICE)/logs/6_final.log
 
