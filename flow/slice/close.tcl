@@ -128,4 +128,22 @@ if {$hold_both < $hold_floor_both} {
   error "the swaps broke hold with scan_en free"
 }
 report_corners 6_2_close
-write_db $build/6_2_close.odb
+
+# DATABASE
+# Extraction drops the router's patches, so the swaps are made again on a
+# copy of the filled database read apart from the timer, and that is written.
+set spare [odb::dbDatabase_create]
+odb::read_db $spare $build/6_1_fill.odb
+set spare_block [[$spare getChip] getBlock]
+foreach swap $swaps {
+  lassign $swap name cell twin
+  set inst [$spare_block findInst $name]
+  set master [$spare findMaster $twin]
+  if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $cell} {
+    error "cannot repeat the swap of $name to $twin"
+  }
+  if {![$inst swapMaster $master]} {
+    error "swapMaster failed on $name"
+  }
+}
+odb::write_db $spare $build/6_2_close.odb
