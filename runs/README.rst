@@ -307,13 +307,13 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 196.560 x 150.930 um, 88,482 cells synthesized, 9,136 flops, 17,012 um2 of cells
    * - `slice_route <slice_route.rst>`_, run 15 (six shorter cones)
      - slice
-     - post-route stage, stopped by GRT-0116 in the incremental global route; make deleted the route
-     - -100.9 (routed, extracted); -10.2 on the post-route repair's estimate; -27.9 at global route
-     - -2,456.9 (routed, extracted)
-     - +4.7 (FF, routed, before the hold repair)
+     - final database, views and GDS after a rerun from global route and the closing swap stage
+     - +0.2 (final, extracted); -7.9 before the closing swap; -100.9 routed before the post-route repair
+     - 0.0 (final, extracted)
+     - +11.3 (FF, final), +23.7 (SS)
      - 0 (global route)
      - 0 (detailed route)
-     - 196.560 x 150.930 um, 91,015 cells synthesized (83,746 logic), 9,071 flops, 16,893 um2 of cells routed
+     - 196.560 x 150.930 um, 91,015 cells synthesized (83,746 logic), 9,071 flops, 16,927 um2 of cells
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair
@@ -394,6 +394,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - -16.7 (FF, global route, before any hold repair of the route)
      - 0
      - not routed
+     - die 459.432 x 382.860 um, 41,404 cells synthesized, 13,414 flops
+   * - `top_route <top_route.rst>`_, tenth run, on slice run 15's views
+     - top
+     - detailed route; the post-route repair stopped with RSZ-0074
+     - -107.4 (routed, extracted, before repair); -66.3 at global route
+     - -2,935.8 (routed, extracted)
+     - -36.8 (FF, routed, before the hold repair)
+     - 0 (global route)
+     - 0 (detailed route)
      - die 459.432 x 382.860 um, 41,404 cells synthesized, 13,414 flops
    * - `eco_trials <eco_trials.rst>`_, first slice ECO on run 12
      - slice

@@ -18,22 +18,18 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 **Status: not signed off, and there is no release 1.0.** The RTL has five
 repairs since the last sign-off of both levels and, since slice run 14,
 six slice changes that shorten its worst timing cones without moving a
-cycle at its ports (see RTL freeze). No level has a finished layout on the
-current RTL (f74894c and later). Slice run 15, the first on it, met setup
-at placement (+1.7 ps) and after the clock tree (-4.7 ps), read -27.9 ps at
-global route and routed with no violation, but its extracted wires read
--100.9 ps on the new shared lane register and the post-route stage stopped
-(GRT-0116) after a repair to -10.2 ps on its own estimate, losing the route;
-the flow now lets that incremental route end with overflow for the
-detailed router (runs/slice_route.rst, run 15). Slice run 14, on the RTL
-before the six changes, finished at -28.9 ps at SS with views and GDS and
-was not signed off. A top run on run 14's views reached global route at
--41.9 ps with no overflow and passes the floorplan check with 77 core chains
-(runs/top_route.rst, ninth run). Slice run 13, on the RTL before the output
-stage's level copy, gave SIGNOFF PASS on `signoff/lfnst_slice.toml` (setup
-+10.6 ps at SS, hold +10.3 ps at FF, drop 0.285%, an estimate). The top,
-both ECOs and their post-route rounds have no run on the current RTL, and a
-full `make signoff`, about 8.5 hours, has not been run from an empty build.
+cycle at its ports (see RTL freeze). Slice run 15, the first on the current
+RTL (f74894c and later), routed with no violation and reached its final
+database at -7.9 ps at SS on one endpoint (the output stage's quarter
+select into the shared lane register), which the closing stage
+(`flow/slice/close.tcl`, threshold swaps on the routed wires) cleared with
+one swap to +0.2 ps, hold +11.3 ps at FF (runs/slice_route.rst, run 15).
+The slice's sign-off of run 15 on `signoff/lfnst_slice.toml` gave SIGNOFF FAIL with 27 checks passing and slack failing only on its item for `signoff/pending`, whose slice slack row was still in place when the run started and is now removed, since setup and hold pass there; a rerun for SIGNOFF PASS has not been made. The tenth top run, on run 15's views, routed with no
+violation but its post-route repair stopped with RSZ-0074 on a net whose
+global route does not reach all its pins, so the top has no final database
+or sign-off on the current RTL (runs/top_route.rst, tenth run). Both ECOs
+and their post-route rounds have no run on the current RTL, and a full
+`make signoff`, about 8.5 hours, has not been run from an empty build.
 
 On the RTL before the repairs (slice 95a1b58, top 6161701) both levels were
 signed off on the base kit: the slice of run 12 with SIGNOFF PASS on
@@ -75,7 +71,7 @@ the scaled extraction rules.
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
 configurations of both levels on the current RTL from one `make signoff` on
 an empty build, or the best routed databases with the remaining misses in
-`signoff/pending`. Neither exists yet: on the current RTL no level has a
+`signoff/pending`. Neither exists yet: on the current RTL the top has no
 finished layout.
 
 ## RTL freeze
@@ -110,10 +106,10 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL, not finished): +1.7 ps at placement, -4.7 ps after the tree, -27.9 ps at global route, routed and extracted -100.9 ps, -10.2 ps on the post-route repair's estimate; run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
-| core clock, top | as above | seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL): +0.2 ps final after the closing swap (-7.9 ps before it, one endpoint), setup met in sign-off (its slack check failed only on a stale pending row); run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
+| core clock, top | as above | tenth run on the views of slice run 15 (current RTL): -66.3 ps at global route, -107.4 ps routed and extracted before its repair, which stopped (RSZ-0074); seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
-| hold | 8 ps uncertainty, SS and FF | slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
+| hold | 8 ps uncertainty, SS and FF | slice run 15: +11.3 ps at FF in the flow, met in sign-off; slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
 | latency, idle slice | at most 180 cycles | 171 | bench run latency |
 | loaded latency | at most 324 cycles (plan) | 307 in run latency and in run drain_latency (four 32x32 drains sharing rate_, 383 before the winner rings); 310 in run replay_latency (an index-1 strip behind an index-1 strip with three other slices' strips coming in, 334 before the level copy) | bench runs latency, drain_latency, replay_latency |
@@ -129,7 +125,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 648 (run 15); top 20 core chains and 1 fabric chain of its own, 77 core chains with the slices'; scan shift passes on run 15's placed slice; the top's floorplan check passes with 77 chains on the ninth run (slice run 14's views), and the top's scan shift passed on all 73 chains of the eighth run; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (f74894c, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (current RTL, bench of c5bec96; survivors 1, 19, 24, 29, 98, 105), also 26 of 30 and 18 of 20 by the design's own runs alone, which bind at a release (`signoff run --release` not run); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, doc/verification.rst |
-| sign-off | SIGNOFF PASS at every level | current RTL: no sign-off (slice run 15 stopped in its post-route stage; top laid out only to global route, on run 14's views); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: slice run 15 SIGNOFF FAIL with 27 checks passing, slack failing only on a pending row that is now removed; no rerun yet; top: no sign-off (tenth run routed, post-route repair stopped with RSZ-0074); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
