@@ -18,14 +18,12 @@ view only, so every timing, power and drop figure that passes through a
 memory or through the slice views is an estimate.
 
 Those layouts are of the RTL before the repairs listed in the README
-(section RTL freeze): the equal kernel-write stages, the two-flop reset
-assertion, the winner rings, the output stage's copy of the winning levels
-the fourteenth slice chain and the slice's shorter timing cones. Slice run
-15 (run record Slice clock tree, routing and GDS, section Run 15) is the
-first layout of the current slice, and it stopped in its post-route stage.
-The top and both ECOs have not been laid out on the current RTL, so the
-top's figures and every ECO figure below are those of the earlier layouts,
-and a hand-off built from the current sources has not been made.
+(section RTL freeze) and carry the five faults that those repairs mend.
+On the current RTL only the slice has a finished layout, slice run 15 (run
+record Slice clock tree, routing and GDS, section Run 15). The top and both
+ECOs have not been laid out on it, so the top's figures and every ECO
+figure below are those of the earlier layouts, and a hand-off built from
+the current sources has not been made.
 
 Clocks and resets
 -----------------
@@ -403,12 +401,14 @@ Every open item of sign-off is listed in ``signoff/pending``. The items that
 touch integration:
 
 - On the current RTL the slice has a finished layout (run 15, setup +0.2 ps
-  at SS after one closing swap, hold +11.3 ps at FF), whose sign-off passes every check but one item of slack, a pending row since removed, and has not been rerun.
-  The top on its views (tenth run) routed with no violation, but its
-  post-route repair stopped with RSZ-0074, so the top, both ECOs and the
-  hand-off have not been built on the current RTL. The top's base sign-off
-  passed on the earlier RTL (seventh top run on slice run 12's views), and
-  neither level's ECO was signed off there.
+  at SS after one closing swap, hold +11.3 ps at FF), signed off with
+  SIGNOFF PASS on a rebuild from an empty build at d0eca1d. The top on its views (tenth run) routed with no
+  violation, but its post-route repair stopped with RSZ-0074. The top's
+  route session now routes globally again before the detailed route, which
+  has not been run. So the top, both ECOs and the hand-off have not been
+  built on the current RTL. The last signed-off layouts of both levels
+  (slice run 12 and the seventh top run, base kit only) are of the RTL
+  before the repairs.
 - The top's abstract has no M9 supply pins.
 - Each ECO is now followed by a post-route round (slew, setup and hold
   repaired again on the ECO's extracted wires, the changes rerouted), whose

@@ -314,6 +314,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 (detailed route)
      - 196.560 x 150.930 um, 91,015 cells synthesized (83,746 logic), 9,071 flops, 16,927 um2 of cells
+   * - `slice_route <slice_route.rst>`_, run 15 rebuilt from an empty build
+     - slice
+     - final database, views, GDS and SIGNOFF PASS (28 checks)
+     - +0.2 (final, extracted, and in sign-off); the same figures as run 15 at every stage
+     - 0.0 (final, extracted)
+     - +11.3 (FF, final and in sign-off)
+     - 0 (global route)
+     - 0 (detailed route, 2 h 17 min)
+     - as run 15: 91,015 cells synthesized, 9,071 flops
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair

@@ -15,64 +15,59 @@ two CU buffers and the decision log: 19 SRAMs. It is built on ASAP7 at
 
 ![routed top level, seventh top run](runs/top_routed.png)
 
-**Status: not signed off, and there is no release 1.0.** The RTL has five
-repairs since the last sign-off of both levels and, since slice run 14,
-six slice changes that shorten its worst timing cones without moving a
-cycle at its ports (see RTL freeze). Slice run 15, the first on the current
-RTL (f74894c and later), routed with no violation and reached its final
-database at -7.9 ps at SS on one endpoint (the output stage's quarter
-select into the shared lane register), which the closing stage
-(`flow/slice/close.tcl`, threshold swaps on the routed wires) cleared with
-one swap to +0.2 ps, hold +11.3 ps at FF (runs/slice_route.rst, run 15).
-The slice's sign-off of run 15 on `signoff/lfnst_slice.toml` gave SIGNOFF FAIL with 27 checks passing and slack failing only on its item for `signoff/pending`, whose slice slack row was still in place when the run started and is now removed, since setup and hold pass there; a rerun for SIGNOFF PASS has not been made. The tenth top run, on run 15's views, routed with no
-violation but its post-route repair stopped with RSZ-0074 on a net whose
-global route does not reach all its pins, so the top has no final database
-or sign-off on the current RTL (runs/top_route.rst, tenth run). Both ECOs
-and their post-route rounds have no run on the current RTL, and a full
-`make signoff`, about 8.5 hours, has not been run from an empty build.
+**Status: not signed off, and there is no release 1.0.** The last layouts
+of both levels that finished and signed off are of the RTL before the five
+repairs listed under RTL freeze (the kernel write's stages, the level copy
+of the output stage, the winner rings, the replay wait and the two-flop
+reset assertion), and they carry all five faults: slice run 12 (95a1b58,
+SIGNOFF PASS) and the seventh top run on its views (6161701, SIGNOFF PASS),
+on the base kit only. Neither level's ECO was signed off on them.
 
-On the RTL before the repairs (slice 95a1b58, top 6161701) both levels were
-signed off on the base kit: the slice of run 12 with SIGNOFF PASS on
-`signoff/lfnst_slice.toml` (29 checks, setup +0.54 ps at SS, hold +9.8 ps at
-FF), and the seventh top run on run 12's views with SIGNOFF PASS on
-`signoff/lfnst_top.toml` (29 checks, setup +5.1 ps, hold +10.4 ps, drops of
-1.12% and 0.82%, estimates), with flat timing passing at every corner and
-mode (runs/slice_route.rst, runs/top_route.rst). The late kit update's ECO
-was routed on those databases twice (runs/eco_route.rst,
-runs/eco_second.rst). The slice's second ECO changed 3.55% of its
-instances beyond the banned swaps, left no banned instance, and gave
-SIGNOFF OPEN on slack alone: setup -85.3 ps at SS on the carry chains and
-hold -6.7 ps at FF on 11 scan-in paths. The top's ECO changed 0.47% beyond
-the swaps and missed setup by 0.8 ps and slew on five pins (376.1 ps). Each
-ECO is now followed by a post-route round in `make eco-slice` and
-`make eco-top` (slew, setup and hold repaired again on the ECO's extracted
-wires), whose database is the one that the ECO sign-off, flat timing, scan
-shift and hand-off read. The round has no finished run: the figures above
-are of the ECO databases without it.
+On the current RTL (last changed at 6e35294) only the slice has a finished
+layout. Slice run 15 reached its final database at -7.9 ps at SS on one
+endpoint, and the closing stage (`flow/slice/close.tcl`, threshold swaps on
+the routed wires) cleared it with one swap to +0.2 ps, hold +11.3 ps at FF.
+Run 15 rebuilt from an empty build at d0eca1d repeated every figure, and
+its sign-off on `signoff/lfnst_slice.toml` gave SIGNOFF PASS (28 checks,
+setup +0.23 ps at SS, hold +11.3 ps at FF; runs/slice_route.rst). The +0.2 ps
+margin is thin, on the output stage's quarter select into the shared lane
+register. The top
+on run 15's views (tenth top run) routed with no violation, but its
+post-route repair stopped with RSZ-0074 on a net whose global route does
+not reach all its pins. The top's route session now routes globally again
+before the detailed route (d0eca1d); that change has not been run. So the
+top has no final database, sign-off, flat timing or scan shift on the
+current RTL, neither ECO nor its post-route round has run on it, and
+`make handoff` has not been built from it.
 
-## Late kit update: before and after the ECO
+`runs/signoff.csv` holds the sign-off figures of the current RTL only,
+which today are those of slice run 15. The figures of the earlier layouts
+are in their run records, so the first sign-off of the top and of each ECO
+on the current RTL is run with `--record`.
 
-These figures are of the RTL before the repairs. Base: slice run 12
-and the seventh top run (SIGNOFF PASS on the base kit). ECO: the second run of `make eco-slice` and `make eco-top` on them (ECO
-scripts of 503678a, runs/eco_second.rst), timed with the updated Liberty and
-the scaled extraction rules.
+## Late kit update
 
-| target | requirement | slice before | slice after ECO | top before | top after ECO |
-|---|---|---|---|---|---|
-| setup at SS | 0 ps or more | +0.54 ps | -85.3 ps (429 endpoints; first run -68.9 ps) | +5.1 ps | -0.8 ps (1 endpoint; first run +2.8 ps) |
-| hold at FF | 0 ps or more | +9.8 ps | -6.7 ps (11 endpoints) | +10.4 ps | +8.0 ps |
-| slew at SS | at most 320 ps | passes | passes | passes | 376.1 ps, 5 pins over |
-| banned instances | none | 8,034 | 0 | 1,922 | 0 |
-| changed beyond the banned swaps | under 5% | - | 3.55% (3,377 of 95,117) | - | 0.47% (321 of 68,229) |
-| SLVT share | at most 35% | 15.6% | 11.6% | 3.4% | 0.6% |
-| macros, pins, outline | unchanged | - | unchanged (frozen check passes, with the skew stages and their leaf buffers excepted) | - | unchanged (frozen check passes) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: slack (28 checks pass) | SIGNOFF PASS | not signed off: slew on 5 pins (376.1 ps) and setup (-0.8 ps) fail in sign-off; ir, routing and levels did not report before the session ended |
+The ECO for the late kit update (`make eco-slice`, `make eco-top`, each
+followed by its post-route round, whose database is the ECO of record) has
+not run on the current RTL, so no ECO figure here describes a database
+that sign-off or hand-off would read. On the RTL before the repairs its
+second run, without the post-route round, left no banned instance and
+changed 3.55% of the slice's instances and 0.47% of the top's beyond the
+banned swaps, but missed setup by 85.3 ps at SS in the slice and by 0.8 ps
+in the top, with five top pins over the slew limit (runs/eco_second.rst).
+The share of changed instances has not been measured on an ECO of record
+that includes its post-route round.
 
 Release 1.0 is not named. It needs SIGNOFF PASS on the base and ECO
 configurations of both levels on the current RTL from one `make signoff` on
 an empty build, or the best routed databases with the remaining misses in
-`signoff/pending`. Neither exists yet: on the current RTL the top has no
-finished layout.
+`signoff/pending`. Neither exists yet.
+
+`make signoff` from an empty build has not been run in one piece. On the
+machine of the latest rebuild (15 cores at 2.0 GHz) the slice alone took
+5 hours 18 minutes from an empty build to its final database, 2 hours 17
+minutes of it in the detailed route, so the whole chain, estimated from its stage times, takes well over a
+day there.
 
 ## RTL freeze
 
@@ -106,7 +101,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL): +0.2 ps final after the closing swap (-7.9 ps before it, one endpoint), setup met in sign-off (its slack check failed only on a stale pending row); run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL): +0.2 ps final after the closing swap (-7.9 ps before it, one endpoint), +0.23 ps in sign-off with SIGNOFF PASS on its rebuild from an empty build; run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
 | core clock, top | as above | tenth run on the views of slice run 15 (current RTL): -66.3 ps at global route, -107.4 ps routed and extracted before its repair, which stopped (RSZ-0074); seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
 | hold | 8 ps uncertainty, SS and FF | slice run 15: +11.3 ps at FF in the flow, met in sign-off; slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
@@ -125,7 +120,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 648 (run 15); top 20 core chains and 1 fabric chain of its own, 77 core chains with the slices'; scan shift passes on run 15's placed slice; the top's floorplan check passes with 77 chains on the ninth run (slice run 14's views), and the top's scan shift passed on all 73 chains of the eighth run; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (f74894c, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (current RTL, bench of c5bec96; survivors 1, 19, 24, 29, 98, 105), also 26 of 30 and 18 of 20 by the design's own runs alone, which bind at a release (`signoff run --release` not run); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, doc/verification.rst |
-| sign-off | SIGNOFF PASS at every level | current RTL: slice run 15 SIGNOFF FAIL with 27 checks passing, slack failing only on a pending row that is now removed; no rerun yet; top: no sign-off (tenth run routed, post-route repair stopped with RSZ-0074); slice RTL before the level copy: SIGNOFF PASS (run 13, 29 checks). RTL before the repairs: slice SIGNOFF PASS (run 12, 29 checks); top SIGNOFF PASS (seventh run on run 12's views, 29 checks), flat timing passes; not yet from one `make signoff` on an empty build; the late kit update's ECO is not signed off at either level (slice: SIGNOFF OPEN on slack; top: second ECO run fails slew and setup in a sign-off that did not finish; `signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: slice SIGNOFF PASS (run 15 rebuilt from an empty build at d0eca1d, 28 checks); top: no sign-off (tenth run routed, post-route repair stopped with RSZ-0074; d0eca1d's change not run); ECOs: not run. RTL before the repairs (carries all five faults): slice SIGNOFF PASS (run 12, 95a1b58, 29 checks), top SIGNOFF PASS (seventh run on run 12's views, 6161701, 29 checks), flat timing passes; neither ECO signed off (`signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
