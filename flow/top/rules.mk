@@ -85,10 +85,10 @@ $(TOP)/reports/6_final.timing.rpt: $(call stamps,flow/top/final_timing.tcl $(TOP
 	@grep -E '^6_final:' $(TOP)/logs/6_final_timing.log
 
 # The platform has no layout of the memories, so they stay empty cells. The
-# slice's layout is merged once its flow has written it, and stays an empty
-# cell until then.
-TOP_SLICE_GDS := $(wildcard $(SLICE_VIEWS)/lfnst_slice.gds)
-TOP_EMPTY_CELLS := fakeram.*$(if $(TOP_SLICE_GDS),,|lfnst_slice)
+# slice's layout is a prerequisite, built by the slice's rules when it is
+# missing, and the merge stops if the slice's cell is not in it.
+TOP_SLICE_GDS := $(SLICE_VIEWS)/lfnst_slice.gds
+TOP_EMPTY_CELLS := fakeram.*
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
