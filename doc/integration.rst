@@ -400,12 +400,17 @@ Open items
 Every open item of sign-off is listed in ``signoff/pending``. The items that
 touch integration:
 
-- On the current RTL the slice has a finished layout (run 15, setup +0.2 ps
-  at SS after one closing swap, hold +11.3 ps at FF), signed off with
-  SIGNOFF PASS on a rebuild from an empty build at d0eca1d. The top on its views (tenth run) routed with no
-  violation, but its post-route repair stopped with RSZ-0074. The top's
-  route session now routes globally again before the detailed route, which
-  has not been run. So the top, both ECOs and the hand-off have not been
+- On the current RTL the slice has a finished layout (run 15, one closing
+  swap, hold +11.3 ps at FF), signed off with SIGNOFF PASS on two rebuilds
+  from an empty build (setup +0.23 ps and +0.51 ps at SS). The top has no
+  finished layout on it. Its eleventh run routed with no violation and ran
+  the post-route repairs, then stopped in the round's new clock step. On
+  the routed wires the ingress strip's port registers come 66 to 86 ps after
+  the registers' mean at SS, beyond the 56.1 ps window, because a level-2
+  net of the register tree above them routes more than twice its length,
+  and two register clock pins exceed 60 ps at TT. The round's clock step is
+  meant to rebalance the strip and size up those pins' drivers; it has not
+  finished on a run. So the top, both ECOs and the hand-off have not been
   built on the current RTL. The last signed-off layouts of both levels
   (slice run 12 and the seventh top run, base kit only) are of the RTL
   before the repairs.

@@ -323,6 +323,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - 0 (global route)
      - 0 (detailed route, 2 h 17 min)
      - as run 15: 91,015 cells synthesized, 9,071 flops
+   * - `slice_route <slice_route.rst>`_, run 15 on a second machine
+     - slice
+     - final database, views, GDS and SIGNOFF PASS (28 checks)
+     - +0.5 (final, extracted, and in sign-off); run 15's figures up to the closing swap
+     - 0.0 (final, extracted)
+     - +11.3 (FF, final and in sign-off)
+     - 0 (global route)
+     - 0 (detailed route, 57 min)
+     - as run 15: 91,015 cells synthesized, 9,071 flops; 659,032 um of wire
    * - `eco_cost <eco_cost.rst>`_, kit update on run 10 and its top
      - both
      - timing only, banned cells swapped, no repair
@@ -410,6 +419,15 @@ placer's least RUDY congestion, since nothing is routed yet.
      - -107.4 (routed, extracted, before repair); -66.3 at global route
      - -2,935.8 (routed, extracted)
      - -36.8 (FF, routed, before the hold repair)
+     - 0 (global route)
+     - 0 (detailed route)
+     - die 459.432 x 382.860 um, 41,404 cells synthesized, 13,414 flops
+   * - `top_route <top_route.rst>`_, eleventh run, on slice run 15's views (second machine)
+     - top
+     - detailed route and the post-route round's repairs; stopped at the round's clock step (Tcl error)
+     - -49.0 (routed, extracted, before repair); -55.2 at global route
+     - -705.7 (routed, extracted)
+     - -41.6 (FF, routed, before the hold repair)
      - 0 (global route)
      - 0 (detailed route)
      - die 459.432 x 382.860 um, 41,404 cells synthesized, 13,414 flops

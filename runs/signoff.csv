@@ -9,7 +9,7 @@ lfnst_slice,exceptions,2
 lfnst_slice,hold_slack_ns,0.011288
 lfnst_slice,period_ns,1.122
 lfnst_slice,power_mw,39.6892
-lfnst_slice,setup_slack_ns,0.000229
+lfnst_slice,setup_slack_ns,0.00051
 lfnst_slice,synth_cells,91015
 lfnst_slice,timed_endpoints,38468
-lfnst_slice,wire_length_um,659029
+lfnst_slice,wire_length_um,659032

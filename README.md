@@ -26,19 +26,26 @@ on the base kit only. Neither level's ECO was signed off on them.
 On the current RTL (last changed at 6e35294) only the slice has a finished
 layout. Slice run 15 reached its final database at -7.9 ps at SS on one
 endpoint, and the closing stage (`flow/slice/close.tcl`, threshold swaps on
-the routed wires) cleared it with one swap to +0.2 ps, hold +11.3 ps at FF.
-Run 15 rebuilt from an empty build at d0eca1d repeated every figure, and
-its sign-off on `signoff/lfnst_slice.toml` gave SIGNOFF PASS (28 checks,
-setup +0.23 ps at SS, hold +11.3 ps at FF; runs/slice_route.rst). The +0.2 ps
-margin is thin, on the output stage's quarter select into the shared lane
-register. The top
-on run 15's views (tenth top run) routed with no violation, but its
-post-route repair stopped with RSZ-0074 on a net whose global route does
-not reach all its pins. The top's route session now routes globally again
-before the detailed route (d0eca1d); that change has not been run. So the
-top has no final database, sign-off, flat timing or scan shift on the
-current RTL, neither ECO nor its post-route round has run on it, and
-`make handoff` has not been built from it.
+the routed wires) cleared it with one swap, hold +11.3 ps at FF. Run 15
+signs off with SIGNOFF PASS (28 checks) on two rebuilds from an empty
+build, at +0.23 ps of setup at SS on one machine and +0.51 ps on a second,
+whose routes differ by 3 um of wire (runs/slice_route.rst). The margin is
+thin, on the output stage's quarter select into the shared lane register.
+
+The top has no finished layout on the current RTL. A `make signoff` from
+an empty build at 44c2997 failed the top's sign-off on lvs and drc, because
+the top's GDS had been merged with the slice as an empty cell, and on
+clocks: the ingress strip's 256 port registers 73.5 to 84.8 ps after the
+registers' mean at TT and SS (56.1 ps allowed) and two register clock pins
+at 71.1 ps at TT (60 ps allowed). The merge now waits for the slice's GDS
+(d5bbe03). The strip is late because a level-2 net of the register tree
+above it routes with twice its length on M5 and M6. The top's post-route
+round now rebalances the strip and sizes up the drivers of slow clock pins
+on the extracted wires; the eleventh top run stopped with a Tcl error in
+that step, which now runs under `catch`, and that version has not been run
+(runs/top_route.rst). So the top has no final database, sign-off, flat
+timing or scan shift on the current RTL, neither ECO nor its post-route
+round has run on it, and `make handoff` has not been built from it.
 
 `runs/signoff.csv` holds the sign-off figures of the current RTL only,
 which today are those of slice run 15. The figures of the earlier layouts
@@ -63,11 +70,11 @@ configurations of both levels on the current RTL from one `make signoff` on
 an empty build, or the best routed databases with the remaining misses in
 `signoff/pending`. Neither exists yet.
 
-`make signoff` from an empty build has not been run in one piece. On the
-machine of the latest rebuild (15 cores at 2.0 GHz) the slice alone took
-5 hours 18 minutes from an empty build to its final database, 2 hours 17
-minutes of it in the detailed route, so the whole chain, estimated from its stage times, takes well over a
-day there.
+`make signoff` from an empty build has not passed in one piece. From an
+empty build the slice took 2 hours 22 minutes to its final database on one
+machine of 15 cores and 5 hours 18 minutes on another, and the top's route
+session alone over an hour, so the whole chain with both ECOs and five
+sign-off runs does not fit in one working session.
 
 ## RTL freeze
 
@@ -101,8 +108,8 @@ Figures that rest on the typical-only SRAM views are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL): +0.2 ps final after the closing swap (-7.9 ps before it, one endpoint), +0.23 ps in sign-off with SIGNOFF PASS on its rebuild from an empty build; run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
-| core clock, top | as above | tenth run on the views of slice run 15 (current RTL): -66.3 ps at global route, -107.4 ps routed and extracted before its repair, which stopped (RSZ-0074); seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
+| core clock, slice | 891 MHz (1.122 ns) at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | run 15 (current RTL): -7.9 ps on one endpoint before the closing swap, then +0.2 ps final and +0.23 ps in sign-off on one machine, +0.5 ps final and +0.51 ps in sign-off on a second, SIGNOFF PASS on both rebuilds from an empty build; run 14 (RTL before the six cone changes): -28.9 ps final; run 13 (RTL before the level copy): +10.6 ps in the flow and in sign-off | runs/slice_route.rst |
+| core clock, top | as above | eleventh run on the views of slice run 15 (current RTL): -55.2 ps at global route, routed with no violation, -49.0 ps extracted before the post-route repairs, which ran; the round then stopped in its clock step (Tcl error), so no final figure; tenth run: repair stopped with RSZ-0074; seventh run on the views of slice run 12: +5.1 ps in sign-off and +5.9 ps in the flow, worst on recon_ready into u_recon's port clock gate; flat with the slices' netlists and SPEF +5.1 ps, boundary +6.5 ps (sixth run: -19.3 ps in sign-off) | runs/top_route.rst |
 | fabric clock | 400 MHz, asynchronous | constrained; timed only inside the top runs above | runs/top_route.rst |
 | hold | 8 ps uncertainty, SS and FF | slice run 15: +11.3 ps at FF in the flow, met in sign-off; slice run 13: +10.3 ps at FF in the flow, +10.3 ps; slice run 12: +9.8 ps at FF in the flow and in sign-off; top, seventh run on run 12's views: +10.4 ps in sign-off and at FF in the flow with a 15 ps repair margin, an early delay derate of 0.90 and an early check derate of 1.10 on the slice views; flat: passes at every corner and mode (FF func +9.8 ps, SS shift +25.8 ps) | runs/slice_route.rst, runs/top_route.rst |
 | throughput | at least 27.7 strips per 1000 cycles | 27.778 | bench run workload |
@@ -120,7 +127,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | scan chains | at most 700 flops a chain, every chain shifts | slice 14 chains of at most 648 (run 15); top 20 core chains and 1 fabric chain of its own, 77 core chains with the slices'; scan shift passes on run 15's placed slice; the top's floorplan check passes with 77 chains on the ninth run (slice run 14's views), and the top's scan shift passed on all 73 chains of the eighth run; not run on a top with 14 chains a slice | make scan-shift, check-floorplan, check-floorplan-top |
 | coverage | 90% of lines and branches | top: lines 100%, branches 99.35% (f74894c, current RTL); slice: lines 100%, branches 99.6% (sign-off of run 13) | make ci |
 | mutants | 26 of 30 drawn, 14 of 20 in control | top draw 26 of 30 and 18 of 20 (current RTL, bench of c5bec96; survivors 1, 19, 24, 29, 98, 105), also 26 of 30 and 18 of 20 by the design's own runs alone, which bind at a release (`signoff run --release` not run); slice draw 29 of 30 and 18 of 20 (sign-off of run 13) | make ci, doc/verification.rst |
-| sign-off | SIGNOFF PASS at every level | current RTL: slice SIGNOFF PASS (run 15 rebuilt from an empty build at d0eca1d, 28 checks); top: no sign-off (tenth run routed, post-route repair stopped with RSZ-0074; d0eca1d's change not run); ECOs: not run. RTL before the repairs (carries all five faults): slice SIGNOFF PASS (run 12, 95a1b58, 29 checks), top SIGNOFF PASS (seventh run on run 12's views, 6161701, 29 checks), flat timing passes; neither ECO signed off (`signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
+| sign-off | SIGNOFF PASS at every level | current RTL: slice SIGNOFF PASS (run 15, 28 checks, on two rebuilds from an empty build); top: no sign-off (eleventh run routed, post-route round stopped at its clock step); `make signoff` from an empty build at 44c2997 failed the top on lvs and drc (slice missing from the top's GDS, fixed in d5bbe03) and clocks (port skew 84.8 ps at SS, clock slew 71.1 ps at TT); ECOs: not run. RTL before the repairs (carries all five faults): slice SIGNOFF PASS (run 12, 95a1b58, 29 checks), top SIGNOFF PASS (seventh run on run 12's views, 6161701, 29 checks), flat timing passes; neither ECO signed off (`signoff/pending`) | runs/slice_route.rst, runs/top_route.rst, runs/eco_second.rst |
 
 ## Layout of the repository
 
