@@ -39,7 +39,7 @@ clocks: the ingress strip's 256 port registers 73.5 to 84.8 ps after the
 registers' mean at TT and SS (56.1 ps allowed) and two register clock pins
 at 71.1 ps at TT (60 ps allowed). The merge now waits for the slice's GDS
 (d5bbe03). The strip is late because a level-2 net of the register tree
-above it routes with twice its length on M5 and M6. The top's post-route
+above it routes with more than twice its length on M5 and M6. The top's post-route
 round now rebalances the strip and sizes up the drivers of slow clock pins
 on the extracted wires; the eleventh top run stopped with a Tcl error in
 that step, which now runs under `catch`, and that version has not been run
